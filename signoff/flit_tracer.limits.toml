@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------------------
+# flit_tracer.limits.toml    Kington-FTR targets from the specification
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Ceiling on synthesized cells: twice the 50,000-cell estimate
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# The mirror and the trace FIFO use the same macro type, so the mirror's
+# 4 mW is applied to all twelve macros. This overstates the FIFO's 1.5 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_adp"
+modes          = ["func"]
+period_ns      = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "clk_h"
+modes          = ["func"]
+period_ns      = 1.7778
+uncertainty_ns = [0.008, 0.053]
+
+[[timing.clock]]
+name           = "clk_q"
+modes          = ["func"]
+period_ns      = 3.5556
+uncertainty_ns = [0.008, 0.107]
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# No setup uncertainty is given for the scan shift clock
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.0]
+
+# ------------------------------------------------------------------------------
+# Port budgets, functional mode
+# ------------------------------------------------------------------------------
+
+# West, adapter flit bus
+[[timing.port]]
+name      = "rx_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "tx_out_*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+# West, divider sync
+[[timing.port]]
+name      = "div_sync"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+# West, retry acknowledge, accept and replay on clk_h
+[[timing.port]]
+name      = "rty_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+
+# East, protocol layer flit bus
+[[timing.port]]
+name      = "tx_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "rx_out_*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+# North, debug hub AXI4-Stream on clk_q
+[[timing.port]]
+name      = "trace_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.400]
+output_ns = [0.0, 1.400]
+
+# North, APB on pclk
+[[timing.port]]
+name      = "apb_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Twelve 128x64 two-port macros of 8.36 um by 33.6 um
+[[goal]]
+figure = "macro_area_um2"
+min    = 3370.0
+
+# Records accepted at the trace port per clk_q cycle, in percent, with both
+# directions at line rate (workload run, FIGURE record_rate_pct)
+[[goal]]
+figure = "bench_record_rate_pct"
+min    = 99.9

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------------
+# flit_tracer.toml    Sign-off configuration of the flat block
+# ------------------------------------------------------------------------------
+
+include = "signoff/flit_tracer.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/flit_tracer.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after global placement"
