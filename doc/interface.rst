@@ -1,0 +1,495 @@
+.. ------------------------------------------------------------------------------
+.. interface.rst    Ports, mirror rules, registers and record formats
+.. ------------------------------------------------------------------------------
+
+=====================
+Kington-FTR interface
+=====================
+
+-------
+1 Ports
+-------
+
+The top module flit_tracer has the ports below, grouped by edge. The external delay is the part of
+the named clock's period that is used outside the block, before the port for an input and after it
+for an output. clk_h and clk_q are the block's own divided clocks. They match the adapter's and the
+hub's clocks because all three dividers are aligned by the same div_sync (Kington-FTR specification,
+section 3.2).
+
+=====  =====================  ===  =====  ==============  ========  =================================
+Edge   Port                   Dir  Width  Clock           External  Use
+                                                          delay
+=====  =====================  ===  =====  ==============  ========  =================================
+West   clk_adp                in   1                                full-rate clock, 1.125 GHz
+West   rst_adp_n              in   1      asynchronous              core reset, low active
+West   div_sync               in   1      clk_adp         400 ps    divider sync pulse
+West   rx_in_data             in   256    clk_adp         400 ps    RX flit bus from the adapter
+West   rx_in_ctrl             in   8      clk_adp         400 ps
+West   tx_out_data            out  256    clk_adp         400 ps    TX flit bus to the adapter
+West   tx_out_ctrl            out  8      clk_adp         400 ps
+West   rty_tx_ack_valid       in   1      clk_h           800 ps    TX acknowledge
+West   rty_tx_ack_seq         in   8      clk_h           800 ps
+West   rty_rx_accept_valid    in   1      clk_h           800 ps    RX accept
+West   rty_rx_accept_seq      in   8      clk_h           800 ps
+West   rty_tx_replay_valid    in   1      clk_h           800 ps    TX replay
+West   rty_tx_replay_seq      in   8      clk_h           800 ps
+West   rty_rx_replay_valid    in   1      clk_h           800 ps    RX replay
+West   rty_rx_replay_seq      in   8      clk_h           800 ps
+East   tx_in_data             in   256    clk_adp         400 ps    TX flit bus from the protocol
+                                                                    layer
+East   tx_in_ctrl             in   8      clk_adp         400 ps
+East   rx_out_data            out  256    clk_adp         400 ps    RX flit bus to the protocol layer
+East   rx_out_ctrl            out  8      clk_adp         400 ps
+North  trace_tdata            out  256    clk_q           1.4 ns    AXI4-Stream to the debug hub
+North  trace_tvalid           out  1      clk_q           1.4 ns
+North  trace_tlast            out  1      clk_q           1.4 ns
+North  trace_tready           in   1      clk_q           1.4 ns
+North  pclk                   in   1                                APB clock, 100 MHz
+North  presetn                in   1      asynchronous              APB reset, low active
+North  apb_psel               in   1      pclk            4.0 ns    APB3 slave
+North  apb_penable            in   1      pclk            4.0 ns
+North  apb_pwrite             in   1      pclk            4.0 ns
+North  apb_paddr              in   12     pclk            4.0 ns
+North  apb_pwdata             in   32     pclk            4.0 ns
+North  apb_prdata             out  32     pclk            4.0 ns
+North  apb_pready             out  1      pclk            4.0 ns
+North  apb_pslverr            out  1      pclk            4.0 ns
+North  scan_clk               in   1                                scan shift clock, 100 MHz
+North  scan_mode              in   1      static                    scan mode
+North  scan_en                in   1      scan_clk        4.0 ns    scan shift enable
+North  scan_in                in   8      scan_clk        4.0 ns    chain inputs
+North  scan_out               out  8      scan_clk        4.0 ns    chain outputs
+=====  =====================  ===  =====  ==============  ========  =================================
+
+The scan port budgets apply in the shift mode only. The south edge has no pins. scan_out is tied to 0
+in the RTL and driven by the chains once they are stitched after placement.
+
+----------
+2 Flit bus
+----------
+
+2.1 Beats and flits
+===================
+
+Byte k of a 256-bit beat is data[8k+7:8k]. ctrl[0] marks a valid beat and ctrl[1] the first beat of
+a flit. ctrl[7:2] pass through and are not read. A flit is eight valid beats on consecutive clk_adp
+cycles, the first with ctrl[1] high and the other seven with ctrl[1] low. Byte 0 of the first beat is
+the flit's 8-bit sequence number in both directions, and the adapter numbers flits consecutively
+modulo 256.
+
+Flit byte n lies in beat n/32 (integer division) at byte n mod 32. Slot s (0 to 15) is flit bytes 16s
+to 16s+15, which lie in beat s/2 from byte 16(s mod 2). The slot's header is its bytes 0 to 7 read as
+a 64-bit little-endian value, so header[7:0] is slot byte 0.
+
+2.2 Pass-through
+================
+
+A beat sampled on rx_in at clk_adp edge n is driven on rx_out in the cycle that starts at edge n+1,
+and the same holds from tx_in to tx_out. The latency is two clk_adp cycles in every state. The data
+bits always pass. A beat's ctrl bits pass if the core is out of reset at the edge that samples the
+beat and at the next edge, and are driven as 0 otherwise, so no valid beat crosses the block while
+the core is in reset. After a core reset the first beat that passes with its ctrl bits is the one
+sampled at edge E+1, where E is the edge at which the core leaves reset (Kington-FTR specification,
+section 4.2). Whether beats sampled at the first two clk_adp edges after rst_adp_n falls still pass
+with their ctrl bits is free.
+
+2.3 Tap cycle
+=============
+
+Each mirror takes its beats from a tap register loaded from the pass-through. An RX beat is in the tap
+register in the cycle in which it is driven on rx_out. A TX beat is in the tap register in the cycle
+after the one in which it is driven on tx_out. This cycle is called the beat's tap cycle, and the
+rules in section 3 refer to it. The mirrors see exactly the beats that the pass-through forwards with
+their ctrl bits.
+
+-----------------------------
+3 Mirror and retry controller
+-----------------------------
+
+3.1 Retry inputs
+================
+
+Each rty_*_valid is a one-cycle clk_h pulse with its sequence number, and a valid that is high at two
+successive clk_h edges is two inputs. An input sampled at clk_h edge e acts in the mirror at clk_adp
+edge e+1, together with the beat whose tap cycle starts at edge e. Within that edge the order is
+fixed: the acknowledge or accept first, then the replay, then the beat. Retry inputs sampled while
+the core is in reset are ignored, and the first input that acts is the one sampled at edge E+2.
+
+3.2 Capture
+===========
+
+Each mirror has 16 entries used as a circular buffer, with a write pointer (the next entry to capture
+into) and a read pointer (the oldest entry in use). An entry is FREE, CAPTURING (at most one),
+OUTSTANDING (captured, not yet acknowledged or accepted), RELEASED (waiting to be read out) or
+READING. Capture handles one beat per tap cycle as follows:
+
+1. A beat with ctrl[0] and ctrl[1] high starts a flit, whose sequence number S is byte 0 of that
+   beat.
+2. RX only. The mirror keeps an expected number X, which is unknown after a core reset. If X is known
+   and S differs from it, the flit is superseded. It is not written, RX_SUPERSEDED counts once, and
+   its remaining beats are skipped. Otherwise X becomes S+1 (modulo 256) at the first beat.
+3. If the flit is to be written and the entry at the write pointer is FREE, that entry becomes
+   CAPTURING and stores S and the capture timestamp, which is the timestamp in the first beat's tap
+   cycle. Otherwise the flit overflows (section 3.4).
+4. At the eighth beat the entry becomes OUTSTANDING, the write pointer advances and CAPTURED counts.
+
+After an RX error the adapter still forwards the flits already in flight, ahead of the retransmitted
+copies. They differ from X and are superseded by rule 2. TX flits are captured whatever their
+numbers. The release rules assume that no two outstanding TX entries hold the same number, which is
+true while the adapter numbers its flits consecutively, and the outcome otherwise is not specified.
+
+3.3 First flit after reset
+==========================
+
+A core reset returns every entry to FREE and makes X unknown, so the first RX flit after the reset
+sets X whatever its number. A flit whose first beat arrives before the core leaves reset is not
+captured. Its beats that pass after the release are forwarded with their ctrl bits and count as one
+misframing run (section 3.5, case c).
+
+3.4 Overflow
+============
+
+A flit that is to be written when the entry at the write pointer is not FREE (all 16 entries in use)
+is not written. OVERFLOWED counts once at its first beat and its remaining beats are skipped. On RX,
+X still advances to S+1.
+
+3.5 Misframing
+==============
+
+Three cases are misframing:
+
+a. A cycle without a valid beat before the eighth beat of a flit that is being captured or skipped.
+b. A beat with ctrl[1] high before the eighth beat of such a flit. The new beat starts a new flit in
+   the same cycle.
+c. A valid beat with ctrl[1] low outside a flit.
+
+In cases a and b a flit that is being captured is dropped. Its entry returns to FREE, the write
+pointer stays where it is, MISFRAMED counts once, and on RX X is restored to the dropped flit's S. A
+superseded or overflowed flit that is being skipped counts MISFRAMED in the same way, and X is not
+restored. In case c the beat is ignored, and MISFRAMED counts once for each run of such beats on
+consecutive cycles. A flit with a gap therefore counts twice if more of its beats follow the gap,
+once for the gap and once for the run.
+
+The remaining beats of a flit whose capture was aborted by an RX replay (section 3.7) are skipped
+without any count. That skip ends at the flit's eighth beat, or earlier at a gap or a new first beat.
+
+3.6 Release
+===========
+
+An acknowledge (TX) or accept (RX) with number S releases the OUTSTANDING entry that holds S and every
+older OUTSTANDING entry, which become RELEASED. If no OUTSTANDING entry holds S, nothing is released
+and TX_ACK_OOW or RX_ACCEPT_OOW counts. An input sampled at clk_h edge e can release a flit whose last
+beat has its tap cycle at edge e-1 or earlier. A flit whose last beat has its tap cycle at edge e is
+still CAPTURING, so an input that names it counts as out of window.
+
+3.7 Replays
+===========
+
+A TX replay only counts TX_REPLAYS. The adapter's TX replay buffer lies west of the block, so TX
+retransmissions never cross the tap, and TX entries leave on the cumulative acknowledge.
+
+An RX replay with number S counts RX_REPLAYS and then takes the first of the cases below that
+applies. RELEASED and READING entries are not touched by a replay.
+
+1. S is held by an OUTSTANDING entry or by the CAPTURING entry. At most one entry can match, because
+   the entries hold consecutive numbers. The write pointer moves to that entry, and it and every later
+   OUTSTANDING or CAPTURING entry return to FREE, each counting RX_SUPERSEDED. A capture in progress is
+   aborted. X becomes S.
+2. X is known and S equals X. Nothing changes, and a capture in progress continues.
+3. Otherwise the replay is out of window. RX_REPLAY_OOW counts, every OUTSTANDING and CAPTURING entry
+   returns to FREE with one RX_SUPERSEDED each, a capture in progress is aborted, and X becomes S.
+
+Note that a replay of a flit that overflowed is out of window, because that flit holds no entry and X
+has moved past it. It therefore also drops the entries that are still waiting for their accept.
+
+3.8 Read-out
+============
+
+Released entries are read in order from the read pointer. The eight beats of a flit are read at eight
+consecutive clk_adp edges, the first of which is also a clk_h edge. DELIVERED counts once per flit,
+and the entry becomes FREE after its last beat has been read. Flits released back to back are read
+without a gap, so the read port keeps up with line rate.
+
+With the read port idle, the macros are clocked with the first beat's address at clk_adp edge e+4 at
+the latest, where e is the clk_h edge that samples the acknowledge or accept at the port. The first
+beat's data is then valid within five clk_adp cycles of edge e. The testbench checks this count at the
+mirror's macro read port.
+
+Read-out is never stopped by the trace port. The slots then go through the filter and the record
+merge (Kington-FTR specification, sections 2 and 5).
+
+------------
+4 Trace port
+------------
+
+4.1 AXI4-Stream
+===============
+
+The trace port carries one record per beat on trace_tdata, and trace_tlast is high with every valid
+beat, so each record is a packet of one beat. There is no tkeep, tstrb, tid, tdest or tuser. A
+transfer takes place at a clk_q rising edge at which trace_tvalid and trace_tready are both high.
+trace_tvalid stays high until that transfer, and trace_tdata stays stable while trace_tvalid is high
+and trace_tready low. The one exception is the core reset, which drops trace_tvalid without a transfer
+and keeps it low until the core has left reset. While trace_tready is low the trace FIFO fills and
+then drops hits with markers.
+
+4.2 Record format
+=================
+
+A record holds one slot that hit at least one rule. Its fields are listed below. Multi-byte fields are
+little endian, with bit 0 of each field at the lowest bit number.
+
+============================  ==========================================================================
+Bits                          Field
+============================  ==========================================================================
+127:0                         slot bytes 0 to 15, byte 0 in bits 7:0
+175:128                       capture timestamp of the flit (clk_adp cycles since the core left reset)
+183:176                       sequence number of the flit
+187:184                       slot index, 0 to 15
+188                           direction, 0 for RX and 1 for TX
+189                           marker flag, 0
+191:190                       0
+192+RULES-1:192               hit vector, bit 192+r for rule r
+255:192+RULES                 0
+============================  ==========================================================================
+
+4.3 Marker format
+=================
+
+A marker reports hits that were dropped (Kington-FTR specification, section 5.4). Its fields are
+listed below.
+
+============================  ==========================================================================
+Bits                          Field
+============================  ==========================================================================
+31:0                          hits dropped since the previous marker, saturating at 0xFFFFFFFF
+127:32                        0
+175:128                       timestamp at the clk_adp edge that writes the marker into the trace FIFO
+188:176                       0
+189                           marker flag, 1
+255:190                       0
+============================  ==========================================================================
+
+-------
+5 APB
+-------
+
+5.1 Transfers and errors
+========================
+
+The APB port is an APB3 slave on pclk. apb_paddr is a byte address, and bits 1:0 are ignored. Reads
+and writes complete with no wait state, except writes to COMMIT and SNAPSHOT, which hold apb_pready
+low until their handshake has been acknowledged. apb_prdata and apb_pslverr are valid only in the
+cycle in which apb_pready is high, and their values at other times are free.
+
+apb_pslverr is high for an access to an unmapped offset, which reads 0 and ignores a write. It is also
+high for a SNAPSHOT write during which the core was in reset (section 5.5). Writes to read-only
+registers are ignored and end with OKAY, and reads of write-only registers return 0 with OKAY.
+
+5.2 Register map
+================
+
+The registers are listed below with their offsets in hex. Every register is 32 bits wide, and bits
+that a register does not use read 0 and ignore writes. RO snap marks a read-only copy of a counter
+taken by SNAPSHOT.
+
+====================  ====================  =======  ===========  =========================================
+Offset                Name                  Access   Reset        Content
+====================  ====================  =======  ===========  =========================================
+000                   ID                    RO       0x4B465452   block identifier
+004                   PARAM                 RO       RULES        [7:0] RULES
+008                   CTRL                  RW       0            recording enables, master copy
+00C                   STATUS                RO       see 5.3      reset and handshake state
+010                   COMMIT                WO                    any write loads the active rules
+014                   SNAPSHOT              WO                    any write takes a snapshot
+040                   RX_CAPTURED           RO snap  0
+044                   RX_DELIVERED          RO snap  0
+048                   RX_SUPERSEDED         RO snap  0
+04C                   RX_OVERFLOWED         RO snap  0
+050                   RX_MISFRAMED          RO snap  0
+054                   RX_REPLAYS            RO snap  0
+058                   RX_REPLAY_OOW         RO snap  0
+05C                   RX_ACCEPT_OOW         RO snap  0
+060                   TX_CAPTURED           RO snap  0
+064                   TX_DELIVERED          RO snap  0
+068                   TX_OVERFLOWED         RO snap  0
+06C                   TX_MISFRAMED          RO snap  0
+070                   TX_REPLAYS            RO snap  0
+074                   TX_ACK_OOW            RO snap  0
+080                   REC_WRITTEN           RO snap  0
+084                   REC_DROPPED           RO snap  0
+088                   MARKERS               RO snap  0
+08C                   CORE_STATUS           RO snap  0            [0] DIV_SYNC_ERR
+0C0 + 4r              RULE_HITS[r]          RO snap  0
+100 + 20h r           RULE_MATCH_LO[r]      RW       0            MATCH[31:0]
+104 + 20h r           RULE_MATCH_HI[r]      RW       0            MATCH[63:32]
+108 + 20h r           RULE_MASK_LO[r]       RW       0            MASK[31:0]
+10C + 20h r           RULE_MASK_HI[r]       RW       0            MASK[63:32]
+110 + 20h r           RULE_CFG[r]           RW       0            rule configuration
+====================  ====================  =======  ===========  =========================================
+
+Every offset that is not listed is unmapped, and so are the offsets of rules r of RULES and above. For
+RULES = 8 the rule registers end at 190h and RULE_HITS ends at 0DCh.
+
+5.3 Register fields
+===================
+
+The fields of CTRL, STATUS, RULE_CFG and CORE_STATUS are listed below.
+
+==============  =====  ================  ==================================================================
+Register        Bit    Field             Meaning
+==============  =====  ================  ==================================================================
+CTRL            0      REC_EN_RX         record RX slots, active after COMMIT
+CTRL            1      REC_EN_TX         record TX slots, active after COMMIT
+STATUS          0      CORE_RESET        core reset state through a two-flop synchronizer on pclk
+STATUS          1      COMMIT_BUSY       COMMIT handshake not yet back to idle
+STATUS          2      SNAPSHOT_BUSY     SNAPSHOT handshake not yet back to idle
+RULE_CFG[r]     0      EN                rule r enabled
+RULE_CFG[r]     1      RX                rule r applies to RX slots
+RULE_CFG[r]     2      TX                rule r applies to TX slots
+CORE_STATUS     0      DIV_SYNC_ERR      a div_sync out of phase arrived after the core left reset
+==============  =====  ================  ==================================================================
+
+CORE_RESET is high from the fall of rst_adp_n until the core leaves reset at edge E, delayed by the
+synchronizer. After presetn it reads the core's state from the third pclk cycle on. COMMIT_BUSY and
+SNAPSHOT_BUSY read 0 after presetn.
+
+5.4 Rules and COMMIT
+====================
+
+Rule r (0 to RULES-1) has a 64-bit MATCH, a 64-bit MASK and the configuration bits EN, RX and TX. A
+slot hits rule r when all of the following hold:
+
+* EN of rule r is 1.
+* RX of rule r is 1 for an RX slot, or TX of rule r is 1 for a TX slot.
+* REC_EN_RX is 1 for an RX slot, or REC_EN_TX is 1 for a TX slot.
+* (header XOR MATCH) AND MASK is 0.
+
+A slot that hits at least one rule is a candidate and becomes a record, or a dropped hit. Its hit
+vector has one bit per rule. A MASK of 0 therefore makes the rule hit every slot of the enabled
+directions.
+
+APB writes go to the master copy on pclk. A write to COMMIT copies all master rules and CTRL into the
+active copy on clk_h through a four-phase handshake with two-flop synchronizers, while the master copy
+is held stable. The active copy changes at one clk_h edge, so every slot is judged wholly by the old
+rules or wholly by the new ones. In each direction the change is monotonic, which means that once a
+slot has been judged by the new rules every later slot of that direction is too. A slot of a flit
+that is released after the COMMIT access has completed is judged by the new rules. For the slots of
+flits released earlier, which copy applies is free.
+
+5.5 Counters and SNAPSHOT
+=========================
+
+The counters are 32 bits wide and wrap. They live in their core clock domains and are cleared by the
+core reset. What each counter counts is listed below.
+
+==================  =============================================================================
+Counter             Event
+==================  =============================================================================
+RX_CAPTURED         RX flit written into the mirror, at its eighth beat
+RX_DELIVERED        RX flit read out of the mirror
+RX_SUPERSEDED       RX flit not written because S differed from X, and RX entry dropped by a replay
+RX_OVERFLOWED       RX flit not written because no entry was free
+RX_MISFRAMED        RX misframing, cases a, b and c of section 3.5
+RX_REPLAYS          RX replay input
+RX_REPLAY_OOW       RX replay out of window
+RX_ACCEPT_OOW       RX accept that matched no OUTSTANDING entry
+TX_CAPTURED         TX flit written into the mirror, at its eighth beat
+TX_DELIVERED        TX flit read out of the mirror
+TX_OVERFLOWED       TX flit not written because no entry was free
+TX_MISFRAMED        TX misframing, cases a, b and c of section 3.5
+TX_REPLAYS          TX replay input
+TX_ACK_OOW          TX acknowledge that matched no OUTSTANDING entry
+REC_WRITTEN         record written into the trace FIFO (markers are not counted)
+REC_DROPPED         hit dropped, in a frame with more than four hits or in drop mode
+MARKERS             marker written into the trace FIFO
+RULE_HITS[r]        slot that hit rule r, whether its record was written or dropped
+==================  =============================================================================
+
+The counters are read through snapshot registers on clk_h in the APB reset domain. A write to
+SNAPSHOT copies every counter and CORE_STATUS into them at one clk_h edge between the start and the
+end of the access, so a snapshot is consistent across the clock domains. A read returns the last
+snapshot, or 0 after presetn. A counter can lag an event at the ports by some cycles, but 256 clk_adp
+cycles after the last beat at the flit ports and the last retry input every counter holds its final
+value.
+
+A SNAPSHOT write ends with apb_pslverr high if STATUS.CORE_RESET is high in any pclk cycle of the
+access, from its setup phase to its last cycle. The snapshot registers may or may not have been
+updated in that case, and their values are not specified until a SNAPSHOT ends with OKAY. Because of
+the synchronizer, the outcome is fixed in two cases:
+
+* A SNAPSHOT that starts at least three pclk cycles after rst_adp_n falls and before the core leaves
+  reset ends with PSLVERR.
+* A SNAPSHOT that starts at least three pclk cycles after the core has left reset, with rst_adp_n high
+  until it ends, ends with OKAY.
+
+In any other case either outcome is allowed.
+
+---------------------
+6 Ports during resets
+---------------------
+
+No port accepts a transfer while the logic behind it is in reset. The behaviour of each port group
+during each reset is listed below.
+
+===============  ==========================================  ==========================================
+Ports            During the core reset (rst_adp_n)           During the APB reset (presetn)
+===============  ==========================================  ==========================================
+Flit bus         data passes, ctrl driven as 0, no capture   unaffected
+rty_*            ignored                                     unaffected
+div_sync         loads the divider (section 3.2 of the       unaffected, except that it has no effect
+                 specification)                              while both resets are asserted
+trace_*          trace_tvalid low, trace_tready ignored      unaffected
+apb_*            unaffected, SNAPSHOT ends with PSLVERR      apb_pready low, no access takes effect
+===============  ==========================================  ==========================================
+
+During presetn, and until the pclk synchronizer has released it two pclk edges after presetn is
+sampled high, apb_pready is low. An access in its access phase then waits, and it completes after the
+reset as if it had started then, so a write takes effect on top of the reset values. Whether an access
+that completes in the pclk cycle in which presetn falls takes effect is free. A master may start an
+access in the first pclk cycle after presetn rises, and that access completes normally.
+
+presetn clears the active rules, so slots judged after the clk_h side is cleared hit nothing, while
+records of slots already past the filter still leave the trace port. Which slots around the reset
+still hit is free. A COMMIT or SNAPSHOT handshake in progress is abandoned on both sides.
+
+A core reset does not affect APB accesses other than SNAPSHOT. A COMMIT during a core reset completes
+normally, because the active rules and the core side of the handshake belong to the APB reset domain.
+
+----------------------
+7 Requests that meet
+----------------------
+
+The cases in which requests meet on one address or resource, and their outcomes, are listed below.
+
+==========================================  ============================================================
+Requests                                    Outcome
+==========================================  ============================================================
+Acknowledge and replay at one clk_h edge    The acknowledge or accept acts first, then the replay
+                                            (section 3.1).
+Replay and first beat in one tap cycle      The replay acts first, and the beat is judged against the
+                                            new X.
+RX replay during a capture                  Decided by section 3.7. A match of the CAPTURING entry or an
+                                            out-of-window replay aborts the capture, and S equal to X
+                                            lets it continue.
+Accept naming the flit being captured       Counted as out of window, nothing released (section 3.6).
+Flit with all 16 entries in use             Overflow (section 3.4).
+Several released flits, one read port       Read in release order, back to back.
+More than four hits in one frame            Hits after the fourth in delivered order are dropped and
+                                            counted (specification, section 5.2).
+Hit with 127 FIFO entries occupied          Drop mode (specification, section 5.3).
+Pending marker, frame with four hits        The marker waits for a frame with a free write slot
+                                            (specification, section 5.4).
+COMMIT during traffic                       Monotonic change at one clk_h edge (section 5.4).
+COMMIT and SNAPSHOT, or two of either       They never overlap. Each write holds the bus until its
+                                            handshake is acknowledged, and a COMMIT or SNAPSHOT write
+                                            that finds either handshake not yet idle waits with
+                                            apb_pready low until both are idle.
+APB access during or across presetn         Waits and completes after the reset (section 6).
+APB access across a core reset              Unaffected, except SNAPSHOT (section 5.5).
+div_sync while the core waits               Loads the divider and moves edge E (specification,
+                                            section 4.2).
+div_sync after the core has left reset      No effect. Out of phase it sets DIV_SYNC_ERR (specification,
+                                            section 3.2).
+Core reset while trace_tvalid waits         trace_tvalid falls without a transfer (section 4.1).
+==========================================  ============================================================
