@@ -1,0 +1,136 @@
+# ------------------------------------------------------------------------------
+# settings.tcl    Layout settings of flit_tracer by flow stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Design and inputs
+# ------------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design_name    flit_tracer
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set netlist_file   [setting_from_env NETLIST build/synth/flit_tracer.v]
+set sdc_file       [setting_from_env FLOW_SDC constraints/flow.sdc]
+set layout_dir     [setting_from_env LAYOUT_DIR build/layout]
+set thread_count   [setting_from_env THREADS 8]
+
+# LVT first: it names the taps, fillers and hold buffers
+set vt_tags        {L SL}
+set vt_libraries   {L LVT SL SLVT}
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master   fakeregfile_128x64
+set macro_lef      $platform_dir/lef/$macro_master.lef
+set macro_lib      $platform_dir/lib/NLDM/$macro_master.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name            asap7sc7p5t
+set target_utilization   0.53
+set utilization_band     {0.51 0.57}
+set core_margin          2.16
+
+# One row of macros along the south edge, pins of each pair facing a shared
+# channel. The instance patterns pick the macro groups from west to east.
+set macro_groups {
+    rx_mirror   *u_rx_mirror*
+    tx_mirror   *u_tx_mirror*
+    trace_fifo  *u_trace_fifo*
+}
+set macro_orients        {MY R0}
+set macro_channel        4.0
+set macro_halo_y         0.54
+set buffer_band_height   4.05
+set buffer_band_density  30
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layers_side      {M4 M6}
+set pin_layers_north     {M5 M7}
+set flit_band_height     48.0
+set control_band_height  16.0
+set west_flit_pins       {rx_in_* tx_out_*}
+set west_control_pins    {rty_* div_sync rst_adp_n}
+set west_clock_pin       clk_adp
+set east_flit_pins       {tx_in_* rx_out_*}
+set north_apb_pins       {apb_* pclk presetn}
+set north_scan_pins      {scan_*}
+set north_trace_pins     {trace_*}
+
+# ------------------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------------------
+
+set tap_distance         25
+set rail_width           0.018
+set m5_strap             {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m6_strap             {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap             {width 0.288 spacing 5.112 pitch 10.8 offset 2.0}
+set m8_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 2.0}
+set m9_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 1.688}
+set macro_m5_strap       {width 0.12  spacing 0.96  pitch 2.16 offset 1.5}
+set m6_m7_cut_pitch      {0.34 0.08}
+set m8_m9_cut_pitch      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains per clock domain, in scan_in order
+set scan_chains {
+    clk_adp  3
+    clk_h    3
+    clk_q    1
+    pclk     1
+}
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_clock_pattern   scan_clk*
+set reset_sync_pattern   {*u_reset_control*}
+set serpentine_band      5.4
+
+# Clocks that share no phase: a flop fed from the other group is a
+# synchronizer's first stage and must not end a chain
+set clock_groups {
+    {clk_adp clk_h clk_q}
+    {pclk}
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+set min_routing_layer    M2
+set max_routing_layer    M7
+set min_clock_layer      M4
+set place_density        0.62
+set place_seed           1
+
+# ------------------------------------------------------------------------------
+# Clock tree trial
+# ------------------------------------------------------------------------------
+
+set cts_buffers          {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer      BUFx16f_ASAP7_75t_SL
+set cts_wire_layer       M5
+set cts_max_skew         60
+set insertion_limits     {clk_adp 350 clk_h 420 clk_q 420}
+set crossing_limit       80
