@@ -47,12 +47,12 @@ pulse must align the dividers of the retry controller and the debug hub, under t
 Kington-FTR specification, section 3.2. The first common rising edge of clk_h and clk_q is then the
 fourth clk_adp rising edge after the edge that samples the pulse, in all three dividers.
 
-After every core reset one div_sync must arrive no earlier than the third clk_adp rising edge at
-which rst_adp_n is high (edge R+2 in the specification, section 4.2). The block stays in reset until
-it does. Meanwhile no valid beat crosses it and STATUS.CORE_RESET reads 1. A pulse that arrives
-earlier loads the divider but does not end the wait. Further pulses during the wait move the release,
-so one pulse is enough. After the release every div_sync must be in phase. One out of phase is ignored
-and sets DIV_SYNC_ERR in CORE_STATUS.
+After every core reset one div_sync must be sampled at or after the first clk_adp rising edge at which
+rst_adp_n is high (edge R in the Kington-FTR specification, section 4.2). The block stays in reset
+until it is. Meanwhile no valid beat crosses it and STATUS.CORE_RESET reads 1. A pulse sampled more
+than one edge earlier loads the divider but does not end the wait. Further pulses during the wait move
+the release, so one pulse is enough. After the release every div_sync must be in phase. One out of
+phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
 
 --------
 4 Resets

@@ -99,7 +99,7 @@ with their ctrl bits is free.
 Each mirror takes its beats from a tap register loaded from the pass-through. An RX beat is in the tap
 register in the cycle in which it is driven on rx_out. A TX beat is in the tap register in the cycle
 after the one in which it is driven on tx_out. This cycle is called the beat's tap cycle, and the
-rules in section 3 refer to it. The mirrors see exactly the beats that the pass-through forwards with
+rules in section 3 refer to it. The mirrors see the same beats that the pass-through forwards with
 their ctrl bits.
 
 -----------------------------
@@ -205,18 +205,21 @@ has moved past it. It therefore also drops the entries that are still waiting fo
 3.8 Read-out
 ============
 
-Released entries are read in order from the read pointer. The eight beats of a flit are read at eight
-consecutive clk_adp edges, the first of which is also a clk_h edge. DELIVERED counts once per flit,
-and the entry becomes FREE after its last beat has been read. Flits released back to back are read
-without a gap, so the read port keeps up with line rate.
+Released entries are read in order from the read pointer. The eight read addresses of a flit are
+presented on eight consecutive clk_adp cycles, the first of which starts at a clk_h edge, and the
+macros are clocked with each address at the end of its cycle. Even beats therefore come out in cycles
+of phase 0 or 2 and odd beats in cycles of phase 1 or 3, as the gearbox pairs them. DELIVERED counts
+once per flit, and the entry becomes FREE after its last beat has been read. Flits released back to
+back are read without a gap, so the read port keeps up with line rate.
 
-With the read port idle, the macros are clocked with the first beat's address at clk_adp edge e+4 at
-the latest, where e is the clk_h edge that samples the acknowledge or accept at the port. The first
-beat's data is then valid within five clk_adp cycles of edge e. The testbench checks this count at the
-mirror's macro read port.
+With the read port idle, the first beat's address is presented at clk_h edge e+2 at the latest, where
+e is the clk_h edge that samples the acknowledge or accept at the port. The macros are clocked with it
+at edge e+3, and the first beat's data is valid in the cycle that starts there, the fourth after e.
+This meets the limit of five clk_adp cycles from the acknowledge to the first beat. The testbench
+checks the count at the mirror's macro read port.
 
-Read-out is never stopped by the trace port. The slots then go through the filter and the record
-merge (Kington-FTR specification, sections 2 and 5).
+Back pressure at the trace port does not stop the read-out. The slots then go through the filter and
+the record merge (Kington-FTR specification, sections 2 and 5).
 
 ------------
 4 Trace port
@@ -481,7 +484,7 @@ Hit with 127 FIFO entries occupied          Drop mode (specification, section 5.
 Pending marker, frame with four hits        The marker waits for a frame with a free write slot
                                             (specification, section 5.4).
 COMMIT during traffic                       Monotonic change at one clk_h edge (section 5.4).
-COMMIT and SNAPSHOT, or two of either       They never overlap. Each write holds the bus until its
+COMMIT and SNAPSHOT, or two of either       They cannot overlap. Each write holds the bus until its
                                             handshake is acknowledged, and a COMMIT or SNAPSHOT write
                                             that finds either handshake not yet idle waits with
                                             apb_pready low until both are idle.
