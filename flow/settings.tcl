@@ -13,33 +13,35 @@ proc setting_from_env {name default} {
     return $default
 }
 
-set design_name    flit_tracer
-set platform_dir   $::env(FLOW_HOME)/platforms/asap7
-set netlist_file   [setting_from_env NETLIST build/synth/flit_tracer.v]
-set sdc_file       [setting_from_env FLOW_SDC constraints/flow.sdc]
-set layout_dir     [setting_from_env LAYOUT_DIR build/layout]
-set thread_count   [setting_from_env THREADS 8]
+set design_name          flit_tracer
+set platform_dir         $::env(FLOW_HOME)/platforms/asap7
+set netlist_file         [setting_from_env NETLIST build/synth/flit_tracer.v]
+set sdc_file             [setting_from_env FLOW_SDC constraints/flow.sdc]
+set layout_dir           [setting_from_env LAYOUT_DIR build/layout]
+set thread_count         [setting_from_env THREADS 8]
 
 # LVT first: it names the taps, fillers and hold buffers
-set vt_tags        {L SL}
-set vt_libraries   {L LVT SL SLVT}
-set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
-set macro_master   fakeregfile_128x64
-set macro_lef      $platform_dir/lef/$macro_master.lef
-set macro_lib      $platform_dir/lib/NLDM/$macro_master.lib
+set vt_tags              {L SL}
+set vt_libraries         {L LVT SL SLVT}
+set tech_lef             $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master         fakeregfile_128x64
+set macro_lef            $platform_dir/lef/$macro_master.lef
+set macro_lib            $platform_dir/lib/NLDM/$macro_master.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
 set site_name            asap7sc7p5t
+# The core is sized for 53% after the scan swap. Placement repair may add up
+# to seven points before the outline counts as too small.
 set target_utilization   0.53
-set utilization_band     {0.51 0.57}
+set utilization_band     {0.52 0.60}
 set core_margin          2.16
 
 # One row of macros along the south edge, pins of each pair facing a shared
 # channel. The instance patterns pick the macro groups from west to east.
-set macro_groups {
+set macro_groups         {
     rx_mirror   *u_rx_mirror*
     tx_mirror   *u_tx_mirror*
     trace_fifo  *u_trace_fifo*
@@ -88,13 +90,13 @@ set m9_resistance        8.9e-3
 # ------------------------------------------------------------------------------
 
 # Chains per clock domain, in scan_in order
-set scan_chains {
+set scan_chains          {
     clk_adp  3
     clk_h    3
     clk_q    1
     pclk     1
 }
-set scan_flop_map {
+set scan_flop_map        {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
@@ -103,12 +105,12 @@ set scan_enable_port     scan_en
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_clock_pattern   scan_clk*
-set reset_sync_pattern   {*u_reset_control*}
+set reset_sync_pattern   {*sync*.stage_1* *sync*.stage_2*}
 set serpentine_band      5.4
 
 # Clocks that share no phase: a flop fed from the other group is a
 # synchronizer's first stage and must not end a chain
-set clock_groups {
+set clock_groups         {
     {clk_adp clk_h clk_q}
     {pclk}
 }

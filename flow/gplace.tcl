@@ -1,0 +1,250 @@
+# ------------------------------------------------------------------------------
+# gplace.tcl    Global placement and scan chain stitching
+# ------------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+global_placement \
+    -timing_driven \
+    -routability_driven \
+    -density     $place_density \
+    -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------------------
+
+# Nets that carry a functional clock from its source pin or port
+set clock_source_nets [dict create]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[string match $scan_clock_pattern $name]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $source]]
+        dict set clock_source_nets $net $name
+    }
+}
+
+# Walks from a clock pin's net up through buffers, gates and muxes to the
+# nearest functional clock source. A clock gate is followed on CLK only.
+set net_domains [dict create]
+proc clock_domain {net} {
+    global clock_source_nets net_domains
+    if {$net eq "NULL"} {
+        return ""
+    }
+    if {[dict exists $net_domains $net]} {
+        return [dict get $net_domains $net]
+    }
+    set domain ""
+    if {[dict exists $clock_source_nets $net]} {
+        set domain [dict get $clock_source_nets $net]
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal]} {
+                    continue
+                }
+                set pin [[$input getMTerm] getName]
+                if {[string match ICG* [[$inst getMaster] getName]] && $pin ne "CLK"} {
+                    continue
+                }
+                set domain [clock_domain [$input getNet]]
+                if {$domain ne ""} {
+                    break
+                }
+            }
+        }
+    }
+    dict set net_domains $net $domain
+    return $domain
+}
+
+set domain_flops [dict create]
+set flop_domain  [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_domain [[$inst findITerm CLK] getNet]]
+    if {![dict exists $scan_chains $domain]} {
+        error "scan flop [$inst getName] is on clock '$domain', which has no chain"
+    }
+    dict lappend domain_flops $domain $inst
+    dict set flop_domain $inst $domain
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Each domain is cut into vertical strips of equal count, one per chain, and
+# each strip is walked from the north in bands that alternate direction.
+proc serpentine {flops band} {
+    set keyed {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set row [expr {int(-$y / $band)}]
+        set along [expr {($row % 2) ? -$x : $x}]
+        lappend keyed [list $row $along $flop]
+    }
+    set ordered [lsort -real -index 1 $keyed]
+    set ordered [lsort -integer -index 0 $ordered]
+    return [lmap entry $ordered {lindex $entry 2}]
+}
+
+proc x_of {flop} {
+    set box [$flop getBBox]
+    return [expr {[$box xMin] + [$box xMax]}]
+}
+
+# A flop whose data comes, through buffers and inverters only, from a flop of
+# another clock group is the first stage of a synchronizer.
+proc first_sync_stage {flop} {
+    global flop_domain clock_groups
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[dict exists $flop_domain $driver]} {
+            set ours   [dict get $flop_domain $flop]
+            set theirs [dict get $flop_domain $driver]
+            foreach group $clock_groups {
+                if {([lsearch $group $ours] < 0) != ([lsearch $group $theirs] < 0)} {
+                    return 1
+                }
+            }
+            return 0
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
+set chains {}
+dict for {domain count} $scan_chains {
+    set flops [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} [dict get $domain_flops $domain]]
+    set total [llength $flops]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last  [expr {($part + 1) * $total / $count - 1}]
+        set chain [serpentine [lrange $flops $first $last] $serpentine_band]
+        set end [expr {[llength $chain] - 1}]
+        for {set k $end} {$k > 0 && [first_sync_stage [lindex $chain $k]]} {incr k -1} {}
+        if {$k != $end} {
+            set moved [lindex $chain $k]
+            set chain [lreplace $chain $k $k [lindex $chain end]]
+            set chain [lreplace $chain end end $moved]
+            puts "scan: chain [expr {[llength $chains] / 2}] ends on [$moved getName], not on a synchronizer's first stage"
+        }
+        lappend chains $domain $chain
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+# Removes a net that no longer has loads, and its driver if that has no
+# other use, going back up the cone
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return
+            }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_unloaded $input
+        }
+    }
+}
+
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set index 0
+foreach {domain chain} $chains {
+    set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+    foreach flop $chain {
+        [$flop findITerm SE] connect $enable_net
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain_${index}_[$flop getId]"]
+            $output connect $net
+        }
+    }
+
+    # The RTL ties each scan output low; the chain end takes the port over
+    set port [$block findBTerm "$scan_out_port\[$index\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $net
+    if {$tied ne "NULL"} {
+        remove_unloaded $tied
+    }
+
+    puts "scan: chain $index on $domain, [llength $chain] flops"
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach clock {clk_adp clk_h clk_q pclk} {
+    report_checks -path_delay max -to [get_clocks $clock] -format end -group_path_count 1
+}
+report_design_area
+write_stage 2_gplace

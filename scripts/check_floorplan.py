@@ -1,0 +1,458 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_floorplan.py    Placed layout against the floorplan and scan targets
+# ------------------------------------------------------------------------------
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from collections import defaultdict
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def tcl_list(text):
+    """Split a Tcl list into words, keeping braced groups whole."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        if text[index] == "{":
+            depth = 1
+            start = index + 1
+            index += 1
+            while depth:
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                index += 1
+            words.append(text[start:index - 1])
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_settings(path):
+    """Take every top-level 'set NAME VALUE' of a settings file."""
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            settings[match.group(1)] = text[start + 1:end]
+        else:
+            settings[match.group(1)] = text[start:text.index("\n", start)].strip()
+    return settings
+
+
+def read_lef(paths):
+    """Size and pin directions of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+            elif name and words[0] == "CLASS" and not masters[name]["class"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """The parts of a DEF that the checks need, in microns."""
+    text = open(path).read()
+    layout = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {},
+              "routed_layers": defaultdict(set)}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) / units for value in area.groups())
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        layout["rows"].append((x / units, y / units, (x + count * step) / units))
+
+    def section(name):
+        found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return found.group(1).split(";") if found else []
+
+    for statement in section("COMPONENTS"):
+        words = statement.split()
+        if len(words) < 3:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        layout["components"][plain(words[1])] = {
+            "master": words[2],
+            "at": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for statement in section("PINS"):
+        words = statement.split()
+        if len(words) < 2:
+            continue
+        pin = {"net": None, "use": "SIGNAL", "direction": "INPUT", "layers": set(), "at": None}
+        for key, value in re.findall(r"\+ (NET|USE|DIRECTION) (\S+)", statement):
+            pin[key.lower()] = value
+        pin["layers"] = set(re.findall(r"\+ LAYER (\S+)", statement))
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if place:
+            pin["at"] = (int(place.group(2)) / units, int(place.group(3)) / units)
+        layout["pins"][plain(words[1])] = pin
+
+    for statement in section("BLOCKAGES"):
+        if "PLACEMENT" not in statement:
+            continue
+        partial = re.search(r"PARTIAL (\S+)", statement)
+        for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            layout["blockages"].append({
+                "box": tuple(int(value) / units for value in box),
+                "hard": not partial and "SOFT" not in statement,
+            })
+
+    for statement in section("NETS"):
+        words = statement.split()
+        if len(words) < 2:
+            continue
+        name = plain(words[1])
+        members = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        layout["nets"][name] = members
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
+            layout["routed_layers"][layer].add(name)
+    return layout
+
+
+def read_clock_sources(path, scan_pattern):
+    """Functional clocks and the port or pin each is created on."""
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for name in re.findall(r"^source .*?([\w.]+\.sdc)\]?\s*$", text, re.M):
+        text += "\n" + re.sub(r"\\\n", " ", open(os.path.join(os.path.dirname(path), name)).read())
+    sources = {}
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] not in ("create_clock", "create_generated_clock"):
+            continue
+        name = re.search(r"-name\s+(\S+)", line).group(1)
+        target = re.findall(r"\[get_(ports|pins)\s+\{?([^\]\}]+)\}?\]\s*$", line)
+        if fnmatch.fnmatchcase(name, scan_pattern) or not target:
+            continue
+        kind, objects = target[-1]
+        for item in objects.split():
+            sources[(kind, item)] = name
+    return sources
+
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def contains(outer, inner):
+    return (outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6
+            and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6)
+
+
+def outline(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + width, y + height)
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+        return condition
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_utilization(layout, masters, settings, report):
+    margin = float(settings["core_margin"])
+    die = layout["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in layout["components"].values():
+        kind = masters[component["master"]]["class"]
+        if "SPACER" in kind or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        width, height = masters[component["master"]]["size"]
+        used += width * height
+    low, high = (float(value) for value in tcl_list(settings["utilization_band"]))
+    utilization = used / core_area
+    print("utilization: %.1f%% of a %.1f x %.1f um core" % (100 * utilization, core[2] - core[0], core[3] - core[1]))
+    report.check(low <= utilization <= high,
+                 "utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
+    return core
+
+
+def check_macros(layout, masters, settings, core, report):
+    macro = settings["macro_master"]
+    channel = float(settings["macro_channel"])
+    macros = {name: part for name, part in layout["components"].items() if part["master"] == macro}
+    report.check(macros, "no %s in the layout" % macro)
+    boxes = {name: outline(part, masters) for name, part in macros.items()}
+    cells = [outline(part, masters) for part in layout["components"].values()
+             if part["master"] != macro and part["at"] is not None]
+    hard = [blockage["box"] for blockage in layout["blockages"] if blockage["hard"]]
+    print("macros: %d of %s" % (len(macros), macro))
+
+    for name, part in sorted(macros.items()):
+        box = boxes[name]
+        report.check(abs(box[1] - core[1]) < 1e-3, "%s is not in the south row (y %.3f)" % (name, box[1]))
+        report.check(part["orient"] in ("N", "FN"), "%s is turned %s; only R0 and MY keep its M4 pins" % (name, part["orient"]))
+
+        # R0 has its pins on the west edge, MY on the east edge
+        if part["orient"] == "N":
+            lane = (box[0] - channel, box[1], box[0], box[3])
+        else:
+            lane = (box[2], box[1], box[2] + channel, box[3])
+        report.check(contains(core, lane), "%s has no %.1f um channel inside the core on its pin edge" % (name, channel))
+        report.check(not any(overlap(lane, boxes[other]) for other in boxes if other != name),
+                     "another macro lies in the pin channel of %s" % name)
+        report.check(any(contains(block, lane) for block in hard),
+                     "the pin channel of %s has no placement blockage" % name)
+        report.check(not any(overlap(lane, (x0, y, x1, y + 0.27)) for x0, y, x1 in layout["rows"]),
+                     "rows run into the pin channel of %s" % name)
+        report.check(not any(overlap(lane, cell) for cell in cells),
+                     "cells stand in the pin channel of %s" % name)
+
+
+def check_pins(layout, settings, report):
+    sides = {}
+    for key, side in (("west_flit_pins", "west"), ("west_control_pins", "west"), ("west_clock_pin", "west"),
+                      ("east_flit_pins", "east"), ("north_apb_pins", "north"), ("north_scan_pins", "north"),
+                      ("north_trace_pins", "north")):
+        for pattern in tcl_list(settings[key]):
+            sides[pattern] = side
+    layers = {"west": set(tcl_list(settings["pin_layers_side"])),
+              "east": set(tcl_list(settings["pin_layers_side"])),
+              "north": set(tcl_list(settings["pin_layers_north"]))}
+    die = layout["die"]
+    counts = defaultdict(int)
+
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not report.check(pin["at"] is not None, "pin %s is not placed" % name):
+            continue
+        x, y = pin["at"]
+        distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distance, key=distance.get)
+        counts[side] += 1
+        expected = [wanted for pattern, wanted in sides.items() if fnmatch.fnmatchcase(name, pattern)]
+        if not report.check(expected, "pin %s belongs to no edge in the settings" % name):
+            continue
+        report.check(side == expected[0], "pin %s is on the %s edge, not the %s" % (name, side, expected[0]))
+        report.check(pin["layers"] <= layers[expected[0]],
+                     "pin %s is on %s, not on %s" % (name, " ".join(sorted(pin["layers"])), " or ".join(sorted(layers[expected[0]]))))
+    print("pins: " + ", ".join("%d %s" % (counts[side], side) for side in ("west", "east", "north", "south")))
+    report.check(counts["south"] == 0, "%d pins on the south edge" % counts["south"])
+
+
+def check_scan(layout, masters, settings, sdc, report):
+    nets = layout["nets"]
+    components = layout["components"]
+    pin_net = {}
+    port_net = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                pin_net[(inst, pin)] = net
+    for name, pin in layout["pins"].items():
+        if pin["net"]:
+            port_net.setdefault(name, plain(pin["net"]))
+
+    def direction(inst, pin):
+        return masters[components[inst]["master"]]["pins"].get(pin, "INPUT")
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif direction(inst, pin) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    sources = {}
+    for (kind, item), clock in read_clock_sources(sdc, settings["scan_clock_pattern"]).items():
+        if kind == "ports":
+            sources[port_net.get(item)] = clock
+        else:
+            inst, pin = item.rsplit("/", 1)
+            sources[pin_net.get((inst, pin))] = clock
+    sources.pop(None, None)
+
+    cache = {}
+
+    def domain(net, depth=0):
+        if net in cache:
+            return cache[net]
+        found = sources.get(net, "")
+        source = driver(net)
+        if not found and source and source[0] != "PIN" and depth < 64:
+            inst = source[0]
+            master = components[inst]["master"]
+            for pin, way in masters[master]["pins"].items():
+                if way != "INPUT" or (master.startswith("ICG") and pin != "CLK"):
+                    continue
+                found = domain(pin_net.get((inst, pin)), depth + 1)
+                if found:
+                    break
+        cache[net] = found
+        return found
+
+    scan_flops = [name for name, part in components.items() if part["master"].startswith("SDFH")]
+    plan = tcl_list(settings["scan_chains"])
+    planned = []
+    for clock, count in zip(plan[0::2], plan[1::2]):
+        planned += [clock] * int(count)
+    groups = [set(tcl_list(group)) for group in tcl_list(settings["clock_groups"])]
+
+    def group_of(clock):
+        return next((index for index, group in enumerate(groups) if clock in group), None)
+
+    def first_sync_stage(flop):
+        net = pin_net.get((flop, "D"))
+        for _ in range(8):
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN":
+                return False
+            inst = source[0]
+            if inst in stitched_domain:
+                return group_of(stitched_domain[inst]) != group_of(stitched_domain[flop])
+            inputs = [pin for pin, way in masters[components[inst]["master"]]["pins"].items()
+                      if way == "INPUT" and (inst, pin) in pin_net]
+            if len(inputs) != 1:
+                return False
+            net = pin_net[(inst, inputs[0])]
+        return False
+
+    enable = port_net.get(settings["scan_enable_port"])
+    chained = set()
+    stitched_domain = {flop: domain(pin_net.get((flop, "CLK"))) for flop in scan_flops}
+    chains = []
+    index = 0
+    while "%s[%d]" % (settings["scan_in_port"], index) in layout["pins"]:
+        net = port_net.get("%s[%d]" % (settings["scan_in_port"], index))
+        end = port_net.get("%s[%d]" % (settings["scan_out_port"], index))
+        chain = []
+        while net is not None and net != end:
+            loads = [inst for inst, pin in nets.get(net, []) if pin == "SI" and inst in stitched_domain]
+            if len(loads) != 1 or loads[0] in chained:
+                break
+            chain.append(loads[0])
+            chained.add(loads[0])
+            net = pin_net.get((loads[0], "QN"))
+        complete = net is not None and net == end and chain
+        chains.append(chain)
+        clocks = sorted({stitched_domain[flop] for flop in chain})
+        print("scan: chain %d, %d flops on %s" % (index, len(chain), " ".join(clocks) or "none"))
+        if report.check(complete, "chain %d does not run from %s[%d] to %s[%d]"
+                        % (index, settings["scan_in_port"], index, settings["scan_out_port"], index)):
+            report.check(len(clocks) == 1, "chain %d mixes clocks %s" % (index, " ".join(clocks)))
+            wanted = planned[index] if index < len(planned) else None
+            report.check(clocks == [wanted], "chain %d is on %s, the plan puts it on %s" % (index, " ".join(clocks), wanted))
+            report.check(not first_sync_stage(chain[-1]), "chain %d ends on %s, a synchronizer's first stage" % (index, chain[-1]))
+        index += 1
+
+    report.check(len(chains) == len(planned), "%d chains, the plan has %d" % (len(chains), len(planned)))
+    loose = [flop for flop in scan_flops if flop not in chained]
+    report.check(not loose, "%d scan flops in no chain, such as %s" % (len(loose), loose[0] if loose else ""))
+    unenabled = [flop for flop in scan_flops if pin_net.get((flop, "SE")) != enable or enable is None]
+    report.check(not unenabled, "%d scan flops without %s on SE, such as %s"
+                 % (len(unenabled), settings["scan_enable_port"], unenabled[0] if unenabled else ""))
+
+
+def check_layers(layout, settings, report):
+    order = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+    top = settings["max_routing_layer"]
+    limit = order.index("M7")
+    report.check(top in order and order.index(top) <= limit, "signal routing reaches %s in the settings" % top)
+    for layer in order[limit + 1:]:
+        report.check(not layout["routed_layers"].get(layer), "signal wires on %s" % layer)
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        report.check(all(layer in order[:limit + 1] for layer in pin["layers"]), "pin %s lies above M7" % name)
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--sdc", default="constraints/flow.sdc")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    options = parser.parse_args()
+
+    settings = read_settings(options.settings)
+    lefs = [os.path.join(options.platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % tag)
+            for tag in tcl_list(settings["vt_tags"])]
+    lefs.append(os.path.join(options.platform, "lef/%s.lef" % settings["macro_master"]))
+    masters = read_lef(lefs)
+    layout = read_def(options.def_file)
+
+    report = Report()
+    core = check_utilization(layout, masters, settings, report)
+    check_macros(layout, masters, settings, core, report)
+    check_pins(layout, settings, report)
+    check_scan(layout, masters, settings, options.sdc, report)
+    check_layers(layout, settings, report)
+
+    for failure in report.failures:
+        print("FAIL " + failure)
+    print("check_floorplan: %s, %d checks passed, %d failed"
+          % ("FAIL" if report.failures else "PASS", report.passed, len(report.failures)))
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
