@@ -10,10 +10,11 @@ Kington-FTR design review
 1 First review
 ---------------
 
-The plan was reviewed before any design work by reviewers who had no part in it and who worked
-concrete cases through it. Each finding below comes with its failing case, and the plan was corrected
-for all of them. The covering tests are testbench runs selected with +test=NAME, and the other entries
-are flow and sign-off runs. Nothing has been run yet, so every status reads "to be run".
+The design plan, which became the Kington-FTR specification, was reviewed before any design work by
+reviewers who had no part in it and who worked concrete cases through it. Each finding below comes
+with its failing case, and the plan was corrected for all of them. The covering tests are testbench
+runs selected with +test=NAME, and the other entries are flow and sign-off runs. Nothing has been run
+yet, so every status reads "to be run".
 
 ====  ==================================  ========  ==================================  ====================  ==========
 ID    Failing case                        Severity  Fix or decision                     Covered by            Status

@@ -179,8 +179,8 @@ without any count. That skip ends at the flit's eighth beat, or earlier at a gap
 An acknowledge (TX) or accept (RX) with number S releases the OUTSTANDING entry that holds S and every
 older OUTSTANDING entry, which become RELEASED. If no OUTSTANDING entry holds S, nothing is released
 and TX_ACK_OOW or RX_ACCEPT_OOW counts. An input sampled at clk_h edge e can release a flit whose last
-beat has its tap cycle at edge e-1 or earlier. A flit whose last beat has its tap cycle at edge e is
-still CAPTURING, so an input that names it counts as out of window.
+beat's tap cycle starts at edge e-1 or earlier. A flit whose last beat's tap cycle starts at edge e
+is still CAPTURING, so an input that names it counts as out of window.
 
 3.7 Replays
 ===========
