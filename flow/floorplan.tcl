@@ -194,9 +194,6 @@ foreach row [$block getRows] {
 }
 create_blockage -region [list $core_llx $core_lly $core_urx $stripe_top]
 
-# Keep the band above the macros sparse for hold buffers and ties
-create_blockage -region [list $core_llx $stripe_top $core_urx $band_top] -max_density $buffer_band_density
-
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

@@ -14,11 +14,23 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# The band of rows above the macros is kept sparse for the hold buffers and
+# ties that come later. The blockage lasts for global placement only, since
+# check_placement refuses the taps under it.
+set band_low  [microns [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]]
+set band_high [expr {$band_low + $buffer_band_height}]
+set core      [$block getCoreArea]
+set band [create_blockage \
+    -region [list [microns [$core xMin]] $band_low [microns [$core xMax]] $band_high] \
+    -max_density $buffer_band_density]
+
 global_placement \
     -timing_driven \
     -routability_driven \
     -density     $place_density \
     -random_seed $place_seed
+
+odb::dbBlockage_destroy $band
 
 # ------------------------------------------------------------------------------
 # Clock domains
