@@ -12,7 +12,7 @@ read_physical_libraries
 read_libraries
 read_verilog $netlist_file
 link_design $design_name
-read_sdc $sdc_file
+read_constraints
 set_wire_values
 
 set db    [ord::get_db]

@@ -251,6 +251,75 @@ foreach {domain chain} $chains {
 }
 
 # ------------------------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------------------------
+
+# The run stops here, before the database is written, on a constraint that
+# matches nothing, an unconstrained endpoint, a macro out of place or an open
+# supply pin
+set faults {}
+foreach query $unmatched_constraints {
+    lappend faults "constraint matches nothing: $query"
+}
+
+file mkdir $layout_dir/reports
+set setup_report $layout_dir/reports/2_gplace_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $setup_report
+set report_file [open $setup_report]
+set setup_text [string trim [read $report_file]]
+close $report_file
+if {$setup_text ne ""} {
+    lappend faults "check_setup: [lindex [split $setup_text \n] 0] (see $setup_report)"
+}
+
+set core  [$block getCoreArea]
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend faults "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        continue
+    }
+    set box [[$inst getBBox] getBox]
+    if {![$core contains $box]} {
+        lappend faults "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend faults "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend faults "macro [$inst getName] is turned [$inst getOrient]"
+    }
+    foreach other $boxes {
+        if {[$box overlaps $other] && [$box xMax] != [$other xMin] && [$box xMin] != [$other xMax]} {
+            lappend faults "macro [$inst getName] overlaps another"
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend faults "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lappend boxes $box
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
+        lappend faults "power grid $net: $message"
+    }
+}
+
+if {[llength $faults]} {
+    foreach fault [lrange $faults 0 49] {
+        puts "flow check: $fault"
+    }
+    error "[llength $faults] flow check faults"
+}
+
+# ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 

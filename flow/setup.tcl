@@ -41,11 +41,34 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance $m9_resistance
 }
 
+# Reads the SDC and keeps, in unmatched_constraints, every object query in it
+# that found nothing
+proc read_constraints {} {
+    global sdc_file
+    set queries {get_cells get_pins get_ports get_nets get_clocks get_lib_cells}
+    set ::unmatched_constraints {}
+    foreach command $queries {
+        rename $command sdc_$command
+        proc $command {args} [string map [list QUERY $command] {
+            set found [sdc_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::unmatched_constraints "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    read_sdc $sdc_file
+    foreach command $queries {
+        rename $command {}
+        rename sdc_$command $command
+    }
+}
+
 proc read_stage {stage} {
-    global layout_dir sdc_file
+    global layout_dir
     read_libraries
     read_db $layout_dir/$stage.odb
-    read_sdc $sdc_file
+    read_constraints
     set_wire_values
 }
 
