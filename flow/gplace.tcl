@@ -14,6 +14,70 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# The divider gates and the scan mux ahead of them stand side by side at the
+# core centre, so that every tree starts from the middle and the divided
+# clocks leave the root within a few microns of each other.
+set roots {}
+foreach clock [all_clocks] {
+    if {[string match $scan_clock_pattern [get_name $clock]] || ![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        set gate [[sta::sta_to_db_pin $source] getInst]
+        if {[lsearch $roots $gate] < 0} {
+            lappend roots $gate
+        }
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [lsearch $roots [$iterm getInst]] < 0} {
+                set roots [linsert $roots 0 [$iterm getInst]]
+            }
+        }
+    }
+}
+
+set core   [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $middle && $middle < [$row_box yMax]} {
+        break
+    }
+}
+set site_width [[$row getSite] getWidth]
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} {
+        if {[[[$inst getBBox] getBox] overlaps $row_box]} {
+            lappend fixed [[$inst getBBox] getBox]
+        }
+    }
+}
+set x [expr {[$row_box xMin] + (([$core xMin] + [$core xMax]) / 2 - [$row_box xMin]) / $site_width * $site_width}]
+foreach inst $roots {
+    set width [[$inst getMaster] getWidth]
+    set spot [odb::Rect]
+    while {1} {
+        $spot init $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]
+        set clear 1
+        foreach box $fixed {
+            if {[$box overlaps $spot]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            break
+        }
+        incr x $site_width
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend fixed $spot
+    puts "clock root: [$inst getName] at [microns $x] [microns [$row_box yMin]]"
+    set x [expr {$x + $width + $site_width}]
+}
+
 # The band of rows above the macros is kept sparse for the hold buffers and
 # ties that come later. The blockage lasts for global placement only, since
 # check_placement refuses the taps under it.
