@@ -168,7 +168,6 @@ set pair_gap 0.0
 if {$pair_count > 1} {
     set pair_gap [expr {($core_width - $row_width) / ($pair_count - 1)}]
 }
-set macro_top   [expr {$core_lly + $macro_height}]
 set stripe_top  [expr {$core_lly + ceil(($macro_height + $macro_halo_y) / $row_height) * $row_height}]
 set band_top    [expr {$stripe_top + $buffer_band_height}]
 

@@ -81,7 +81,3 @@ proc write_stage {stage} {
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
-
-proc dbu {microns} {
-    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
