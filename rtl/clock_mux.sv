@@ -1,0 +1,14 @@
+// ------------------------------------------------------------------------------
+// clock_mux.sv    Scan clock selection wrapper
+// ------------------------------------------------------------------------------
+
+module clock_mux (
+  input  logic clock_0,
+  input  logic clock_1,
+  input  logic select,
+  output logic clock_out
+);
+
+  assign clock_out = select ? clock_1 : clock_0;
+
+endmodule
