@@ -33,6 +33,9 @@ package flit_tracer_pkg;
   localparam int MARKER_COUNT_LSB      = 0;
   localparam int MARKER_COUNT_MSB      = 31;
 
+  // A pick is a record without its marker and padding bits, hits from bit 189
+  localparam int PICK_HITS_LSB         = 189;
+
   localparam bit DIRECTION_RX = 1'b0;
   localparam bit DIRECTION_TX = 1'b1;
 

@@ -1,0 +1,252 @@
+// ------------------------------------------------------------------------------
+// record_merge.sv    Frame merge and four-record pick
+// ------------------------------------------------------------------------------
+
+module record_merge
+  import flit_tracer_pkg::*;
+#(
+  parameter int RULES = 8
+) (
+  input  logic                                 clk_h,
+  input  logic                                 reset_h,
+  input  logic                                 clk_q,
+  input  logic                                 reset_q,
+  input  logic                                 scan_en,
+  input  logic [1:0]                           phase,
+  input  logic [1:0][3:0][127:0]               slot_data,
+  input  logic [1:0][3:0][RULES-1:0]           slot_hits,
+  input  logic [1:0][1:0]                      slot_quarter,
+  input  logic [1:0][7:0]                      slot_seq,
+  input  logic [1:0][47:0]                     slot_timestamp,
+  output logic [3:0][PICK_HITS_LSB+RULES-1:0]  pick,
+  output logic [2:0]                           pick_count,
+  output logic [3:0]                           pick_excess,
+  output logic [RULES-1:0][3:0]                rule_hit_count
+);
+
+  localparam int PICK_WIDTH = PICK_HITS_LSB + RULES;
+
+  logic                         merge_clock;
+  logic                         pick_clock;
+  logic                         quarter_edge;
+
+  logic [1:0][3:0][127:0]       first_data;
+  logic [1:0][3:0][RULES-1:0]   first_hits;
+  logic [1:0][1:0]              first_quarter;
+  logic [1:0][7:0]              first_seq;
+  logic [1:0][47:0]             first_timestamp;
+
+  logic [15:0][127:0]           candidate_data;
+  logic [15:0][RULES-1:0]       candidate_hits;
+  logic [15:0]                  candidate_valid;
+  logic [3:0][1:0]              group_quarter;
+  logic [3:0][7:0]              group_seq;
+  logic [3:0][47:0]             group_timestamp;
+
+  logic [3:0][3:0][3:0]         in_group;
+  logic [3:0][3:0]              group_total;
+  logic [3:0][3:0]              group_offset;
+  logic [15:0][3:0]             ahead;
+  logic [3:0][15:0]             select;
+  logic [3:0][3:0]              group_select;
+  logic [4:0]                   total;
+  logic [3:0][PICK_WIDTH-1:0]   frame_pick;
+
+  logic [3:0][PICK_WIDTH-1:0]   held_pick;
+  logic [2:0]                   held_count;
+  logic [3:0]                   held_excess;
+
+  // An edge of clk_h that ends a phase 0 cycle is also an edge of clk_q
+  assign quarter_edge = (phase == 2'd0);
+
+  clock_gate merge_gate (
+    .clock       (clk_h),
+    .enable      (reset_h || (|slot_hits) || (|first_hits) || (held_count != 3'd0)),
+    .test_enable (scan_en),
+    .gated_clock (merge_clock)
+  );
+
+  // ------------------------------------------------------------------------------
+  // First half of the frame
+  // ------------------------------------------------------------------------------
+  always_ff @(posedge merge_clock) begin
+    if (reset_h) begin
+      first_hits <= '0;
+    end else if (quarter_edge) begin
+      first_hits <= slot_hits;
+    end
+  end
+
+  always_ff @(posedge merge_clock) begin
+    if (quarter_edge) begin
+      first_data      <= slot_data;
+      first_quarter   <= slot_quarter;
+      first_seq       <= slot_seq;
+      first_timestamp <= slot_timestamp;
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Candidates in delivered order
+  // ------------------------------------------------------------------------------
+
+  // Groups of four lanes: RX first half, RX second half, TX first, TX second
+  always_comb begin
+    for (int direction = 0; direction < 2; direction++) begin
+      group_quarter[2 * direction]       = first_quarter[direction];
+      group_quarter[2 * direction + 1]   = slot_quarter[direction];
+      group_seq[2 * direction]           = first_seq[direction];
+      group_seq[2 * direction + 1]       = slot_seq[direction];
+      group_timestamp[2 * direction]     = first_timestamp[direction];
+      group_timestamp[2 * direction + 1] = slot_timestamp[direction];
+      for (int lane = 0; lane < 4; lane++) begin
+        candidate_data[8 * direction + lane]     = first_data[direction][lane];
+        candidate_data[8 * direction + 4 + lane] = slot_data[direction][lane];
+        candidate_hits[8 * direction + lane]     = first_hits[direction][lane];
+        candidate_hits[8 * direction + 4 + lane] = slot_hits[direction][lane];
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      candidate_valid[k] = |candidate_hits[k];
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Compaction
+  // ------------------------------------------------------------------------------
+
+  // Counts are thermometers saturating at four (bit j set for at least j+1).
+  // They are summed per group of four lanes and then across the groups, which
+  // keeps the prefix count to a few gate levels.
+  function automatic logic [3:0] add_saturated(input logic [3:0] a, input logic [3:0] b);
+    logic [3:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    return sum;
+  endfunction
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      in_group[g][0] = 4'b0000;
+      for (int lane = 1; lane < 4; lane++) begin
+        in_group[g][lane] = add_saturated(in_group[g][lane - 1], {3'b000, candidate_valid[4 * g + lane - 1]});
+      end
+      group_total[g] = add_saturated(in_group[g][3], {3'b000, candidate_valid[4 * g + 3]});
+    end
+    group_offset[0] = 4'b0000;
+    for (int g = 1; g < 4; g++) begin
+      group_offset[g] = add_saturated(group_offset[g - 1], group_total[g - 1]);
+    end
+    for (int k = 0; k < 16; k++) begin
+      ahead[k] = add_saturated(group_offset[k / 4], in_group[k / 4][k % 4]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      select[0][k] = candidate_valid[k] && !ahead[k][0];
+      select[1][k] = candidate_valid[k] && ahead[k][0] && !ahead[k][1];
+      select[2][k] = candidate_valid[k] && ahead[k][1] && !ahead[k][2];
+      select[3][k] = candidate_valid[k] && ahead[k][2] && !ahead[k][3];
+    end
+  end
+
+  always_comb begin
+    total = 5'd0;
+    for (int k = 0; k < 16; k++) begin
+      total = total + {4'd0, candidate_valid[k]};
+    end
+  end
+
+  // One-hot selects into an AND-OR mux for every pick
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int g = 0; g < 4; g++) begin
+        group_select[j][g] = |select[j][4 * g +: 4];
+      end
+      frame_pick[j] = '0;
+      for (int k = 0; k < 16; k++) begin
+        if (select[j][k]) begin
+          frame_pick[j][RECORD_SLOT_MSB:RECORD_SLOT_LSB] = frame_pick[j][RECORD_SLOT_MSB:RECORD_SLOT_LSB] | candidate_data[k];
+          frame_pick[j][PICK_HITS_LSB +: RULES]          = frame_pick[j][PICK_HITS_LSB +: RULES] | candidate_hits[k];
+          frame_pick[j][RECORD_INDEX_LSB +: 2]           = frame_pick[j][RECORD_INDEX_LSB +: 2] | 2'(k % 4);
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        if (group_select[j][g]) begin
+          frame_pick[j][RECORD_TIMESTAMP_MSB:RECORD_TIMESTAMP_LSB] = frame_pick[j][RECORD_TIMESTAMP_MSB:RECORD_TIMESTAMP_LSB] | group_timestamp[g];
+          frame_pick[j][RECORD_SEQ_MSB:RECORD_SEQ_LSB]             = frame_pick[j][RECORD_SEQ_MSB:RECORD_SEQ_LSB] | group_seq[g];
+          frame_pick[j][RECORD_INDEX_LSB + 2 +: 2]                 = frame_pick[j][RECORD_INDEX_LSB + 2 +: 2] | group_quarter[g];
+        end
+      end
+      frame_pick[j][RECORD_DIRECTION] = group_select[j][2] || group_select[j][3];
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Picks in clk_h, loaded at the edge between clk_q edges
+  // ------------------------------------------------------------------------------
+  always_ff @(posedge merge_clock) begin
+    if (reset_h) begin
+      held_count  <= 3'd0;
+      held_excess <= 4'd0;
+    end else if (!quarter_edge) begin
+      held_count  <= (total > 5'd4) ? 3'd4 : total[2:0];
+      held_excess <= (total > 5'd4) ? 4'(total - 5'd4) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge merge_clock) begin
+    if (!quarter_edge) begin
+      held_pick <= frame_pick;
+    end
+  end
+
+  // The clk_q capture below relies on this for its hold multicycle
+  held_pick_launch : assert property (
+    @(posedge clk_h) disable iff (reset_h)
+    !$past(quarter_edge)
+      || ({held_pick, held_count, held_excess} == $past({held_pick, held_count, held_excess}))
+  );
+
+  // ------------------------------------------------------------------------------
+  // Picks in clk_q
+  // ------------------------------------------------------------------------------
+  clock_gate pick_gate (
+    .clock       (clk_q),
+    .enable      (reset_q || (held_count != 3'd0) || (pick_count != 3'd0)),
+    .test_enable (scan_en),
+    .gated_clock (pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    if (reset_q) begin
+      pick_count  <= 3'd0;
+      pick_excess <= 4'd0;
+    end else begin
+      pick_count  <= held_count;
+      pick_excess <= held_excess;
+    end
+  end
+
+  always_ff @(posedge pick_clock) begin
+    pick <= held_pick;
+  end
+
+  // ------------------------------------------------------------------------------
+  // Hits per rule in this clk_h cycle
+  // ------------------------------------------------------------------------------
+  always_comb begin
+    for (int r = 0; r < RULES; r++) begin
+      rule_hit_count[r] = 4'd0;
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          rule_hit_count[r] = rule_hit_count[r] + {3'd0, slot_hits[direction][lane][r]};
+        end
+      end
+    end
+  end
+
+endmodule
