@@ -1,0 +1,134 @@
+# ------------------------------------------------------------------------------
+# own.mk    Project checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+BUILD       ?= build
+TOP         ?= flit_tracer
+OWN_DIR     := $(BUILD)/own
+OWN_THREADS ?= 4
+OWN_DEF     ?= $(BUILD)/layout/final.def
+OWN_NETLIST ?= $(BUILD)/layout/final.v
+OWN_SPEF    ?= $(BUILD)/signoff/$(TOP)/parasitics
+OWN_SHELL   ?= $(or $(ROUTER),openroad)
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+VERILATOR   ?= verilator
+MACRO_MODEL := rtl/fakeregfile_128x64.sv
+
+.PHONY: own-checks own-mix own-clock own-scan own-reset own-cases
+
+# Every check runs, and the target fails if any one failed or could not run
+own-checks:
+	@status=0; \
+	for check in own-mix own-clock own-scan own-reset; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Utilization and SLVT share
+# ------------------------------------------------------------------------------
+
+own-mix:
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/design_mix.py --def $(OWN_DEF) | tee $(OWN_DIR)/design_mix.log; exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------------------
+# Clock tree figures, one session per mode and corner
+# ------------------------------------------------------------------------------
+
+CLOCK_DIR  := $(OWN_DIR)/clock
+CLOCK_RUNS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+
+own-clock:
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for run in $(CLOCK_RUNS); do \
+	    IFS=: read mode corner tag <<< "$$run"; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(OWN_DEF) CLOCK_SPEF=$(OWN_SPEF)/$$tag.spef \
+	    CLOCK_OUT=$(CLOCK_DIR) FLOW_HOME=$(FLOW_HOME) \
+	        $(OWN_SHELL) -exit -no_init -threads $(OWN_THREADS) scripts/clock_check.tcl \
+	        > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|note)|clock pins over" $(CLOCK_DIR)/$${mode}_$$corner.log; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_DIR    := $(OWN_DIR)/scan
+SCAN_SOURCE ?= $(if $(wildcard $(OWN_NETLIST)),$(OWN_NETLIST),$(SCAN_DIR)/2_gplace.v)
+
+$(SCAN_DIR)/2_gplace.v: $(BUILD)/layout/2_gplace.def scripts/scan_shift/def_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DEF=$< SCAN_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) \
+	    $(OWN_SHELL) -exit -no_init scripts/scan_shift/def_netlist.tcl > $(SCAN_DIR)/def_netlist.log 2>&1
+
+# $(call scan_shift,NETLIST,TOP,DIR): trace the chains, build and run the shift
+define scan_shift
+	$(PYTHON) scripts/scan_shift/scan_chains.py --netlist $(1) --top $(2) --macro-model $(MACRO_MODEL) --out $(3)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    --top-module scan_shift_tb --Mdir $(3)/obj --build-jobs $(OWN_THREADS) +incdir+$(3) \
+	    $(3)/cells.v $(3)/extra_cells.v $(MACRO_MODEL) $(1) $(3)/scan_harness.sv \
+	    scripts/scan_shift/scan_shift_tb.sv > $(3)/verilator.log 2>&1 || { tail -20 $(3)/verilator.log; exit 1; }
+	$(3)/obj/Vscan_shift_tb | tee $(3)/shift.log | grep -E "PASS|FAIL"; exit $${PIPESTATUS[0]}
+endef
+
+own-scan: $(SCAN_SOURCE)
+	@mkdir -p $(SCAN_DIR)
+	$(call scan_shift,$<,$(TOP),$(SCAN_DIR))
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ------------------------------------------------------------------------------
+
+RESET_DIR := $(OWN_DIR)/reset
+RESET_RTL ?= rtl/flit_tracer_pkg.sv $(filter-out rtl/flit_tracer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# $(call reset_sim,SOURCES,DIR): kit cells that the sources name, then the run
+define reset_sim
+	@mkdir -p $(2)
+	$(PYTHON) scripts/reset_sim/kit_models.py --out $(2)/kit_cells.v $(1)
+	tools/hooks/reset_sim.sh $(abspath $(2)) $(abspath $(2)/kit_cells.v $(1) scripts/reset_sim/reset_x_tb.sv) \
+	    > $(2)/reset_sim.log 2>&1; status=$$?; grep -E "RESET X|rror" $(2)/reset_sim.log; exit $$status
+endef
+
+own-reset:
+	$(call reset_sim,$(RESET_RTL),$(RESET_DIR))
+
+# ------------------------------------------------------------------------------
+# Bad inputs: each check must fail on its own case
+# ------------------------------------------------------------------------------
+
+CASES := tests/cases
+CASE_DIR := $(OWN_DIR)/cases
+
+# $(call must_fail,NAME,COMMAND)
+define must_fail
+	@if ( $(2) ) > $(CASE_DIR)/$(1).log 2>&1; then \
+	    echo "FAIL $(1): the check passed a bad input"; exit 1; \
+	else \
+	    grep -E "^FAIL|FAIL chain|RESET X FAIL" $(CASE_DIR)/$(1).log | head -5; echo "PASS $(1): the check failed as it must"; \
+	fi
+endef
+
+own-cases:
+	@mkdir -p $(CASE_DIR)
+	CASE_OUT=$(CASE_DIR) FLOW_HOME=$(FLOW_HOME) $(OWN_SHELL) -exit -no_init -threads $(OWN_THREADS) \
+	    $(CASES)/own_clock_tree/place.tcl > $(CASE_DIR)/clock_tree_place.log 2>&1
+	$(call must_fail,clock_tree,CLOCK_DEF=$(CASE_DIR)/clock_tree.def CLOCK_SDC=$(CASES)/own_clock_tree/func.sdc \
+	    CLOCK_OUT=$(CASE_DIR)/clock FLOW_HOME=$(FLOW_HOME) $(OWN_SHELL) -exit -no_init scripts/clock_check.tcl)
+	$(call must_fail,slvt_heavy,$(PYTHON) scripts/design_mix.py --def $(CASES)/own_design_mix/slvt_heavy.def)
+	$(call must_fail,garbled,$(PYTHON) scripts/design_mix.py --def $(CASES)/own_design_mix/garbled.def)
+	$(call must_fail,stuck_enable,$(MAKE) --no-print-directory own-scan-case)
+	$(call must_fail,reset_x,$(MAKE) --no-print-directory own-reset-case)
+
+.PHONY: own-scan-case own-reset-case
+
+own-scan-case:
+	@mkdir -p $(CASE_DIR)/scan
+	$(call scan_shift,$(CASES)/own_scan_shift/stuck_enable.v,stuck_enable,$(CASE_DIR)/scan)
+
+own-reset-case:
+	$(call reset_sim,$(CASES)/own_reset_x/flit_tracer.sv,$(CASE_DIR)/reset)

@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# def_netlist.tcl    Writes the netlist of a placed DEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(SCAN_DEF)
+write_verilog $::env(SCAN_NETLIST)
