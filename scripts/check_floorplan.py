@@ -372,23 +372,56 @@ def check_scan(layout, masters, settings, sdc, report):
             net = pin_net[(inst, inputs[0])]
         return False
 
-    enable = port_net.get(settings["scan_enable_port"])
+    # Buffers and inverters that repair puts on scan nets are looked through
+    def repeater(inst):
+        pins = masters[components[inst]["master"]]["pins"]
+        ways = [way for pin, way in pins.items() if pin not in ("VDD", "VSS")]
+        return ways.count("INPUT") == 1 and ways.count("OUTPUT") == 1
+
+    def loads(net, depth=0):
+        found = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    found.append((inst, pin))
+            elif direction(inst, pin) != "INPUT":
+                continue
+            elif repeater(inst) and depth < 32:
+                output = [other for other, way in masters[components[inst]["master"]]["pins"].items() if way == "OUTPUT"]
+                found += loads(pin_net.get((inst, output[0])), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    def origin(net):
+        for _ in range(32):
+            source = driver(net) if net else None
+            if not source or source[0] == "PIN" or not repeater(source[0]):
+                return source
+            inputs = [pin for pin, way in masters[components[source[0]]["master"]]["pins"].items() if way == "INPUT"]
+            net = pin_net.get((source[0], inputs[0]))
+        return None
+
     chained = set()
     stitched_domain = {flop: domain(pin_net.get((flop, "CLK"))) for flop in scan_flops}
     chains = []
     index = 0
     while "%s[%d]" % (settings["scan_in_port"], index) in layout["pins"]:
         net = port_net.get("%s[%d]" % (settings["scan_in_port"], index))
-        end = port_net.get("%s[%d]" % (settings["scan_out_port"], index))
+        end = ("PIN", "%s[%d]" % (settings["scan_out_port"], index))
         chain = []
-        while net is not None and net != end:
-            loads = [inst for inst, pin in nets.get(net, []) if pin == "SI" and inst in stitched_domain]
-            if len(loads) != 1 or loads[0] in chained:
+        complete = False
+        while net is not None:
+            reached = loads(net)
+            following = [inst for inst, pin in reached if pin == "SI" and inst in stitched_domain]
+            if end in reached and not following:
+                complete = bool(chain)
                 break
-            chain.append(loads[0])
-            chained.add(loads[0])
-            net = pin_net.get((loads[0], "QN"))
-        complete = net is not None and net == end and chain
+            if len(following) != 1 or following[0] in chained:
+                break
+            chain.append(following[0])
+            chained.add(following[0])
+            net = pin_net.get((following[0], "QN"))
         chains.append(chain)
         clocks = sorted({stitched_domain[flop] for flop in chain})
         print("scan: chain %d, %d flops on %s" % (index, len(chain), " ".join(clocks) or "none"))
@@ -403,7 +436,8 @@ def check_scan(layout, masters, settings, sdc, report):
     report.check(len(chains) == len(planned), "%d chains, the plan has %d" % (len(chains), len(planned)))
     loose = [flop for flop in scan_flops if flop not in chained]
     report.check(not loose, "%d scan flops in no chain, such as %s" % (len(loose), loose[0] if loose else ""))
-    unenabled = [flop for flop in scan_flops if pin_net.get((flop, "SE")) != enable or enable is None]
+    enable = ("PIN", settings["scan_enable_port"])
+    unenabled = [flop for flop in scan_flops if origin(pin_net.get((flop, "SE"))) != enable]
     report.check(not unenabled, "%d scan flops without %s on SE, such as %s"
                  % (len(unenabled), settings["scan_enable_port"], unenabled[0] if unenabled else ""))
 
