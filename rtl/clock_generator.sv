@@ -19,7 +19,10 @@ module clock_generator (
   output logic       div_sync_error
 );
 
-  logic aligned;
+  logic       aligned;
+  logic [1:0] phase_next;
+  logic       half_enable;
+  logic       quarter_enable;
 
   // ------------------------------------------------------------------------------
   // Root clocks
@@ -48,14 +51,22 @@ module clock_generator (
   assign div_sync_load  = div_sync && !counter_reset && (core_reset || aligned);
   assign div_sync_error = div_sync && !counter_reset && !core_reset && !aligned;
 
-  always_ff @(posedge clk_adp_root) begin
+  always_comb begin
     if (counter_reset) begin
-      phase <= 2'd0;
+      phase_next = 2'd0;
     end else if (div_sync_load) begin
-      phase <= 2'd1;
+      phase_next = 2'd1;
     end else begin
-      phase <= phase + 2'd1;
+      phase_next = phase + 2'd1;
     end
+  end
+
+  // The gate enables are flops of their own, decoded from the next phase, so
+  // that each gate sees one short path from a register.
+  always_ff @(posedge clk_adp_root) begin
+    phase          <= phase_next;
+    half_enable    <= !phase_next[0];
+    quarter_enable <= (phase_next == 2'd0);
   end
 
   // ------------------------------------------------------------------------------
@@ -65,14 +76,14 @@ module clock_generator (
   // Both gates are the same cell so that their delays match at the crossings
   clock_gate half_gate (
     .clock       (clk_adp_root),
-    .enable      (!phase[0]),
+    .enable      (half_enable),
     .test_enable (scan_mode),
     .gated_clock (clk_h)
   );
 
   clock_gate quarter_gate (
     .clock       (clk_adp_root),
-    .enable      (aligned),
+    .enable      (quarter_enable),
     .test_enable (scan_mode),
     .gated_clock (clk_q)
   );

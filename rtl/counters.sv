@@ -40,6 +40,8 @@ module counters
 );
 
   logic [COUNT_EVENTS-1:0][4:0]  increment;
+  logic [COUNT_EVENTS-1:0][4:0]  increment_held;
+  logic                          div_sync_held;
   logic [COUNT_EVENTS-1:0][31:0] event_count;
   logic                          div_sync_sticky;
   logic [RULES-1:0][31:0]        hit_count;
@@ -71,15 +73,21 @@ module counters
     increment[COUNT_MARKERS]          = {4'd0, marker_written};
   end
 
+  // Events are registered once before the adders, so a late event from a unit
+  // costs the counters one cycle of lag instead of a 32-bit carry in its path.
   always_ff @(posedge clk_adp) begin
     if (reset_adp) begin
+      increment_held  <= '0;
+      div_sync_held   <= 1'b0;
       event_count     <= '0;
       div_sync_sticky <= 1'b0;
     end else begin
+      increment_held <= increment;
+      div_sync_held  <= div_sync_error;
       for (int i = 0; i < COUNT_EVENTS; i++) begin
-        event_count[i] <= event_count[i] + {27'd0, increment[i]};
+        event_count[i] <= event_count[i] + {27'd0, increment_held[i]};
       end
-      if (div_sync_error) begin
+      if (div_sync_held) begin
         div_sync_sticky <= 1'b1;
       end
     end

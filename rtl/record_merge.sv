@@ -44,7 +44,7 @@ module record_merge
   logic [3:0][47:0]             group_timestamp;
 
   logic [3:0][3:0][3:0]         in_group;
-  logic [3:0][3:0]              group_total;
+  logic [2:0][3:0]              group_total;
   logic [3:0][3:0]              group_offset;
   logic [15:0][3:0]             ahead;
   logic [3:0][15:0]             select;
@@ -133,12 +133,18 @@ module record_merge
       for (int lane = 1; lane < 4; lane++) begin
         in_group[g][lane] = add_saturated(in_group[g][lane - 1], {3'b000, candidate_valid[4 * g + lane - 1]});
       end
+    end
+    for (int g = 0; g < 3; g++) begin
       group_total[g] = add_saturated(in_group[g][3], {3'b000, candidate_valid[4 * g + 3]});
     end
-    group_offset[0] = 4'b0000;
-    for (int g = 1; g < 4; g++) begin
-      group_offset[g] = add_saturated(group_offset[g - 1], group_total[g - 1]);
-    end
+  end
+
+  assign group_offset[0] = 4'b0000;
+  assign group_offset[1] = group_total[0];
+  assign group_offset[2] = add_saturated(group_total[0], group_total[1]);
+  assign group_offset[3] = add_saturated(add_saturated(group_total[0], group_total[1]), group_total[2]);
+
+  always_comb begin
     for (int k = 0; k < 16; k++) begin
       ahead[k] = add_saturated(group_offset[k / 4], in_group[k / 4][k % 4]);
     end
