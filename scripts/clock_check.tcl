@@ -33,7 +33,7 @@ set report [open $out/${mode}_$corner.rpt w]
 proc figure {name value limit where {unit ps}} {
   global mode corner failed report
   set verdict PASS
-  if {$limit ne "-" && $value > $limit} {
+  if {$limit ne "none" && $value > $limit} {
     set verdict FAIL
     set failed 1
   }
@@ -132,7 +132,12 @@ unset_timing_derate
 # once into the output folder. The technology LEF has no via resistance, so the
 # cuts take the platform's RC settings first.
 set extracted $out/extracted.spef
-if {$given_spef ne "" && [file exists $given_spef] && [file mtime $given_spef] >= [file mtime $def]} {
+if {[setting CLOCK_ESTIMATE 0]} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "note: parasitics estimated from placement, for trials before routing"
+  set spef ""
+} elseif {$given_spef ne "" && [file exists $given_spef] && [file mtime $given_spef] >= [file mtime $def]} {
   set spef $given_spef
 } elseif {[file exists $extracted] && [file mtime $extracted] >= [file mtime $def]} {
   set spef $extracted
@@ -152,14 +157,16 @@ if {$given_spef ne "" && [file exists $given_spef] && [file mtime $given_spef] >
   } message]} { unreadable "parasitics of $def" $message }
   set spef $extracted
 }
-puts "note: parasitics from $spef"
-set file [open $spef]
-set header [read $file 4096]
-close $file
-if {[regexp {\*DIVIDER\s+(\S)} $header -> divider] && $divider ne "/"} {
-  sta::set_path_divider $divider
+if {$spef ne ""} {
+  puts "note: parasitics from $spef"
+  set file [open $spef]
+  set header [read $file 4096]
+  close $file
+  if {[regexp {\*DIVIDER\s+(\S)} $header -> divider] && $divider ne "/"} {
+    sta::set_path_divider $divider
+  }
+  if {[catch {read_spef $spef} message]} { unreadable $spef $message }
 }
-if {[catch {read_spef $spef} message]} { unreadable $spef $message }
 
 # ------------------------------------------------------------------------------
 # Register clock pins
@@ -168,14 +175,16 @@ if {[catch {read_spef $spef} message]} { unreadable $spef $message }
 set arrival [dict create]
 set members [dict create]
 set pin_clocks [dict create]
+set macro_pins [dict create]
 set unclocked {}
 set no_edge {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
+    dict set macro_pins $name 1
     continue
   }
-  set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
   if {$clocks eq ""} {
     lappend unclocked $name
@@ -224,13 +233,15 @@ if {$mode eq "func"} {
 # ------------------------------------------------------------------------------
 
 # Launch registers are found in the fan-in of each endpoint that a path from the
-# other clock reaches, so every launch and capture pair is compared.
+# other clock reaches, so every launch and capture pair is compared. Macros are
+# clocked early on purpose and are counted apart.
 if {$mode eq "func"} {
   foreach pair $crossings {
     lassign $pair launch capture
-    set worst -1
-    set where "no crossing found"
+    set worst 0
+    set where ""
     set count 0
+    set macro_count 0
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                 -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
                 -unique_paths_to_endpoint]
@@ -247,6 +258,10 @@ if {$mode eq "func"} {
       }
       foreach start [get_fanin -to [$end pin] -startpoints_only -flat] {
         set launch_pin [get_full_name $start]
+        if {[dict exists $macro_pins $launch_pin]} {
+          incr macro_count
+          continue
+        }
         if {![dict exists $pin_clocks $launch_pin] || $launch ni [dict get $pin_clocks $launch_pin]} {
           continue
         }
@@ -258,10 +273,11 @@ if {$mode eq "func"} {
         }
       }
     }
-    if {$count == 0} {
+    if {$count + $macro_count == 0} {
       unreadable "crossing $launch to $capture" "no register pair found"
     }
-    figure "crossing $launch>$capture" $worst $crossing_limit "$count pairs, worst $where"
+    figure "crossing $launch>$capture" $worst $crossing_limit \
+        "$count register pairs, $macro_count from macros left out, worst $where"
   }
 }
 
@@ -295,7 +311,7 @@ if {[dict size $worst] == 0} {
 }
 foreach name [lsort [dict keys $worst]] {
   lassign [dict get $worst $name] slew pin
-  set limit -
+  set limit none
   if {[dict exists $clock_slew_limit $name]} {
     set limit [dict get $clock_slew_limit $name]
   }

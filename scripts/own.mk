@@ -84,7 +84,7 @@ own-scan: $(SCAN_SOURCE)
 # ------------------------------------------------------------------------------
 
 RESET_DIR := $(OWN_DIR)/reset
-RESET_RTL ?= rtl/flit_tracer_pkg.sv $(filter-out rtl/flit_tracer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(call reset_sim,SOURCES,DIR): kit cells that the sources name, then the run
 define reset_sim
