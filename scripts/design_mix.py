@@ -194,7 +194,7 @@ def main():
                       (row["x"] + (row["nx"] - 1) * row["sx"]) / units + width,
                       (row["y"] + (row["ny"] - 1) * row["sy"]) / units + height))
     for name, master, location in components:
-        if location and masters.get(master, {}).get("class", "").startswith("BLOCK"):
+        if location and (masters.get(master, {}).get("class") or "").startswith("BLOCK"):
             width, height = masters[master]["size"]
             if location[2] in ("E", "W", "FE", "FW"):
                 width, height = height, width

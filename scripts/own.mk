@@ -91,7 +91,9 @@ define reset_sim
 	@mkdir -p $(2)
 	$(PYTHON) scripts/reset_sim/kit_models.py --out $(2)/kit_cells.v $(1)
 	tools/hooks/reset_sim.sh $(abspath $(2)) $(abspath $(2)/kit_cells.v $(1) scripts/reset_sim/reset_x_tb.sv) \
-	    > $(2)/reset_sim.log 2>&1; status=$$?; grep -E "RESET X|rror" $(2)/reset_sim.log; exit $$status
+	    > $(2)/reset_sim.log 2>&1; status=$$?; \
+	    grep -m 4 -A 1 -i "error" $(2)/reset_sim.log; grep "RESET X" $(2)/reset_sim.log; \
+	    echo "$$(grep -c -i "error" $(2)/reset_sim.log) error lines, exit status $$status"; exit $$status
 endef
 
 own-reset:
