@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# flow.sdc    Layout constraints covering functional and shift paths
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clocks.sdc]
+
+# ------------------------------------------------------------------------------
+# Scan clock
+# ------------------------------------------------------------------------------
+
+# scan_mode and scan_en stay free here, so that the layout times and repairs
+# the shift paths beside the functional ones
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+# In shift the divider gates are forced open and pass scan_clk. The divided
+# clocks defined on their outputs stop it there, so it is defined again on
+# each gate output.
+create_generated_clock -name scan_clk_h -add -combinational -source [get_ports scan_clk] \
+    -master_clock scan_clk [get_pins u_clock_generator.half_gate.icg/GCLK]
+create_generated_clock -name scan_clk_q -add -combinational -source [get_ports scan_clk] \
+    -master_clock scan_clk [get_pins u_clock_generator.quarter_gate.icg/GCLK]
+
+set_clock_uncertainty -setup 100.0 [get_clocks {scan_clk scan_clk_h scan_clk_q}]
+set_clock_uncertainty -hold    8.0 [get_clocks {scan_clk scan_clk_h scan_clk_q}]
+
+# scan_clk shares the clock muxes with clk_adp and pclk and never runs beside them
+set_clock_groups -physically_exclusive \
+    -group {scan_clk scan_clk_h scan_clk_q} -group {clk_adp clk_h clk_q pclk}
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+set outside [at_mean_arrival scan_clk]
+
+set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
+
+set_input_delay  {*}$outside -max 4000.0 $scan_inputs
+set_input_delay  {*}$outside -min    0.0 $scan_inputs
+set_output_delay {*}$outside -max 4000.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
