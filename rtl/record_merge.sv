@@ -212,7 +212,7 @@ module record_merge
 
   // The clk_q capture below relies on this for its hold multicycle
   held_pick_launch : assert property (
-    @(posedge clk_h) disable iff (reset_h)
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
     !$past(quarter_edge)
       || ({held_pick, held_count, held_excess} == $past({held_pick, held_count, held_excess}))
   );
