@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# tools.mk    Synthesis, simulator, equivalence and router commands
+# ------------------------------------------------------------------------------
+
+SYNTH     ?= gatesyn
+SIM       ?= poppy
+EQCHECK   ?= eqcheck
+ROUTER    ?= laypnr
+
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: synth eq eq-placed
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# RULES empty keeps the default of the RTL package
+RULES     ?=
+SYNTH_DIR ?= $(BUILD)/synth
+
+# Sources in the order of the design description. The register file model is
+# for simulation, and synthesis takes the macro's Liberty in its place.
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL    := $(filter-out rtl/fakeregfile_128x64.sv,$(DESIGN_FILES))
+
+HASH_INPUTS_synth := tools/synth.tcl design.json
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "RULES=$(RULES)" | cmp -s - $@ || echo "RULES=$(RULES)" > $@
+
+$(SYNTH_DIR)/$(TOP).v: $(call hashed,rtl) $(call hashed,sdc) $(call hashed,synth) $(SYNTH_DIR)/settings.txt
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) RULES="$(RULES)" THREADS=$(THREADS) RTL="$(SYNTH_RTL)" FLOW_HOME=$(FLOW_HOME) \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+	sed -e '/^source .*clocks\.sdc/{r constraints/clocks.sdc' -e 'd}' constraints/flow.sdc > $(SYNTH_DIR)/$(TOP).sdc
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# each job runs in the real folder with its inputs one level below
+EQ_DIR       := $(BUILD)/eq
+EQ_LIBERTY   := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+                       $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+                $(LIB_DIR)/fakeregfile_128x64.lib
+empty        :=
+space        := $(empty) $(empty)
+comma        := ,
+EQ_LIB_LIST  := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(EQ_LIBERTY))))
+
+eq: $(EQ_DIR)/synth/verdict.txt
+
+$(EQ_DIR)/synth/verdict.txt: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/synth.yaml
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/$(TOP).v $(@D)/in/
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/synth.yaml > $(@D)/job.yaml
+	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -3 eqcheck.log; exit $$status
+	grep -h "Verdict" $(@D)/eqcheck.log > $@
+
+# The placed netlist holds the scan chains: scan_en is held at 0 and the scan
+# outputs, tied low in the RTL, are taken off both sides
+EQ_PLACED_DEF ?= $(BUILD)/layout/2_gplace.def
+
+eq-placed: $(EQ_DIR)/placed/verdict.txt
+
+$(EQ_DIR)/placed/verdict.txt: $(EQ_PLACED_DEF) $(SYNTH_DIR)/$(TOP).v tools/eqcheck/placed.yaml tools/eqcheck/def_netlist.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	EQ_DEF=$(EQ_PLACED_DEF) EQ_NETLIST=$(@D)/in/placed_full.v FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) -exit -no_init tools/eqcheck/def_netlist.tcl > $(@D)/def_netlist.log 2>&1
+	$(PYTHON) tools/eqcheck/drop_outputs.py scan_out < $(@D)/in/placed_full.v > $(@D)/in/$(TOP).v
+	rm $(@D)/in/placed_full.v
+	$(SYNTH) ref --top $(TOP) $(if $(RULES),-G RULES=$(RULES)) $(addprefix --lib ,$(EQ_LIBERTY)) \
+	    --remove-port scan_out -o $(@D)/in/reference.v $(SYNTH_RTL) > $(@D)/reference.log 2>&1
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/placed.yaml > $(@D)/job.yaml
+	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -3 eqcheck.log; exit $$status
+	grep -h "Verdict" $(@D)/eqcheck.log > $@
