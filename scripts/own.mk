@@ -15,7 +15,7 @@ PYTHON      ?= python3
 VERILATOR   ?= verilator
 MACRO_MODEL := rtl/fakeregfile_128x64.sv
 
-.PHONY: own-checks own-mix own-clock own-scan own-reset own-cases
+.PHONY: own-checks own-mix own-clock own-scan own-reset own-reset-netlist own-cases
 
 # Every check runs, and the target fails if any one failed or could not run
 own-checks:
@@ -98,6 +98,12 @@ endef
 
 own-reset:
 	$(call reset_sim,$(RESET_RTL),$(RESET_DIR))
+
+# The synthesized netlist, before the chains are stitched, runs the same way
+RESET_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+own-reset-netlist: $(RESET_NETLIST)
+	$(call reset_sim,$(RESET_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_netlist)
 
 # ------------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own case

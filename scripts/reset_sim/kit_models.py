@@ -10,6 +10,7 @@ import sys
 
 MODELS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 CELL = re.compile(r"\b(\w+)_ASAP7_75t_(R|L|SL)\b")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def main():
@@ -31,14 +32,18 @@ def main():
     wanted = set()
     for source in args.sources:
         wanted.update(CELL.findall(pathlib.Path(source).read_text()))
-    missing = sorted(f"{base}_ASAP7_75t_{flavour}" for base, flavour in wanted if base not in modules)
+    missing = sorted(f"{base}_ASAP7_75t_{flavour}" for base, flavour in wanted
+                     if base not in modules and not PHYSICAL.match(base))
     if missing:
         print(f"no kit model for {', '.join(missing)}")
         return 1
 
     parts = list(primitives.values())
     for base, flavour in sorted(wanted):
-        parts.append(modules[base].replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{flavour}", 1))
+        if base in modules:
+            parts.append(modules[base].replace(f"{base}_ASAP7_75t_R", f"{base}_ASAP7_75t_{flavour}", 1))
+        else:
+            parts.append(f"module {base}_ASAP7_75t_{flavour} ();\nendmodule\n")
     pathlib.Path(args.out).write_text("".join(parts))
     return 0
 
