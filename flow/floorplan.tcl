@@ -12,7 +12,6 @@ read_physical_libraries
 read_libraries
 read_verilog $netlist_file
 link_design $design_name
-read_constraints
 set_wire_values
 
 set db    [ord::get_db]
@@ -79,6 +78,9 @@ puts "scan swap: $swapped flops to scan flops"
 dict for {master_name count} $kept {
     puts "scan swap: kept $count $master_name"
 }
+
+# Read after the swap: exceptions on the old flops would be dropped with them
+read_constraints
 
 # ------------------------------------------------------------------------------
 # Core size

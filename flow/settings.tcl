@@ -133,6 +133,7 @@ set place_seed           1
 set cts_buffers          {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_root_buffer      BUFx16f_ASAP7_75t_SL
 set cts_wire_layer       M5
+set macro_clock_buffer   BUFx6f_ASAP7_75t_SL
 set cts_max_skew         60
 set insertion_limits     {clk_adp 350 clk_h 420 clk_q 420}
 set crossing_limit       80
