@@ -52,7 +52,8 @@ $(LAYOUT)/2_gplace.odb: $(LAYOUT)/1_floorplan.odb $(call hashed,gplace) $(LAYOUT
 
 $(LAYOUT)/3_place.odb: $(LAYOUT)/2_gplace.odb $(call hashed,place) $(LAYOUT_COMMON)
 	$(call run_stage,flow/place.tcl,3_place)
-	PICTURE_DEF=$(LAYOUT)/3_place.def PICTURE_PNG=$(LAYOUT)/place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(LAYOUT)/3_place.def PICTURE_PNG=$(LAYOUT)/place.png \
+	    PICTURE_CONGESTION=$(LAYOUT)/place_congestion.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/3_place_picture.log 2>&1
 	sed -n '/^clock .*worst slack/,/^tns/p' $(LAYOUT_LOGS)/3_place.log
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# picture.tcl    Layout picture of a stage DEF
+# picture.tcl    Layout and congestion pictures of a stage DEF
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -17,3 +17,9 @@ foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
 save_image -width 1400 {*}$hidden $::env(PICTURE_PNG)
+
+# Routing demand estimated from the placement
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    lappend hidden -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true]
+    save_image -width 1400 {*}$hidden $::env(PICTURE_CONGESTION)
+}
