@@ -20,7 +20,7 @@ MACRO_MODEL := rtl/fakeregfile_128x64.sv
 # Every check runs, and the target fails if any one failed or could not run
 own-checks:
 	@status=0; \
-	for check in own-mix own-clock own-scan own-reset; do \
+	for check in own-mix own-clock own-scan own-reset own-reset-netlist; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
