@@ -30,6 +30,16 @@ set_clock_groups -physically_exclusive \
     -group {scan_clk scan_clk_h scan_clk_q} -group {clk_adp clk_h clk_q pclk}
 
 # ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# With scan_mode free, both resets also reach every flop through the scan
+# bypass of the synchronizers. These are shift paths, so each reset is bounded
+# by the shift period here, as in shift. The functional bound of clocks.sdc
+# covers only the synchronizers, and sign-off checks it in func.
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports {rst_adp_n presetn}]
+
+# ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
 
