@@ -83,7 +83,6 @@ foreach inst $roots {
 # check_placement refuses the taps under it.
 set band_low  [microns [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]]
 set band_high [expr {$band_low + $buffer_band_height}]
-set core      [$block getCoreArea]
 set band [create_blockage \
     -region [list [microns [$core xMin]] $band_low [microns [$core xMax]] $band_high] \
     -max_density $buffer_band_density]
