@@ -67,6 +67,9 @@ set_reset_inputs {rst_adp_n presetn}
 
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
+# Aim 5% beyond the late derate of layout, for what placement and the tree lose
+set_timing_derate -late -cell_delay 1.10
+
 # The instantiated clock gates and clock muxes stay as written
 set_dont_touch [get_cells -filter {ref_name =~ ICG*} *]
 
