@@ -191,41 +191,22 @@ proc x_of {flop} {
     return [expr {[$box xMin] + [$box xMax]}]
 }
 
-# A flop whose data comes, through buffers and inverters only, from a flop of
-# another clock group is the first stage of a synchronizer.
-proc first_sync_stage {flop} {
+# A flop that any flop of the other clock group reaches through logic is the
+# first stage of a synchronizer or of a held-data crossing
+proc crossing_capture {flop} {
     global flop_domain clock_groups
-    set net [[$flop findITerm D] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+    set ours [dict get $flop_domain $flop]
+    foreach start [get_fanin -to [get_pins [$flop getName]/D] -startpoints_only -flat] {
+        set iterm [sta::sta_to_db_pin $start]
+        if {$iterm eq "NULL" || ![dict exists $flop_domain [$iterm getInst]]} {
+            continue
+        }
+        set theirs [dict get $flop_domain [$iterm getInst]]
+        foreach group $clock_groups {
+            if {($ours in $group) != ($theirs in $group)} {
+                return 1
             }
         }
-        if {$driver eq ""} {
-            return 0
-        }
-        if {[dict exists $flop_domain $driver]} {
-            set ours   [dict get $flop_domain $flop]
-            set theirs [dict get $flop_domain $driver]
-            foreach group $clock_groups {
-                if {([lsearch $group $ours] < 0) != ([lsearch $group $theirs] < 0)} {
-                    return 1
-                }
-            }
-            return 0
-        }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return 0
-        }
-        set net [[lindex $inputs 0] getNet]
     }
     return 0
 }
@@ -239,7 +220,7 @@ dict for {domain count} $scan_chains {
         set last  [expr {($part + 1) * $total / $count - 1}]
         set chain [serpentine [lrange $flops $first $last] $serpentine_band]
         set end [expr {[llength $chain] - 1}]
-        for {set k $end} {$k > 0 && [first_sync_stage [lindex $chain $k]]} {incr k -1} {}
+        for {set k $end} {$k > 0 && [crossing_capture [lindex $chain $k]]} {incr k -1} {}
         if {$k != $end} {
             set moved [lindex $chain $k]
             set chain [lreplace $chain $k $k [lindex $chain end]]

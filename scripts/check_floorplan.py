@@ -356,20 +356,28 @@ def check_scan(layout, masters, settings, sdc, report):
     def group_of(clock):
         return next((index for index, group in enumerate(groups) if clock in group), None)
 
-    def first_sync_stage(flop):
-        net = pin_net.get((flop, "D"))
-        for _ in range(8):
-            source = driver(net) if net else None
+    def crossing_capture(flop):
+        """Any flop of the other clock group in the data cone of the flop."""
+        ours = group_of(stitched_domain[flop])
+        pending = [pin_net.get((flop, "D"))]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            source = driver(net)
             if not source or source[0] == "PIN":
-                return False
+                continue
             inst = source[0]
             if inst in stitched_domain:
-                return group_of(stitched_domain[inst]) != group_of(stitched_domain[flop])
-            inputs = [pin for pin, way in masters[components[inst]["master"]]["pins"].items()
-                      if way == "INPUT" and (inst, pin) in pin_net]
-            if len(inputs) != 1:
-                return False
-            net = pin_net[(inst, inputs[0])]
+                if group_of(stitched_domain[inst]) != ours:
+                    return True
+                continue
+            pins = masters[components[inst]["master"]]["pins"]
+            if "CLK" in pins:
+                continue
+            pending += [pin_net.get((inst, pin)) for pin, way in pins.items() if way == "INPUT"]
         return False
 
     # Buffers and inverters that repair puts on scan nets are looked through
@@ -430,7 +438,7 @@ def check_scan(layout, masters, settings, sdc, report):
             report.check(len(clocks) == 1, "chain %d mixes clocks %s" % (index, " ".join(clocks)))
             wanted = planned[index] if index < len(planned) else None
             report.check(clocks == [wanted], "chain %d is on %s, the plan puts it on %s" % (index, " ".join(clocks), wanted))
-            report.check(not first_sync_stage(chain[-1]), "chain %d ends on %s, a synchronizer's first stage" % (index, chain[-1]))
+            report.check(not crossing_capture(chain[-1]), "chain %d ends on %s, the first stage of a crossing" % (index, chain[-1]))
         index += 1
 
     report.check(len(chains) == len(planned), "%d chains, the plan has %d" % (len(chains), len(planned)))
