@@ -42,6 +42,10 @@ gplace:    $(LAYOUT)/2_gplace.odb
 place:     $(LAYOUT)/3_place.odb
 cts:       $(LAYOUT)/4_cts.odb
 
+# Each stage writes its DEF beside the database
+$(LAYOUT)/%.def: $(LAYOUT)/%.odb
+	@test -f $@
+
 $(LAYOUT)/1_floorplan.odb: $(call hashed,netlist) $(call hashed,floorplan) $(LAYOUT_COMMON)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 	grep "^floorplan:" $(LAYOUT_LOGS)/1_floorplan.log
