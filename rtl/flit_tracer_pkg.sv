@@ -7,7 +7,7 @@ package flit_tracer_pkg;
   // ------------------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------------------
-  localparam int RULES_DEFAULT = 8;
+  localparam int RULES_DEFAULT = 6;
   localparam int RULES_MIN     = 6;
   localparam int RULES_MAX     = 10;
 
