@@ -173,6 +173,35 @@ if {$pair_count > 1} {
 set stripe_top  [expr {$core_lly + ceil(($macro_height + $macro_halo_y) / $row_height) * $row_height}]
 set band_top    [expr {$stripe_top + $buffer_band_height}]
 
+# The macro pins are 24 nm squares on the pin edge, and how the router
+# reaches them depends on where they fall between the M3 and M5 tracks. The
+# pins of a macro whose phase on a grid of four sites differed from that of
+# the first pair broke spacing by the hundred in detailed routing, and every
+# macro at the first pair's phase routed clean. Each macro therefore keeps the
+# phase of the first macro of its orientation. A pin that an M3 track crosses
+# stops the floorplan, since its via would fall inside the macro.
+set m3_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+
+proc pins_on_track {inst tracks} {
+    set low inf
+    set high -inf
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set low  [expr {min($low, [$box xMin])}]
+        set high [expr {max($high, [$box xMax])}]
+    }
+    foreach track $tracks {
+        if {$track >= $low && $track <= $high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set phase_origin [dict create]
 set slot 0
 foreach name $ordered {
     set pair   [expr {$slot / 2}]
@@ -180,8 +209,21 @@ foreach name $ordered {
     set x      [expr {$core_llx + $pair * ($pair_width + $pair_gap) + $side * ($macro_width + 2 * $macro_channel)}]
     set x      [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
     set orient [lindex $macro_orients $side]
+    if {[dict exists $phase_origin $orient]} {
+        set origin [dict get $phase_origin $orient]
+        set x [expr {round(1000 * ($origin + round(($x - $origin) / $macro_x_grid) * $macro_x_grid)) / 1000.0}]
+        if {$x + $macro_width > $core_urx + 0.001} {
+            set x [expr {$x - $macro_x_grid}]
+        }
+    } else {
+        dict set phase_origin $orient $x
+    }
     place_macro -macro_name $name -location [list $x $core_lly] -orientation $orient -exact
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    if {[pins_on_track $inst $m3_tracks]} {
+        error "an M3 track crosses the pins of $name at x $x"
+    }
+    $inst setPlacementStatus FIRM
     puts "macros: [format %-40s $name] x [format %8.3f $x] $orient"
     incr slot
 }

@@ -13,6 +13,11 @@ file mkdir $layout_dir/reports
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# Sign-off wants a buffer between every switching port and its logic, and
+# repair would take out a buffer that gains no time
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

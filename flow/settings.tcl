@@ -48,6 +48,8 @@ set macro_groups         {
 }
 set macro_orients        {MY R0}
 set macro_channel        4.0
+# Four sites, six M3 pitches: the grid on which macros keep their track phase
+set macro_x_grid         0.216
 set macro_halo_y         0.54
 set buffer_band_height   4.05
 set buffer_band_density  30
