@@ -19,7 +19,7 @@ HASH_INPUTS_netlist      := $(NETLIST)
 HASH_INPUTS_floorplan    := flow/floorplan.tcl
 HASH_INPUTS_gplace       := flow/gplace.tcl
 HASH_INPUTS_place        := flow/place.tcl flow/picture.tcl
-HASH_INPUTS_cts          := flow/cts_trial.tcl
+HASH_INPUTS_cts          := flow/cts.tcl flow/reports.tcl
 
 # A new synthesis run with the same netlist leaves the layout alone
 $(call hashed,netlist): $(NETLIST)
@@ -62,5 +62,5 @@ $(LAYOUT)/3_place.odb: $(LAYOUT)/2_gplace.odb $(call hashed,place) $(LAYOUT_COMM
 	sed -n '/^clock .*worst slack/,/^tns/p' $(LAYOUT_LOGS)/3_place.log
 
 $(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(call hashed,cts) $(LAYOUT_COMMON)
-	$(call run_stage,flow/cts_trial.tcl,4_cts)
-	sed -n '/^clock .*first/,/^worst slack min/p' $(LAYOUT_LOGS)/4_cts.log
+	$(call run_stage,flow/cts.tcl,4_cts)
+	grep -E "^(slack|tree|crossing|hold buffers|run):" $(LAYOUT_LOGS)/4_cts.log

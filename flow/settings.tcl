@@ -20,6 +20,10 @@ set sdc_file             [setting_from_env FLOW_SDC constraints/flow.sdc]
 set layout_dir           [setting_from_env LAYOUT_DIR build/layout]
 set thread_count         [setting_from_env THREADS 8]
 
+# Corner names and library tags. Repair after the tree sees both, and the
+# stage reports give each its own line.
+set timing_corners       {slow SS fast FF}
+
 # LVT first: it names the taps, fillers and hold buffers
 set vt_tags              {L SL}
 set vt_libraries         {L LVT SL SLVT}
@@ -129,7 +133,7 @@ set place_density        0.62
 set place_seed           1
 
 # ------------------------------------------------------------------------------
-# Clock tree trial
+# Clock tree
 # ------------------------------------------------------------------------------
 
 set cts_buffers          {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
@@ -139,3 +143,22 @@ set macro_clock_buffer   BUFx6f_ASAP7_75t_SL
 set cts_max_skew         60
 set insertion_limits     {clk_adp 350 clk_h 420 clk_q 420}
 set crossing_limit       80
+
+# A macro is clocked up to macro_lead ahead of its registers when its inputs
+# miss hold, as long as the setup slack at those inputs keeps macro_setup_keep
+set macro_lead           50
+set macro_setup_keep     30
+set macro_clock_pins     {
+    wclk {wen_in waddr_in* wdata_in*}
+    rclk {ren_in raddr_in*}
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+set setup_margin         10
+set hold_margin          10
+# The delay cells fall under the platform's bar on small cells. Hold repair
+# alone may use them, since one takes the place of several buffers.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

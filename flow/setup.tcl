@@ -6,8 +6,10 @@ source flow/settings.tcl
 set_thread_count $thread_count
 file mkdir $layout_dir
 
-# Slow corner only: SS 0.63 V 100 C, macros by their typical view
-proc read_libraries {} {
+# One corner by default, the slow one. Given a list of corner names and
+# library tags, each corner gets its own libraries; macros have one typical
+# view, which serves every corner.
+proc read_libraries {{corners {slow SS}}} {
     global platform_dir vt_libraries macro_lib
     set groups {
         AO     211120.lib.gz
@@ -16,12 +18,19 @@ proc read_libraries {} {
         SEQ    220123.lib
         SIMPLE 211120.lib.gz
     }
-    foreach {tag vt} $vt_libraries {
-        foreach {group suffix} $groups {
-            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$suffix
-        }
+    set several [expr {[llength $corners] > 2}]
+    if {$several} {
+        define_corners {*}[dict keys $corners]
     }
-    read_liberty $macro_lib
+    foreach {corner process} $corners {
+        set scope [expr {$several ? [list -corner $corner] : {}}]
+        foreach {tag vt} $vt_libraries {
+            foreach {group suffix} $groups {
+                read_liberty {*}$scope $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$suffix
+            }
+        }
+        read_liberty {*}$scope $macro_lib
+    }
 }
 
 proc read_physical_libraries {} {
@@ -64,12 +73,25 @@ proc read_constraints {} {
     }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners {slow SS}}} {
     global layout_dir
-    read_libraries
+    read_libraries $corners
     read_db $layout_dir/$stage.odb
     read_constraints
     set_wire_values
+}
+
+# Behind the tree the SDC is read with parasitics in place, since its port
+# budgets follow the mean clock arrival at the registers
+proc read_stage_after_tree {stage corners} {
+    global layout_dir
+    set ::clock_tree_built 1
+    read_libraries $corners
+    read_db $layout_dir/$stage.odb
+    set_wire_values
+    estimate_parasitics -placement
+    read_constraints
+    set_propagated_clock [all_clocks]
 }
 
 proc write_stage {stage} {
@@ -80,4 +102,18 @@ proc write_stage {stage} {
 
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set run_started [clock seconds]
+
+# Wall time since the stage began and the session's peak memory
+proc report_run {stage} {
+    global run_started
+    set peak "?"
+    if {![catch {open /proc/self/status} status]} {
+        regexp {VmHWM:\s+(\d+) kB} [read $status] -> peak
+        close $status
+        set peak [format %.1f [expr {$peak / 1048576.0}]]
+    }
+    puts "run: $stage [expr {[clock seconds] - $run_started}] s, peak $peak GB"
 }
