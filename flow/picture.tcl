@@ -16,10 +16,31 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 1400 {*}$hidden $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+if {[info exists ::env(PICTURE_PNG)]} {
+    save_image -width $width {*}$hidden $::env(PICTURE_PNG)
+}
 
 # Routing demand estimated from the placement
 if {[info exists ::env(PICTURE_CONGESTION)]} {
-    lappend hidden -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true]
-    save_image -width 1400 {*}$hidden $::env(PICTURE_CONGESTION)
+    save_image -width $width {*}$hidden \
+        -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] $::env(PICTURE_CONGESTION)
+}
+
+# Global-route congestion. A DEF keeps no global routes, so they are made
+# again here with the flow's layers and adjustments; the picture is all that
+# is kept of them.
+if {[info exists ::env(PICTURE_ROUTING)]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    foreach {layer share} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -allow_congestion
+
+    # The heat map fills only once the viewer has drawn the design, so a first
+    # picture without it comes ahead of the table of gcells
+    save_image -width $width {*}$hidden $::env(PICTURE_ROUTING)
+    gui::dump_heatmap Routing [file rootname $::env(PICTURE_ROUTING)].csv
+    save_image -width $width {*}$hidden \
+        -display_option [list "Heat Maps/Routing Congestion" true] $::env(PICTURE_ROUTING)
 }

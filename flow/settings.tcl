@@ -162,3 +162,26 @@ set hold_margin          10
 # The delay cells fall under the platform's bar on small cells. Hold repair
 # alone may use them, since one takes the place of several buffers.
 set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. The horizontal layers keep more, since the macro pins fan out along
+# them at the channel mouths: with 0.5 on M2 and 0.2 on M4 and M6, 25 tracks
+# overflowed there, and with these values none do and no layer is over 37% used.
+set layer_adjustments    {
+    M2 0.40
+    M3 0.25
+    M4 0.10
+    M5 0.15
+    M6 0.10
+    M7 0.15
+}
+set antenna_margin       10
+
+# Least setup slack on global routes with which detailed routing starts
+set route_setup_floor    -40
+# Fill of both flavors, since a gap between SLVT cells takes SLVT fill
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
