@@ -109,7 +109,7 @@ own-reset-netlist: $(RESET_NETLIST)
 # Bad inputs: each check must fail on its own case
 # ------------------------------------------------------------------------------
 
-CASES := tests/cases
+CASES    := tests/cases
 CASE_DIR := $(OWN_DIR)/cases
 
 # $(call must_fail,NAME,COMMAND)
