@@ -1,0 +1,1795 @@
+// ------------------------------------------------------------------------------
+// flit_tracer_tb.sv    Self-checking top-level testbench of the tracer
+// ------------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module flit_tracer_tb;
+
+  import tracer_bench_pkg::*;
+
+  // ------------------------------------------------------------------------------
+  // Clocks and resets
+  // ------------------------------------------------------------------------------
+
+  real    period_ns;
+  real    high_ns;
+  real    low_ns;
+  real    pclk_offset_ns;
+  int     seed;
+  string  test_name;
+
+  logic clk_adp;
+  logic pclk;
+  logic rst_adp_n;
+  logic presetn;
+  logic div_sync;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    pclk_offset_ns = 0.1 + real'($urandom_range(9700)) / 1000.0;
+  end
+
+  initial begin
+    clk_adp = 1'b0;
+    #(0.001);
+    forever begin
+      #(low_ns) clk_adp = 1'b1;
+      #(high_ns) clk_adp = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(0.002);
+    #(pclk_offset_ns);
+    forever begin
+      #(5.0) pclk = 1'b1;
+      #(5.0) pclk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Block and bench agents
+  // ------------------------------------------------------------------------------
+
+  logic         clk_h;
+  logic         clk_q;
+  logic [1:0]   phase;
+  logic         divider_load_enable;
+
+  logic [255:0] rx_in_data;
+  logic [7:0]   rx_in_ctrl;
+  logic [255:0] rx_out_data;
+  logic [7:0]   rx_out_ctrl;
+  logic [255:0] tx_in_data;
+  logic [7:0]   tx_in_ctrl;
+  logic [255:0] tx_out_data;
+  logic [7:0]   tx_out_ctrl;
+  logic         rty_tx_ack_valid;
+  logic [7:0]   rty_tx_ack_seq;
+  logic         rty_rx_accept_valid;
+  logic [7:0]   rty_rx_accept_seq;
+  logic         rty_tx_replay_valid;
+  logic [7:0]   rty_tx_replay_seq;
+  logic         rty_rx_replay_valid;
+  logic [7:0]   rty_rx_replay_seq;
+  logic [255:0] trace_tdata;
+  logic         trace_tvalid;
+  logic         trace_tlast;
+  logic         trace_tready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [7:0]   scan_out;
+
+  flit_tracer dut (
+    .clk_adp             (clk_adp),
+    .rst_adp_n           (rst_adp_n),
+    .div_sync            (div_sync),
+    .rx_in_data          (rx_in_data),
+    .rx_in_ctrl          (rx_in_ctrl),
+    .rx_out_data         (rx_out_data),
+    .rx_out_ctrl         (rx_out_ctrl),
+    .tx_in_data          (tx_in_data),
+    .tx_in_ctrl          (tx_in_ctrl),
+    .tx_out_data         (tx_out_data),
+    .tx_out_ctrl         (tx_out_ctrl),
+    .rty_tx_ack_valid    (rty_tx_ack_valid),
+    .rty_tx_ack_seq      (rty_tx_ack_seq),
+    .rty_rx_accept_valid (rty_rx_accept_valid),
+    .rty_rx_accept_seq   (rty_rx_accept_seq),
+    .rty_tx_replay_valid (rty_tx_replay_valid),
+    .rty_tx_replay_seq   (rty_tx_replay_seq),
+    .rty_rx_replay_valid (rty_rx_replay_valid),
+    .rty_rx_replay_seq   (rty_rx_replay_seq),
+    .trace_tdata         (trace_tdata),
+    .trace_tvalid        (trace_tvalid),
+    .trace_tlast         (trace_tlast),
+    .trace_tready        (trace_tready),
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .scan_clk            (1'b0),
+    .scan_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (8'h00),
+    .scan_out            (scan_out)
+  );
+
+  bench_divider u_divider (
+    .clk_adp     (clk_adp),
+    .div_sync    (div_sync),
+    .load_enable (divider_load_enable),
+    .clk_h       (clk_h),
+    .clk_q       (clk_q),
+    .phase       (phase)
+  );
+
+  flit_driver u_rx_driver (
+    .clk  (clk_adp),
+    .data (rx_in_data),
+    .ctrl (rx_in_ctrl)
+  );
+
+  flit_driver u_tx_driver (
+    .clk  (clk_adp),
+    .data (tx_in_data),
+    .ctrl (tx_in_ctrl)
+  );
+
+  retry_model u_retry (
+    .clk_h           (clk_h),
+    .tx_ack_valid    (rty_tx_ack_valid),
+    .tx_ack_seq      (rty_tx_ack_seq),
+    .rx_accept_valid (rty_rx_accept_valid),
+    .rx_accept_seq   (rty_rx_accept_seq),
+    .tx_replay_valid (rty_tx_replay_valid),
+    .tx_replay_seq   (rty_tx_replay_seq),
+    .rx_replay_valid (rty_rx_replay_valid),
+    .rx_replay_seq   (rty_rx_replay_seq)
+  );
+
+  hub_model u_hub (
+    .clk_q        (clk_q),
+    .trace_tready (trace_tready)
+  );
+
+  apb_master u_apb (
+    .pclk    (pclk),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  trace_scoreboard u_sb (
+    .clk_adp             (clk_adp),
+    .phase               (phase),
+    .rst_adp_n           (rst_adp_n),
+    .presetn             (presetn),
+    .div_sync            (div_sync),
+    .rx_in_data          (rx_in_data),
+    .rx_in_ctrl          (rx_in_ctrl),
+    .rx_out_data         (rx_out_data),
+    .rx_out_ctrl         (rx_out_ctrl),
+    .tx_in_data          (tx_in_data),
+    .tx_in_ctrl          (tx_in_ctrl),
+    .tx_out_data         (tx_out_data),
+    .tx_out_ctrl         (tx_out_ctrl),
+    .rty_tx_ack_valid    (rty_tx_ack_valid),
+    .rty_tx_ack_seq      (rty_tx_ack_seq),
+    .rty_rx_accept_valid (rty_rx_accept_valid),
+    .rty_rx_accept_seq   (rty_rx_accept_seq),
+    .rty_tx_replay_valid (rty_tx_replay_valid),
+    .rty_tx_replay_seq   (rty_tx_replay_seq),
+    .rty_rx_replay_valid (rty_rx_replay_valid),
+    .rty_rx_replay_seq   (rty_rx_replay_seq),
+    .trace_tdata         (trace_tdata),
+    .trace_tvalid        (trace_tvalid),
+    .trace_tlast         (trace_tlast),
+    .trace_tready        (trace_tready),
+    .divider_load_enable (divider_load_enable)
+  );
+
+  // ------------------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------------------
+
+  int          rules;
+  rule_set     master;
+  rule_set     active;
+  logic [7:0]  next_seq [2];
+  bit          auto_ack [2];
+  logic [7:0]  auto_last [2];
+  bit          auto_last_valid [2];
+  longint      watchdog_ns;
+
+  initial begin
+    rst_adp_n = 1'b0;
+    presetn = 1'b0;
+    div_sync = 1'b0;
+    rules = 8;
+    master = new();
+    active = new();
+    for (int d = 0; d < 2; d++) begin
+      next_seq[d] = 8'($urandom);
+      auto_ack[d] = 1'b0;
+      auto_last[d] = '0;
+      auto_last_valid[d] = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // APB port during presetn
+  // ------------------------------------------------------------------------------
+
+  // apb_pready stays low until presetn has been sampled high at two pclk edges
+  logic [1:0] presetn_sampled;
+  int         pclk_cycles;
+
+  initial begin
+    presetn_sampled = 2'b00;
+    pclk_cycles = 0;
+  end
+
+  always @(posedge pclk) begin
+    presetn_sampled <= {presetn_sampled[0], presetn};
+    pclk_cycles <= pclk_cycles + 1;
+  end
+
+  // The reset needs two pclk edges to reach apb_pready from power-on
+  always @(negedge pclk) begin
+    if (pclk_cycles >= 3 && presetn_sampled != 2'b11 && apb_pready !== 1'b0)
+      bench_fail($sformatf("apb_pready is %b at %0t while the APB domain is in reset", apb_pready, $realtime));
+    if (presetn_sampled == 2'b11 && apb_pready !== 1'b0 && apb_pready !== 1'b1)
+      bench_fail($sformatf("apb_pready unknown at %0t", $realtime));
+  end
+
+  // ------------------------------------------------------------------------------
+  // Retry controller
+  // ------------------------------------------------------------------------------
+
+  // Prompt cumulative acknowledge of the newest captured flit
+  always @(posedge clk_h) begin
+    for (int d = 0; d < 2; d++) begin
+      logic [7:0] seq;
+      if (auto_ack[d] && u_sb.newest_outstanding(d, seq) && !(auto_last_valid[d] && auto_last[d] == seq)) begin
+        u_retry.push(d == TX ? PORT_TX_ACK : PORT_RX_ACCEPT, seq);
+        auto_last[d] = seq;
+        auto_last_valid[d] = 1'b1;
+      end
+    end
+  end
+
+  // The runs are class methods so that the simulator compiles each once
+  class bench_runner;
+
+    // ------------------------------------------------------------------------------
+    // Cycle helpers
+    // ------------------------------------------------------------------------------
+
+    task cycles(int count);
+      repeat (count) @(posedge clk_adp);
+    endtask
+
+    // Waits for the negedge in cycle n, where the scoreboard has seen cycle n-1
+    task at_cycle(longint n);
+      if (u_sb.cycle() > n)
+        bench_fail($sformatf("bench is late for cycle %0d (now %0d)", n, u_sb.cycle()));
+      while (u_sb.cycle() < n || clk_adp !== 1'b0)
+        @(negedge clk_adp);
+    endtask
+
+    // Next clk_h edge that is at least a given edge
+    function longint clk_h_edge_from(longint first);
+      longint edge_index = u_sb.cycle() + 1 + ((phase == 2'd0 || phase == 2'd2) ? 0 : 1);
+      while (edge_index < first)
+        edge_index += 2;
+      return edge_index;
+    endfunction
+
+    task wait_clk_q(int count);
+      repeat (count) @(posedge clk_q);
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // APB helpers
+    // ------------------------------------------------------------------------------
+
+    task write_register(logic [11:0] address, logic [31:0] value, bit expect_error = 1'b0);
+      bit error;
+      int waits;
+      u_apb.write(address, value, error, waits);
+      if (error != expect_error)
+        bench_fail($sformatf("write to %03h ended with PSLVERR %0d, expected %0d", address, error, expect_error));
+      if (waits != 0 && address != REG_COMMIT && address != REG_SNAPSHOT)
+        bench_fail($sformatf("write to %03h took %0d wait states, expected none", address, waits));
+    endtask
+
+    task read_register(logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+      bit error;
+      int waits;
+      u_apb.read(address, value, error, waits);
+      if (error != expect_error)
+        bench_fail($sformatf("read of %03h ended with PSLVERR %0d, expected %0d", address, error, expect_error));
+      if (waits != 0)
+        bench_fail($sformatf("read of %03h took %0d wait states, expected none", address, waits));
+      if (^value === 1'bx)
+        bench_fail($sformatf("read of %03h returned unknown bits %08h", address, value));
+    endtask
+
+    task expect_register(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] value;
+      read_register(address, value);
+      if (value !== expected)
+        bench_fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    task set_rule(int r, logic [63:0] match, logic [63:0] mask, logic [2:0] config_bits);
+      write_register(rule_offset(r, 0), match[31:0]);
+      write_register(rule_offset(r, 1), match[63:32]);
+      write_register(rule_offset(r, 2), mask[31:0]);
+      write_register(rule_offset(r, 3), mask[63:32]);
+      write_register(rule_offset(r, 4), {29'd0, config_bits});
+      master.match[r] = match;
+      master.mask[r] = mask;
+      master.config_bits[r] = config_bits;
+    endtask
+
+    task set_ctrl(logic [1:0] enables);
+      write_register(REG_CTRL, {30'($urandom) << 2, enables});
+      master.record_enable = enables;
+    endtask
+
+    task commit();
+      bit error;
+      int waits;
+      u_sb.version_begin(master);
+      u_apb.write(REG_COMMIT, $urandom, error, waits);
+      if (error)
+        bench_fail("COMMIT ended with PSLVERR");
+      u_sb.version_end(1);
+      active = master.copy();
+    endtask
+
+    // Opcode byte 7 selects the rule. Rule 5 is configured but disabled.
+    task standard_rules();
+      set_rule(0, 64'hA1 << 56, 64'hFF << 56, 3'b111);
+      set_rule(1, 64'hA210 << 48, 64'hFFFF << 48, 3'b011);
+      set_rule(2, 64'hA3 << 56, 64'hFF << 56, 3'b101);
+      set_rule(3, 64'h5C << 48, 64'hFF << 48, 3'b111);
+      set_rule(4, (64'hB4 << 56) | (64'h07 << 40), (64'hFF << 56) | (64'h0F << 40), 3'b111);
+      set_rule(5, 64'hC5 << 56, 64'hFF << 56, 3'b110);
+      for (int r = 6; r < rules - 1; r++)
+        set_rule(r, 64'($urandom) << 32, '0, 3'b000);
+      if (rules > 6)
+        set_rule(rules - 1, 64'hD7D7_0102_0304_0506, '1, 3'b111);
+      set_ctrl(2'b11);
+      commit();
+    endtask
+
+    task snapshot(output bit error);
+      int waits;
+      u_apb.write(REG_SNAPSHOT, $urandom, error, waits);
+    endtask
+
+    task check_counters(string where);
+      bit error;
+      logic [31:0] value;
+      snapshot(error);
+      if (error)
+        bench_fail($sformatf("%s: SNAPSHOT ended with PSLVERR", where));
+      for (int i = 0; i < COUNTER_COUNT; i++) begin
+        read_register(counter_offset(i), value);
+        if (longint'(value) != u_sb.expected_counter(i))
+          bench_fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), value, u_sb.expected_counter(i)));
+      end
+      if (u_sb.rule_hits_known())
+        for (int r = 0; r < rules; r++) begin
+          read_register(REG_RULE_HITS + 12'(4 * r), value);
+          if (longint'(value) != u_sb.expected_rule_hits(r))
+            bench_fail($sformatf("%s: RULE_HITS[%0d] reads %0d, expected %0d", where, r, value, u_sb.expected_rule_hits(r)));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // Flits
+    // ------------------------------------------------------------------------------
+
+    function logic [63:0] random_word();
+      return {$urandom, $urandom};
+    endfunction
+
+    function logic [63:0] hit_header(rule_set rules_in_use, int dir, int slot, logic [7:0] seq);
+      int choices [$];
+      for (int r = 0; r < rules; r++)
+        if (rules_in_use.config_bits[r][0] && rules_in_use.config_bits[r][1 + dir] && rules_in_use.record_enable[dir] &&
+            (slot != 0 || (rules_in_use.mask[r][7:0] & (rules_in_use.match[r][7:0] ^ seq)) == 8'd0))
+          choices.push_back(r);
+      if (choices.size() == 0)
+        bench_fail($sformatf("no rule can hit slot %0d of this direction", slot));
+      repeat (32) begin
+        int r = choices[$urandom_range(choices.size() - 1)];
+        logic [63:0] header = (rules_in_use.match[r] & rules_in_use.mask[r]) | (random_word() & ~rules_in_use.mask[r]);
+        if ($urandom_range(3) == 0 && !rules_in_use.mask[r][55:48])
+          header[55:48] = 8'h5C;
+        if (slot == 0)
+          header[7:0] = seq;
+        if (rules_in_use.hits(header, dir, rules) != '0)
+          return header;
+      end
+      bench_fail("could not build a hitting header");
+      return '0;
+    endfunction
+
+    function logic [63:0] quiet_header(rule_set rules_in_use, int dir, int slot, logic [7:0] seq);
+      repeat (64) begin
+        logic [63:0] header = random_word();
+        case ($urandom_range(7))
+          0: header[63:56] = 8'hC5;
+          1: header[63:48] = (dir == RX) ? 16'hA300 | 16'($urandom_range(255)) : 16'hA210;
+          default: header[63:56] = 8'($urandom_range(8'h9F));
+        endcase
+        if (header[55:48] == 8'h5C)
+          header[55:48] = 8'h00;
+        if (slot == 0)
+          header[7:0] = seq;
+        if (rules_in_use.hits(header, dir, rules) == '0)
+          return header;
+      end
+      bench_fail("could not build a quiet header");
+      return '0;
+    endfunction
+
+    function logic [2047:0] make_flit(int dir, logic [7:0] seq, logic [15:0] hits);
+      logic [2047:0] flit;
+      for (int word = 0; word < 64; word++)
+        flit[32 * word +: 32] = $urandom;
+      flit[7:0] = seq;
+      for (int s = 0; s < 16; s++)
+        flit[128 * s +: 64] = hits[s] ? hit_header(active, dir, s, seq) : quiet_header(active, dir, s, seq);
+      return flit;
+    endfunction
+
+    function void push_beat(int dir, logic [7:0] ctrl, logic [255:0] data);
+      if (dir == RX)
+        u_rx_driver.push_beat(ctrl, data);
+      else
+        u_tx_driver.push_beat(ctrl, data);
+    endfunction
+
+    function void push_idle(int dir, int count);
+      if (dir == RX)
+        u_rx_driver.push_idle(count);
+      else
+        u_tx_driver.push_idle(count);
+    endfunction
+
+    function logic [7:0] beat_ctrl(bit first);
+      return {6'($urandom), first, 1'b1};
+    endfunction
+
+    // Beats from first to last of a flit, first beat marked only when first == 0
+    function void push_beats(int dir, logic [2047:0] flit, int first, int last);
+      for (int b = first; b <= last; b++)
+        push_beat(dir, beat_ctrl(b == 0), flit[256 * b +: 256]);
+    endfunction
+
+    function void push_flit(int dir, logic [2047:0] flit);
+      push_beats(dir, flit, 0, 7);
+    endfunction
+
+    function void send(int dir, logic [15:0] hits);
+      push_flit(dir, make_flit(dir, next_seq[dir], hits));
+      next_seq[dir]++;
+    endfunction
+
+    function int driver_pending(int dir);
+      return (dir == RX) ? u_rx_driver.pending() : u_tx_driver.pending();
+    endfunction
+
+    function logic [15:0] one_hit();
+      return 16'd1 << $urandom_range(15);
+    endfunction
+
+    // One hit in quarter 0 and one in quarter 2 gives one hit per direction in every frame
+    function logic [15:0] two_hits();
+      return (16'd1 << $urandom_range(3)) | (16'd1 << (8 + $urandom_range(3)));
+    endfunction
+
+    // At most one hit per quarter keeps a frame at four hits or fewer
+    function logic [15:0] sparse_hits();
+      logic [15:0] hits = '0;
+      for (int q = 0; q < 4; q++)
+        if ($urandom_range(3) == 0)
+          hits[4 * q + $urandom_range(3)] = 1'b1;
+      return hits;
+    endfunction
+
+    // ------------------------------------------------------------------------------
+    // Retry controller
+    // ------------------------------------------------------------------------------
+
+    function void set_auto_ack(bit enable);
+      for (int d = 0; d < 2; d++) begin
+        auto_ack[d] = enable;
+        auto_last_valid[d] = 1'b0;
+      end
+    endfunction
+
+    // The pulse is sampled at clk_h edge sample_edge and acts with the beat whose tap cycle starts there
+    task retry_at(int port, logic [7:0] seq, longint sample_edge);
+      at_cycle(sample_edge - 3);
+      if (u_retry.pending(port) != 0)
+        bench_fail("retry pulse scheduled behind a busy port");
+      u_retry.push(port, seq);
+    endtask
+
+    // Pushes a flit so that beat `beat` has its tap cycle starting at edge tap_edge
+    task flit_at(int dir, logic [2047:0] flit, int beat, longint tap_edge);
+      longint first_input = tap_edge - beat - (dir == RX ? 2 : 3);
+      at_cycle(first_input - 1);
+      if (driver_pending(dir) != 0)
+        bench_fail("flit scheduled behind a busy driver");
+      push_flit(dir, flit);
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // Resets and drains
+    // ------------------------------------------------------------------------------
+
+    // div_sync sampled `delay` edges after R+2
+    task release_core(int delay);
+      @(posedge clk_adp);
+      #(0.1);
+      rst_adp_n = 1'b1;
+      repeat (2 + delay) @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+      wait_core_running();
+    endtask
+
+    // div_sync in phase with the running dividers, at R+2 or the next clk_q edge after it
+    task release_core_in_phase();
+      @(posedge clk_adp);
+      #(0.1);
+      rst_adp_n = 1'b1;
+      repeat (2) @(posedge clk_adp);
+      #(0.1);
+      while (phase != 2'd0) begin
+        @(posedge clk_adp);
+        #(0.1);
+      end
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+      wait_core_running();
+    endtask
+
+    task wait_core_running();
+      int limit = 0;
+      while (!u_sb.core_running()) begin
+        @(negedge clk_adp);
+        if (++limit > 2000)
+          bench_fail("core never left reset in the bench's model");
+      end
+    endtask
+
+    task core_reset_pulse(int length);
+      @(posedge clk_adp);
+      #(0.05 + real'($urandom_range(300)) / 1000.0);
+      rst_adp_n = 1'b0;
+      cycles(length);
+    endtask
+
+    task power_up(int delay);
+      logic [31:0] value;
+      rst_adp_n = 1'b0;
+      presetn = 1'b0;
+      repeat (6) @(posedge pclk);
+      #(1.0);
+      presetn = 1'b1;
+      cycles(4);
+      release_core(delay);
+      read_register(REG_PARAM, value);
+      if (value < 6 || value > 10)
+        bench_fail($sformatf("PARAM reads %08h, RULES outside 6 to 10", value));
+      rules = int'(value);
+      u_sb.set_rule_count(rules);
+    endtask
+
+    // Waits until traffic, acknowledges and the trace port are quiet, then checks the record accounting
+    task drain();
+      longint unsigned last;
+      int quiet = 0;
+      int limit = 0;
+      u_hub.set_ready(100);
+      while (u_rx_driver.pending() != 0 || u_tx_driver.pending() != 0 || u_retry.pending(0) != 0 ||
+             u_retry.pending(1) != 0 || u_retry.pending(2) != 0 || u_retry.pending(3) != 0 || !u_sb.mirror_read_done()) begin
+        @(posedge clk_adp);
+        if (++limit > 200000)
+          bench_fail("traffic did not drain");
+      end
+      last = u_sb.transfer_count();
+      while (quiet < 300) begin
+        @(posedge clk_adp);
+        if (u_sb.transfer_count() != last) begin
+          last = u_sb.transfer_count();
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+        if (++limit > 200000)
+          bench_fail("trace port did not drain");
+      end
+      at_cycle(u_sb.cycle() + 1);
+      u_sb.drain_check();
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // workload
+    // ------------------------------------------------------------------------------
+
+    task test_workload();
+      longint unsigned first_transfer;
+      longint unsigned first_cycle;
+      real rate;
+
+      power_up(0);
+      standard_rules();
+      drain();
+      u_sb.start_strict();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 760; i++) begin
+        send(RX, one_hit());
+        send(TX, one_hit());
+      end
+
+      // Steady-state window
+      while (u_sb.transfer_count() < 150)
+        @(posedge clk_q);
+      first_transfer = u_sb.transfer_count();
+      first_cycle = u_sb.clk_q_count();
+      while (u_sb.clk_q_count() - first_cycle < 1200)
+        @(posedge clk_q);
+      rate = 100.0 * real'(u_sb.transfer_count() - first_transfer) / real'(u_sb.clk_q_count() - first_cycle);
+      $display("FIGURE record_rate_pct %0.2f", rate);
+      if (driver_pending(RX) == 0 || driver_pending(TX) == 0)
+        bench_fail("workload ended before the measuring window did");
+      if (rate < 99.9)
+        bench_fail($sformatf("record rate %0.2f%% is below the specified 99.9%%", rate));
+
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("workload");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // burst
+    // ------------------------------------------------------------------------------
+
+    task test_burst();
+      power_up(0);
+      standard_rules();
+      drain();
+
+      // Two hits per flit with trace_tready high: fill, drop, marker, refill
+      set_auto_ack(1'b1);
+      u_sb.set_hysteresis_check(1'b1);
+      for (int i = 0; i < 330; i++) begin
+        send(RX, two_hits());
+        send(TX, two_hits());
+      end
+      drain();
+      u_sb.set_hysteresis_check(1'b0);
+      check_counters("burst with trace_tready high");
+
+      // Fill with trace_tready low: 127 records in the FIFO and up to two in the output stage
+      u_hub.set_ready(0);
+      for (int i = 0; i < 110; i++) begin
+        send(RX, two_hits());
+        send(TX, two_hits());
+      end
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(200);
+      u_sb.set_hysteresis_check(1'b1);
+      u_hub.set_ready(100);
+      while (u_sb.items_before_first_marker() < 0)
+        @(posedge clk_q);
+      if (u_sb.items_before_first_marker() < 127 || u_sb.items_before_first_marker() > 129)
+        bench_fail($sformatf("%0d records before the first drop with trace_tready low, expected 127 to 129",
+                             u_sb.items_before_first_marker()));
+      drain();
+      u_sb.set_hysteresis_check(1'b0);
+      check_counters("burst with trace_tready low");
+
+      // All-hit flits: four records per frame, the rest counted and reported
+      u_sb.start_strict();
+      for (int i = 0; i < 3; i++) begin
+        send(RX, 16'hFFFF);
+        send(TX, 16'h0000);
+      end
+      drain();
+      u_sb.start_strict();
+      for (int i = 0; i < 2; i++) begin
+        send(RX, 16'hFFFF);
+        send(TX, 16'hFFFF);
+      end
+      send(RX, one_hit());
+      drain();
+      u_sb.start_strict();
+      push_idle(TX, 4);
+      for (int i = 0; i < 4; i++) begin
+        send(RX, 16'h8421 << (i % 4));
+        send(TX, 16'hFFFF);
+      end
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("burst with all-hit flits");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // rx_replay
+    // ------------------------------------------------------------------------------
+
+    // Accepts every captured RX flit and waits for the read-out
+    task accept_all_rx();
+      logic [7:0] seq;
+      cycles(12);
+      if (u_sb.newest_outstanding(RX, seq))
+        u_retry.push(PORT_RX_ACCEPT, seq);
+      cycles(8);
+      settle();
+    endtask
+
+    // Waits until every released flit has been read out of its mirror
+    task settle();
+      int limit = 0;
+      while (!u_sb.mirror_read_done() || u_retry.pending(0) != 0 || u_retry.pending(1) != 0 ||
+             u_retry.pending(2) != 0 || u_retry.pending(3) != 0) begin
+        @(posedge clk_adp);
+        if (++limit > 100000)
+          bench_fail("mirror read-out did not finish");
+      end
+      cycles(4);
+    endtask
+
+    // Sends consecutive RX flits from the mirror's expected number up to and including last
+    task resend_rx(logic [7:0] last, logic [15:0] hits);
+      logic [7:0] seq;
+      int count;
+      if (!u_sb.expected_known_seq(RX, seq))
+        bench_fail("RX expected number unknown before a retransmission");
+      count = int'(8'(last - seq + 8'd1));
+      if (count > 64)
+        count = 0;
+      for (int i = 0; i < count; i++)
+        push_flit(RX, make_flit(RX, seq + 8'(i), hits));
+      next_seq[RX] = last + 8'd1;
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+    endtask
+
+    task send_rx_run(int count, logic [15:0] hits);
+      for (int i = 0; i < count; i++)
+        send(RX, hits);
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(6);
+    endtask
+
+    task test_rx_replay();
+      int in_flight_counts [4] = '{0, 1, 3, 15};
+      logic [7:0] base;
+      longint sample_edge;
+      logic [2047:0] flit;
+
+      power_up(0);
+      standard_rules();
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+      drain();
+      u_sb.start_strict();
+
+      // Replays with 0, 1, 3 and 15 flits in flight behind the failed one
+      foreach (in_flight_counts[k]) begin
+        int in_flight = in_flight_counts[k];
+        base = next_seq[RX];
+        send_rx_run(in_flight + 1, sparse_hits() | 16'h0001);
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+        retry_at(PORT_RX_REPLAY, base, sample_edge);
+        cycles(8);
+        resend_rx(base + 8'(in_flight), one_hit());
+        accept_all_rx();
+      end
+
+      // In-flight flits arriving after the replay are superseded
+      base = next_seq[RX];
+      send_rx_run(2, one_hit());
+      flit = make_flit(RX, base + 8'd2, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 12);
+      fork
+        begin
+          flit_at(RX, flit, 3, sample_edge);
+          push_flit(RX, make_flit(RX, base + 8'd3, one_hit()));
+        end
+        retry_at(PORT_RX_REPLAY, base, sample_edge);
+      join
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(6);
+      resend_rx(base + 8'd3, two_hits());
+      accept_all_rx();
+
+      // Corrupted sequence byte, then a replay equal to the expected number
+      base = next_seq[RX];
+      send_rx_run(1, one_hit());
+      push_flit(RX, make_flit(RX, base + 8'd9, one_hit()));
+      push_flit(RX, make_flit(RX, base + 8'd2, one_hit()));
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(4);
+      retry_at(PORT_RX_REPLAY, base + 8'd1, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      next_seq[RX] = base + 8'd1;
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+
+      // Replay out of window with flits waiting
+      send_rx_run(3, one_hit());
+      retry_at(PORT_RX_REPLAY, next_seq[RX] + 8'd77, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      next_seq[RX] = next_seq[RX] + 8'd77;
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+
+      // A replay acting in each cycle around a flit's capture, of the flit itself or the one before
+      for (int beat = -1; beat <= 9; beat++) begin
+        for (int target = 0; target < 2; target++) begin
+          base = next_seq[RX];
+          send_rx_run(1, one_hit());
+          flit = make_flit(RX, base + 8'd1, one_hit() | 16'h8000);
+          sample_edge = clk_h_edge_from(u_sb.cycle() + 16);
+          next_seq[RX] = base + 8'd2;
+          fork
+            flit_at(RX, flit, beat, sample_edge);
+            retry_at(PORT_RX_REPLAY, target ? base + 8'd1 : base, sample_edge);
+          join
+          while (driver_pending(RX) != 0)
+            @(posedge clk_adp);
+          cycles(6);
+          resend_rx(base + 8'd1, one_hit());
+          accept_all_rx();
+        end
+      end
+
+      // Accept and replay at one clk_h edge
+      base = next_seq[RX];
+      send_rx_run(4, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+      fork
+        retry_at(PORT_RX_ACCEPT, base + 8'd1, sample_edge);
+        retry_at(PORT_RX_REPLAY, base + 8'd2, sample_edge);
+      join
+      cycles(6);
+      resend_rx(base + 8'd3, one_hit());
+      accept_all_rx();
+
+      base = next_seq[RX];
+      send_rx_run(4, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+      fork
+        retry_at(PORT_RX_ACCEPT, base + 8'd1, sample_edge);
+        retry_at(PORT_RX_REPLAY, base + 8'd1, sample_edge);
+      join
+      cycles(6);
+      resend_rx(base + 8'd2, one_hit());
+      accept_all_rx();
+
+      // Accept acting with a first beat, accept of the flit still being captured, accept out of window
+      base = next_seq[RX];
+      send_rx_run(1, one_hit());
+      flit = make_flit(RX, base + 8'd1, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 16);
+      fork
+        flit_at(RX, flit, 0, sample_edge);
+        retry_at(PORT_RX_ACCEPT, base, sample_edge);
+      join
+      flit = make_flit(RX, base + 8'd2, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 20);
+      fork
+        flit_at(RX, flit, 7, sample_edge);
+        retry_at(PORT_RX_ACCEPT, base + 8'd2, sample_edge);
+      join
+      next_seq[RX] = base + 8'd3;
+      cycles(20);
+      retry_at(PORT_RX_ACCEPT, base + 8'd100, clk_h_edge_from(u_sb.cycle() + 4));
+      accept_all_rx();
+
+      drain();
+      check_counters("rx_replay");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // tx_replay
+    // ------------------------------------------------------------------------------
+
+    task send_tx_run(int count, logic [15:0] hits);
+      for (int i = 0; i < count; i++)
+        send(TX, hits);
+      while (driver_pending(TX) != 0)
+        @(posedge clk_adp);
+      cycles(8);
+    endtask
+
+    task test_tx_replay();
+      logic [7:0] base;
+      longint sample_edge;
+      logic [2047:0] flit;
+
+      power_up(0);
+      standard_rules();
+      drain();
+      u_sb.start_strict();
+
+      // Replay with no retransmission
+      base = next_seq[TX];
+      send_tx_run(6, sparse_hits());
+      retry_at(PORT_TX_REPLAY, base + 8'd2, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(10);
+      retry_at(PORT_TX_ACK, base + 8'd5, clk_h_edge_from(u_sb.cycle() + 4));
+      settle();
+
+      // Acknowledges out of the window: released already, not yet sent, and in capture
+      retry_at(PORT_TX_ACK, base + 8'd3, clk_h_edge_from(u_sb.cycle() + 4));
+      retry_at(PORT_TX_ACK, base + 8'd40, clk_h_edge_from(u_sb.cycle() + 4));
+      base = next_seq[TX];
+      flit = make_flit(TX, base, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 20);
+      fork
+        flit_at(TX, flit, 7, sample_edge);
+        retry_at(PORT_TX_ACK, base, sample_edge);
+      join
+      next_seq[TX] = base + 8'd1;
+      cycles(20);
+
+      // Acknowledge and replay at one clk_h edge, and a replay at each clk_h edge of a capture
+      send_tx_run(3, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+      fork
+        retry_at(PORT_TX_ACK, base + 8'd2, sample_edge);
+        retry_at(PORT_TX_REPLAY, base + 8'd2, sample_edge);
+      join
+      cycles(20);
+      base = next_seq[TX];
+      flit = make_flit(TX, base, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 20);
+      flit_at(TX, flit, 0, sample_edge);
+      next_seq[TX] = base + 8'd1;
+      for (int i = 0; i < 5; i++)
+        retry_at(PORT_TX_REPLAY, base, sample_edge + 2 * i);
+      cycles(10);
+      retry_at(PORT_TX_ACK, base, clk_h_edge_from(u_sb.cycle() + 4));
+      settle();
+
+      // Back-to-back stream with late cumulative acknowledges
+      base = next_seq[TX];
+      for (int i = 0; i < 12; i++)
+        send(TX, sparse_hits());
+      while (driver_pending(TX) != 0)
+        @(posedge clk_adp);
+      cycles(8);
+      retry_at(PORT_TX_ACK, base + 8'd4, clk_h_edge_from(u_sb.cycle() + 4));
+      retry_at(PORT_TX_ACK, base + 8'd11, clk_h_edge_from(u_sb.cycle() + 6));
+      drain();
+      check_counters("tx_replay");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // overflow
+    // ------------------------------------------------------------------------------
+
+    function logic [7:0] rx_expected();
+      logic [7:0] seq;
+      if (!u_sb.expected_known_seq(RX, seq))
+        seq = next_seq[RX];
+      return seq;
+    endfunction
+
+    task wait_drivers();
+      while (driver_pending(RX) != 0 || driver_pending(TX) != 0)
+        @(posedge clk_adp);
+      cycles(8);
+    endtask
+
+    task test_overflow();
+      logic [7:0] base;
+      logic [2047:0] flit;
+      longint sample_edge;
+
+      power_up(0);
+      standard_rules();
+      drain();
+      u_sb.start_strict();
+
+      // RX overflow, then a replay of the overflowed flit drops the waiting entries
+      base = next_seq[RX];
+      send_rx_run(17, one_hit());
+      retry_at(PORT_RX_REPLAY, base + 8'd16, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(8);
+      resend_rx(base + 8'd16, one_hit());
+      accept_all_rx();
+
+      // Overflow, accept of the sixteen, then a replay of the overflowed one
+      base = next_seq[RX];
+      send_rx_run(17, one_hit());
+      retry_at(PORT_RX_ACCEPT, base + 8'd15, clk_h_edge_from(u_sb.cycle() + 4));
+      retry_at(PORT_RX_REPLAY, base + 8'd16, clk_h_edge_from(u_sb.cycle() + 6));
+      settle();
+      resend_rx(base + 8'd16, one_hit());
+      accept_all_rx();
+
+      // TX overflow
+      base = next_seq[TX];
+      send_tx_run(17, one_hit());
+      retry_at(PORT_TX_ACK, base + 8'd15, clk_h_edge_from(u_sb.cycle() + 4));
+      settle();
+      send_tx_run(1, one_hit());
+      retry_at(PORT_TX_ACK, base + 8'd17, clk_h_edge_from(u_sb.cycle() + 4));
+      settle();
+
+      // Misframing on both directions: a gap, a new first beat, runs of orphan beats
+      for (int dir = 0; dir < 2; dir++) begin
+        base = (dir == RX) ? rx_expected() : next_seq[TX];
+        flit = make_flit(dir, base, one_hit());
+        push_beats(dir, flit, 0, 3);
+        push_idle(dir, 1);
+        push_beats(dir, flit, 4, 7);
+        push_idle(dir, 2);
+        push_beats(dir, flit, 0, 4);
+        push_flit(dir, flit);
+        push_idle(dir, 1);
+        push_beats(dir, flit, 1, 3);
+        push_idle(dir, 1);
+        push_beats(dir, flit, 5, 6);
+        push_beats(dir, make_flit(dir, base + 8'd1, one_hit()), 0, 7);
+        push_beats(dir, flit, 2, 2);
+        wait_drivers();
+        if (dir == RX)
+          next_seq[RX] = base + 8'd2;
+        else
+          next_seq[TX] = base + 8'd2;
+      end
+
+      // Misframe then replay: the dropped flit's number is expected again
+      base = rx_expected();
+      flit = make_flit(RX, base, one_hit());
+      push_beats(RX, flit, 0, 5);
+      push_idle(RX, 1);
+      wait_drivers();
+      retry_at(PORT_RX_REPLAY, base, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      push_flit(RX, flit);
+      wait_drivers();
+      retry_at(PORT_RX_REPLAY, base, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      next_seq[RX] = rx_expected();
+      send_rx_run(1, one_hit());
+
+      // A superseded flit and an aborted flit that misframe
+      base = rx_expected();
+      flit = make_flit(RX, base + 8'd5, one_hit());
+      push_beats(RX, flit, 0, 2);
+      push_idle(RX, 1);
+      push_beats(RX, flit, 3, 7);
+      wait_drivers();
+      flit = make_flit(RX, base, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 16);
+      at_cycle(sample_edge - 3 - 2 - 2);
+      push_beats(RX, flit, 0, 3);
+      push_idle(RX, 1);
+      push_beats(RX, flit, 4, 7);
+      retry_at(PORT_RX_REPLAY, base, sample_edge);
+      wait_drivers();
+      next_seq[RX] = rx_expected();
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+      retry_at(PORT_TX_ACK, next_seq[TX] - 8'd1, clk_h_edge_from(u_sb.cycle() + 4));
+      settle();
+
+      drain();
+      check_counters("overflow");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // backpressure
+    // ------------------------------------------------------------------------------
+
+    task ready_pattern(int percent, int clk_q_cycles);
+      u_hub.set_ready(percent);
+      wait_clk_q(clk_q_cycles);
+    endtask
+
+    task test_backpressure();
+      power_up(0);
+      standard_rules();
+      drain();
+      set_auto_ack(1'b1);
+
+      for (int i = 0; i < 240; i++) begin
+        send(RX, sparse_hits());
+        send(TX, sparse_hits());
+      end
+      ready_pattern(50, 200);
+      ready_pattern(15, 150);
+      ready_pattern(0, 120);
+      ready_pattern(70, 100);
+      drain();
+      check_counters("backpressure, random trace_tready");
+
+      for (int i = 0; i < 160; i++) begin
+        send(RX, two_hits());
+        send(TX, i % 3 == 0 ? 16'h0 : one_hit());
+      end
+      for (int i = 0; i < 12; i++)
+        ready_pattern($urandom_range(100), $urandom_range(5, 40));
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("backpressure, overload");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // order
+    // ------------------------------------------------------------------------------
+
+    function logic [15:0] hit_per_quarter();
+      logic [15:0] hits = '0;
+      for (int q = 0; q < 4; q++)
+        hits[4 * q + $urandom_range(3)] = 1'b1;
+      return hits;
+    endfunction
+
+    // One slot per flit that hits under the old rules, the new ones or both, the rest quiet under both
+    function logic [2047:0] make_mixed_flit(int dir, logic [7:0] seq, rule_set old_rules, rule_set new_rules);
+      logic [2047:0] flit;
+      int chosen = $urandom_range(15);
+      for (int word = 0; word < 64; word++)
+        flit[32 * word +: 32] = $urandom;
+      flit[7:0] = seq;
+      for (int s = 0; s < 16; s++) begin
+        logic [63:0] header;
+        if (s == chosen) begin
+          header = $urandom_range(1) ? hit_header(old_rules, dir, s, seq) : hit_header(new_rules, dir, s, seq);
+        end else begin
+          header = quiet_header(old_rules, dir, s, seq);
+          repeat (64)
+            if (new_rules.hits(header, dir, rules) != '0)
+              header = quiet_header(old_rules, dir, s, seq);
+          if (new_rules.hits(header, dir, rules) != '0)
+            bench_fail("could not build a slot quiet under both rule sets");
+        end
+        flit[128 * s +: 64] = header;
+      end
+      return flit;
+    endfunction
+
+    task test_order();
+      longint sample_edge;
+      logic [7:0] rx_seq;
+      logic [7:0] tx_seq;
+      rule_set old_rules;
+
+      power_up(0);
+      standard_rules();
+      drain();
+
+      // Isolated releases offset by -3 to 3 clk_h cycles, RX relative to TX
+      u_sb.start_strict();
+      for (int offset = -3; offset <= 3; offset++) begin
+        rx_seq = next_seq[RX];
+        tx_seq = next_seq[TX];
+        send(RX, hit_per_quarter());
+        send(TX, hit_per_quarter());
+        wait_drivers();
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 10);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge + 2 * (offset > 0 ? offset : 0));
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge + 2 * (offset < 0 ? -offset : 0));
+        join
+        settle();
+      end
+      drain();
+
+      // Back-to-back releases with offset acknowledges
+      u_sb.start_strict();
+      for (int offset = 0; offset < 4; offset++) begin
+        rx_seq = next_seq[RX];
+        tx_seq = next_seq[TX];
+        for (int i = 0; i < 6; i++) begin
+          send(RX, sparse_hits());
+          send(TX, sparse_hits());
+        end
+        wait_drivers();
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 6);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq + 8'd2, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq + 8'd1, sample_edge + 2 * offset);
+        join
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq + 8'd5, sample_edge + 8 + 2 * offset);
+          retry_at(PORT_TX_ACK, tx_seq + 8'd5, sample_edge + 10);
+        join
+        settle();
+      end
+      drain();
+
+      // COMMIT during line-rate traffic: every slot judged wholly by one copy
+      old_rules = active.copy();
+      set_rule(0, 64'hA1 << 56, 64'hFF << 56, 3'b011);
+      set_rule(3, 64'h5C5C << 40, 64'hFFFF << 40, 3'b111);
+      set_rule(4, 64'hE4 << 56, 64'hFF << 56, 3'b101);
+      set_rule(5, 64'hC5 << 56, 64'hFF << 56, 3'b111);
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 160; i++) begin
+        push_flit(RX, make_mixed_flit(RX, next_seq[RX], old_rules, master));
+        push_flit(TX, make_mixed_flit(TX, next_seq[TX], old_rules, master));
+        next_seq[RX]++;
+        next_seq[TX]++;
+      end
+      cycles(500);
+      commit();
+      cycles(300);
+      set_ctrl(2'b01);
+      commit();
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("order");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // apb_reset
+    // ------------------------------------------------------------------------------
+
+    task presetn_pulse();
+      #(real'($urandom_range(9000)) / 1000.0);
+      presetn = 1'b0;
+      repeat (4) @(posedge pclk);
+      #(1.0);
+      presetn = 1'b1;
+      master.clear();
+      active = new();
+      repeat (3) @(posedge pclk);
+    endtask
+
+    task check_rules_cleared(string where);
+      expect_register(REG_CTRL, 32'd0, where);
+      for (int r = 0; r < rules; r += rules - 1)
+        for (int word = 0; word < 5; word++)
+          expect_register(rule_offset(r, word), 32'd0, where);
+    endtask
+
+    task check_rule_registers(string where);
+      for (int r = 0; r < rules; r++) begin
+        expect_register(rule_offset(r, 0), master.match[r][31:0], where);
+        expect_register(rule_offset(r, 1), master.match[r][63:32], where);
+        expect_register(rule_offset(r, 2), master.mask[r][31:0], where);
+        expect_register(rule_offset(r, 3), master.mask[r][63:32], where);
+        expect_register(rule_offset(r, 4), {29'd0, master.config_bits[r]}, where);
+      end
+      expect_register(REG_CTRL, {30'd0, master.record_enable}, where);
+    endtask
+
+    task test_apb_reset();
+      logic [31:0] value;
+      logic [31:0] previous_value;
+      bit error;
+      int waits;
+      logic [11:0] unmapped [$];
+      logic [11:0] read_only [7] = '{REG_ID, REG_PARAM, REG_STATUS, 12'h040, 12'h084, REG_CORE_STATUS, REG_RULE_HITS};
+      rule_set zero;
+
+      power_up(0);
+
+      // Reset values
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_PARAM, 32'(rules), "PARAM");
+      expect_register(REG_CTRL, 32'd0, "CTRL after reset");
+      expect_register(REG_STATUS, 32'd0, "STATUS after reset");
+      expect_register(REG_COMMIT, 32'd0, "COMMIT read");
+      expect_register(REG_SNAPSHOT, 32'd0, "SNAPSHOT read");
+      for (int i = 0; i < COUNTER_COUNT; i++)
+        expect_register(counter_offset(i), 32'd0, "snapshot register after reset");
+      for (int r = 0; r < rules; r++)
+        expect_register(REG_RULE_HITS + 12'(4 * r), 32'd0, "RULE_HITS after reset");
+      check_rule_registers("rule registers after reset");
+
+      // Read-write registers keep exactly their fields
+      for (int i = 0; i < 4; i++) begin
+        value = $urandom;
+        write_register(REG_CTRL, value);
+        expect_register(REG_CTRL, value & 32'h3, "CTRL write");
+      end
+      for (int r = 0; r < rules; r++) begin
+        set_rule(r, random_word(), random_word(), 3'($urandom));
+        value = $urandom | 32'hFFFF_FFF8;
+        write_register(rule_offset(r, 4), value);
+        master.config_bits[r] = value[2:0];
+      end
+      master.record_enable = 2'($urandom);
+      write_register(REG_CTRL, {30'h3FFF_FFFF, master.record_enable});
+      check_rule_registers("rule registers after writes");
+
+      // Read-only writes are ignored with OKAY, write-only registers read 0
+      foreach (read_only[i]) begin
+        logic [11:0] address = read_only[i];
+        read_register(address, previous_value);
+        write_register(address, ~previous_value);
+        expect_register(address, previous_value, "read-only register after a write");
+      end
+
+      // Address bits 1:0 are ignored
+      expect_register(12'h001, ID_VALUE, "ID at offset 001");
+      expect_register(12'h003, ID_VALUE, "ID at offset 003");
+      write_register(12'h00A, 32'h1);
+      master.record_enable = 2'b01;
+      expect_register(REG_CTRL, 32'h1, "CTRL written at offset 00A");
+
+      // Unmapped offsets end with PSLVERR, read 0 and change nothing
+      unmapped = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h078, 12'h07C, 12'h090, 12'h0BC, 12'h0FC,
+                   12'h114, 12'h118, 12'h11C, 12'h7FC, 12'hFFC, 12'h400};
+      unmapped.push_back(REG_RULES + 12'(32 * rules));
+      unmapped.push_back(REG_RULES + 12'(32 * rules + 16));
+      unmapped.push_back(REG_RULES + 12'(32 * (rules - 1) + 20));
+      if (rules < 16)
+        unmapped.push_back(REG_RULE_HITS + 12'(4 * rules));
+      foreach (unmapped[i]) begin
+        read_register(unmapped[i], value, 1'b1);
+        if (value !== 32'd0)
+          bench_fail($sformatf("unmapped offset %03h reads %08h, expected 0", unmapped[i], value));
+        write_register(unmapped[i], $urandom, 1'b1);
+      end
+      check_rule_registers("rule registers after unmapped writes");
+
+      // presetn alone in mid-traffic after one rule load
+      standard_rules();
+      drain();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 400; i++) begin
+        send(RX, one_hit());
+        send(TX, one_hit());
+      end
+      cycles(600);
+      presetn_pulse();
+      check_rules_cleared("rules after presetn, one load");
+      expect_register(counter_offset(RX_CAPTURED), 32'd0, "snapshot register after presetn");
+      cycles(500);
+
+      // Two loads, then presetn
+      standard_rules();
+      commit();
+      cycles(600);
+      presetn_pulse();
+      check_rules_cleared("rules after presetn, two loads");
+      cycles(400);
+
+      // presetn during a load: the COMMIT completes afterwards on the reset values
+      standard_rules();
+      cycles(200);
+      for (int delay = 0; delay < 3; delay++) begin
+        set_rule(0, 64'hA1 << 56, 64'hF0 << 56, 3'b111);
+        u_sb.version_begin(master);
+        fork
+          u_apb.write(REG_COMMIT, $urandom, error, waits);
+          begin
+            do @(posedge pclk); while (!(apb_psel && apb_penable));
+            repeat (delay) @(posedge pclk);
+            #(1.0);
+            presetn_pulse();
+          end
+        join
+        if (error)
+          bench_fail("COMMIT across presetn ended with PSLVERR");
+        zero = new();
+        u_sb.version_begin(zero);
+        u_sb.version_end(1);
+        check_rules_cleared("rules after presetn during a COMMIT");
+        expect_register(REG_STATUS, 32'd0, "STATUS after presetn during a COMMIT");
+        cycles(300);
+        standard_rules();
+        cycles(200);
+      end
+
+      // An access in each of the first ten pclk cycles after presetn
+      for (int k = 0; k < 10; k++) begin
+        @(posedge pclk);
+        #(1.0);
+        presetn = 1'b0;
+        repeat (4) @(posedge pclk);
+        #(1.0);
+        presetn = 1'b1;
+        master.clear();
+        active = new();
+        repeat (k) @(posedge pclk);
+        if (k % 2 == 0) begin
+          u_apb.read(k % 4 == 0 ? REG_ID : REG_STATUS, value, error, waits);
+          if (error || value !== (k % 4 == 0 ? ID_VALUE : 32'd0))
+            bench_fail($sformatf("read %0d pclk cycles after presetn returned %08h, PSLVERR %0d", k, value, error));
+        end else begin
+          u_apb.write(REG_CTRL, 32'(k & 3), error, waits);
+          if (error)
+            bench_fail($sformatf("write %0d pclk cycles after presetn ended with PSLVERR", k));
+          master.record_enable = 2'(k & 3);
+          expect_register(REG_CTRL, 32'(k & 3), "CTRL written right after presetn");
+        end
+      end
+
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("apb_reset");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // core_reset
+    // ------------------------------------------------------------------------------
+
+    // Raises rst_adp_n and sends an in-phase div_sync, returning the release edge E
+    task start_release(output longint release_at);
+      @(posedge clk_adp);
+      #(0.1);
+      rst_adp_n = 1'b1;
+      repeat (2) @(posedge clk_adp);
+      #(0.1);
+      while (phase != 2'd0) begin
+        @(posedge clk_adp);
+        #(0.1);
+      end
+      div_sync = 1'b1;
+      release_at = u_sb.cycle() + 5;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+    endtask
+
+    task flush_traffic();
+      u_rx_driver.flush();
+      u_tx_driver.flush();
+      u_retry.flush();
+    endtask
+
+    task test_core_reset();
+      longint release_at;
+      realtime fall_time;
+      realtime release_time;
+      bit error;
+      int waits;
+      logic [31:0] value;
+
+      power_up(0);
+      standard_rules();
+      drain();
+
+      for (int episode = 0; episode < 12; episode++) begin
+        set_auto_ack(1'b1);
+        for (int i = 0; i < 40; i++) begin
+          send(RX, one_hit());
+          send(TX, one_hit());
+        end
+        cycles(60 + $urandom_range(60));
+        for (int s = 0; s <= episode % 2; s++) begin
+          snapshot(error);
+          if (error)
+            bench_fail("SNAPSHOT before the core reset ended with PSLVERR");
+        end
+
+        // Core reset alone, mid-traffic
+        fall_time = $realtime;
+        core_reset_pulse(episode == 11 ? 16 : 16 + $urandom_range(8));
+        flush_traffic();
+        set_auto_ack(1'b0);
+        if (episode == 10) begin
+          cycles(200);
+          expect_register(REG_STATUS, 32'h1, "STATUS during core reset");
+          expect_register(REG_ID, ID_VALUE, "ID during core reset");
+          commit();
+          snapshot(error);
+          if (!error)
+            bench_fail("SNAPSHOT during core reset ended with OKAY");
+        end
+        start_release(release_at);
+
+        // First beats and retry inputs at the edges around E
+        if (episode % 3 == 0) begin
+          fork
+            retry_at(PORT_RX_ACCEPT, 8'h55, release_at);
+            retry_at(PORT_TX_ACK, 8'h66, release_at + 2);
+            begin
+              at_cycle(release_at - 1);
+              send(RX, one_hit());
+              send(TX, one_hit());
+            end
+          join
+        end else if (episode % 3 == 1) begin
+          at_cycle(release_at - 2);
+          send(RX, one_hit());
+          send(TX, one_hit());
+        end
+        wait_core_running();
+        release_time = $realtime - high_ns;
+
+        // SNAPSHOT starting k pclk cycles after the core left reset
+        repeat (episode % 10) @(posedge pclk);
+        snapshot(error);
+        if (u_apb.start_time - release_time >= 30.0 && error)
+          bench_fail($sformatf("SNAPSHOT starting %0.1f ns after the core left reset ended with PSLVERR",
+                               u_apb.start_time - release_time));
+        if (u_apb.start_time < release_time && u_apb.start_time - fall_time >= 30.0 && !error)
+          bench_fail("SNAPSHOT started during core reset ended with OKAY");
+        if (!error)
+          for (int i = 0; i < COUNTER_COUNT; i++) begin
+            read_register(counter_offset(i), value);
+            if (value > u_sb.expected_counter(i))
+              bench_fail($sformatf("%s reads %0d right after core reset, more than the %0d counted since",
+                                   counter_name(i), value, u_sb.expected_counter(i)));
+          end
+        if (episode % 3 != 2)
+          set_auto_ack(1'b1);
+        drain();
+        set_auto_ack(1'b0);
+        if (episode % 3 != 2 || episode == 11)
+          check_counters($sformatf("core_reset episode %0d", episode));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // div_sync
+    // ------------------------------------------------------------------------------
+
+    // Releases every captured flit and waits for the read-out, so new captures never meet a read
+    task release_mirrors();
+      logic [7:0] seq;
+      cycles(12);
+      if (u_sb.newest_outstanding(RX, seq))
+        u_retry.push(PORT_RX_ACCEPT, seq);
+      if (u_sb.newest_outstanding(TX, seq))
+        u_retry.push(PORT_TX_ACK, seq);
+      cycles(8);
+      settle();
+    endtask
+
+    task short_traffic(int flits);
+      release_mirrors();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < flits; i++) begin
+        send(RX, one_hit());
+        send(TX, sparse_hits());
+      end
+      drain();
+      set_auto_ack(1'b0);
+    endtask
+
+    task div_sync_pulse(bit in_phase);
+      @(posedge clk_adp);
+      #(0.1);
+      while ((phase == 2'd0) != in_phase) begin
+        @(posedge clk_adp);
+        #(0.1);
+      end
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+    endtask
+
+    task test_div_sync();
+      int delays [3] = '{3, 7, 20};
+      power_up(0);
+      standard_rules();
+      short_traffic(30);
+      check_counters("div_sync at R+2");
+
+      foreach (delays[i]) begin
+        core_reset_pulse(16);
+        release_core(delays[i]);
+        short_traffic(30);
+        check_counters($sformatf("div_sync at R+2+%0d", delays[i]));
+      end
+
+      // A div_sync while rst_adp_n is low, then two during the wait
+      @(posedge clk_adp);
+      #(0.1);
+      rst_adp_n = 1'b0;
+      cycles(6);
+      #(0.1);
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+      cycles(12);
+      #(0.1);
+      rst_adp_n = 1'b1;
+      cycles(3);
+      #(0.1);
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+      cycles(1);
+      #(0.1);
+      div_sync = 1'b1;
+      @(posedge clk_adp);
+      #(0.1);
+      div_sync = 1'b0;
+      wait_core_running();
+      short_traffic(30);
+      check_counters("div_sync moved during the wait");
+
+      // In phase after the release changes nothing
+      div_sync_pulse(1'b1);
+      short_traffic(10);
+      check_counters("div_sync in phase after release");
+
+      // Out of phase after the release: sticky error, no realignment
+      div_sync_pulse(1'b0);
+      short_traffic(40);
+      div_sync_pulse(1'b0);
+      check_counters("div_sync out of phase after release");
+
+      core_reset_pulse(16);
+      release_core_in_phase();
+      short_traffic(10);
+      check_counters("DIV_SYNC_ERR after a core reset");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // both_resets
+    // ------------------------------------------------------------------------------
+
+    task both_resets_pulse();
+      #(0.05 + real'($urandom_range(800)) / 1000.0);
+      rst_adp_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          cycles(16);
+          release_core(0);
+        end
+        begin
+          #(40.0);
+          @(posedge pclk);
+          #(1.0);
+          presetn = 1'b1;
+        end
+      join
+      master.clear();
+      active = new();
+    endtask
+
+    task test_both_resets();
+      bit error;
+      int waits;
+      rule_set zero;
+      realtime fall_time;
+
+      power_up(0);
+      standard_rules();
+      drain();
+
+      for (int episode = 0; episode < 10; episode++) begin
+        int kind = (episode < 6) ? 0 : (episode < 8) ? 1 : 2;
+        set_auto_ack(1'b1);
+        for (int i = 0; i < 60; i++) begin
+          send(RX, one_hit());
+          send(TX, sparse_hits());
+        end
+        cycles(50 + $urandom_range(250));
+        if (kind == 2) begin
+          both_resets_pulse();
+        end else begin
+          if (kind == 0) begin
+            set_rule(0, 64'hA1 << 56, 64'hFF << 56, 3'(episode | 1));
+            u_sb.version_begin(master);
+          end
+          fork
+            begin
+              if (kind == 0)
+                u_apb.write(REG_COMMIT, $urandom, error, waits);
+              else
+                snapshot(error);
+            end
+            begin
+              do @(posedge pclk); while (!apb_psel);
+              repeat (kind == 0 ? episode : episode - 6 + $urandom_range(3)) @(posedge pclk);
+              fall_time = $realtime;
+              both_resets_pulse();
+            end
+          join
+          if (kind == 0) begin
+            if (u_apb.end_time > fall_time) begin
+              zero = new();
+              u_sb.version_begin(zero);
+            end
+            u_sb.version_end(1);
+            if (error)
+              bench_fail("COMMIT across both resets ended with PSLVERR");
+          end
+        end
+        set_auto_ack(1'b0);
+        cycles(20);
+        check_rules_cleared("rules after both resets");
+        flush_traffic();
+        set_rule(0, 64'hA1 << 56, 64'hFF << 56, 3'b111);
+        set_rule(3, 64'h5C << 48, 64'hFF << 48, 3'b111);
+        set_ctrl(2'b11);
+        commit();
+        short_traffic(20);
+        if (episode % 3 == 2)
+          check_counters($sformatf("both_resets episode %0d", episode));
+      end
+    endtask
+
+  endclass
+
+  // ------------------------------------------------------------------------------
+  // Run selection and watchdog
+  // ------------------------------------------------------------------------------
+
+  initial begin
+    watchdog_ns = 250000;
+    #(watchdog_ns * 1.0);
+    bench_fail($sformatf("watchdog: %s did not finish within %0d ns", test_name, watchdog_ns));
+  end
+
+  initial begin
+    bench_runner runner;
+    #(0.01);
+    runner = new();
+    $display("Running %s with seed %0d, clk_adp period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":     runner.test_workload();
+      "burst":        runner.test_burst();
+      "rx_replay":    runner.test_rx_replay();
+      "tx_replay":    runner.test_tx_replay();
+      "overflow":     runner.test_overflow();
+      "apb_reset":    runner.test_apb_reset();
+      "core_reset":   runner.test_core_reset();
+      "div_sync":     runner.test_div_sync();
+      "both_resets":  runner.test_both_resets();
+      "backpressure": runner.test_backpressure();
+      "order":        runner.test_order();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

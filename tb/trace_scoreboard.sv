@@ -1,0 +1,1215 @@
+// ------------------------------------------------------------------------------
+// trace_scoreboard.sv    Reference model and checks at the block's ports
+// ------------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module trace_scoreboard (
+  input logic         clk_adp,
+  input logic [1:0]   phase,
+  input logic         rst_adp_n,
+  input logic         presetn,
+  input logic         div_sync,
+  input logic [255:0] rx_in_data,
+  input logic [7:0]   rx_in_ctrl,
+  input logic [255:0] rx_out_data,
+  input logic [7:0]   rx_out_ctrl,
+  input logic [255:0] tx_in_data,
+  input logic [7:0]   tx_in_ctrl,
+  input logic [255:0] tx_out_data,
+  input logic [7:0]   tx_out_ctrl,
+  input logic         rty_tx_ack_valid,
+  input logic [7:0]   rty_tx_ack_seq,
+  input logic         rty_rx_accept_valid,
+  input logic [7:0]   rty_rx_accept_seq,
+  input logic         rty_tx_replay_valid,
+  input logic [7:0]   rty_tx_replay_seq,
+  input logic         rty_rx_replay_valid,
+  input logic [7:0]   rty_rx_replay_seq,
+  input logic [255:0] trace_tdata,
+  input logic         trace_tvalid,
+  input logic         trace_tlast,
+  input logic         trace_tready,
+  output logic        divider_load_enable
+);
+
+  import tracer_bench_pkg::*;
+
+  localparam int ENTRY_FREE        = 0;
+  localparam int ENTRY_CAPTURING   = 1;
+  localparam int ENTRY_OUTSTANDING = 2;
+  localparam int ENTRY_RELEASED    = 3;
+
+  localparam int MODE_IDLE     = 0;
+  localparam int MODE_CAPTURE  = 1;
+  localparam int MODE_SKIP     = 2;
+  localparam int MODE_ABORTED  = 3;
+
+  // A slot is judged within this many cycles of its flit's latest read start. The
+  // interface bounds only the read start, so this margin is the bench's own.
+  localparam longint JUDGE_WINDOW = 256;
+
+  // ------------------------------------------------------------------------------
+  // Types
+  // ------------------------------------------------------------------------------
+
+  typedef struct {
+    int          dir;
+    logic [7:0]  seq;
+    longint      timestamp;
+    longint      release_edge;
+    longint      start_early;
+    longint      start_late;
+    int          version_low;
+    logic [15:0] pending;
+    logic [15:0] resolved;
+    bit          lazy;
+    int          id;
+  } flit_t;
+
+  typedef struct {
+    longint frame;
+    longint key;
+    int     id;
+    int     slot;
+  } candidate_item_t;
+
+  typedef struct {
+    bit     marker;
+    int     id;
+    int     slot;
+    longint count;
+  } candidate_output_t;
+
+  typedef struct {
+    int lower;
+    int upper;
+  } drop_interval_t;
+
+  // ------------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------------
+
+  longint now;
+  int     rule_count;
+
+  // Core reset episodes
+  bit     in_reset;
+  bit     running;
+  bit     aligned;
+  longint fall_cycle;
+  longint rise_edge;
+  longint release_edge;
+  longint previous_release_edge;
+  longint flush_edge;
+  bit     flush_pending;
+  bit     power_on;
+  bit     presetn_low;
+
+  // Pass-through history, index by cycle modulo 4
+  logic [263:0] rx_in_history [4];
+  logic [263:0] tx_in_history [4];
+  logic [263:0] tx_out_previous;
+  longint       history_cycles;
+
+  // Mirrors
+  int          entry_state   [2][16];
+  logic [7:0]  entry_seq     [2][16];
+  longint      entry_time    [2][16];
+  longint      entry_free_early [2][16];
+  longint      entry_free_late  [2][16];
+  logic [2047:0] entry_data  [2][16];
+  int          write_pointer [2];
+  int          capture_mode  [2];
+  int          beat_count    [2];
+  logic [7:0]  capture_seq   [2];
+  bit          stray_run     [2];
+  bit          expected_known [2];
+  logic [7:0]  expected_seq  [2];
+  longint      read_start_early [2];
+  longint      read_start_late  [2];
+
+  // Retry inputs sampled at the last clk_h edge
+  bit          retry_valid [4];
+  logic [7:0]  retry_seq   [4];
+  longint      retry_edge;
+
+  // Counters
+  longint unsigned counter [COUNTER_COUNT];
+  longint unsigned rule_hits [MAX_RULES];
+  bit              rule_hits_exact;
+  bit              div_sync_error;
+
+  // Rule versions
+  rule_set versions [$];
+  longint  version_start [$];
+  longint  version_complete [$];
+  int      last_version [2];
+
+  // Expected records
+  flit_t         expected [2][$];
+  logic [2047:0] flit_data [int];
+  int            next_flit_id;
+
+  // Output accounting since the last checkpoint
+  int             markers_seen;
+  longint         marker_count [$];
+  int             last_record_marker [2];
+  drop_interval_t drop_intervals [$];
+  longint         last_marker_time;
+  longint         latest_record_time;
+  longint unsigned records_out;
+  longint         transfer_edges [$];
+  int             first_marker_items;
+  bit             hysteresis_check;
+  longint unsigned transfers;
+  longint unsigned clk_q_cycles;
+
+  // Trace port
+  logic [1:0]   phase_previous;
+  logic [255:0] trace_data_previous;
+  logic         trace_valid_previous;
+  logic         trace_last_previous;
+  bit           trace_waiting;
+  logic [255:0] trace_waiting_data;
+  bit           trace_checked;
+
+  // Strict frame candidates: read delay 2 or 4 cycles, frame offset 0 or 2 cycles
+  bit                  strict_enable;
+  bit                  candidate_alive [4];
+  string               candidate_reason [4];
+  candidate_item_t     candidate_items [4][$];
+  candidate_output_t   candidate_out [4][$];
+  longint              candidate_frame [4];
+  longint              candidate_pending [4];
+  longint              read_start_candidate [2][2];
+
+  // ------------------------------------------------------------------------------
+  // Set-up
+  // ------------------------------------------------------------------------------
+
+  initial begin
+    rule_set zero;
+    now = 0;
+    rule_count = 8;
+    in_reset = 1'b0;
+    running = 1'b0;
+    aligned = 1'b0;
+    fall_cycle = -100;
+    rise_edge = -1;
+    release_edge = -1;
+    previous_release_edge = -1;
+    flush_edge = 0;
+    flush_pending = 1'b0;
+    power_on = 1'b0;
+    presetn_low = 1'b0;
+    history_cycles = 0;
+    retry_edge = -1;
+    next_flit_id = 0;
+    strict_enable = 1'b0;
+    hysteresis_check = 1'b0;
+    trace_checked = 1'b0;
+    trace_waiting = 1'b0;
+    trace_valid_previous = 1'b0;
+    trace_last_previous = 1'b0;
+    trace_data_previous = '0;
+    tx_out_previous = '0;
+    divider_load_enable = 1'b0;
+    phase_previous = 2'd0;
+    fall_event = 1'b0;
+    fall_event_cycle = 0;
+    transfers = 0;
+    clk_q_cycles = 0;
+    for (int i = 0; i < 4; i++) begin
+      rx_in_history[i] = '0;
+      tx_in_history[i] = '0;
+      retry_valid[i] = 1'b0;
+      retry_seq[i] = '0;
+      candidate_alive[i] = 1'b0;
+    end
+    zero = new();
+    versions.push_back(zero);
+    version_start.push_back(0);
+    version_complete.push_back(0);
+    clear_core();
+  end
+
+  function automatic void set_rule_count(int count);
+    rule_count = count;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Core state cleared by a core reset
+  // ------------------------------------------------------------------------------
+
+  function automatic void clear_core();
+    for (int d = 0; d < 2; d++) begin
+      for (int e = 0; e < 16; e++) begin
+        entry_state[d][e] = ENTRY_FREE;
+        entry_seq[d][e] = '0;
+        entry_time[d][e] = 0;
+      end
+      write_pointer[d] = 0;
+      capture_mode[d] = MODE_IDLE;
+      beat_count[d] = 0;
+      stray_run[d] = 1'b0;
+      expected_known[d] = 1'b0;
+      expected_seq[d] = '0;
+      read_start_early[d] = -100;
+      read_start_late[d] = -100;
+      read_start_candidate[d][0] = -100;
+      read_start_candidate[d][1] = -100;
+    end
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      counter[i] = 0;
+    for (int r = 0; r < MAX_RULES; r++)
+      rule_hits[r] = 0;
+    rule_hits_exact = 1'b1;
+    div_sync_error = 1'b0;
+    retry_edge = -1;
+  endfunction
+
+  function automatic void clear_output_accounting();
+    markers_seen = 0;
+    marker_count.delete();
+    drop_intervals.delete();
+    last_record_marker[RX] = 0;
+    last_record_marker[TX] = 0;
+    last_marker_time = -1;
+    latest_record_time = -1;
+    transfer_edges.delete();
+    first_marker_items = -1;
+  endfunction
+
+  function automatic void flush_expected();
+    for (int d = 0; d < 2; d++) begin
+      foreach (expected[d][i])
+        flit_data.delete(expected[d][i].id);
+      expected[d].delete();
+    end
+    clear_output_accounting();
+    stop_strict();
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Queries for the agents and tests
+  // ------------------------------------------------------------------------------
+
+  function automatic bit core_running();
+    return running;
+  endfunction
+
+  function automatic longint cycle();
+    return now;
+  endfunction
+
+  // Newest OUTSTANDING sequence number of a direction
+  function automatic bit newest_outstanding(int dir, output logic [7:0] seq);
+    int e = (write_pointer[dir] + 15) % 16;
+    seq = '0;
+    if (entry_state[dir][e] != ENTRY_OUTSTANDING)
+      return 1'b0;
+    seq = entry_seq[dir][e];
+    return 1'b1;
+  endfunction
+
+  function automatic bit expected_known_seq(int dir, output logic [7:0] seq);
+    seq = expected_seq[dir];
+    return expected_known[dir];
+  endfunction
+
+  function automatic longint unsigned expected_counter(int index);
+    if (index == CORE_STATUS)
+      return longint'(div_sync_error);
+    return counter[index] & 64'hFFFF_FFFF;
+  endfunction
+
+  function automatic longint unsigned expected_rule_hits(int rule);
+    return rule_hits[rule] & 64'hFFFF_FFFF;
+  endfunction
+
+  function automatic bit rule_hits_known();
+    return rule_hits_exact;
+  endfunction
+
+  function automatic bit mirror_read_done();
+    for (int d = 0; d < 2; d++)
+      for (int e = 0; e < 16; e++)
+        if (entry_state[d][e] == ENTRY_RELEASED && entry_free_late[d][e] > now)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int items_before_first_marker();
+    return first_marker_items;
+  endfunction
+
+  function automatic void set_hysteresis_check(bit enable);
+    hysteresis_check = enable;
+  endfunction
+
+  function automatic longint unsigned transfer_count();
+    return transfers;
+  endfunction
+
+  function automatic longint unsigned clk_q_count();
+    return clk_q_cycles;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Rule versions
+  // ------------------------------------------------------------------------------
+
+  function automatic void version_begin(rule_set rules);
+    versions.push_back(rules.copy());
+    version_start.push_back(now);
+    version_complete.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    stop_strict();
+    for (int d = 0; d < 2; d++)
+      foreach (expected[d][i])
+        if (expected[d][i].start_late + JUDGE_WINDOW >= now)
+          make_lazy(d, i);
+  endfunction
+
+  function automatic void version_end(longint delay);
+    version_complete[versions.size() - 1] = now + delay;
+  endfunction
+
+  function automatic int latest_started_version();
+    int v = versions.size() - 1;
+    while (v > 0 && version_start[v] > now)
+      v--;
+    return v;
+  endfunction
+
+  function automatic int version_at(longint sample_edge);
+    int v = versions.size() - 1;
+    while (v > 0 && version_complete[v] > sample_edge)
+      v--;
+    return v;
+  endfunction
+
+  function automatic void make_lazy(int dir, int index);
+    int highest = -1;
+    for (int s = 0; s < 16; s++)
+      if (expected[dir][index].resolved[s])
+        highest = s;
+    expected[dir][index].lazy = 1'b1;
+    for (int s = highest + 1; s < 16; s++)
+      expected[dir][index].pending[s] = 1'b1;
+  endfunction
+
+  function automatic logic [63:0] slot_header(int id, int slot);
+    return flit_data[id][128 * slot +: 64];
+  endfunction
+
+  function automatic logic [MAX_RULES-1:0] slot_hits(int id, int dir, int slot, int version);
+    return versions[version].hits(slot_header(id, slot), dir, rule_count);
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Core reset and divider sync
+  // ------------------------------------------------------------------------------
+
+  // Called at the negedge of cycle now, with the inputs that edge now+1 samples
+  // rst_adp_n may fall anywhere in a cycle
+  longint fall_event_cycle;
+  bit     fall_event;
+
+  always @(negedge rst_adp_n) begin
+    fall_event_cycle = now;
+    fall_event = 1'b1;
+  end
+
+  function automatic void reset_step();
+    if (!presetn && !presetn_low) begin
+      rule_set zero = new();
+      version_begin(zero);
+      version_end(8);
+    end
+    presetn_low = !presetn;
+    power_on = !rst_adp_n && !presetn;
+    if (power_on)
+      aligned = 1'b0;
+    if (!rst_adp_n || fall_event) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        running = 1'b0;
+        fall_cycle = fall_event ? fall_event_cycle : now;
+        rise_edge = -1;
+        previous_release_edge = release_edge;
+        release_edge = -1;
+        clear_core();
+        flush_pending = 1'b1;
+        // The synchronizer takes two cycles and a clk_q flop may miss the first clk_q edge
+        flush_edge = first_clk_q_edge(fall_cycle + 3) + 4;
+        stop_strict();
+      end
+    end else if (in_reset) begin
+      if (rise_edge < 0)
+        rise_edge = now + 1;
+      if (div_sync && now + 1 >= rise_edge + 2)
+        release_edge = now + 1 + 4;
+    end
+    fall_event = 1'b0;
+    divider_load_enable = in_reset && !power_on;
+    if (div_sync && !in_reset && running && phase != 2'd0)
+      div_sync_error = 1'b1;
+  endfunction
+
+  // First clk_q edge at or after an edge, from the bench divider's phase now
+  function automatic longint first_clk_q_edge(longint sample_edge);
+    longint candidate = now + 1 + ((4 - int'(phase)) % 4);
+    while (candidate < sample_edge)
+      candidate += 4;
+    return candidate;
+  endfunction
+
+  function automatic void release_step();
+    if (in_reset && release_edge >= 0 && now == release_edge) begin
+      in_reset = 1'b0;
+      running = 1'b1;
+      aligned = 1'b1;
+      clear_core();
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Pass-through
+  // ------------------------------------------------------------------------------
+
+  // 0: ctrl passes, 1: ctrl driven 0, 2: either
+  function automatic int beat_blocked(longint sample_edge);
+    if (fall_cycle < 0 && release_edge < 0)
+      return 1;
+    if (sample_edge <= fall_cycle) begin
+      if (previous_release_edge < 0 || sample_edge <= previous_release_edge)
+        return (fall_cycle < 0) ? 0 : 1;
+      return 0;
+    end
+    if (sample_edge <= fall_cycle + 2)
+      return 2;
+    if (release_edge < 0 || sample_edge <= release_edge)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_pass_through(int dir, logic [263:0] input_beat, logic [263:0] output_beat);
+    int blocked = beat_blocked(now - 1);
+    string name = (dir == RX) ? "rx_out" : "tx_out";
+    if (output_beat[255:0] !== input_beat[255:0])
+      bench_fail($sformatf("%s_data differs from the beat sampled two edges earlier in cycle %0d", name, now));
+    if (blocked == 0 && output_beat[263:256] !== input_beat[263:256])
+      bench_fail($sformatf("%s_ctrl is %02h, expected %02h passed through in cycle %0d (core left reset at edge %0d)", name,
+                           output_beat[263:256], input_beat[263:256], now, release_edge));
+    if (blocked == 1 && output_beat[263:256] !== 8'h00)
+      bench_fail($sformatf("%s_ctrl is %02h during core reset in cycle %0d, expected 00", name,
+                           output_beat[263:256], now));
+    if (blocked == 2 && output_beat[263:256] !== 8'h00 && output_beat[263:256] !== input_beat[263:256])
+      bench_fail($sformatf("%s_ctrl is %02h in cycle %0d, neither 00 nor the beat's %02h", name,
+                           output_beat[263:256], now, input_beat[263:256]));
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Mirror capture
+  // ------------------------------------------------------------------------------
+
+  // 1: free, 0: in use, 2: the read-out timing leaves it open
+  function automatic int entry_free(int dir, int e);
+    if (entry_state[dir][e] == ENTRY_FREE)
+      return 1;
+    if (entry_state[dir][e] != ENTRY_RELEASED)
+      return 0;
+    if (now >= entry_free_late[dir][e]) begin
+      entry_state[dir][e] = ENTRY_FREE;
+      return 1;
+    end
+    if (now < entry_free_early[dir][e])
+      return 0;
+    return 2;
+  endfunction
+
+  function automatic void drop_partial(int dir);
+    if (capture_mode[dir] == MODE_CAPTURE) begin
+      entry_state[dir][write_pointer[dir]] = ENTRY_FREE;
+      if (dir == RX)
+        expected_seq[RX] = capture_seq[RX];
+    end
+  endfunction
+
+  function automatic void start_flit(int dir, logic [255:0] data);
+    logic [7:0] seq = data[7:0];
+    int e = write_pointer[dir];
+    int free;
+    beat_count[dir] = 1;
+    capture_seq[dir] = seq;
+    if (dir == RX && expected_known[RX] && seq != expected_seq[RX]) begin
+      counter[RX_SUPERSEDED]++;
+      capture_mode[dir] = MODE_SKIP;
+      return;
+    end
+    if (dir == RX) begin
+      expected_known[RX] = 1'b1;
+      expected_seq[RX] = seq + 8'd1;
+    end
+    free = entry_free(dir, e);
+    if (free == 2)
+      bench_fail($sformatf("bench schedules a %s first beat in cycle %0d while entry %0d may still be read out (cycles %0d to %0d)",
+                           dir == RX ? "RX" : "TX", now, e, entry_free_early[dir][e], entry_free_late[dir][e]));
+    if (free == 1) begin
+      capture_mode[dir] = MODE_CAPTURE;
+      entry_state[dir][e] = ENTRY_CAPTURING;
+      entry_seq[dir][e] = seq;
+      entry_time[dir][e] = now - release_edge;
+      entry_data[dir][e] = '0;
+      entry_data[dir][e][255:0] = data;
+    end else begin
+      counter[dir == RX ? RX_OVERFLOWED : TX_OVERFLOWED]++;
+      capture_mode[dir] = MODE_SKIP;
+    end
+  endfunction
+
+  function automatic void capture_beat(int dir, logic [7:0] ctrl, logic [255:0] data);
+    int misframed = (dir == RX) ? RX_MISFRAMED : TX_MISFRAMED;
+    if (ctrl[0] && ctrl[1]) begin
+      stray_run[dir] = 1'b0;
+      if (capture_mode[dir] == MODE_CAPTURE || capture_mode[dir] == MODE_SKIP) begin
+        drop_partial(dir);
+        counter[misframed]++;
+      end
+      start_flit(dir, data);
+    end else if (ctrl[0]) begin
+      if (capture_mode[dir] == MODE_IDLE) begin
+        if (!stray_run[dir])
+          counter[misframed]++;
+        stray_run[dir] = 1'b1;
+      end else begin
+        if (capture_mode[dir] == MODE_CAPTURE)
+          entry_data[dir][write_pointer[dir]][256 * beat_count[dir] +: 256] = data;
+        beat_count[dir]++;
+        if (beat_count[dir] == 8) begin
+          if (capture_mode[dir] == MODE_CAPTURE) begin
+            entry_state[dir][write_pointer[dir]] = ENTRY_OUTSTANDING;
+            write_pointer[dir] = (write_pointer[dir] + 1) % 16;
+            counter[dir == RX ? RX_CAPTURED : TX_CAPTURED]++;
+          end
+          capture_mode[dir] = MODE_IDLE;
+        end
+      end
+    end else begin
+      stray_run[dir] = 1'b0;
+      if (capture_mode[dir] == MODE_CAPTURE || capture_mode[dir] == MODE_SKIP) begin
+        drop_partial(dir);
+        counter[misframed]++;
+      end
+      capture_mode[dir] = MODE_IDLE;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Release and replay
+  // ------------------------------------------------------------------------------
+
+  function automatic void release_entry(int dir, int e, longint sample_edge);
+    flit_t flit;
+    int version;
+    longint early = (sample_edge + 2 > read_start_early[dir] + 8) ? sample_edge + 2 : read_start_early[dir] + 8;
+    longint late  = (sample_edge + 4 > read_start_late[dir] + 8)  ? sample_edge + 4 : read_start_late[dir] + 8;
+    read_start_early[dir] = early;
+    read_start_late[dir] = late;
+    entry_state[dir][e] = ENTRY_RELEASED;
+    entry_free_early[dir][e] = early + 6;
+    entry_free_late[dir][e] = late + 10;
+    counter[dir == RX ? RX_DELIVERED : TX_DELIVERED]++;
+
+    version = version_at(sample_edge);
+    flit.dir = dir;
+    flit.seq = entry_seq[dir][e];
+    flit.timestamp = entry_time[dir][e];
+    flit.release_edge = sample_edge;
+    flit.start_early = early;
+    flit.start_late = late;
+    flit.version_low = version;
+    flit.resolved = '0;
+    flit.id = next_flit_id++;
+    flit_data[flit.id] = entry_data[dir][e];
+    flit.lazy = (versions.size() - 1 != version);
+    flit.pending = '0;
+    for (int s = 0; s < 16; s++)
+      if (flit.lazy || slot_hits(flit.id, dir, s, version) != '0)
+        flit.pending[s] = 1'b1;
+    expected[dir].push_back(flit);
+    retire_flits(dir);
+    if (strict_enable)
+      add_candidate_items(flit, sample_edge);
+  endfunction
+
+  function automatic void apply_release(int dir, logic [7:0] seq, longint sample_edge);
+    int e = write_pointer[dir];
+    int match = -1;
+    int oldest;
+    for (int step = 1; step <= 16; step++) begin
+      int i = (write_pointer[dir] + 16 - step) % 16;
+      if (entry_state[dir][i] != ENTRY_OUTSTANDING)
+        break;
+      oldest = i;
+      if (entry_seq[dir][i] == seq && match < 0)
+        match = i;
+    end
+    if (match < 0) begin
+      counter[dir == RX ? RX_ACCEPT_OOW : TX_ACK_OOW]++;
+      return;
+    end
+    for (int i = oldest; ; i = (i + 1) % 16) begin
+      release_entry(dir, i, sample_edge);
+      if (i == match)
+        break;
+    end
+  endfunction
+
+  function automatic void supersede(int e);
+    entry_state[RX][e] = ENTRY_FREE;
+    counter[RX_SUPERSEDED]++;
+  endfunction
+
+  function automatic void apply_rx_replay(logic [7:0] seq);
+    int chain [$];
+    int match = -1;
+    counter[RX_REPLAYS]++;
+
+    // Entries that a replay can reach, oldest first
+    for (int step = 1; step <= 16; step++) begin
+      int i = (write_pointer[RX] + 16 - step) % 16;
+      if (entry_state[RX][i] != ENTRY_OUTSTANDING)
+        break;
+      chain.push_front(i);
+    end
+    if (capture_mode[RX] == MODE_CAPTURE)
+      chain.push_back(write_pointer[RX]);
+    foreach (chain[k])
+      if (match < 0 && entry_seq[RX][chain[k]] == seq)
+        match = k;
+
+    if (match < 0 && expected_known[RX] && seq == expected_seq[RX])
+      return;
+    if (match < 0) begin
+      counter[RX_REPLAY_OOW]++;
+      match = 0;
+    end
+    if (chain.size() != 0) begin
+      for (int k = match; k < chain.size(); k++)
+        supersede(chain[k]);
+      write_pointer[RX] = chain[match];
+    end
+    if (capture_mode[RX] == MODE_CAPTURE)
+      capture_mode[RX] = MODE_ABORTED;
+    expected_known[RX] = 1'b1;
+    expected_seq[RX] = seq;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Strict frame candidates
+  // ------------------------------------------------------------------------------
+
+  function automatic void start_strict();
+    strict_enable = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      candidate_alive[c] = 1'b1;
+      candidate_reason[c] = "";
+      candidate_items[c].delete();
+      candidate_out[c].delete();
+      candidate_pending[c] = 0;
+      candidate_frame[c] = candidate_frame_of(c, now + 2);
+    end
+    for (int d = 0; d < 2; d++) begin
+      read_start_candidate[d][0] = read_start_early[d];
+      read_start_candidate[d][1] = read_start_late[d];
+    end
+  endfunction
+
+  function automatic void stop_strict();
+    strict_enable = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      candidate_items[c].delete();
+      candidate_out[c].delete();
+    end
+  endfunction
+
+  function automatic longint candidate_frame_of(int c, longint read_time);
+    longint offset = (c & 2) ? 2 : 0;
+    return (read_time - release_edge + offset + 400) / 4 - 100;
+  endfunction
+
+  function automatic void add_candidate_items(flit_t flit, longint sample_edge);
+    for (int delay_index = 0; delay_index < 2; delay_index++) begin
+      longint delay = delay_index ? 4 : 2;
+      longint start = (sample_edge + delay > read_start_candidate[flit.dir][delay_index] + 8) ?
+                      sample_edge + delay : read_start_candidate[flit.dir][delay_index] + 8;
+      read_start_candidate[flit.dir][delay_index] = start;
+      for (int c = 0; c < 4; c++) begin
+        if ((c & 1) != delay_index)
+          continue;
+        for (int s = 0; s < 16; s++) begin
+          candidate_item_t item;
+          longint read_time = start + 2 * (s / 4);
+          if (!flit.pending[s])
+            continue;
+          item.frame = candidate_frame_of(c, read_time);
+          item.key = (longint'(flit.dir) << 40) | (read_time << 2) | longint'(s % 4);
+          item.id = flit.id;
+          item.slot = s;
+          candidate_items[c].push_back(item);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void candidate_kill(int c, string reason);
+    if (!candidate_alive[c])
+      return;
+    candidate_alive[c] = 1'b0;
+    candidate_reason[c] = reason;
+    for (int other = 0; other < 4; other++)
+      if (candidate_alive[other])
+        return;
+    bench_fail($sformatf("record order or frame drops match no frame alignment in cycle %0d: %s", now, reason));
+  endfunction
+
+  // Frames whose read cycles all lie before now+3 can receive no further slot
+  function automatic void candidate_finalize(int c);
+    longint offset = (c & 2) ? 2 : 0;
+    forever begin
+      candidate_item_t frame_items [$];
+      longint frame_end = release_edge + 4 * (candidate_frame[c] + 1) - offset;
+      int written;
+      if (frame_end > now + 2)
+        break;
+      for (int i = candidate_items[c].size() - 1; i >= 0; i--)
+        if (candidate_items[c][i].frame == candidate_frame[c]) begin
+          frame_items.push_back(candidate_items[c][i]);
+          candidate_items[c].delete(i);
+        end
+      frame_items.sort(item) with (item.key);
+      written = 0;
+      foreach (frame_items[i]) begin
+        candidate_output_t out;
+        if (written < 4) begin
+          out.marker = 1'b0;
+          out.id = frame_items[i].id;
+          out.slot = frame_items[i].slot;
+          out.count = 0;
+          candidate_out[c].push_back(out);
+          written++;
+        end else begin
+          candidate_pending[c]++;
+        end
+      end
+      if (frame_items.size() < 4 && candidate_pending[c] != 0) begin
+        candidate_output_t out;
+        out.marker = 1'b1;
+        out.id = -1;
+        out.slot = -1;
+        out.count = candidate_pending[c];
+        candidate_out[c].push_back(out);
+        candidate_pending[c] = 0;
+      end
+      candidate_frame[c]++;
+    end
+  endfunction
+
+  function automatic void candidate_observe(bit marker, int id, int slot, longint count);
+    for (int c = 0; c < 4; c++) begin
+      candidate_output_t head;
+      if (!candidate_alive[c])
+        continue;
+      candidate_finalize(c);
+      if (candidate_out[c].size() == 0) begin
+        candidate_kill(c, $sformatf("alignment %0d expects nothing yet, the port gives %s", c,
+                                    marker ? "a marker" : "a record"));
+        continue;
+      end
+      head = candidate_out[c].pop_front();
+      if (head.marker != marker || head.id != id || head.slot != slot || head.count != count)
+        candidate_kill(c, $sformatf("alignment %0d expects %s, the port gives %s", c,
+                                    describe_output(head.marker, head.id, head.slot, head.count),
+                                    describe_output(marker, id, slot, count)));
+    end
+  endfunction
+
+  function automatic string describe_output(bit marker, int id, int slot, longint count);
+    if (marker)
+      return $sformatf("marker of %0d", count);
+    return $sformatf("record of flit %0d slot %0d", id, slot);
+  endfunction
+
+  function automatic void candidate_drain_check();
+    for (int c = 0; c < 4; c++) begin
+      if (!candidate_alive[c])
+        continue;
+      candidate_finalize(c);
+      if (candidate_out[c].size() != 0 || candidate_pending[c] != 0)
+        candidate_kill(c, $sformatf("alignment %0d expects %0d more outputs and %0d unmarked drops after draining",
+                                    c, candidate_out[c].size(), candidate_pending[c]));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Trace records
+  // ------------------------------------------------------------------------------
+
+  // Lowest allowed version under which a slot has the given hit vector
+  function automatic int slot_version(int dir, int index, int slot, logic [MAX_RULES-1:0] vector);
+    flit_t flit = expected[dir][index];
+    int lowest = (flit.version_low > last_version[dir]) ? flit.version_low : last_version[dir];
+    int highest = latest_started_version();
+    if (!flit.lazy)
+      return (slot_hits(flit.id, dir, slot, flit.version_low) == vector) ? flit.version_low : -1;
+    for (int v = lowest; v <= highest; v++)
+      if (slot_hits(flit.id, dir, slot, v) == vector)
+        return v;
+    return -1;
+  endfunction
+
+  function automatic void count_rule_hits(logic [MAX_RULES-1:0] vector);
+    for (int r = 0; r < MAX_RULES; r++)
+      if (vector[r])
+        rule_hits[r]++;
+  endfunction
+
+  // A slot passed over in the output is a dropped hit or, around a rule change, no hit at all
+  function automatic void skip_slot(int dir, int index, int slot, int upper_marker);
+    flit_t flit = expected[dir][index];
+    int version = slot_version(dir, index, slot, '0);
+    int lowest = (flit.version_low > last_version[dir]) ? flit.version_low : last_version[dir];
+    drop_interval_t interval;
+    expected[dir][index].pending[slot] = 1'b0;
+    expected[dir][index].resolved[slot] = 1'b1;
+    if (version >= 0) begin
+      if (version > last_version[dir])
+        last_version[dir] = version;
+      return;
+    end
+    if (flit.lazy && slot_hits(flit.id, dir, slot, lowest) != slot_hits(flit.id, dir, slot, latest_started_version()))
+      rule_hits_exact = 1'b0;
+    count_rule_hits(slot_hits(flit.id, dir, slot, flit.lazy ? lowest : flit.version_low));
+    interval.lower = last_record_marker[dir];
+    interval.upper = upper_marker;
+    drop_intervals.push_back(interval);
+    if (running)
+      counter[REC_DROPPED]++;
+  endfunction
+
+  function automatic string record_text(logic [255:0] data);
+    return $sformatf("%s seq %02h slot %0d ts %0d", data[188] ? "TX" : "RX", data[183:176], data[187:184], data[175:128]);
+  endfunction
+
+  // Flits whose hits have all been seen and whose rules can no longer change
+  function automatic void retire_flits(int dir);
+    while (expected[dir].size() != 0 && expected[dir][0].pending == '0 &&
+           expected[dir][0].start_late + JUDGE_WINDOW < now) begin
+      flit_data.delete(expected[dir][0].id);
+      void'(expected[dir].pop_front());
+    end
+  endfunction
+
+  function automatic void observe_record(logic [255:0] data);
+    int dir = int'(data[188]);
+    logic [7:0] seq = data[183:176];
+    int slot = int'(data[187:184]);
+    longint stamp = longint'(data[175:128]);
+    logic [MAX_RULES-1:0] vector = '0;
+    int found = -1;
+    int version;
+
+    if (data[191:190] != 2'b00)
+      bench_fail($sformatf("record %s has bits 191:190 set", record_text(data)));
+    for (int b = 192; b < 256; b++)
+      if (b >= 192 + rule_count && data[b])
+        bench_fail($sformatf("record %s has bit %0d set above the hit vector", record_text(data), b));
+    for (int r = 0; r < rule_count; r++)
+      vector[r] = data[192 + r];
+    if (vector == '0)
+      bench_fail($sformatf("record %s has an empty hit vector", record_text(data)));
+
+    foreach (expected[dir][i])
+      if (expected[dir][i].seq == seq && expected[dir][i].timestamp == stamp && expected[dir][i].pending[slot]) begin
+        found = i;
+        break;
+      end
+    if (found < 0) begin
+      string head = "nothing";
+      foreach (expected[dir][i])
+        if (expected[dir][i].pending != 0) begin
+          head = $sformatf("seq %02h ts %0d slots %04h", expected[dir][i].seq, expected[dir][i].timestamp,
+                           expected[dir][i].pending);
+          break;
+        end
+      bench_fail($sformatf("unexpected record %s in cycle %0d, next expected %s", record_text(data), now, head));
+      return;
+    end
+
+    // Skip the slots ahead of it
+    for (int i = 0; i <= found; i++)
+      for (int s = 0; s < 16; s++) begin
+        if (i == found && s >= slot)
+          break;
+        if (expected[dir][i].pending[s])
+          skip_slot(dir, i, s, markers_seen);
+      end
+
+    if (data[127:0] !== flit_data[expected[dir][found].id][128 * slot +: 128])
+      bench_fail($sformatf("record %s carries slot bytes %032h, expected %032h", record_text(data), data[127:0],
+                           flit_data[expected[dir][found].id][128 * slot +: 128]));
+    version = slot_version(dir, found, slot, vector);
+    if (version < 0)
+      bench_fail($sformatf("record %s has hit vector %0h, expected %0h", record_text(data), vector,
+                           slot_hits(expected[dir][found].id, dir, slot, expected[dir][found].version_low)));
+    if (version > last_version[dir])
+      last_version[dir] = version;
+    count_rule_hits(vector);
+    expected[dir][found].pending[slot] = 1'b0;
+    expected[dir][found].resolved[slot] = 1'b1;
+    last_record_marker[dir] = markers_seen;
+    if (stamp > latest_record_time)
+      latest_record_time = stamp;
+    if (running)
+      counter[REC_WRITTEN]++;
+    records_out++;
+    if (strict_enable)
+      candidate_observe(1'b0, expected[dir][found].id, slot, 0);
+
+    retire_flits(dir);
+  endfunction
+
+  // A drop-mode marker is written at the first frame start with at most 96 entries
+  // occupied. Every item ahead of it was written before drop mode began, so the
+  // occupancy is those items less the transfers and the two-entry output stage.
+  function automatic void check_hysteresis(longint write_edge, int items_ahead);
+    int late = 0;
+    int early = 0;
+    foreach (transfer_edges[i]) begin
+      if (i >= items_ahead)
+        break;
+      if (transfer_edges[i] <= write_edge + 1)
+        late++;
+      if (transfer_edges[i] <= write_edge - 8)
+        early++;
+    end
+    if (late < items_ahead - 99)
+      bench_fail($sformatf("marker written at edge %0d with %0d of %0d items still in the FIFO, more than 96",
+                           write_edge, items_ahead - late, items_ahead));
+    if (early > items_ahead - 96)
+      bench_fail($sformatf("marker written at edge %0d although the FIFO held %0d entries at most a frame earlier",
+                           write_edge, items_ahead - early));
+  endfunction
+
+  function automatic void observe_marker(logic [255:0] data);
+    longint count = longint'(data[31:0]);
+    longint stamp = longint'(data[175:128]);
+    if (data[127:32] != '0 || data[188:176] != '0 || data[255:190] != '0)
+      bench_fail($sformatf("marker in cycle %0d has bits set outside its count and timestamp: %064h", now, data));
+    if (count == 0)
+      bench_fail($sformatf("marker in cycle %0d carries a count of 0", now));
+    if (stamp > now - release_edge)
+      bench_fail($sformatf("marker timestamp %0d lies in the future (now %0d)", stamp, now - release_edge));
+    if (stamp <= last_marker_time)
+      bench_fail($sformatf("marker timestamp %0d does not follow the previous marker's %0d", stamp, last_marker_time));
+    if (stamp <= latest_record_time)
+      bench_fail($sformatf("marker timestamp %0d is not later than the capture of a record ahead of it (%0d)",
+                           stamp, latest_record_time));
+    if (first_marker_items < 0)
+      first_marker_items = transfer_edges.size() - 1;
+    if (hysteresis_check)
+      check_hysteresis(stamp + release_edge, transfer_edges.size() - 1);
+    last_marker_time = stamp;
+    marker_count.push_back(count);
+    markers_seen++;
+    if (running)
+      counter[MARKERS]++;
+    if (strict_enable)
+      candidate_observe(1'b1, -1, -1, count);
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Checkpoint after the block has drained
+  // ------------------------------------------------------------------------------
+
+  function automatic void drain_check();
+    int assigned [$];
+    int open_intervals [$];
+
+    for (int d = 0; d < 2; d++) begin
+      foreach (expected[d][i])
+        for (int s = 0; s < 16; s++)
+          if (expected[d][i].pending[s])
+            skip_slot(d, i, s, markers_seen - 1);
+      foreach (expected[d][i])
+        flit_data.delete(expected[d][i].id);
+      expected[d].delete();
+    end
+
+    // Assign every dropped hit to a marker, earliest deadline first
+    foreach (drop_intervals[i])
+      if (drop_intervals[i].lower > drop_intervals[i].upper)
+        bench_fail($sformatf("%0d hits were dropped after the last marker and never reported", count_unmarked()));
+    for (int m = 0; m < markers_seen; m++) begin
+      longint need = marker_count[m];
+      while (need > 0) begin
+        int best = -1;
+        foreach (drop_intervals[i])
+          if (drop_intervals[i].lower <= m && drop_intervals[i].upper >= m &&
+              (best < 0 || drop_intervals[i].upper < drop_intervals[best].upper))
+            best = i;
+        if (best < 0)
+          bench_fail($sformatf("marker %0d reports %0d drops, %0d more than the hits missing from the trace around it",
+                               m, marker_count[m], need));
+        drop_intervals.delete(best);
+        need--;
+      end
+      foreach (drop_intervals[i])
+        if (drop_intervals[i].upper <= m)
+          bench_fail($sformatf("marker %0d reports %0d drops, fewer than the hits missing ahead of it", m, marker_count[m]));
+    end
+    if (drop_intervals.size() != 0)
+      bench_fail($sformatf("%0d dropped hits are reported by no marker", drop_intervals.size()));
+    if (strict_enable)
+      candidate_drain_check();
+    clear_output_accounting();
+  endfunction
+
+  function automatic int count_unmarked();
+    int count = 0;
+    foreach (drop_intervals[i])
+      if (drop_intervals[i].lower > drop_intervals[i].upper)
+        count++;
+    return count;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Trace port
+  // ------------------------------------------------------------------------------
+
+  function automatic void trace_step();
+    bit edge_next_q = (phase == 2'd0);
+    bit edge_now_q = (phase_previous == 2'd0);
+    bit must_be_idle;
+
+    if (!aligned || power_on) begin
+      trace_checked = 1'b0;
+      trace_waiting = 1'b0;
+      return;
+    end
+
+    // Outputs move only at clk_q edges
+    if (trace_checked && !edge_now_q &&
+        (trace_tvalid !== trace_valid_previous || trace_tdata !== trace_data_previous || trace_tlast !== trace_last_previous))
+      bench_fail($sformatf("trace outputs changed at clk_adp edge %0d, which is not a clk_q edge", now));
+
+    must_be_idle = (in_reset && now >= flush_edge) || (!in_reset && now < release_edge + 4);
+    if (must_be_idle && trace_tvalid !== 1'b0)
+      bench_fail($sformatf("trace_tvalid is %b in cycle %0d during core reset (rst_adp_n fell in cycle %0d, core leaves reset at edge %0d)",
+                           trace_tvalid, now, fall_cycle, release_edge));
+    if (trace_tvalid !== 1'b0 && trace_tvalid !== 1'b1)
+      bench_fail($sformatf("trace_tvalid unknown in cycle %0d", now));
+
+    if (in_reset && flush_pending && now >= flush_edge) begin
+      flush_pending = 1'b0;
+      flush_expected();
+      trace_waiting = 1'b0;
+    end
+
+    if (edge_next_q) begin
+      if (running)
+        clk_q_cycles++;
+      if (trace_tvalid === 1'b1 && trace_tlast !== 1'b1)
+        bench_fail($sformatf("trace_tlast is %b with trace_tvalid in cycle %0d", trace_tlast, now));
+      if (trace_waiting && !in_reset) begin
+        if (trace_tvalid !== 1'b1)
+          bench_fail($sformatf("trace_tvalid fell in cycle %0d without a transfer", now));
+        else if (trace_tdata !== trace_waiting_data)
+          bench_fail($sformatf("trace_tdata changed in cycle %0d while waiting for trace_tready", now));
+      end
+      trace_waiting = (trace_tvalid === 1'b1) && (trace_tready !== 1'b1);
+      trace_waiting_data = trace_tdata;
+      if (trace_tvalid === 1'b1 && trace_tready === 1'b1) begin
+        transfers++;
+        transfer_edges.push_back(now + 1);
+        if (trace_tdata[189])
+          observe_marker(trace_tdata);
+        else
+          observe_record(trace_tdata);
+      end
+    end
+
+    trace_valid_previous = trace_tvalid;
+    trace_data_previous = trace_tdata;
+    trace_last_previous = trace_tlast;
+    trace_checked = 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Cycle step at the negedge
+  // ------------------------------------------------------------------------------
+
+  always @(posedge clk_adp)
+    now <= now + 1;
+
+  always @(negedge clk_adp) begin
+    logic [263:0] rx_input;
+    logic [263:0] tx_input;
+    logic [263:0] rx_output;
+    logic [263:0] tx_output;
+    rx_input = {rx_in_ctrl, rx_in_data};
+    tx_input = {tx_in_ctrl, tx_in_data};
+    rx_output = {rx_out_ctrl, rx_out_data};
+    tx_output = {tx_out_ctrl, tx_out_data};
+
+    release_step();
+
+    // Pass-through
+    if (history_cycles >= 2) begin
+      check_pass_through(RX, rx_in_history[(now - 2) % 4], rx_output);
+      check_pass_through(TX, tx_in_history[(now - 2) % 4], tx_output);
+    end
+
+    // Mirrors
+    if (running) begin
+      if (retry_edge == now && now >= release_edge + 2) begin
+        if (retry_valid[PORT_TX_ACK])
+          apply_release(TX, retry_seq[PORT_TX_ACK], now);
+        if (retry_valid[PORT_RX_ACCEPT])
+          apply_release(RX, retry_seq[PORT_RX_ACCEPT], now);
+        if (retry_valid[PORT_TX_REPLAY])
+          counter[TX_REPLAYS]++;
+        if (retry_valid[PORT_RX_REPLAY])
+          apply_rx_replay(retry_seq[PORT_RX_REPLAY]);
+      end
+      capture_beat(RX, rx_output[263:256], rx_output[255:0]);
+      if (history_cycles >= 3)
+        capture_beat(TX, tx_out_previous[263:256], tx_out_previous[255:0]);
+    end
+
+    // Retry inputs for the next clk_h edge
+    if (phase == 2'd0 || phase == 2'd2) begin
+      retry_edge = now + 1;
+      retry_valid[PORT_TX_ACK] = (rty_tx_ack_valid === 1'b1);
+      retry_valid[PORT_RX_ACCEPT] = (rty_rx_accept_valid === 1'b1);
+      retry_valid[PORT_TX_REPLAY] = (rty_tx_replay_valid === 1'b1);
+      retry_valid[PORT_RX_REPLAY] = (rty_rx_replay_valid === 1'b1);
+      retry_seq[PORT_TX_ACK] = rty_tx_ack_seq;
+      retry_seq[PORT_RX_ACCEPT] = rty_rx_accept_seq;
+      retry_seq[PORT_TX_REPLAY] = rty_tx_replay_seq;
+      retry_seq[PORT_RX_REPLAY] = rty_rx_replay_seq;
+    end
+
+    trace_step();
+    reset_step();
+
+    rx_in_history[now % 4] = rx_input;
+    tx_in_history[now % 4] = tx_input;
+    tx_out_previous = tx_output;
+    phase_previous = phase;
+    history_cycles++;
+  end
+
+endmodule
