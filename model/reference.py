@@ -1,0 +1,568 @@
+# ------------------------------------------------------------------------------
+# reference.py    Transaction-level reference model of the tracer
+# ------------------------------------------------------------------------------
+
+from dataclasses import dataclass, field
+
+ENTRIES = 16
+SLOTS = 16
+SLOT_BYTES = 16
+FIFO_ENTRIES = 128
+FIFO_RECORDS = 127
+FIFO_RESUME_FREE = 32
+WRITES_PER_FRAME = 4
+OUTPUT_STAGE = 2
+MASK32 = 0xFFFFFFFF
+MASK48 = (1 << 48) - 1
+
+RX = "rx"
+TX = "tx"
+DIRECTIONS = (RX, TX)
+
+FREE = "FREE"
+CAPTURING = "CAPTURING"
+OUTSTANDING = "OUTSTANDING"
+RELEASED = "RELEASED"
+READING = "READING"
+
+COUNTER_NAMES = (
+    "RX_CAPTURED", "RX_DELIVERED", "RX_SUPERSEDED", "RX_OVERFLOWED", "RX_MISFRAMED",
+    "RX_REPLAYS", "RX_REPLAY_OOW", "RX_ACCEPT_OOW",
+    "TX_CAPTURED", "TX_DELIVERED", "TX_OVERFLOWED", "TX_MISFRAMED", "TX_REPLAYS",
+    "TX_ACK_OOW",
+    "REC_WRITTEN", "REC_DROPPED", "MARKERS",
+)
+
+# Proposed mirror rules, all off by default so that the model follows the
+# interface as written. Each one removes a counterexample of the Murphi models.
+OPTION_NAMES = ("serial_release", "release_capturing", "confirm_in_step")
+
+
+def before_or_at(number, limit):
+    return (limit - number) % 256 < 128
+
+
+# ==============================================================================
+# Flit data and rules
+# ==============================================================================
+
+def flit_bytes(seq, slots=None):
+    data = bytearray(SLOTS * SLOT_BYTES)
+    for index, value in (slots or {}).items():
+        start = int(index) * SLOT_BYTES
+        if isinstance(value, int) or value.startswith("0x"):
+            data[start:start + 8] = number(value).to_bytes(8, "little")
+        else:
+            raw = bytes.fromhex(value)
+            data[start:start + len(raw)] = raw
+    data[0] = seq & 0xFF
+    return bytes(data)
+
+
+def slot_header(data, slot):
+    start = slot * SLOT_BYTES
+    return int.from_bytes(data[start:start + 8], "little")
+
+
+@dataclass
+class Rule:
+    match: int = 0
+    mask: int = 0
+    enable: bool = False
+    rx: bool = False
+    tx: bool = False
+
+    def hits(self, header, direction):
+        if not self.enable:
+            return False
+        if not (self.rx if direction == RX else self.tx):
+            return False
+        return ((header ^ self.match) & self.mask) == 0
+
+
+@dataclass
+class Entry:
+    state: str = FREE
+    seq: int = 0
+    timestamp: int = 0
+    data: bytes = b""
+    released_at: int = 0
+    early: bool = False
+
+
+# ==============================================================================
+# Mirror, one direction
+# ==============================================================================
+
+class Mirror:
+    def __init__(self, direction, counters, options):
+        self.direction = direction
+        self.prefix = "RX_" if direction == RX else "TX_"
+        self.counters = counters
+        self.options = options
+        self.reset()
+
+    def reset(self):
+        self.entries = [Entry() for _ in range(ENTRIES)]
+        self.wp = 0
+        self.rp = 0
+        self.used = 0
+        self.expected = None
+        self.in_step = False
+        self.capture = None
+        self.run_of_orphans = False
+        self.read_busy_until = 0
+        self.reading = None
+        self.started = None
+
+    def count(self, name, amount=1):
+        key = self.prefix + name
+        self.counters[key] = (self.counters[key] + amount) & MASK32
+
+    # ------------------------------------------------------------------
+    # Capture
+    # ------------------------------------------------------------------
+
+    def first_beat(self, seq, data, timestamp, beats):
+        self.run_of_orphans = False
+        if self.capture is not None:
+            self.misframe()
+
+        capture = {"seq": seq, "entry": None, "taken": 1, "counted_skip": True}
+        self.capture = capture
+
+        if self.direction == RX and self.expected is not None and seq != self.expected:
+            self.count("SUPERSEDED")
+        else:
+            if self.direction == RX:
+                self.expected = (seq + 1) % 256
+            if self.used < ENTRIES:
+                entry = self.entries[self.wp]
+                entry.state = CAPTURING
+                entry.seq = seq
+                entry.timestamp = timestamp
+                entry.data = data
+                entry.early = False
+                capture["entry"] = self.wp
+            else:
+                self.count("OVERFLOWED")
+
+        self.more_beats(beats - 1)
+
+    def more_beats(self, beats):
+        if self.capture is None:
+            if beats > 0 and not self.run_of_orphans:
+                self.count("MISFRAMED")
+                self.run_of_orphans = True
+            return
+        self.capture["taken"] += beats
+        if self.capture["taken"] >= 8:
+            index = self.capture["entry"]
+            if index is not None:
+                entry = self.entries[index]
+                entry.state = RELEASED if entry.early else OUTSTANDING
+                self.wp = (self.wp + 1) % ENTRIES
+                self.used += 1
+                self.count("CAPTURED")
+            self.capture = None
+
+    def idle_beat(self):
+        self.run_of_orphans = False
+        if self.capture is not None:
+            self.misframe()
+
+    def misframe(self):
+        capture = self.capture
+        self.capture = None
+        if capture["counted_skip"]:
+            self.count("MISFRAMED")
+        if capture["entry"] is not None:
+            self.entries[capture["entry"]] = Entry()
+            if self.direction == RX:
+                self.expected = capture["seq"]
+
+    # ------------------------------------------------------------------
+    # Release
+    # ------------------------------------------------------------------
+
+    def in_use(self):
+        return [(self.rp + k) % ENTRIES for k in range(self.used)]
+
+    def release(self, seq, now):
+        outstanding = [i for i in self.in_use() if self.entries[i].state == OUTSTANDING]
+        match = [i for i in outstanding if self.entries[i].seq == seq]
+
+        if match:
+            self.in_step = True
+            last = self.in_use().index(match[0])
+            chosen = [i for i in self.in_use()[:last + 1] if i in outstanding]
+        elif self.options["serial_release"]:
+            chosen = [i for i in outstanding if before_or_at(self.entries[i].seq, seq)]
+        else:
+            chosen = []
+
+        early = False
+        index = self.capture["entry"] if self.capture else None
+        if not match and index is not None and self.entries[index].seq == seq:
+            if self.options["release_capturing"]:
+                self.entries[index].early = True
+                self.in_step = True
+                chosen = outstanding
+                early = True
+
+        if (self.direction == RX and self.options["confirm_in_step"]
+                and not self.in_step):
+            self.count("ACCEPT_OOW")
+            self.drop_unreleased()
+            self.expected = None
+            return
+
+        if not match and not early and not chosen:
+            self.count("ACCEPT_OOW" if self.direction == RX else "ACK_OOW")
+        for i in chosen:
+            self.entries[i].state = RELEASED
+            self.entries[i].released_at = now
+
+    # ------------------------------------------------------------------
+    # Replay
+    # ------------------------------------------------------------------
+
+    def replay(self, seq):
+        self.count("REPLAYS")
+        if self.direction == TX:
+            return
+
+        order = self.in_use()
+        found = None
+        for k, i in enumerate(order):
+            if self.entries[i].state == OUTSTANDING and self.entries[i].seq == seq:
+                found = k
+        index = self.capture["entry"] if self.capture else None
+        if found is None and index is not None and self.entries[index].seq == seq:
+            found = len(order)
+
+        trusted = self.in_step or not self.options["confirm_in_step"]
+        if found is not None:
+            self.drop_from(found)
+            self.expected = seq
+        elif self.expected is not None and seq == self.expected and trusted:
+            pass
+        else:
+            self.count("REPLAY_OOW")
+            self.drop_unreleased()
+            self.expected = seq
+
+    def drop_unreleased(self):
+        order = self.in_use()
+        kept = sum(1 for i in order if self.entries[i].state in (RELEASED, READING))
+        self.drop_from(kept)
+
+    def drop_from(self, position):
+        order = self.in_use()
+        for i in order[position:]:
+            self.entries[i] = Entry()
+            self.count("SUPERSEDED")
+        if self.capture is not None and self.capture["entry"] is not None:
+            self.entries[self.capture["entry"]] = Entry()
+            self.count("SUPERSEDED")
+            self.capture["entry"] = None
+            self.capture["counted_skip"] = False
+        self.used = min(self.used, position)
+        self.wp = (self.rp + self.used) % ENTRIES
+
+    # ------------------------------------------------------------------
+    # Read-out, one clk_h cycle
+    # ------------------------------------------------------------------
+
+    def read_cycle(self, now):
+        groups = []
+        if self.reading is not None and self.read_busy_until <= now:
+            self.entries[self.reading] = Entry()
+            self.rp = (self.rp + 1) % ENTRIES
+            self.used -= 1
+            self.reading = None
+
+        if self.reading is None and self.used > 0:
+            entry = self.entries[self.rp]
+            if entry.state == RELEASED and entry.released_at < now:
+                entry.state = READING
+                self.reading = self.rp
+                self.read_busy_until = now + 4
+                self.count("DELIVERED")
+                self.started = (now, entry)
+
+        if self.reading is not None:
+            start, entry = self.started
+            group = now - start
+            groups.append((group, entry))
+        return groups
+
+
+# ==============================================================================
+# Tracer
+# ==============================================================================
+
+@dataclass
+class Record:
+    direction: str
+    seq: int
+    slot: int
+    timestamp: int
+    data: bytes
+    hits: int
+    marker: bool = False
+    dropped: int = 0
+
+    def value(self, rules):
+        if self.marker:
+            return (self.dropped & MASK32) | ((self.timestamp & MASK48) << 128) | (1 << 189)
+        word = int.from_bytes(self.data, "little")
+        word |= (self.timestamp & MASK48) << 128
+        word |= (self.seq & 0xFF) << 176
+        word |= (self.slot & 0xF) << 184
+        word |= (1 if self.direction == TX else 0) << 188
+        word |= (self.hits & ((1 << rules) - 1)) << 192
+        return word
+
+    def summary(self, rules):
+        if self.marker:
+            return {"marker": True, "dropped": self.dropped, "timestamp": self.timestamp,
+                    "value": f"{self.value(rules):064x}"}
+        return {"direction": self.direction, "seq": self.seq, "slot": self.slot,
+                "timestamp": self.timestamp, "hits": self.hits,
+                "value": f"{self.value(rules):064x}"}
+
+
+@dataclass
+class Tracer:
+    rules_count: int = 8
+    options: dict = field(default_factory=dict)
+
+    def __post_init__(self):
+        self.options = {name: bool(self.options.get(name, False)) for name in OPTION_NAMES}
+        self.rules = [Rule() for _ in range(self.rules_count)]
+        self.record_enable = {RX: False, TX: False}
+        self.tready = True
+        self.now = 0
+        self.delivered = []
+        self.core_reset()
+
+    # ------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------
+
+    def core_reset(self):
+        self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.rule_hits = [0] * self.rules_count
+        self.mirrors = {d: Mirror(d, self.counters, self.options) for d in DIRECTIONS}
+        self.reset_time = self.now
+        self.fifo = []
+        self.stage = []
+        self.drop_mode = False
+        self.pending = 0
+        self.pending_frame = None
+        self.frame_slots = []
+
+    def apb_reset(self):
+        self.rules = [Rule() for _ in range(self.rules_count)]
+        self.record_enable = {RX: False, TX: False}
+
+    # ------------------------------------------------------------------
+    # Time
+    # ------------------------------------------------------------------
+
+    def advance_to(self, until):
+        while self.now < until:
+            self.clock_h_cycle()
+
+    def clock_h_cycle(self):
+        now = self.now
+        if now % 2 == 0:
+            self.frame_start()
+        for direction in DIRECTIONS:
+            for group, entry in self.mirrors[direction].read_cycle(now):
+                for lane in range(4):
+                    slot = 4 * group + lane
+                    self.frame_slots.append((direction, now, slot, entry))
+        if now % 2 == 1:
+            self.frame_end(now // 2)
+        self.now += 1
+
+    def busy(self):
+        reading = any(m.reading is not None or any(
+            e.state == RELEASED for e in m.entries) for m in self.mirrors.values())
+        return reading or self.frame_slots or (self.tready and (self.fifo or self.stage))
+
+    def drain(self, limit=100000):
+        for _ in range(limit):
+            if not self.busy():
+                return
+            self.clock_h_cycle()
+        raise RuntimeError("scenario does not drain")
+
+    # ------------------------------------------------------------------
+    # Trace FIFO and output stage
+    # ------------------------------------------------------------------
+
+    def frame_start(self):
+        if self.tready and self.stage:
+            self.delivered.append(self.stage.pop(0))
+        if len(self.stage) < OUTPUT_STAGE and self.fifo:
+            self.stage.append(self.fifo.pop(0))
+
+    def write(self, record):
+        self.fifo.append(record)
+        if record.marker:
+            self.counters["MARKERS"] = (self.counters["MARKERS"] + 1) & MASK32
+        else:
+            self.counters["REC_WRITTEN"] = (self.counters["REC_WRITTEN"] + 1) & MASK32
+
+    def drop(self, frame):
+        self.counters["REC_DROPPED"] = (self.counters["REC_DROPPED"] + 1) & MASK32
+        self.pending = min(self.pending + 1, MASK32)
+        if self.pending_frame is None:
+            self.pending_frame = frame
+
+    def marker(self, slot_time):
+        record = Record(RX, 0, 0, slot_time, b"", 0, marker=True, dropped=self.pending)
+        self.pending = 0
+        self.pending_frame = None
+        self.write(record)
+
+    def frame_end(self, frame):
+        hits = self.frame_hits()
+        self.frame_slots = []
+        free_slots = WRITES_PER_FRAME
+        base_time = 4 * frame - 2 * self.reset_time
+
+        if self.drop_mode and FIFO_ENTRIES - len(self.fifo) >= FIFO_RESUME_FREE:
+            self.drop_mode = False
+            self.marker(base_time)
+            free_slots -= 1
+
+        for record in hits:
+            if self.drop_mode or free_slots == 0:
+                self.drop(frame)
+            elif len(self.fifo) >= FIFO_RECORDS:
+                self.drop_mode = True
+                self.drop(frame)
+            else:
+                self.write(record)
+                free_slots -= 1
+
+        later = self.pending_frame is not None and self.pending_frame < frame
+        if (not self.drop_mode and self.pending and later and free_slots > 0
+                and len(self.fifo) < FIFO_ENTRIES):
+            self.marker(base_time + WRITES_PER_FRAME - free_slots)
+
+    # ------------------------------------------------------------------
+    # Slot filter and frame order
+    # ------------------------------------------------------------------
+
+    def frame_hits(self):
+        ordered = sorted(self.frame_slots,
+                         key=lambda item: (DIRECTIONS.index(item[0]), item[1], item[2]))
+        records = []
+        for direction, _, slot, entry in ordered:
+            header = slot_header(entry.data, slot)
+            vector = 0
+            if self.record_enable[direction]:
+                for index, rule in enumerate(self.rules):
+                    if rule.hits(header, direction):
+                        vector |= 1 << index
+            if vector:
+                for index in range(self.rules_count):
+                    if vector >> index & 1:
+                        self.rule_hits[index] = (self.rule_hits[index] + 1) & MASK32
+                start = slot * SLOT_BYTES
+                records.append(Record(direction, entry.seq, slot, entry.timestamp,
+                                      entry.data[start:start + SLOT_BYTES], vector))
+        return records
+
+    # ------------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------------
+
+    def results(self):
+        counters = dict(self.counters)
+        for index, value in enumerate(self.rule_hits):
+            counters[f"RULE_HITS[{index}]"] = value
+        return {
+            "records": [r.summary(self.rules_count) for r in self.delivered],
+            "waiting": [r.summary(self.rules_count) for r in self.stage + self.fifo],
+            "counters": counters,
+        }
+
+
+# ==============================================================================
+# Scenario files
+# ==============================================================================
+
+def number(value):
+    return int(value, 0) if isinstance(value, str) else int(value)
+
+
+def load_rules(tracer, rules):
+    tracer.rules = [Rule() for _ in range(tracer.rules_count)]
+    for index, rule in enumerate(rules):
+        tracer.rules[index] = Rule(number(rule.get("match", 0)), number(rule.get("mask", 0)),
+                                   bool(rule.get("en", True)), bool(rule.get("rx", True)),
+                                   bool(rule.get("tx", True)))
+
+
+def run_scenario(scenario):
+    tracer = Tracer(scenario.get("rules_count", 8), scenario.get("options", {}))
+    load_rules(tracer, scenario.get("rules", []))
+    enable = scenario.get("record", {"rx": True, "tx": True})
+    tracer.record_enable = {RX: bool(enable.get("rx")), TX: bool(enable.get("tx"))}
+
+    for event in scenario.get("events", []):
+        if "at" in event:
+            if event["at"] < tracer.now:
+                raise ValueError(f"event at {event['at']} is before cycle {tracer.now}")
+            tracer.advance_to(event["at"])
+        if "wait" in event:
+            tracer.advance_to(tracer.now + event["wait"])
+        apply_event(tracer, event)
+
+    tracer.drain()
+    return tracer.results()
+
+
+def apply_event(tracer, event):
+    # Within one clk_adp edge: acknowledge or accept, then replay, then the beat.
+    if "tx_ack" in event:
+        tracer.mirrors[TX].release(number(event["tx_ack"]) & 0xFF, tracer.now)
+    if "rx_accept" in event:
+        tracer.mirrors[RX].release(number(event["rx_accept"]) & 0xFF, tracer.now)
+    if "tx_replay" in event:
+        tracer.mirrors[TX].replay(number(event["tx_replay"]) & 0xFF)
+    if "rx_replay" in event:
+        tracer.mirrors[RX].replay(number(event["rx_replay"]) & 0xFF)
+
+    for direction in DIRECTIONS:
+        mirror = tracer.mirrors[direction]
+        if f"{direction}_flit" in event:
+            seq = number(event[f"{direction}_flit"]) & 0xFF
+            data = flit_bytes(seq, event.get("slots"))
+            timestamp = event.get("timestamp", 2 * (tracer.now - tracer.reset_time))
+            mirror.first_beat(seq, data, timestamp, event.get("beats", 8))
+        if f"{direction}_beats" in event:
+            mirror.more_beats(event[f"{direction}_beats"])
+        if event.get(f"{direction}_idle"):
+            mirror.idle_beat()
+        if f"{direction}_orphan" in event:
+            mirror.idle_beat()
+            mirror.more_beats(event[f"{direction}_orphan"])
+
+    if event.get("core_reset"):
+        tracer.core_reset()
+    if event.get("apb_reset"):
+        tracer.apb_reset()
+    if "set_rules" in event:
+        load_rules(tracer, event["set_rules"])
+    if "record" in event:
+        tracer.record_enable = {RX: bool(event["record"].get("rx")),
+                                TX: bool(event["record"].get("tx"))}
+    if "tready" in event:
+        tracer.tready = bool(event["tready"])
