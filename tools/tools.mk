@@ -66,20 +66,22 @@ $(EQ_DIR)/synth/verdict.txt: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/synth.yaml
 	    status=$$?; tail -3 eqcheck.log; exit $$status
 	grep -h "Verdict" $(@D)/eqcheck.log > $@
 
-# The placed netlist holds the scan chains: scan_en is held at 0 and the scan
-# outputs, tied low in the RTL, are taken off both sides
+# The placed netlist is proved equal to the synthesized one register by
+# register, which the first job has proved equal to the RTL. It holds the
+# scan chains, so scan_en is held at 0 and the scan outputs, tied low in the
+# RTL, are taken off both netlists.
 EQ_PLACED_DEF ?= $(BUILD)/layout/2_gplace.def
 
 eq-placed: $(EQ_DIR)/placed/verdict.txt
 
-$(EQ_DIR)/placed/verdict.txt: $(EQ_PLACED_DEF) $(SYNTH_DIR)/$(TOP).v tools/eqcheck/placed.yaml tools/eqcheck/def_netlist.tcl
+$(EQ_DIR)/placed/verdict.txt: $(EQ_DIR)/synth/verdict.txt $(EQ_PLACED_DEF) tools/eqcheck/placed.yaml \
+                              tools/eqcheck/def_netlist.tcl tools/eqcheck/drop_outputs.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
-	EQ_DEF=$(EQ_PLACED_DEF) EQ_NETLIST=$(@D)/in/placed_full.v FLOW_HOME=$(FLOW_HOME) \
+	EQ_DEF=$(EQ_PLACED_DEF) EQ_NETLIST=$(@D)/placed_full.v FLOW_HOME=$(FLOW_HOME) \
 	    $(ROUTER) -exit -no_init tools/eqcheck/def_netlist.tcl > $(@D)/def_netlist.log 2>&1
-	$(PYTHON) tools/eqcheck/drop_outputs.py scan_out < $(@D)/in/placed_full.v > $(@D)/in/$(TOP).v
-	rm $(@D)/in/placed_full.v
-	$(SYNTH) ref --top $(TOP) $(if $(RULES),-G RULES=$(RULES)) $(addprefix --lib ,$(EQ_LIBERTY)) \
-	    --remove-port scan_out -o $(@D)/in/reference.v $(SYNTH_RTL) > $(@D)/reference.log 2>&1
+	$(PYTHON) tools/eqcheck/drop_outputs.py scan_out < $(@D)/placed_full.v > $(@D)/in/placed.v
+	$(PYTHON) tools/eqcheck/drop_outputs.py scan_out < $(SYNTH_DIR)/$(TOP).v > $(@D)/in/synth.v
+	rm $(@D)/placed_full.v
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/placed.yaml > $(@D)/job.yaml
 	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -3 eqcheck.log; exit $$status
