@@ -73,8 +73,8 @@ module apb_master #(
     #(DRIVE_DELAY);
     psel = 1'b0;
     penable = 1'b0;
-    paddr = 12'($urandom);
-    pwdata = $urandom;
+    paddr = 12'(random32());
+    pwdata = random32();
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] value, output bit error, output int waits);
@@ -83,7 +83,7 @@ module apb_master #(
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] value, output bit error, output int waits);
-    access(1'b0, address, $urandom, value, error, waits);
+    access(1'b0, address, random32(), value, error, waits);
   endtask
 
 endmodule

@@ -12,6 +12,8 @@ module flit_driver #(
   output logic [7:0]   ctrl
 );
 
+  import tracer_bench_pkg::*;
+
   logic [263:0] beats [$];
   bit           idle_noise;
 
@@ -24,7 +26,7 @@ module flit_driver #(
   function automatic logic [255:0] random_beat();
     logic [255:0] value;
     for (int word = 0; word < 8; word++)
-      value[32 * word +: 32] = $urandom;
+      value[32 * word +: 32] = random32();
     return value;
   endfunction
 
@@ -35,7 +37,7 @@ module flit_driver #(
   // Idle cycle with random data and ctrl[0] low
   function automatic void push_idle(int cycles);
     for (int i = 0; i < cycles; i++)
-      beats.push_back({8'($urandom) & 8'hFE, random_beat()});
+      beats.push_back({8'(random32()) & 8'hFE, random_beat()});
   endfunction
 
   function automatic int pending();
@@ -57,7 +59,7 @@ module flit_driver #(
     if (beats.size() != 0) begin
       {ctrl, data} = beats.pop_front();
     end else if (idle_noise) begin
-      ctrl = 8'($urandom) & 8'hFE;
+      ctrl = 8'(random32()) & 8'hFE;
       data = random_beat();
     end else begin
       ctrl = '0;

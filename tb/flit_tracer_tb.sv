@@ -32,10 +32,10 @@ module flit_tracer_tb;
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    void'($urandom(seed));
+    seed_random(seed);
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
-    pclk_offset_ns = 0.1 + real'($urandom_range(9700)) / 1000.0;
+    pclk_offset_ns = 0.1 + real'(random_range(9700)) / 1000.0;
   end
 
   initial begin
@@ -237,7 +237,7 @@ module flit_tracer_tb;
     master = new();
     active = new();
     for (int d = 0; d < 2; d++) begin
-      next_seq[d] = 8'($urandom);
+      next_seq[d] = '0;
       auto_ack[d] = 1'b0;
       auto_last[d] = '0;
       auto_last_valid[d] = 1'b0;
@@ -362,7 +362,7 @@ module flit_tracer_tb;
     endtask
 
     task set_ctrl(logic [1:0] enables);
-      write_register(REG_CTRL, {30'($urandom) << 2, enables});
+      write_register(REG_CTRL, {30'(random32()) << 2, enables});
       master.record_enable = enables;
     endtask
 
@@ -370,7 +370,7 @@ module flit_tracer_tb;
       bit error;
       int waits;
       u_sb.version_begin(master);
-      u_apb.write(REG_COMMIT, $urandom, error, waits);
+      u_apb.write(REG_COMMIT, random32(), error, waits);
       if (error)
         bench_fail("COMMIT ended with PSLVERR");
       u_sb.version_end(1);
@@ -386,7 +386,7 @@ module flit_tracer_tb;
       set_rule(4, (64'hB4 << 56) | (64'h07 << 40), (64'hFF << 56) | (64'h0F << 40), 3'b111);
       set_rule(5, 64'hC5 << 56, 64'hFF << 56, 3'b110);
       for (int r = 6; r < rules - 1; r++)
-        set_rule(r, 64'($urandom) << 32, '0, 3'b000);
+        set_rule(r, 64'(random32()) << 32, '0, 3'b000);
       if (rules > 6)
         set_rule(rules - 1, 64'hD7D7_0102_0304_0506, '1, 3'b111);
       set_ctrl(2'b11);
@@ -395,7 +395,7 @@ module flit_tracer_tb;
 
     task snapshot(output bit error);
       int waits;
-      u_apb.write(REG_SNAPSHOT, $urandom, error, waits);
+      u_apb.write(REG_SNAPSHOT, random32(), error, waits);
     endtask
 
     task check_counters(string where);
@@ -422,7 +422,7 @@ module flit_tracer_tb;
     // ------------------------------------------------------------------------------
 
     function logic [63:0] random_word();
-      return {$urandom, $urandom};
+      return {random32(), random32()};
     endfunction
 
     function logic [63:0] hit_header(rule_set rules_in_use, int dir, int slot, logic [7:0] seq);
@@ -434,9 +434,9 @@ module flit_tracer_tb;
       if (choices.size() == 0)
         bench_fail($sformatf("no rule can hit slot %0d of this direction", slot));
       repeat (32) begin
-        int r = choices[$urandom_range(choices.size() - 1)];
+        int r = choices[random_range(choices.size() - 1)];
         logic [63:0] header = (rules_in_use.match[r] & rules_in_use.mask[r]) | (random_word() & ~rules_in_use.mask[r]);
-        if ($urandom_range(3) == 0 && !rules_in_use.mask[r][55:48])
+        if (random_range(3) == 0 && !rules_in_use.mask[r][55:48])
           header[55:48] = 8'h5C;
         if (slot == 0)
           header[7:0] = seq;
@@ -450,10 +450,10 @@ module flit_tracer_tb;
     function logic [63:0] quiet_header(rule_set rules_in_use, int dir, int slot, logic [7:0] seq);
       repeat (64) begin
         logic [63:0] header = random_word();
-        case ($urandom_range(7))
+        case (random_range(7))
           0: header[63:56] = 8'hC5;
-          1: header[63:48] = (dir == RX) ? 16'hA300 | 16'($urandom_range(255)) : 16'hA210;
-          default: header[63:56] = 8'($urandom_range(8'h9F));
+          1: header[63:48] = (dir == RX) ? 16'hA300 | 16'(random_range(255)) : 16'hA210;
+          default: header[63:56] = 8'(random_range(8'h9F));
         endcase
         if (header[55:48] == 8'h5C)
           header[55:48] = 8'h00;
@@ -469,7 +469,7 @@ module flit_tracer_tb;
     function logic [2047:0] make_flit(int dir, logic [7:0] seq, logic [15:0] hits);
       logic [2047:0] flit;
       for (int word = 0; word < 64; word++)
-        flit[32 * word +: 32] = $urandom;
+        flit[32 * word +: 32] = random32();
       flit[7:0] = seq;
       for (int s = 0; s < 16; s++)
         flit[128 * s +: 64] = hits[s] ? hit_header(active, dir, s, seq) : quiet_header(active, dir, s, seq);
@@ -491,7 +491,7 @@ module flit_tracer_tb;
     endfunction
 
     function logic [7:0] beat_ctrl(bit first);
-      return {6'($urandom), first, 1'b1};
+      return {6'(random32()), first, 1'b1};
     endfunction
 
     // Beats from first to last of a flit, first beat marked only when first == 0
@@ -514,20 +514,20 @@ module flit_tracer_tb;
     endfunction
 
     function logic [15:0] one_hit();
-      return 16'd1 << $urandom_range(15);
+      return 16'd1 << random_range(15);
     endfunction
 
     // One hit in quarter 0 and one in quarter 2 gives one hit per direction in every frame
     function logic [15:0] two_hits();
-      return (16'd1 << $urandom_range(3)) | (16'd1 << (8 + $urandom_range(3)));
+      return (16'd1 << random_range(3)) | (16'd1 << (8 + random_range(3)));
     endfunction
 
     // At most one hit per quarter keeps a frame at four hits or fewer
     function logic [15:0] sparse_hits();
       logic [15:0] hits = '0;
       for (int q = 0; q < 4; q++)
-        if ($urandom_range(3) == 0)
-          hits[4 * q + $urandom_range(3)] = 1'b1;
+        if (random_range(3) == 0)
+          hits[4 * q + random_range(3)] = 1'b1;
       return hits;
     endfunction
 
@@ -606,7 +606,7 @@ module flit_tracer_tb;
 
     task core_reset_pulse(int length);
       @(posedge clk_adp);
-      #(0.05 + real'($urandom_range(300)) / 1000.0);
+      #(0.05 + real'(random_range(300)) / 1000.0);
       rst_adp_n = 1'b0;
       cycles(length);
     endtask
@@ -1162,7 +1162,7 @@ module flit_tracer_tb;
         send(TX, i % 3 == 0 ? 16'h0 : one_hit());
       end
       for (int i = 0; i < 12; i++)
-        ready_pattern($urandom_range(100), $urandom_range(5, 40));
+        ready_pattern(random_range(100), random_range(5, 40));
       drain();
       set_auto_ack(1'b0);
       check_counters("backpressure, overload");
@@ -1175,21 +1175,21 @@ module flit_tracer_tb;
     function logic [15:0] hit_per_quarter();
       logic [15:0] hits = '0;
       for (int q = 0; q < 4; q++)
-        hits[4 * q + $urandom_range(3)] = 1'b1;
+        hits[4 * q + random_range(3)] = 1'b1;
       return hits;
     endfunction
 
     // One slot per flit that hits under the old rules, the new ones or both, the rest quiet under both
     function logic [2047:0] make_mixed_flit(int dir, logic [7:0] seq, rule_set old_rules, rule_set new_rules);
       logic [2047:0] flit;
-      int chosen = $urandom_range(15);
+      int chosen = random_range(15);
       for (int word = 0; word < 64; word++)
-        flit[32 * word +: 32] = $urandom;
+        flit[32 * word +: 32] = random32();
       flit[7:0] = seq;
       for (int s = 0; s < 16; s++) begin
         logic [63:0] header;
         if (s == chosen) begin
-          header = $urandom_range(1) ? hit_header(old_rules, dir, s, seq) : hit_header(new_rules, dir, s, seq);
+          header = random_range(1) ? hit_header(old_rules, dir, s, seq) : hit_header(new_rules, dir, s, seq);
         end else begin
           header = quiet_header(old_rules, dir, s, seq);
           repeat (64)
@@ -1281,7 +1281,7 @@ module flit_tracer_tb;
     // ------------------------------------------------------------------------------
 
     task presetn_pulse();
-      #(real'($urandom_range(9000)) / 1000.0);
+      #(real'(random_range(9000)) / 1000.0);
       presetn = 1'b0;
       repeat (4) @(posedge pclk);
       #(1.0);
@@ -1335,17 +1335,17 @@ module flit_tracer_tb;
 
       // Read-write registers keep exactly their fields
       for (int i = 0; i < 4; i++) begin
-        value = $urandom;
+        value = random32();
         write_register(REG_CTRL, value);
         expect_register(REG_CTRL, value & 32'h3, "CTRL write");
       end
       for (int r = 0; r < rules; r++) begin
-        set_rule(r, random_word(), random_word(), 3'($urandom));
-        value = $urandom | 32'hFFFF_FFF8;
+        set_rule(r, random_word(), random_word(), 3'(random32()));
+        value = random32() | 32'hFFFF_FFF8;
         write_register(rule_offset(r, 4), value);
         master.config_bits[r] = value[2:0];
       end
-      master.record_enable = 2'($urandom);
+      master.record_enable = 2'(random32());
       write_register(REG_CTRL, {30'h3FFF_FFFF, master.record_enable});
       check_rule_registers("rule registers after writes");
 
@@ -1376,7 +1376,7 @@ module flit_tracer_tb;
         read_register(unmapped[i], value, 1'b1);
         if (value !== 32'd0)
           bench_fail($sformatf("unmapped offset %03h reads %08h, expected 0", unmapped[i], value));
-        write_register(unmapped[i], $urandom, 1'b1);
+        write_register(unmapped[i], random32(), 1'b1);
       end
       check_rule_registers("rule registers after unmapped writes");
 
@@ -1409,7 +1409,7 @@ module flit_tracer_tb;
         set_rule(0, 64'hA1 << 56, 64'hF0 << 56, 3'b111);
         u_sb.version_begin(master);
         fork
-          u_apb.write(REG_COMMIT, $urandom, error, waits);
+          u_apb.write(REG_COMMIT, random32(), error, waits);
           begin
             do @(posedge pclk); while (!(apb_psel && apb_penable));
             repeat (delay) @(posedge pclk);
@@ -1504,7 +1504,7 @@ module flit_tracer_tb;
           send(RX, one_hit());
           send(TX, one_hit());
         end
-        cycles(60 + $urandom_range(60));
+        cycles(60 + random_range(60));
         for (int s = 0; s <= episode % 2; s++) begin
           snapshot(error);
           if (error)
@@ -1513,7 +1513,7 @@ module flit_tracer_tb;
 
         // Core reset alone, mid-traffic
         fall_time = $realtime;
-        core_reset_pulse(episode == 11 ? 16 : 16 + $urandom_range(8));
+        core_reset_pulse(episode == 11 ? 16 : 16 + random_range(8));
         flush_traffic();
         set_auto_ack(1'b0);
         if (episode == 10) begin
@@ -1675,7 +1675,7 @@ module flit_tracer_tb;
     // ------------------------------------------------------------------------------
 
     task both_resets_pulse();
-      #(0.05 + real'($urandom_range(800)) / 1000.0);
+      #(0.05 + real'(random_range(800)) / 1000.0);
       rst_adp_n = 1'b0;
       presetn = 1'b0;
       fork
@@ -1711,7 +1711,7 @@ module flit_tracer_tb;
           send(RX, one_hit());
           send(TX, sparse_hits());
         end
-        cycles(50 + $urandom_range(250));
+        cycles(50 + random_range(250));
         if (kind == 2) begin
           both_resets_pulse();
         end else begin
@@ -1722,13 +1722,13 @@ module flit_tracer_tb;
           fork
             begin
               if (kind == 0)
-                u_apb.write(REG_COMMIT, $urandom, error, waits);
+                u_apb.write(REG_COMMIT, random32(), error, waits);
               else
                 snapshot(error);
             end
             begin
               do @(posedge pclk); while (!apb_psel);
-              repeat (kind == 0 ? episode : episode - 6 + $urandom_range(3)) @(posedge pclk);
+              repeat (kind == 0 ? episode : episode - 6 + random_range(3)) @(posedge pclk);
               fall_time = $realtime;
               both_resets_pulse();
             end
@@ -1773,6 +1773,8 @@ module flit_tracer_tb;
     bench_runner runner;
     #(0.01);
     runner = new();
+    next_seq[RX] = 8'(random32());
+    next_seq[TX] = 8'(random32());
     $display("Running %s with seed %0d, clk_adp period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":     runner.test_workload();

@@ -11,6 +11,8 @@ module hub_model #(
   output logic trace_tready
 );
 
+  import tracer_bench_pkg::*;
+
   // Percentage of clk_q cycles with trace_tready high
   int ready_percent;
 
@@ -25,7 +27,7 @@ module hub_model #(
 
   always @(posedge clk_q) begin
     #(DRIVE_DELAY);
-    trace_tready = ($urandom_range(99) < ready_percent);
+    trace_tready = (random_range(99) < ready_percent);
   end
 
 endmodule

@@ -56,7 +56,7 @@ module retry_model #(
     int entry = -1;
     if (queue[port].size() != 0)
       entry = queue[port].pop_front();
-    seq = (entry >= 0) ? 8'(entry) : 8'($urandom);
+    seq = (entry >= 0) ? 8'(entry) : 8'(random32());
     return entry >= 0;
   endfunction
 

@@ -127,6 +127,33 @@ package tracer_bench_pkg;
   endclass
 
   // ------------------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------------------
+
+  // One generator for the whole bench, so that +seed repeats a run on any simulator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void seed_random(int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  // Either bound may come first, as with $urandom_range
+  function automatic int unsigned random_range(int unsigned first, int unsigned second = 0);
+    int unsigned low = (first < second) ? first : second;
+    int unsigned high = (first < second) ? second : first;
+    return low + random32() % (high - low + 1);
+  endfunction
+
+  // ------------------------------------------------------------------------------
   // Verdict
   // ------------------------------------------------------------------------------
 
