@@ -12,7 +12,8 @@ First synthesis and RULES
 The first complete RTL was synthesized at the slow corner (SS, 0.63 V, 100 C)
 on the layout constraints, once for each of three rule counts. The RTL was
 that of commit 5ec4d31 with the mirror (``flit_mirror.sv``, SHA-256 starting
-``cffc2cc10229``) before its first commit. The commands were:
+``cffc2cc10229``) before its first commit, and the synthesis script that of
+commit 7f96555. The commands were:
 
 * ``make synth`` (``RULES`` = 8, the package default)
 * ``make synth RULES=6 SYNTH_DIR=build/synth/rules6``
@@ -122,6 +123,26 @@ scan_clk at 4.0 ns. With a ``[[timing.port]]`` entry for all ports (driver
 ``BUFx4_ASAP7_75t_L``, 5 fF) and one for ``shift`` (0 to 4.0 ns) in a local
 copy of the configuration, all 22 sdc items passed. The exceptions check
 notes that the two hold multicycles rest on the RTL's assertions.
+
+6 After the choice
+==================
+
+With RULES set to 6 and the mirror as first committed (commit c72b474),
+synthesis gives 49,807 cells, of which 15,633 are flops, and 11,305.8 um2.
+Its estimate meets the clock with 4 ps to spare, and the mirror's registered
+replay value now starts the latest paths, to the release mask and the entry
+sequence numbers. The worst setup slack of each clock in the ideal static
+timing run is +145.0 ps for clk_adp (the event counters), +404.9 ps for
+clk_h, +220.9 ps for clk_q and +5,140.6 ps for pclk.
+
+On this netlist ``make eq`` passed again, and ``make eq-placed`` proved the
+netlist of global placement, with its scan chains, equal to it register by
+register. A direct proof of an earlier placed netlist against the RTL ended
+undecided after 24 minutes, so the placed netlist is proved through the
+synthesized one. The early sign-off run gave the same result as in section 5.
+
+7 Not checked
+=============
 
 Not checked here: shift timing of the clk_h and clk_q flops, which the static
 timer does not reach through a clock gate whose test enable is held at 1, any
