@@ -24,6 +24,24 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every port is driven by a BUFx4 and loads 5 fF, as the neighbours' port
+# buffers do in the chiplet top
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# The tester's budget in shift: every pin against scan_clk at 4.0 ns
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
