@@ -27,8 +27,8 @@ sdc  = ["constraints/shift.sdc"]
 # Ports
 # ------------------------------------------------------------------------------
 
-# Every port is driven by a BUFx4 and loads 5 fF, as the neighbours' port
-# buffers do in the chiplet top
+# Assumed neighbour at every port, the same as the SDC's driving cell and load;
+# the chiplet top is to confirm it
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
