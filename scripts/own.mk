@@ -17,7 +17,9 @@ MACRO_MODEL := rtl/fakeregfile_128x64.sv
 
 .PHONY: own-checks own-mix own-clock own-scan own-reset own-reset-netlist own-cases
 
-# Every check runs, and the target fails if any one failed or could not run
+# Every check runs, and the target fails if any one failed or could not run.
+# The checks read what the flow has built and never ask make to rebuild it,
+# so a missing input fails its check.
 own-checks:
 	@status=0; \
 	for check in own-mix own-clock own-scan own-reset own-reset-netlist; do \
@@ -31,6 +33,7 @@ own-checks:
 
 own-mix:
 	@mkdir -p $(OWN_DIR)
+	@test -f $(OWN_DEF) || { echo "FAIL design mix: $(OWN_DEF) does not exist"; exit 1; }
 	$(PYTHON) scripts/design_mix.py --def $(OWN_DEF) | tee $(OWN_DIR)/design_mix.log; exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------------------------
@@ -58,12 +61,7 @@ own-clock:
 # ------------------------------------------------------------------------------
 
 SCAN_DIR    := $(OWN_DIR)/scan
-SCAN_SOURCE ?= $(if $(wildcard $(OWN_NETLIST)),$(OWN_NETLIST),$(SCAN_DIR)/2_gplace.v)
-
-$(SCAN_DIR)/2_gplace.v: $(BUILD)/layout/2_gplace.def scripts/scan_shift/def_netlist.tcl
-	@mkdir -p $(@D)
-	SCAN_DEF=$< SCAN_NETLIST=$@ FLOW_HOME=$(FLOW_HOME) \
-	    $(OWN_SHELL) -exit -no_init scripts/scan_shift/def_netlist.tcl > $(SCAN_DIR)/def_netlist.log 2>&1
+SCAN_DEF    ?= $(BUILD)/layout/2_gplace.def
 
 # $(call scan_shift,NETLIST,TOP,DIR): trace the chains, build and run the shift
 define scan_shift
@@ -75,9 +73,15 @@ define scan_shift
 	$(3)/obj/Vscan_shift_tb | tee $(3)/shift.log | grep -E "PASS|FAIL"; exit $${PIPESTATUS[0]}
 endef
 
-own-scan: $(SCAN_SOURCE)
+# Before the final netlist exists, the chains are read from the placed DEF
+own-scan:
 	@mkdir -p $(SCAN_DIR)
-	$(call scan_shift,$<,$(TOP),$(SCAN_DIR))
+	@if [ ! -f $(OWN_NETLIST) ]; then \
+	    test -f $(SCAN_DEF) || { echo "FAIL scan: neither $(OWN_NETLIST) nor $(SCAN_DEF) exists"; exit 1; }; \
+	    SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/placed.v FLOW_HOME=$(FLOW_HOME) \
+	        $(OWN_SHELL) -exit -no_init scripts/scan_shift/def_netlist.tcl > $(SCAN_DIR)/def_netlist.log 2>&1; \
+	fi
+	$(call scan_shift,$(if $(wildcard $(OWN_NETLIST)),$(OWN_NETLIST),$(SCAN_DIR)/placed.v),$(TOP),$(SCAN_DIR))
 
 # ------------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
@@ -102,7 +106,8 @@ own-reset:
 # The synthesized netlist, before the chains are stitched, runs the same way
 RESET_NETLIST ?= $(BUILD)/synth/$(TOP).v
 
-own-reset-netlist: $(RESET_NETLIST)
+own-reset-netlist:
+	@test -f $(RESET_NETLIST) || { echo "FAIL reset: $(RESET_NETLIST) does not exist"; exit 1; }
 	$(call reset_sim,$(RESET_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_netlist)
 
 # ------------------------------------------------------------------------------
