@@ -15,7 +15,8 @@ one per die-to-die module, four in all. The die-to-die adapter lies on its west 
 layer on its east edge and the debug hub on its north edge. The south edge has no pins. The flit bus
 crosses the block in exactly two clk_adp cycles in both directions, as the adapter's signed-off
 budget assumes. The outline is given in the Kington-FTR specification, section 8.1, and is fixed at
-RTL freeze.
+RTL freeze. The figures there come from the first layout on the RULES = 8 netlist, and the block at
+RULES = 6 will be a little smaller.
 
 --------
 2 Clocks
@@ -54,8 +55,29 @@ than one edge earlier loads the divider but does not end the wait. Further pulse
 the release, so one pulse is enough. After the release every div_sync must be in phase. One out of
 phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
 
+-------------------
+4 Retry controller
+-------------------
+
+The mirror cannot tell a good RX flit from a corrupted one, so the adapter's retry controller must
+meet three requirements, which are stated exactly in the Kington-FTR interface, section 3.9.
+
+* It reports a replay for every RX flit that fails its check, also while it waits for a
+  retransmission.
+* It reports the replay of a failed flit within one clk_adp cycle of that flit's last beat on
+  rx_in.
+* It reports the accept of every earlier flit no later than a replay.
+
+The second requirement is open, because the adapter's replay latency is not yet known (Kington-FTR
+specification, section 11). If the retry controller cannot meet it, the block needs a delayed RX
+capture decision, which changes its area.
+
+After a core reset the first RX flit is trusted. Until the mirror holds a flit that the adapter has
+accepted, flits may be missing or repeated in the trace, and a flit corrupted on the link may be
+recorded (Kington-FTR interface, section 3.3).
+
 --------
-4 Resets
+5 Resets
 --------
 
 Both resets are low active, asserted asynchronously and released inside the block by synchronizers.
@@ -81,7 +103,7 @@ presetn is the APB fabric's reset. An APB access during it waits and completes a
 (Kington-FTR interface, section 6).
 
 -------------------
-5 Pins and routing
+6 Pins and routing
 -------------------
 
 Every pin lies on the edge facing its partner, as listed in the Kington-FTR specification,
@@ -90,7 +112,7 @@ pass-through band. Signals inside the block use M1 to M7, and M8 and M9 carry it
 top routes no signal across the block.
 
 ----------------
-6 Hand-off views
+7 Hand-off views
 ----------------
 
 The Makefile builds the views below from a clean checkout. Figures that rest on the macros'
@@ -110,7 +132,7 @@ Run records          table of runs and a record of each run that decided somethi
 ===================  ============================================================================
 
 ---------------
-7 Power feed
+8 Power feed
 ---------------
 
 The block's supply pins are its M9 straps for VDD and VSS, and the chiplet's grid feeds them from
@@ -120,7 +142,7 @@ its grid is sized for that share alone. Because the drops of the levels add, the
 block's pins must fit within the top's own share of the chiplet's IR budget.
 
 ------
-8 Test
+9 Test
 ------
 
 The scan ports are scan_clk, scan_mode, scan_en, scan_in[7:0] and scan_out[7:0], all on the north

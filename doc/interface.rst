@@ -142,9 +142,24 @@ true while the adapter numbers its flits consecutively, and the outcome otherwis
 ==========================
 
 A core reset returns every entry to FREE and makes X unknown, so the first RX flit after the reset
-sets X whatever its number. A flit whose first beat arrives before the core leaves reset is not
-captured. Its beats that pass after the release are forwarded with their ctrl bits and count as one
-misframing run (section 3.5, case c).
+sets X whatever its number. The mirror trusts that flit. A flit whose first beat arrives before the
+core leaves reset is not captured. Its beats that pass after the release are forwarded with their
+ctrl bits and count as one misframing run (section 3.5, case c).
+
+Because the first flit is trusted, the record has the limitations below until the mirror holds a
+flit that the adapter has accepted. They are not fixed in this release.
+
+* A first flit whose sequence byte was corrupted on the link to S-1, where S is the adapter's
+  expected number, sets X to S. The replay of S then changes nothing (section 3.7, case 2), and the
+  cumulative accept of S releases the corrupt flit together with the good S.
+* A stale flit, such as an in-flight flit behind an error whose replay fell into the reset, can set
+  X. Every later flit is then superseded and every accept is out of window until another replay
+  brings the mirror back in step.
+* A flit that was recorded before the core reset may be recorded again after it. Its data is
+  correct.
+
+Flits that arrive between a core reset and the first accepted flit that the mirror holds may
+therefore be missing, repeated or, if corrupted on the link, recorded.
 
 3.4 Overflow
 ============
@@ -176,11 +191,22 @@ without any count. That skip ends at the flit's eighth beat, or earlier at a gap
 3.6 Release
 ===========
 
-An acknowledge (TX) or accept (RX) with number S releases the OUTSTANDING entry that holds S and every
-older OUTSTANDING entry, which become RELEASED. If no OUTSTANDING entry holds S, nothing is released
-and TX_ACK_OOW or RX_ACCEPT_OOW counts. An input sampled at clk_h edge e can release a flit whose last
-beat's tap cycle starts at edge e-1 or earlier. A flit whose last beat's tap cycle starts at edge e
-is still CAPTURING, so an input that names it counts as out of window.
+An acknowledge (TX) or accept (RX) with number S releases every OUTSTANDING entry whose number n is
+at or before S, which means (S - n) mod 256 < 128. These entries become RELEASED whether or not an
+entry holds S, so an acknowledge or accept that names an overflowed flit still releases the older
+flits that it covers. The released entries run from the read pointer, so RELEASED entries always lie
+ahead of OUTSTANDING ones.
+
+The release also compares S with the CAPTURING entry. If that entry's number is at or before S,
+every OUTSTANDING entry at or before S is released at once and the CAPTURING entry is marked. A
+marked entry becomes RELEASED instead of OUTSTANDING at its eighth beat. If its capture is dropped by
+a misframe or a replay, the mark is dropped with it.
+
+TX_ACK_OOW or RX_ACCEPT_OOW counts once when no OUTSTANDING or CAPTURING entry holds S and nothing
+was released. A repeated acknowledge or accept of a number that has already been released therefore
+releases nothing and counts. An input sampled at clk_h edge e can release a flit whose last beat's
+tap cycle starts at edge e-1 or earlier, and it marks a flit whose last beat's tap cycle starts at
+edge e or later.
 
 3.7 Replays
 ===========
@@ -200,7 +226,8 @@ applies. RELEASED and READING entries are not touched by a replay.
    returns to FREE with one RX_SUPERSEDED each, a capture in progress is aborted, and X becomes S.
 
 Note that a replay of a flit that overflowed is out of window, because that flit holds no entry and X
-has moved past it. It therefore also drops the entries that are still waiting for their accept.
+has moved past it. It therefore also drops the entries that are still waiting for their accept. The
+retry controller must report those accepts first (section 3.9).
 
 3.8 Read-out
 ============
@@ -220,6 +247,29 @@ checks the count at the mirror's macro read port.
 
 Back pressure at the trace port does not stop the read-out. The slots then go through the filter and
 the record merge (Kington-FTR specification, sections 2 and 5).
+
+3.9 Retry controller requirements
+=================================
+
+The mirror cannot tell a good RX flit from a corrupted one, so the record is correct only if the
+adapter's retry controller meets the requirements below. Each has a counterexample in the protocol
+models if it is dropped (Kington-FTR specification, section 10.2).
+
+=====  ===========================================================================================
+Req.   Requirement on the retry controller
+=====  ===========================================================================================
+(a)    It drives rty_rx_replay for every RX flit that fails its check, also while it waits for a
+       retransmission. A repeated replay of the same number is legal.
+(b)    It drives the replay of a failed flit no later than one clk_adp cycle after that flit's
+       last beat on rx_in. If edge n samples the last beat, the replay must be sampled at the
+       first clk_h edge at or after edge n+1. It then acts before the next flit's first beat is
+       judged. A later replay can record a corrupt copy.
+(c)    It reports the accept of every flit before S no later than the replay of S. At one clk_h
+       edge the accept acts first (section 3.1).
+=====  ===========================================================================================
+
+Requirement (b) rests on a latency that the adapter has not yet given, and it is an open item of
+the Kington-FTR specification, section 11.
 
 ------------
 4 Trace port
@@ -281,9 +331,12 @@ Bits                          Field
 ========================
 
 The APB port is an APB3 slave on pclk. apb_paddr is a byte address, and bits 1:0 are ignored. Reads
-and writes complete with no wait state, except writes to COMMIT and SNAPSHOT, which hold apb_pready
-low until their handshake has been acknowledged. apb_prdata and apb_pslverr are valid only in the
-cycle in which apb_pready is high, and their values at other times are free.
+and writes complete with no wait state, except writes to COMMIT and SNAPSHOT. Such a write holds
+apb_pready low until the pclk side sees its handshake's acknowledge through the synchronizer, and it
+ends in that cycle. The handshake then returns to idle on its own. A COMMIT or SNAPSHOT write that
+finds either handshake not idle waits with apb_pready low until both are idle, and only then raises
+its own request. apb_prdata and apb_pslverr are valid only in the cycle in which apb_pready is high,
+and their values at other times are free.
 
 apb_pslverr is high for an access to an unmapped offset, which reads 0 and ignores a write. It is also
 high for a SNAPSHOT write during which the core was in reset (section 5.5). Writes to read-only
@@ -332,7 +385,7 @@ Offset                Name                  Access   Reset        Content
 ====================  ====================  =======  ===========  =========================================
 
 Every offset that is not listed is unmapped, and so are the offsets of rules r of RULES and above. For
-RULES = 8 the rule registers end at 190h and RULE_HITS ends at 0DCh.
+RULES = 6 the rule registers end with RULE_CFG[5] at 1B0h and RULE_HITS ends at 0D4h.
 
 5.3 Register fields
 ===================
@@ -354,8 +407,10 @@ CORE_STATUS     0      DIV_SYNC_ERR      a div_sync out of phase arrived after t
 ==============  =====  ================  ==================================================================
 
 CORE_RESET is high from the fall of rst_adp_n until the core leaves reset at edge E, delayed by the
-synchronizer. After presetn it reads the core's state from the third pclk cycle on. COMMIT_BUSY and
-SNAPSHOT_BUSY read 0 after presetn.
+synchronizer. The synchronizer is held at 1 during presetn. Let P be the pclk edge that first samples
+presetn high. A read whose setup phase starts at edge P+3 or later returns the core's state, and an
+earlier one returns 1. COMMIT_BUSY and SNAPSHOT_BUSY read 0 after presetn. Each reads 1 while its
+handshake is not idle, which lasts some pclk cycles beyond the end of the write.
 
 5.4 Rules and COMMIT
 ====================
@@ -396,13 +451,15 @@ RX_OVERFLOWED       RX flit not written because no entry was free
 RX_MISFRAMED        RX misframing, cases a, b and c of section 3.5
 RX_REPLAYS          RX replay input
 RX_REPLAY_OOW       RX replay out of window
-RX_ACCEPT_OOW       RX accept that matched no OUTSTANDING entry
+RX_ACCEPT_OOW       RX accept that found S in no OUTSTANDING or CAPTURING entry and released
+                    nothing
 TX_CAPTURED         TX flit written into the mirror, at its eighth beat
 TX_DELIVERED        TX flit read out of the mirror
 TX_OVERFLOWED       TX flit not written because no entry was free
 TX_MISFRAMED        TX misframing, cases a, b and c of section 3.5
 TX_REPLAYS          TX replay input
-TX_ACK_OOW          TX acknowledge that matched no OUTSTANDING entry
+TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry and released
+                    nothing
 REC_WRITTEN         record written into the trace FIFO (markers are not counted)
 REC_DROPPED         hit dropped, in a frame with more than four hits or in drop mode
 MARKERS             marker written into the trace FIFO
@@ -475,7 +532,12 @@ Replay and first beat in one tap cycle      The replay acts first, and the beat 
 RX replay during a capture                  Decided by section 3.7. A match of the CAPTURING entry or an
                                             out-of-window replay aborts the capture, and S equal to X
                                             lets it continue.
-Accept naming the flit being captured       Counted as out of window, nothing released (section 3.6).
+Accept naming the flit being captured       Older flits released, the flit marked and released at its
+                                            eighth beat (section 3.6).
+Accept naming an overflowed flit            Every OUTSTANDING entry at or before it is released
+                                            (section 3.6).
+Repeated accept of a released number        Nothing released, counted as out of window (section 3.6).
+Replay ahead of an earlier flit's accept    Not allowed at the port, requirement (c) of section 3.9.
 Flit with all 16 entries in use             Overflow (section 3.4).
 Several released flits, one read port       Read in release order, back to back.
 More than four hits in one frame            Hits after the fourth in delivered order are dropped and
