@@ -59,10 +59,11 @@ signoff: final
 	$(MAKE) own-checks
 
 ci:
+	$(PYTHON) -m pytest -q model
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) gplace THREADS=$(THREADS)
 	$(MAKE) check-floorplan
-	$(MAKE) eq-placed
+	$(MAKE) eq eq-placed THREADS=$(THREADS)
 	$(MAKE) early
 
 clean:
