@@ -19,11 +19,29 @@ foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# Overflow stops the stage before its database is written
+# Overflow stops the stage before its database is written. The router
+# accepts edges over their adjusted capacity while raw tracks remain, and
+# lists each of them in the congestion report, so that list is counted too.
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type: .*congestion} [read $file]]
+    close $file
+    return $count
+}
+
 set congestion_report $layout_dir/reports/5_groute_congestion.rpt
+file delete $congestion_report
 if {[catch {global_route -verbose -congestion_report_file $congestion_report} message]} {
     puts "groute: overflow, see $congestion_report"
     error "global route: $message"
+}
+set overflow [overflow_count $congestion_report]
+puts "groute: $overflow gcells over capacity"
+if {$overflow > 0} {
+    error "global route leaves $overflow gcells over capacity, see $congestion_report"
 }
 
 # ------------------------------------------------------------------------------
@@ -60,7 +78,13 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     set_dont_use $hold_delay_cells
     detailed_placement
+    file delete $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow [overflow_count $congestion_report]
+    puts "groute: $overflow gcells over capacity after repair"
+    if {$overflow > 0} {
+        error "global route leaves $overflow gcells over capacity after repair, see $congestion_report"
+    }
     estimate_parasitics -global_routing
     report_corner_slack
 }

@@ -51,6 +51,27 @@ if {$antenna_count > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Hold repair before routing pads only the ends that miss, so a few can slip
+# just under 0 ps once the wires are extracted. Those are mended here, with
+# new routes and extraction in each round.
+set extraction_rules $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "route: worst setup %.1f ps, worst hold %.1f ps on extracted wires" $setup_worst $hold_worst]
+if {$setup_worst < 0 || $hold_worst < $routed_hold_margin} {
+    unset_dont_use $hold_delay_cells
+    repair_routed_timing \
+        -hold_margin  $routed_hold_margin \
+        -extract_args [list -ext_model_file $extraction_rules] \
+        -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+    set_dont_use $hold_delay_cells
+}
+
+# ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
 
@@ -73,7 +94,7 @@ write_stage 6_route
 
 # Extraction comes after the database is written, since it drops the
 # router's patches
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_corner_slack
 report_design_area
 report_cell_mix

@@ -170,9 +170,11 @@ set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # Share of each layer's tracks that global routing leaves to the detailed
 # router. The horizontal layers keep more, since the macro pins fan out along
 # them at the channel mouths: with 0.5 on M2 and 0.2 on M4 and M6, 25 tracks
-# overflowed there, and with these values none do and no layer is over 37% used.
+# overflowed there. M2 also carries the pin access of the dense logic in the
+# middle of the die, where 0.4 still left 3 tracks over. With these values no
+# layer is over 37% used.
 set layer_adjustments    {
-    M2 0.40
+    M2 0.30
     M3 0.25
     M4 0.10
     M5 0.15
@@ -181,7 +183,9 @@ set layer_adjustments    {
 }
 set antenna_margin       10
 
-# Least setup slack on global routes with which detailed routing starts
+# Least setup slack on global routes with which detailed routing starts,
+# and the hold slack that repair after detailed routing aims for
 set route_setup_floor    -40
+set routed_hold_margin   3
 # Fill of both flavors, since a gap between SLVT cells takes SLVT fill
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
