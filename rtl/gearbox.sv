@@ -70,14 +70,17 @@ module gearbox (
   end
 
   // Crossing checks
+
+  // Case equality, because pair_data has no reset and stays unknown in a
+  // four-state simulation until the first pair loads it.
   launch_on_odd_phase : assert property (
     @(posedge clk) disable iff (reset)
     $past(phase[0])
-      || (pair_valid == $past(pair_valid)
-          && pair_quarter == $past(pair_quarter)
-          && pair_seq == $past(pair_seq)
-          && pair_timestamp == $past(pair_timestamp)
-          && pair_data == $past(pair_data))
+      || (pair_valid === $past(pair_valid)
+          && pair_quarter === $past(pair_quarter)
+          && pair_seq === $past(pair_seq)
+          && pair_timestamp === $past(pair_timestamp)
+          && pair_data === $past(pair_data))
   );
 
   odd_beat_on_odd_phase : assert property (
