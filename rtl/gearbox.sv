@@ -74,7 +74,7 @@ module gearbox (
   // Case equality, because pair_data has no reset and stays unknown in a
   // four-state simulation until the first pair loads it.
   launch_on_odd_phase : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     $past(phase[0])
       || (pair_valid === $past(pair_valid)
           && pair_quarter === $past(pair_quarter)
@@ -84,7 +84,7 @@ module gearbox (
   );
 
   odd_beat_on_odd_phase : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !read_valid || (read_beat[0] == phase[0])
   );
 
