@@ -8,6 +8,7 @@ SYNTH_DIR   ?= $(BUILD)/synth
 LAYOUT      := $(BUILD)/layout
 LAYOUT_LOGS := $(LAYOUT)/logs
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
+ECO         := $(BUILD)/eco
 
 .PHONY: floorplan gplace place cts groute route final eco
 
@@ -120,7 +121,6 @@ $(LAYOUT)/final.png $(LAYOUT)/final.def $(LAYOUT)/final.v: $(LAYOUT)/final.gds
 # ------------------------------------------------------------------------------
 
 # A round on the routed database, with sign-off's parasitics where they exist
-ECO         := $(BUILD)/eco
 ECO_SPEF    ?= $(BUILD)/signoff/$(TOP)/parasitics
 
 $(ECO)/6_route.odb: $(LAYOUT)/6_route.odb $(call hashed,eco) $(LAYOUT_COMMON)
