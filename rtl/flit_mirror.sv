@@ -101,32 +101,52 @@ module flit_mirror #(
     return index;
   endfunction
 
+  function automatic logic at_or_before(input logic [7:0] number, input logic [7:0] bound);
+    logic [7:0] distance;
+    distance = bound - number;
+    return !distance[7];
+  endfunction
+
   // ------------------------------------------------------------------------------
-  // Tap register
+  // Tap register and decision stage
   // ------------------------------------------------------------------------------
 
+  // The capture decision runs one cycle behind the tap register. An acknowledge
+  // and a replay of one clk_h edge take a cycle each, and both must act before
+  // the beat whose tap cycle starts at that edge is judged.
   logic         tap_valid;
   logic         tap_first;
   logic [255:0] tap_beat;
-  logic [7:0]   tap_seq;
-  logic [7:0]   tap_seq_next;
+
+  logic         stage_valid;
+  logic         stage_first;
+  logic [255:0] stage_data;
+  logic [7:0]   stage_seq;
+  logic [7:0]   stage_seq_next;
+  logic [47:0]  stage_stamp;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tap_valid <= 1'b0;
-      tap_first <= 1'b0;
+      tap_valid   <= 1'b0;
+      tap_first   <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_first <= 1'b0;
     end else begin
-      tap_valid <= tap_ctrl[0];
-      tap_first <= tap_ctrl[0] && tap_ctrl[1];
+      tap_valid   <= tap_ctrl[0];
+      tap_first   <= tap_ctrl[0] && tap_ctrl[1];
+      stage_valid <= tap_valid;
+      stage_first <= tap_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_beat     <= tap_data;
-    tap_seq_next <= tap_data[7:0] + 8'd1;
+    tap_beat       <= tap_data;
+    stage_data     <= tap_beat;
+    stage_seq_next <= tap_beat[7:0] + 8'd1;
+    stage_stamp    <= timestamp;
   end
 
-  assign tap_seq = tap_beat[7:0];
+  assign stage_seq = stage_data[7:0];
 
   // ------------------------------------------------------------------------------
   // Entry table and pointers
@@ -143,98 +163,103 @@ module flit_mirror #(
   logic [ENTRIES-1:0] read_onehot;
   logic               full;
 
+  capture_mode_t      mode;
+  logic [2:0]         beat_count;
+  logic               outside_run;
+  logic [7:0]         capture_seq;
+  logic               capture_released;
+  logic [7:0]         expected;
+  logic               expected_known;
+  logic               in_step;
+
   assign outstanding = in_use & ~released;
   assign full        = &in_use;
 
   // ------------------------------------------------------------------------------
-  // Release, first half-rate cycle
+  // Retry inputs
   // ------------------------------------------------------------------------------
 
   // An acknowledge or accept is compared in the full-rate cycle that starts at
-  // its clk_h edge (phase 1 or 3) and applied in the next one.
+  // its clk_h edge (phase 1 or 3). Its outcome and the replay of the same edge
+  // are registered and act in the next cycle, in that order.
   logic               release_now;
-  logic [ENTRIES-1:0] release_match;
-  logic               release_hit;
-  logic [ENTRIES-1:0] release_span;
+  logic               replay_now;
+  logic [7:0]         replay_value;
   logic [ENTRIES-1:0] release_mask;
+  logic               accept_drop;
 
   assign release_now = release_valid && phase[0];
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      release_match[i] = outstanding[i] && (entry_seq[i] == release_seq);
-    end
-  end
-
-  assign release_hit = |release_match;
-
-  // Released entries sit in one run ahead of the outstanding ones, so the span
-  // can start at the read pointer. Transmit entries need not hold distinct
-  // numbers, and the span then runs to the newest match.
-  assign release_span = ring_until(read_onehot, release_match) & outstanding;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_mask <= '0;
-    end else if (release_now && release_hit) begin
-      release_mask <= release_span;
+      replay_now   <= 1'b0;
+      replay_value <= '0;
     end else begin
-      release_mask <= '0;
+      replay_now   <= RECEIVE && replay_valid && phase[0];
+      replay_value <= replay_seq;
     end
   end
 
   // ------------------------------------------------------------------------------
-  // Replay, second half-rate cycle
+  // State as the acknowledge leaves it
   // ------------------------------------------------------------------------------
 
-  // A replay is compared and the write pointer rewound in the full-rate cycle
-  // that ends at the next clk_h edge, after the release of the same clk_h cycle
-  // has been applied, so an acknowledge is always taken before its replay.
-  logic               replay_now;
   logic [ENTRIES-1:0] released_after;
+  logic [ENTRIES-1:0] unreleased;
   logic [ENTRIES-1:0] outstanding_after;
+  logic [ENTRIES-1:0] after_end;
+  logic [ENTRIES-1:0] boundary;
+  capture_mode_t      mode_accept;
+  logic [ENTRIES-1:0] write_accept;
+  logic               full_accept;
+  logic               known_accept;
+
+  assign released_after    = released | release_mask;
+  assign unreleased        = in_use & ~released_after;
+  assign outstanding_after = accept_drop ? '0 : unreleased;
+
+  // Released entries sit in one run from the read pointer, so the first entry
+  // past that run is where the unreleased ones begin.
+  assign after_end = ~released_after & rotate(released_after);
+  assign boundary  = (|after_end) ? after_end : read_onehot;
+
+  assign mode_accept  = (accept_drop && (mode == WRITING)) ? ABORTED : mode;
+  assign write_accept = (accept_drop && (|unreleased)) ? boundary : write_onehot;
+  assign full_accept  = full && !(accept_drop && (|unreleased));
+  assign known_accept = expected_known && !accept_drop;
+
+  // ------------------------------------------------------------------------------
+  // Replay
+  // ------------------------------------------------------------------------------
+
   logic [ENTRIES-1:0] replay_match;
   logic               replay_entry_hit;
   logic               replay_capture_hit;
   logic               replay_in_step;
   logic               replay_abort;
   logic               replay_outside;
-  logic [ENTRIES-1:0] after_end;
-  logic [ENTRIES-1:0] boundary;
   logic [ENTRIES-1:0] drop;
-
-  capture_mode_t      mode;
-  logic [7:0]         capture_seq;
-  logic [7:0]         expected;
-  logic               expected_known;
-
-  assign replay_now = RECEIVE && replay_valid && !phase[0];
-
-  assign released_after    = released | release_mask;
-  assign outstanding_after = in_use & ~released_after;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      replay_match[i] = outstanding_after[i] && (entry_seq[i] == replay_seq);
+      replay_match[i] = outstanding_after[i] && (entry_seq[i] == replay_value);
     end
   end
 
   assign replay_entry_hit   = |replay_match;
-  assign replay_capture_hit = (mode == WRITING) && (capture_seq == replay_seq);
-  assign replay_in_step     = expected_known && (expected == replay_seq) && !replay_entry_hit && !replay_capture_hit;
+  assign replay_capture_hit = (mode_accept == WRITING) && (capture_seq == replay_value);
+  assign replay_in_step     = known_accept && in_step && (expected == replay_value)
+                              && !replay_entry_hit && !replay_capture_hit;
   assign replay_abort       = replay_now && !replay_in_step;
   assign replay_outside     = replay_abort && !replay_entry_hit && !replay_capture_hit;
 
-  assign after_end = ~released_after & rotate(released_after);
-  assign boundary  = (|after_end) ? after_end : read_onehot;
-
   always_comb begin
-    drop = '0;
+    drop = accept_drop ? unreleased : '0;
     if (replay_abort) begin
       if (replay_entry_hit) begin
-        drop = outstanding_after & ring_span(replay_match, write_onehot);
+        drop = drop | (outstanding_after & ring_span(replay_match, write_accept));
       end else if (!replay_capture_hit) begin
-        drop = outstanding_after;
+        drop = drop | outstanding_after;
       end
     end
   end
@@ -243,70 +268,68 @@ module flit_mirror #(
   // Capture
   // ------------------------------------------------------------------------------
 
-  // A first beat in the tap register is judged after a replay of the same cycle,
-  // so the view below is the state as the replay leaves it.
   capture_mode_t      mode_view;
-  logic [ENTRIES-1:0] write_onehot_view;
+  logic [ENTRIES-1:0] write_view;
   logic [3:0]         write_entry_view;
   logic               full_view;
   logic               sequence_view;
   logic               known_view;
 
-  logic [2:0]         beat_count;
-  logic               outside_run;
-
-  logic               first;
-  logic               open_flit;
-  logic               cut;
-  logic               restore;
-  logic               sequence_good;
-  logic               start_capture;
-  logic               overflow;
-  logic               supersede;
-  logic               continue_write;
-  logic               complete;
-  logic               stray;
-  logic               misframe;
-
   always_comb begin
-    mode_view         = mode;
-    write_onehot_view = write_onehot;
-    full_view         = full;
-    sequence_view     = (tap_seq == expected);
-    known_view        = expected_known;
+    mode_view     = mode_accept;
+    write_view    = write_accept;
+    full_view     = full_accept;
+    sequence_view = (stage_seq == expected);
+    known_view    = known_accept;
     if (replay_now) begin
-      sequence_view = (tap_seq == replay_seq);
+      sequence_view = (stage_seq == replay_value);
       known_view    = 1'b1;
     end
     if (replay_abort) begin
-      if (mode == WRITING) begin
+      if (mode_accept == WRITING) begin
         mode_view = ABORTED;
       end
-      full_view = replay_outside && full && !(|outstanding_after);
+      full_view = replay_outside && full_accept && !(|outstanding_after);
       if (replay_entry_hit) begin
-        write_onehot_view = replay_match;
+        write_view = replay_match;
       end else if (replay_outside && (|outstanding_after)) begin
-        write_onehot_view = boundary;
+        write_view = boundary;
       end
     end
   end
 
-  assign write_entry_view = encode(write_onehot_view);
+  assign write_entry_view = encode(write_view);
 
-  assign first          = tap_valid && tap_first;
-  assign open_flit      = (mode_view == WRITING) || (mode_view == SKIPPING);
-  assign cut            = open_flit && (!tap_valid || tap_first);
-  assign restore        = RECEIVE && cut && (mode_view == WRITING);
-  assign continue_write = tap_valid && !tap_first && (mode_view == WRITING);
-  assign complete       = continue_write && (beat_count == 3'd7);
-  assign stray          = tap_valid && !tap_first && (mode_view == IDLE);
-  assign misframe       = cut || (stray && !outside_run);
+  logic          first;
+  logic          open_flit;
+  logic          cut;
+  logic          restore;
+  logic          sequence_good;
+  logic          start_capture;
+  logic          overflow;
+  logic          supersede;
+  logic          continue_write;
+  logic          complete;
+  logic          stray;
+  logic          misframe;
+  capture_mode_t mode_next;
+  logic          capture_aborted;
+
+  assign first           = stage_valid && stage_first;
+  assign open_flit       = (mode_view == WRITING) || (mode_view == SKIPPING);
+  assign cut             = open_flit && (!stage_valid || stage_first);
+  assign restore         = RECEIVE && cut && (mode_view == WRITING);
+  assign continue_write  = stage_valid && !stage_first && (mode_view == WRITING);
+  assign complete        = continue_write && (beat_count == 3'd7);
+  assign stray           = stage_valid && !stage_first && (mode_view == IDLE);
+  assign misframe        = cut || (stray && !outside_run);
+  assign capture_aborted = (mode == WRITING) && (mode_view == ABORTED);
 
   always_comb begin
     if (TRANSMIT) begin
       sequence_good = 1'b1;
     end else if (restore) begin
-      sequence_good = (tap_seq == capture_seq);
+      sequence_good = (stage_seq == capture_seq);
     end else begin
       sequence_good = !known_view || sequence_view;
     end
@@ -316,6 +339,16 @@ module flit_mirror #(
   assign overflow      = first && sequence_good && full_view;
   assign supersede     = first && !sequence_good;
 
+  always_comb begin
+    if (first) begin
+      mode_next = start_capture ? WRITING : SKIPPING;
+    end else if (!stage_valid || (mode_view == IDLE) || (beat_count == 3'd7)) begin
+      mode_next = IDLE;
+    end else begin
+      mode_next = mode_view;
+    end
+  end
+
   // Flit framing
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -323,20 +356,13 @@ module flit_mirror #(
       beat_count  <= '0;
       outside_run <= 1'b0;
     end else begin
-      if (first) begin
-        mode       <= start_capture ? WRITING : SKIPPING;
-        beat_count <= 3'd1;
-      end else if (!tap_valid) begin
-        mode <= IDLE;
-      end else if (mode_view != IDLE) begin
-        beat_count <= beat_count + 3'd1;
-        if (beat_count == 3'd7) begin
-          mode <= IDLE;
-        end else begin
-          mode <= mode_view;
-        end
-      end
+      mode        <= mode_next;
       outside_run <= stray;
+      if (first) begin
+        beat_count <= 3'd1;
+      end else if (stage_valid && (mode_view != IDLE)) begin
+        beat_count <= beat_count + 3'd1;
+      end
     end
   end
 
@@ -349,17 +375,19 @@ module flit_mirror #(
     end else begin
       if (RECEIVE) begin
         if (first && sequence_good) begin
-          expected       <= tap_seq_next;
+          expected       <= stage_seq_next;
           expected_known <= 1'b1;
         end else if (restore) begin
           expected <= capture_seq;
         end else if (replay_now) begin
-          expected       <= replay_seq;
+          expected       <= replay_value;
           expected_known <= 1'b1;
+        end else if (accept_drop) begin
+          expected_known <= 1'b0;
         end
       end
       if (start_capture) begin
-        capture_seq <= tap_seq;
+        capture_seq <= stage_seq;
       end
     end
   end
@@ -367,10 +395,87 @@ module flit_mirror #(
   // Entry contents
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (start_capture && write_onehot_view[i]) begin
-        entry_seq[i]   <= tap_seq;
-        entry_stamp[i] <= timestamp;
+      if (start_capture && write_view[i]) begin
+        entry_seq[i]   <= stage_seq;
+        entry_stamp[i] <= stage_stamp;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Acknowledge and accept
+  // ------------------------------------------------------------------------------
+
+  // The compare sees the table as the beat judged in this cycle leaves it, so a
+  // flit whose last beat had its tap cycle one cycle before the clk_h edge can
+  // be released. A flit still being captured is marked and becomes released on
+  // its last beat.
+  logic [ENTRIES-1:0] completing;
+  logic [ENTRIES-1:0] outstanding_post;
+  logic [ENTRIES-1:0] release_behind;
+  logic [ENTRIES-1:0] release_exact;
+  logic               capture_named;
+  logic               release_matched;
+  logic               accept_refused;
+  logic [ENTRIES-1:0] release_span;
+
+  assign completing = complete ? write_view : '0;
+
+  // No replay and no refused accept act in the cycle of the compare, so the
+  // compare takes the beat's outcome from the table as it stands. This keeps
+  // the replay path off the release path.
+  logic plain_complete;
+  logic plain_restore;
+  logic plain_good;
+  logic plain_start;
+  logic plain_capturing;
+
+  assign plain_complete  = stage_valid && !stage_first && (mode == WRITING) && (beat_count == 3'd7);
+  assign plain_restore   = RECEIVE && first && (mode == WRITING);
+  assign plain_good      = TRANSMIT
+                           || (plain_restore ? (stage_seq == capture_seq)
+                                             : (!expected_known || (stage_seq == expected)));
+  assign plain_start     = first && plain_good && !full;
+  assign plain_capturing = first ? plain_start
+                                 : (stage_valid && (mode == WRITING) && (beat_count != 3'd7));
+
+  assign outstanding_post = outstanding | ((plain_complete && !capture_released) ? write_onehot : '0);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      release_behind[i] = outstanding_post[i] && at_or_before(entry_seq[i], release_seq);
+      release_exact[i]  = outstanding_post[i] && (entry_seq[i] == release_seq);
+    end
+  end
+
+  assign capture_named   = plain_capturing
+                           && (first ? (stage_seq == release_seq) : (capture_seq == release_seq))
+                           && !(|release_exact);
+  assign release_matched = (|release_exact) || capture_named;
+
+  // Until an accept has named an entry after a core reset, the receive mirror
+  // does not trust its expected number: an accept that names nothing drops
+  // every unreleased entry and leaves the number for the next flit to set.
+  assign accept_refused = RECEIVE && !in_step && !release_matched;
+
+  // Transmit entries need not hold numbers in order, so the release runs from
+  // the read pointer to the last entry at or before the acknowledge, and an
+  // acknowledge of the flit being captured releases every outstanding entry.
+  // Released entries then always stay ahead of outstanding ones.
+  assign release_span = capture_named ? outstanding_post
+                                      : (ring_until(read_onehot, release_behind) & outstanding_post);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_mask     <= '0;
+      accept_drop      <= 1'b0;
+      capture_released <= 1'b0;
+      in_step          <= 1'b0;
+    end else begin
+      release_mask     <= (release_now && !accept_refused) ? release_span : '0;
+      accept_drop      <= release_now && accept_refused;
+      capture_released <= (release_now && capture_named) || (capture_released && !start_capture);
+      in_step          <= in_step || (RECEIVE && release_now && release_matched);
     end
   end
 
@@ -393,17 +498,17 @@ module flit_mirror #(
   end
 
   always_ff @(posedge clk) begin
-    write_data <= tap_beat;
+    write_data <= stage_data;
   end
 
   // ------------------------------------------------------------------------------
   // Read-out
   // ------------------------------------------------------------------------------
 
-  // A flit read starts only on an odd phase, so its first address reaches the
-  // macro at a clk_h edge and beats 2k and 2k+1 share a clk_h cycle downstream.
-  // No phase term is needed for this: releases take effect only at the end of
-  // an even phase, and a read lasts eight cycles. The check below holds it.
+  // A flit read starts in a cycle of phase 0 or 2, so its first address is
+  // presented from a clk_h edge and the even beats leave the macros in cycles
+  // of phase 0 or 2, as the gearbox pairs them. An acknowledge reaches the read
+  // pointer through release_mask in the cycle before that edge.
   logic               read_enable;
   logic [3:0]         read_entry;
   logic [2:0]         read_address_beat;
@@ -415,7 +520,7 @@ module flit_mirror #(
   logic [ENTRIES-1:0] read_free;
 
   assign read_ready = !read_enable || (read_address_beat == 3'd7);
-  assign start_read = read_ready && (|(released & read_onehot));
+  assign start_read = !phase[0] && read_ready && (|(released_after & read_onehot));
   assign last_read  = read_enable && (read_address_beat == 3'd7);
 
   always_comb begin
@@ -460,12 +565,12 @@ module flit_mirror #(
       released     <= '0;
       write_onehot <= ENTRIES'(1);
     end else begin
-      in_use   <= (in_use & ~drop & ~read_free) | (complete ? write_onehot_view : '0);
-      released <= released_after & ~read_free;
+      in_use   <= (in_use & ~drop & ~read_free) | completing;
+      released <= (released_after | (capture_released ? completing : '0)) & ~read_free;
       if (complete) begin
-        write_onehot <= rotate(write_onehot_view);
+        write_onehot <= rotate(write_view);
       end else begin
-        write_onehot <= write_onehot_view;
+        write_onehot <= write_view;
       end
     end
   end
@@ -493,6 +598,8 @@ module flit_mirror #(
   // Read data and sideband
   // ------------------------------------------------------------------------------
 
+  // The read data leaves straight from the macros and is registered in the
+  // gearbox. The side band follows it one cycle behind the address.
   logic        data_valid;
   logic [2:0]  data_beat;
   logic [7:0]  data_seq;
@@ -501,22 +608,22 @@ module flit_mirror #(
   always_ff @(posedge clk) begin
     if (reset) begin
       data_valid <= 1'b0;
-      read_valid <= 1'b0;
     end else begin
       data_valid <= read_enable;
-      read_valid <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_beat      <= read_address_beat;
-    data_seq       <= address_seq;
-    data_stamp     <= address_stamp;
-    read_beat      <= data_beat;
-    read_seq       <= data_seq;
-    read_timestamp <= data_stamp;
-    read_data      <= macro_data;
+    data_beat  <= read_address_beat;
+    data_seq   <= address_seq;
+    data_stamp <= address_stamp;
   end
+
+  assign read_valid     = data_valid;
+  assign read_data      = macro_data;
+  assign read_beat      = data_beat;
+  assign read_seq       = data_seq;
+  assign read_timestamp = data_stamp;
 
   // ------------------------------------------------------------------------------
   // Events
@@ -551,16 +658,16 @@ module flit_mirror #(
       event_release_outside <= 1'b0;
     end else begin
       drop_seen             <= drop;
-      capture_dropped       <= replay_abort && (mode == WRITING);
+      capture_dropped       <= capture_aborted;
       supersede_seen        <= supersede;
       event_superseded      <= drop_count;
       event_captured        <= complete;
       event_delivered       <= start_read;
       event_overflowed      <= overflow;
       event_misframed       <= misframe;
-      event_replay          <= replay_valid && !phase[0];
+      event_replay          <= replay_valid && phase[0];
       event_replay_outside  <= replay_outside;
-      event_release_outside <= release_now && !release_hit;
+      event_release_outside <= release_now && !release_matched;
     end
   end
 
@@ -568,27 +675,34 @@ module flit_mirror #(
   // Checks
   // ------------------------------------------------------------------------------
 
-  // A release that reaches the head entry with the reader idle starts its read
-  // in the next cycle. With the compare in the cycle after the clk_h edge and
-  // the release in the one after that, the first address reaches the macro at
-  // the fourth full-rate edge after the clk_h edge that sampled the port.
+  // An acknowledge sampled at clk_h edge e is compared in the cycle after e and
+  // reaches the read pointer in the next one, so with the read port idle the
+  // first address is presented from edge e+2 and the macros are clocked with it
+  // at e+3.
   logic head_release;
 
   assign head_release = (|(release_mask & read_onehot)) && !read_enable;
 
   release_to_read : assert property (
     @(posedge clk) disable iff (reset)
-    !$past(head_release) || start_read
+    !head_release || start_read
   );
 
-  read_on_odd_phase : assert property (
+  read_on_even_phase : assert property (
     @(posedge clk) disable iff (reset)
-    !start_read || phase[0]
+    !start_read || !phase[0]
+  );
+
+  plain_decision : assert property (
+    @(posedge clk) disable iff (reset)
+    !release_now
+      || ((plain_complete == complete) && (plain_start == start_capture)
+          && (plain_capturing == (mode_next == WRITING)) && (write_view == write_onehot))
   );
 
   write_into_free : assert property (
     @(posedge clk) disable iff (reset)
-    !start_capture || !(|(in_use & ~drop & write_onehot_view))
+    !start_capture || !(|(in_use & ~drop & write_view))
   );
 
 endmodule
