@@ -60,3 +60,47 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_adp_n"]
+to     = ["u_reset_control.core_sync.stage_1", "u_reset_control.core_sync.stage_2"]
+modes  = ["func"]
+reason = "core reset port, asserted asynchronously and released through a two-flop synchronizer in clk_adp"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_control.apb_sync_h.stage_1", "u_reset_control.apb_sync_h.stage_2", "u_reset_control.apb_sync_pclk.stage_1", "u_reset_control.apb_sync_pclk.stage_2"]
+modes  = ["func"]
+reason = "APB reset port, asserted asynchronously and released through two-flop synchronizers in pclk and clk_h"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_registers.commit_request", "u_apb_registers.snapshot_request", "u_counters.snapshot_acknowledge", "u_rule_table.commit_acknowledge", "u_reset_control.held_adp"]
+reason = "four-phase level handshakes between pclk and clk_h, and the core reset state shown to the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.master_match", "u_apb_registers.master_mask", "u_apb_registers.master_config", "u_apb_registers.master_record_enable"]
+to     = ["u_rule_table.rule_match", "u_rule_table.rule_mask", "u_rule_table.rx_enable", "u_rule_table.tx_enable"]
+reason = "master rule copy, held stable during a COMMIT and loaded by the synchronized commit request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_counters.event_snapshot", "u_counters.hits_snapshot", "u_counters.status_snapshot"]
+to     = ["u_apb_registers.apb_prdata"]
+reason = "snapshot registers change only inside a SNAPSHOT handshake, and the APB side reads them after the acknowledge has passed its synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
