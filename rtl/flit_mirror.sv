@@ -684,24 +684,24 @@ module flit_mirror #(
   assign head_release = (|(release_mask & read_onehot)) && !read_enable;
 
   release_to_read : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !head_release || start_read
   );
 
   read_on_even_phase : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !start_read || !phase[0]
   );
 
   plain_decision : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !release_now
       || ((plain_complete == complete) && (plain_start == start_capture)
           && (plain_capturing == (mode_next == WRITING)) && (write_view == write_onehot))
   );
 
   write_into_free : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !start_capture || !(|(in_use & ~drop & write_view))
   );
 
