@@ -33,8 +33,8 @@ COUNTER_NAMES = (
     "REC_WRITTEN", "REC_DROPPED", "MARKERS",
 )
 
-# Proposed mirror rules, all off by default so that the model follows the
-# interface as written. Each one removes a counterexample of the Murphi models.
+# Mirror rules from the protocol models, all on by default. Switching one off
+# brings back the rule as first written, which the tests use to show its failure.
 OPTION_NAMES = ("serial_release", "release_capturing", "confirm_in_step")
 
 
@@ -189,36 +189,39 @@ class Mirror:
         return [(self.rp + k) % ENTRIES for k in range(self.used)]
 
     def release(self, seq, now):
-        outstanding = [i for i in self.in_use() if self.entries[i].state == OUTSTANDING]
-        match = [i for i in outstanding if self.entries[i].seq == seq]
-
-        if match:
-            self.in_step = True
-            last = self.in_use().index(match[0])
-            chosen = [i for i in self.in_use()[:last + 1] if i in outstanding]
-        elif self.options["serial_release"]:
-            chosen = [i for i in outstanding if before_or_at(self.entries[i].seq, seq)]
-        else:
-            chosen = []
-
-        early = False
+        order = self.in_use()
+        outstanding = [i for i in order if self.entries[i].state == OUTSTANDING]
+        matched = any(self.entries[i].seq == seq for i in outstanding)
         index = self.capture["entry"] if self.capture else None
-        if not match and index is not None and self.entries[index].seq == seq:
-            if self.options["release_capturing"]:
-                self.entries[index].early = True
-                self.in_step = True
-                chosen = outstanding
-                early = True
+        capture_named = (self.options["release_capturing"] and not matched
+                         and index is not None and self.entries[index].seq == seq)
+        named = matched or capture_named
 
         if (self.direction == RX and self.options["confirm_in_step"]
-                and not self.in_step):
+                and not self.in_step and not named):
             self.count("ACCEPT_OOW")
             self.drop_unreleased()
             self.expected = None
             return
 
-        if not match and not early and not chosen:
+        if named:
+            self.in_step = True
+        else:
             self.count("ACCEPT_OOW" if self.direction == RX else "ACK_OOW")
+
+        if capture_named:
+            self.entries[index].early = True
+            chosen = outstanding
+        else:
+            if self.options["serial_release"]:
+                marks = [k for k, i in enumerate(order)
+                         if i in outstanding and before_or_at(self.entries[i].seq, seq)]
+            else:
+                marks = [k for k, i in enumerate(order)
+                         if i in outstanding and self.entries[i].seq == seq]
+            span = order[:marks[-1] + 1] if marks else []
+            chosen = [i for i in span if i in outstanding]
+
         for i in chosen:
             self.entries[i].state = RELEASED
             self.entries[i].released_at = now
@@ -339,7 +342,7 @@ class Tracer:
     options: dict = field(default_factory=dict)
 
     def __post_init__(self):
-        self.options = {name: bool(self.options.get(name, False)) for name in OPTION_NAMES}
+        self.options = {name: bool(self.options.get(name, True)) for name in OPTION_NAMES}
         self.rules = [Rule() for _ in range(self.rules_count)]
         self.record_enable = {RX: False, TX: False}
         self.tready = True

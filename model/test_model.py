@@ -81,11 +81,13 @@ def test_tx_captures_any_number_and_replay_is_only_counted():
 
 
 def test_overflow_counts_once_and_advances_expected_number():
-    results = run(flits(RX, range(18)) + [{"rx_accept": 17}])
+    events = flits(RX, [0]) + [{"rx_accept": 0}] + flits(RX, range(1, 18))
+    events += [{"rx_accept": 17}, {"wait": 80}] + flits(RX, [18]) + [{"rx_accept": 18}]
+    results = run(events)
     counters = results["counters"]
     assert counters["RX_OVERFLOWED"] == 2
     assert counters["RX_SUPERSEDED"] == 0
-    assert delivered(results) == []
+    assert delivered(results) == list(range(16)) + [18]
     assert counters["RX_ACCEPT_OOW"] == 1
 
 
@@ -124,8 +126,21 @@ def test_skipped_flit_that_misframes_keeps_expected_number():
 # ==============================================================================
 
 def test_accept_out_of_window_releases_nothing():
-    results = run(flits(RX, [0, 1]) + [{"rx_accept": 40}])
-    assert delivered(results) == []
+    results = run(flits(RX, [0, 1]) + [{"rx_accept": 0}, {"rx_accept": 200}])
+    assert delivered(results) == [0]
+    assert results["counters"]["RX_ACCEPT_OOW"] == 1
+
+
+def test_repeated_accept_counts_out_of_window():
+    results = run(flits(RX, [0, 1]) + [{"rx_accept": 1}, {"rx_accept": 1}])
+    assert delivered(results) == [0, 1]
+    assert results["counters"]["RX_ACCEPT_OOW"] == 1
+
+
+def test_accept_of_an_overflowed_flit_releases_older_entries_and_counts():
+    events = flits(RX, [0]) + [{"rx_accept": 0}] + flits(RX, range(1, 17))
+    results = run(events + [{"rx_accept": 16}])
+    assert delivered(results) == list(range(16))
     assert results["counters"]["RX_ACCEPT_OOW"] == 1
 
 
@@ -155,7 +170,8 @@ def test_replay_rewinds_with_flits_in_flight(in_flight):
 
 def test_replay_equal_to_expected_changes_nothing():
     corrupted = {"rx_flit": 99, "slots": BAD}
-    events = flits(RX, [10]) + [corrupted, {"rx_replay": 11}] + flits(RX, [12, 11, 12])
+    events = flits(RX, [10]) + [{"rx_accept": 10}, corrupted, {"rx_replay": 11}]
+    events += flits(RX, [12, 11, 12])
     results = run(events + [{"rx_accept": 12}])
     assert delivered(results) == [10, 11, 12]
     assert results["counters"]["RX_REPLAY_OOW"] == 0
@@ -350,7 +366,7 @@ def overflow_then_cumulative_ack():
 
 
 def test_exact_release_locks_the_mirror_after_an_overflow():
-    results = run(overflow_then_cumulative_ack())
+    results = run(overflow_then_cumulative_ack(), serial_release=False)
     assert delivered(results, TX) == []
     counters = results["counters"]
     assert counters["TX_ACK_OOW"] == 2
@@ -358,9 +374,9 @@ def test_exact_release_locks_the_mirror_after_an_overflow():
 
 
 def test_serial_release_recovers_after_an_overflow():
-    results = run(overflow_then_cumulative_ack(), serial_release=True)
+    results = run(overflow_then_cumulative_ack())
     assert delivered(results, TX) == list(range(16)) + [17]
-    assert results["counters"]["TX_ACK_OOW"] == 0
+    assert results["counters"]["TX_ACK_OOW"] == 1
 
 
 def corrupted_sequence_byte_during_replay(second_replay):
@@ -391,14 +407,36 @@ def corrupted_first_flit_after_reset():
 
 
 def test_first_flit_after_reset_trusted_records_a_corrupt_flit():
-    results = run(corrupted_first_flit_after_reset())
+    results = run(corrupted_first_flit_after_reset(), confirm_in_step=False)
     assert delivered(results) == [255, 0]
 
 
 def test_confirming_step_after_reset_drops_the_corrupt_flit():
-    results = run(corrupted_first_flit_after_reset(), confirm_in_step=True)
+    results = run(corrupted_first_flit_after_reset())
     assert delivered(results) == [0]
     assert results["counters"]["RX_REPLAY_OOW"] == 1
+
+
+def stale_first_flit_after_reset():
+    events = flits(RX, [0, 1]) + [{"rx_accept": 1}, {"wait": 20, "core_reset": True}]
+    events += flits(RX, [9, 2, 3]) + [{"rx_accept": 3}]
+    return events + flits(RX, [4, 5]) + [{"rx_accept": 5}]
+
+
+def test_stale_first_flit_after_reset_keeps_the_mirror_out_of_step():
+    results = run(stale_first_flit_after_reset(), confirm_in_step=False)
+    assert delivered(results) == [0, 1]
+    assert results["counters"]["RX_ACCEPT_OOW"] == 2
+    assert results["counters"]["RX_SUPERSEDED"] == 4
+
+
+def test_unmatched_accept_before_step_drops_the_stale_flit():
+    results = run(stale_first_flit_after_reset())
+    assert delivered(results) == [0, 1, 4, 5]
+    counters = results["counters"]
+    assert counters["RX_ACCEPT_OOW"] == 1
+    assert counters["RX_SUPERSEDED"] == 3
+    assert counters["RX_CAPTURED"] == 3
 
 
 def test_first_beat_before_late_replay_loses_the_retransmission():
@@ -431,19 +469,20 @@ def test_accept_before_replay_keeps_every_accepted_flit():
 
 
 def accept_during_capture():
-    return [{"rx_flit": 0, "slots": TAGGED, "beats": 7}, {"rx_accept": 0},
-            {"rx_beats": 1}]
+    events = flits(RX, [0, 1]) + [{"rx_accept": 0}]
+    return events + [{"rx_flit": 2, "slots": TAGGED, "beats": 7}, {"rx_accept": 2},
+                     {"rx_beats": 1}]
 
 
 def test_accept_of_a_flit_still_capturing_is_out_of_window():
-    results = run(accept_during_capture())
-    assert delivered(results) == []
+    results = run(accept_during_capture(), release_capturing=False)
+    assert delivered(results) == [0, 1]
     assert results["counters"]["RX_ACCEPT_OOW"] == 1
 
 
 def test_release_of_the_capturing_entry_completes_as_released():
-    results = run(accept_during_capture(), release_capturing=True)
-    assert delivered(results) == [0]
+    results = run(accept_during_capture())
+    assert delivered(results) == [0, 1, 2]
     assert results["counters"]["RX_ACCEPT_OOW"] == 0
 
 
