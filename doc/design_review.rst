@@ -139,9 +139,9 @@ The protocol models of the mirror (Kington-FTR specification, section 10.2) foun
 in the mirror rules as first written. Each failing case is the counterexample of the model variant
 named in the table, which is tests/cases/model_messages_NAME.sed for the message model and
 tests/cases/model_pipeline_NAME.sed for the pipeline model. make model-counterexamples checks that
-every variant still fails. The fixes changed the release rules and added three requirements on
-the retry controller. M3 stays open until the adapter's replay latency is known. M4 is a stated
-limitation.
+every variant still fails. The fixes changed the release rules and the rules after a core reset,
+and added three requirements on the retry controller. M3 stays open until the adapter's replay
+latency is known.
 
 The findings of the models are listed below.
 
@@ -151,10 +151,10 @@ ID    Failing case                      Severity  Fix or decision               
 M1    TX flits 0 to 3 were sent with    serious   Serial cumulative release of      message model,        model passes and variant
       entry 0 released but unread and             every outstanding entry at or     variant               fails (commit 383abad),
       1 and 2 outstanding, so 3                   before S. Out of window counts    exact_release,        overflow to be run
-      overflowed. One acknowledge of 3            only when no entry holds S and    overflow
-      released nothing, 1 and 2 stayed            nothing is released (interface,
-      outstanding and every later flit            section 3.6).
-      overflowed until a core reset.
+      overflowed. One acknowledge of 3            when no outstanding or capturing  overflow
+      released nothing, 1 and 2 stayed            entry holds S, whether or not
+      outstanding and every later flit            older entries are released
+      overflowed until a core reset.              (interface, section 3.6).
 M2    After replay 0, in-flight flit 1  serious   Requirement (a) on the retry      message model,        model passes and variant
       arrived with byte 0 corrupted to            controller, a replay for every    variant               fails (commit 383abad),
       0 and was captured as 0. The                failed flit (interface, section   silent_retry,         rx_replay to be run
@@ -169,12 +169,15 @@ M3    Flit 0 was cut short. The         serious   Requirement (b), a replay with
       Flit 1 with byte 0 corrupted to             (specification, section 11).
       0 took its place and accept 0
       released it.
-M4    After power-on the first flit, 0  serious   None. The first flit is trusted   message model,        model passes only with
-      with byte 0 corrupted to 255,               and the case is a stated          variant               step confirmation, variant
-      set the expected number to 0.               limitation (interface, section    trust_first_flit,     fails (commit 383abad),
-      Replay 0 changed nothing, the               3.3). Step confirmation would     rx_replay             rx_replay to be run
-      good 0 was captured behind it               remove it and is not adopted.
-      and accept 0 released both.
+M4    After power-on the first flit, 0  serious   Step confirmation. After a core   message model,        model passes and variant
+      with byte 0 corrupted to 255,               reset the RX mirror is not in     variant               fails (commit 383abad),
+      set the expected number to 0.               step until an accept names an     trust_first_flit,     rx_replay to be run
+      Replay 0 changed nothing, the               entry. Until then a replay equal  rx_replay
+      good 0 was captured behind it               to the expected number is out of
+      and accept 0 released both.                 window, and an accept naming no
+                                                  entry drops the unaccepted
+                                                  entries and clears the expected
+                                                  number (interface, section 3.3).
 M5    Entries 14 and 15 were released   serious   Requirement (c), the accepts of   message model,        model passes and variant
       and unread and 0 outstanding.               earlier flits no later than the   variant late_accept,  fails (commit 383abad),
       Flit 1 was cut short and                    replay (interface, section 3.9).  overflow              overflow to be run
@@ -182,10 +185,10 @@ M5    Entries 14 and 15 were released   serious   Requirement (c), the accepts o
       before accept 0. The replay was
       out of window and dropped 0,
       which the adapter had accepted.
-M6    The accept of S was driven with   serious   Release of the capturing entry,   pipeline model,       model passes and variant
-      S's last beat on rx_in and acted            which is marked and becomes       variant               fails (commit 383abad),
-      while beat 6 or 7 was still at              released at its eighth beat       accept_in_capture,    rx_replay to be run
-      the tap. S was still capturing,             while the older entries are       rx_replay
-      the accept counted out of window            released at once (interface,
-      and S stayed outstanding.                   section 3.6).
+M6    The accept of S was driven with   serious   Release of the capturing entry    pipeline model,       model passes and variant
+      S's last beat on rx_in and acted            when its number equals S. It is   variant               fails (commit 383abad),
+      while beat 6 or 7 was still at              marked and becomes released at    accept_in_capture,    rx_replay to be run
+      the tap. S was still capturing,             its eighth beat, while the older  rx_replay
+      the accept counted out of window            entries are released at once
+      and S stayed outstanding.                   (interface, section 3.6).
 ====  ================================  ========  ================================  ====================  ==========================

@@ -72,9 +72,10 @@ The second requirement is open, because the adapter's replay latency is not yet 
 specification, section 11). If the retry controller cannot meet it, the block needs a delayed RX
 capture decision, which changes its area.
 
-After a core reset the first RX flit is trusted. Until the mirror holds a flit that the adapter has
-accepted, flits may be missing or repeated in the trace, and a flit corrupted on the link may be
-recorded (Kington-FTR interface, section 3.3).
+After a core reset the RX mirror does not trust the first flit's number until an accept names a flit
+that it holds (Kington-FTR interface, section 3.3). Until then flits may be missing or repeated in
+the trace. After a core reset during traffic, a flit corrupted on the link in that time may also be
+recorded.
 
 --------
 5 Resets

@@ -141,25 +141,30 @@ true while the adapter numbers its flits consecutively, and the outcome otherwis
 3.3 First flit after reset
 ==========================
 
-A core reset returns every entry to FREE and makes X unknown, so the first RX flit after the reset
-sets X whatever its number. The mirror trusts that flit. A flit whose first beat arrives before the
-core leaves reset is not captured. Its beats that pass after the release are forwarded with their
-ctrl bits and count as one misframing run (section 3.5, case c).
+A core reset returns every entry to FREE, makes X unknown and takes the RX mirror out of step. The
+first RX flit after the reset sets X whatever its number, but X is not trusted until an accept names
+an OUTSTANDING or CAPTURING entry. That accept releases as in section 3.6 and puts the mirror in step
+until the next core reset. While the RX mirror is not in step, two rules differ from the rest of
+section 3:
 
-Because the first flit is trusted, the record has the limitations below until the mirror holds a
-flit that the adapter has accepted. They are not fixed in this release.
+* A replay whose number equals X is out of window (section 3.7, case 3). A first flit whose sequence
+  byte was corrupted on the link is therefore dropped by the replay that follows it.
+* An accept that names no OUTSTANDING or CAPTURING entry releases nothing. RX_ACCEPT_OOW counts,
+  every OUTSTANDING and CAPTURING entry returns to FREE with one RX_SUPERSEDED each, a capture in
+  progress is aborted, and X becomes unknown again. The next first beat then sets X afresh, so a
+  stale first flit cannot hold the mirror out of step.
 
-* A first flit whose sequence byte was corrupted on the link to S-1, where S is the adapter's
-  expected number, sets X to S. The replay of S then changes nothing (section 3.7, case 2), and the
-  cumulative accept of S releases the corrupt flit together with the good S.
-* A stale flit, such as an in-flight flit behind an error whose replay fell into the reset, can set
-  X. Every later flit is then superseded and every accept is out of window until another replay
-  brings the mirror back in step.
-* A flit that was recorded before the core reset may be recorded again after it. Its data is
-  correct.
+A flit whose first beat arrives before the core leaves reset is not captured. Its beats that pass
+after the release are forwarded with their ctrl bits and count as one misframing run (section 3.5,
+case c).
 
-Flits that arrive between a core reset and the first accepted flit that the mirror holds may
-therefore be missing, repeated or, if corrupted on the link, recorded.
+Flits that arrive between a core reset and the first accept that names an entry may be missing from
+the record, because an accept that names no entry drops them. A flit that was recorded before the
+reset may be recorded again, and its data is correct. The protocol models show that step
+confirmation keeps a corrupted first flit out of the record after power-on, and that the mirror gets
+in step after a core reset during traffic whatever stale flits arrive first. After such a reset they
+leave out link errors until the mirror is in step, and a reset while a corrupted flit is on its way.
+A flit corrupted on the link in either case may be recorded.
 
 3.4 Overflow
 ============
@@ -197,16 +202,19 @@ entry holds S, so an acknowledge or accept that names an overflowed flit still r
 flits that it covers. The released entries run from the read pointer, so RELEASED entries always lie
 ahead of OUTSTANDING ones.
 
-The release also compares S with the CAPTURING entry. If that entry's number is at or before S,
-every OUTSTANDING entry at or before S is released at once and the CAPTURING entry is marked. A
-marked entry becomes RELEASED instead of OUTSTANDING at its eighth beat. If its capture is dropped by
-a misframe or a replay, the mark is dropped with it.
+The release also compares S with the CAPTURING entry. If no OUTSTANDING entry holds S and the
+CAPTURING entry's number equals S, every OUTSTANDING entry is released at once and the CAPTURING entry
+is marked. A marked entry becomes RELEASED instead of OUTSTANDING at its eighth beat. If its capture
+is dropped by a misframe or a replay, the mark is dropped with it. Equality is enough here, because
+an accept follows its flit through the adapter and cannot name a flit newer than the one being
+captured.
 
-TX_ACK_OOW or RX_ACCEPT_OOW counts once when no OUTSTANDING or CAPTURING entry holds S and nothing
-was released. A repeated acknowledge or accept of a number that has already been released therefore
-releases nothing and counts. An input sampled at clk_h edge e can release a flit whose last beat's
-tap cycle starts at edge e-1 or earlier, and it marks a flit whose last beat's tap cycle starts at
-edge e or later.
+TX_ACK_OOW or RX_ACCEPT_OOW counts once when no OUTSTANDING or CAPTURING entry holds S, whether or
+not older entries were released. An acknowledge or accept that names an overflowed flit therefore
+counts, and so does a repeated acknowledge or accept of a number that has already been released. An
+input sampled at clk_h edge e can release a flit whose last beat's tap cycle starts at edge e-1 or
+earlier, and it marks a flit whose last beat's tap cycle starts at edge e or later. The RX rules
+before the mirror is in step after a core reset are given in section 3.3.
 
 3.7 Replays
 ===========
@@ -221,7 +229,8 @@ applies. RELEASED and READING entries are not touched by a replay.
    the entries hold consecutive numbers. The write pointer moves to that entry, and it and every later
    OUTSTANDING or CAPTURING entry return to FREE, each counting RX_SUPERSEDED. A capture in progress is
    aborted. X becomes S.
-2. X is known and S equals X. Nothing changes, and a capture in progress continues.
+2. X is known, the mirror is in step (section 3.3) and S equals X. Nothing changes, and a capture
+   in progress continues.
 3. Otherwise the replay is out of window. RX_REPLAY_OOW counts, every OUTSTANDING and CAPTURING entry
    returns to FREE with one RX_SUPERSEDED each, a capture in progress is aborted, and X becomes S.
 
@@ -451,15 +460,13 @@ RX_OVERFLOWED       RX flit not written because no entry was free
 RX_MISFRAMED        RX misframing, cases a, b and c of section 3.5
 RX_REPLAYS          RX replay input
 RX_REPLAY_OOW       RX replay out of window
-RX_ACCEPT_OOW       RX accept that found S in no OUTSTANDING or CAPTURING entry and released
-                    nothing
+RX_ACCEPT_OOW       RX accept that found S in no OUTSTANDING or CAPTURING entry
 TX_CAPTURED         TX flit written into the mirror, at its eighth beat
 TX_DELIVERED        TX flit read out of the mirror
 TX_OVERFLOWED       TX flit not written because no entry was free
 TX_MISFRAMED        TX misframing, cases a, b and c of section 3.5
 TX_REPLAYS          TX replay input
-TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry and released
-                    nothing
+TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry
 REC_WRITTEN         record written into the trace FIFO (markers are not counted)
 REC_DROPPED         hit dropped, in a frame with more than four hits or in drop mode
 MARKERS             marker written into the trace FIFO
@@ -534,8 +541,11 @@ RX replay during a capture                  Decided by section 3.7. A match of t
                                             lets it continue.
 Accept naming the flit being captured       Older flits released, the flit marked and released at its
                                             eighth beat (section 3.6).
-Accept naming an overflowed flit            Every OUTSTANDING entry at or before it is released
-                                            (section 3.6).
+Accept naming an overflowed flit            Every OUTSTANDING entry at or before it is released,
+                                            and the accept counts as out of window (section 3.6).
+Accept naming no entry after a core reset   Nothing released, unaccepted entries dropped and X
+                                            unknown again, until an accept names an entry
+                                            (section 3.3).
 Repeated accept of a released number        Nothing released, counted as out of window (section 3.6).
 Replay ahead of an earlier flit's accept    Not allowed at the port, requirement (c) of section 3.9.
 Flit with all 16 entries in use             Overflow (section 3.4).
