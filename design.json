@@ -2,6 +2,7 @@
   "top": "flit_tracer",
   "files": [
     "rtl/flit_tracer_pkg.sv",
+    "rtl/scan_mux.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",

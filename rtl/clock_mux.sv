@@ -9,6 +9,11 @@ module clock_mux (
   output logic clock_out
 );
 
-  assign clock_out = select ? clock_1 : clock_0;
+  scan_mux selector (
+    .select           (select),
+    .functional_value (clock_0),
+    .test_value       (clock_1),
+    .selected_value   (clock_out)
+  );
 
 endmodule

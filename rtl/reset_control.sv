@@ -96,8 +96,26 @@ module reset_control (
     held_q <= core_reset_next;
   end
 
-  assign core_reset_adp = scan_mode ? !rst_adp_n : held_adp;
-  assign core_reset_h   = scan_mode ? !rst_adp_n : held_h;
-  assign core_reset_q   = scan_mode ? !rst_adp_n : held_q;
+  // Scan bypass
+  scan_mux adp_bypass (
+    .select           (scan_mode),
+    .functional_value (held_adp),
+    .test_value       (!rst_adp_n),
+    .selected_value   (core_reset_adp)
+  );
+
+  scan_mux half_bypass (
+    .select           (scan_mode),
+    .functional_value (held_h),
+    .test_value       (!rst_adp_n),
+    .selected_value   (core_reset_h)
+  );
+
+  scan_mux quarter_bypass (
+    .select           (scan_mode),
+    .functional_value (held_q),
+    .test_value       (!rst_adp_n),
+    .selected_value   (core_reset_q)
+  );
 
 endmodule

@@ -24,6 +24,11 @@ module reset_sync (
   end
 
   // The tester drives the reset pin directly in scan mode
-  assign reset = scan_mode ? !reset_n : !stage_2;
+  scan_mux bypass (
+    .select           (scan_mode),
+    .functional_value (!stage_2),
+    .test_value       (!reset_n),
+    .selected_value   (reset)
+  );
 
 endmodule
