@@ -107,20 +107,40 @@ were +140.2 ps of setup in ``func`` at SS, +7.5 ps of hold in ``func`` at FF
 and +2.8 ps in ``shift`` at FF, 30.1 ps of clock slew at TT, and 21.0 ps of
 port skew. DRC and LVS passed on run C in a separate run.
 
-On run F, sign-off's equivalence check proved the final netlist equal to
-the synthesized one (scan_en and scan_mode held at 0). Its power check
-could not run, because the workload failed on the final netlist, as it had
-on run C:
+Run F passed sign-off's placement, routing, electrical, slack, DRC and LVS
+checks. Its slack by mode and corner is given in the table below. The flow's
+own extraction read +61.1 ps of setup at SS and +6.8 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ==========
+func   SS      +67.2        +26.5
+func   TT      +207.4       +14.8
+func   FF      +264.9       +8.1
+shift  SS      +4,997.0     +22.6
+shift  TT      +5,272.8     +12.3
+shift  FF      +5,420.2     +3.3
+=====  ======  ===========  ==========
+
+Sign-off counts 74.1% utilization, since its core area (18,341 um2) leaves
+out the macro stripe, which has no rows. The router's checker found no
+violation, and the DRC deck found none beyond the 12 rules that stock blocks
+break (35,775 markers, on 52 of 256 windows).
+
+Sign-off's equivalence check proved the final netlist equal to the
+synthesized one (scan_en and scan_mode held at 0). The power check could not
+run, because the workload failed on the final netlist:
 
 ::
 
     BENCH FAIL: rx_out_ctrl is 00, expected 78 passed through in cycle 85 (core left reset at edge 83)
 
-Since the two netlists are equal, the failure does not come from the layout.
+The gate-level check fails in the same way on the synthesized netlist, in all
+eleven tests and from every start state, so the failure does not come from
+the layout.
 
 6 Not checked
 =============
 
-Timing, clocks, DRC and LVS have not been run by sign-off on run F. The
-workload failure was not traced to its cause, and power and IR drop are
-unmeasured until it is.
+The clocks, constrained, sdc and exceptions checks were not run on run F.
+Power and IR drop are unmeasured until the workload passes on the netlist.
