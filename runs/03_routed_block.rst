@@ -94,7 +94,7 @@ pclk     836        184          188        none
 The worst arrival differences at the crossing registers are 18.0 ps
 (clk_adp to clk_h) and 8.6 ps (clk_h to clk_q) at the slow corner, against
 80 ps. Run F leads four mirror write clocks and one trace FIFO read clock by
-44 to 49 ps, and hold repair put 470 cells on macro inputs, all in the band
+44 to 49 ps, and hold repair put 469 cells on macro inputs, all in the band
 above the macros.
 
 5 Sign-off
