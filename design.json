@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10,
+      "period_ns": null,
       "target_ns": 10
     }
   ],

@@ -26,15 +26,37 @@ module apb_master #(
   realtime end_time;
   int      busy;
 
+  // access runs in its caller's class process, so it sets these levels and the
+  // bus follows them here, where the simulator sees the write
+  logic        psel_level;
+  logic        penable_level;
+  logic        pwrite_level;
+  logic [11:0] paddr_level;
+  logic [31:0] pwdata_level;
+  event        bus_update;
+
   initial begin
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
+    psel_level = 1'b0;
+    penable_level = 1'b0;
+    pwrite_level = 1'b0;
+    paddr_level = '0;
+    pwdata_level = '0;
     start_time = 0;
     end_time = 0;
     busy = 0;
+  end
+
+  always @(bus_update) begin
+    psel = psel_level;
+    penable = penable_level;
+    pwrite = pwrite_level;
+    paddr = paddr_level;
+    pwdata = pwdata_level;
   end
 
   // The setup cycle starts at the next pclk edge
@@ -44,14 +66,16 @@ module apb_master #(
     busy = 1;
     start_time = $realtime;
     #(DRIVE_DELAY);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = write_data;
+    psel_level = 1'b1;
+    penable_level = 1'b0;
+    pwrite_level = write;
+    paddr_level = address;
+    pwdata_level = write_data;
+    -> bus_update;
     @(posedge pclk);
     #(DRIVE_DELAY);
-    penable = 1'b1;
+    penable_level = 1'b1;
+    -> bus_update;
     waits = 0;
     forever begin
       @(negedge pclk);
@@ -71,10 +95,11 @@ module apb_master #(
     end_time = $realtime;
     busy = 0;
     #(DRIVE_DELAY);
-    psel = 1'b0;
-    penable = 1'b0;
-    paddr = 12'(random32());
-    pwdata = random32();
+    psel_level = 1'b0;
+    penable_level = 1'b0;
+    paddr_level = 12'(random32());
+    pwdata_level = random32();
+    -> bus_update;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] value, output bit error, output int waits);

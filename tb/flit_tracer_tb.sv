@@ -25,6 +25,20 @@ module flit_tracer_tb;
   logic presetn;
   logic div_sync;
 
+  // The runs set these levels and fire pin_update, and the pins follow here. The
+  // simulator does not re-evaluate combinational logic on a write made from a
+  // class process, so no run writes a block input itself.
+  logic rst_adp_n_level;
+  logic presetn_level;
+  logic div_sync_level;
+  event pin_update;
+
+  always @(pin_update) begin
+    rst_adp_n = rst_adp_n_level;
+    presetn = presetn_level;
+    div_sync = div_sync_level;
+  end
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8889;
@@ -233,6 +247,9 @@ module flit_tracer_tb;
     rst_adp_n = 1'b0;
     presetn = 1'b0;
     div_sync = 1'b0;
+    rst_adp_n_level = 1'b0;
+    presetn_level = 1'b0;
+    div_sync_level = 1'b0;
     rules = 8;
     master = new();
     active = new();
@@ -288,6 +305,33 @@ module flit_tracer_tb;
 
   // The runs are class methods so that the simulator compiles each once
   class bench_runner;
+
+    // ------------------------------------------------------------------------------
+    // Reset and divider sync pins
+    // ------------------------------------------------------------------------------
+
+    function void set_rst_adp_n(logic level);
+      rst_adp_n_level = level;
+      -> pin_update;
+    endfunction
+
+    function void set_presetn(logic level);
+      presetn_level = level;
+      -> pin_update;
+    endfunction
+
+    function void set_div_sync(logic level);
+      div_sync_level = level;
+      -> pin_update;
+    endfunction
+
+    // One-cycle div_sync from 100 ps after the current clk_adp edge
+    task pulse_div_sync();
+      set_div_sync(1'b1);
+      @(posedge clk_adp);
+      #(0.1);
+      set_div_sync(1'b0);
+    endtask
 
     // ------------------------------------------------------------------------------
     // Cycle helpers
@@ -567,13 +611,10 @@ module flit_tracer_tb;
     task release_core(int delay);
       @(posedge clk_adp);
       #(0.1);
-      rst_adp_n = 1'b1;
+      set_rst_adp_n(1'b1);
       repeat (2 + delay) @(posedge clk_adp);
       #(0.1);
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
       wait_core_running();
     endtask
 
@@ -581,17 +622,14 @@ module flit_tracer_tb;
     task release_core_in_phase();
       @(posedge clk_adp);
       #(0.1);
-      rst_adp_n = 1'b1;
+      set_rst_adp_n(1'b1);
       repeat (2) @(posedge clk_adp);
       #(0.1);
       while (phase != 2'd0) begin
         @(posedge clk_adp);
         #(0.1);
       end
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
       wait_core_running();
     endtask
 
@@ -607,17 +645,17 @@ module flit_tracer_tb;
     task core_reset_pulse(int length);
       @(posedge clk_adp);
       #(0.05 + real'(random_range(300)) / 1000.0);
-      rst_adp_n = 1'b0;
+      set_rst_adp_n(1'b0);
       cycles(length);
     endtask
 
     task power_up(int delay);
       logic [31:0] value;
-      rst_adp_n = 1'b0;
-      presetn = 1'b0;
+      set_rst_adp_n(1'b0);
+      set_presetn(1'b0);
       repeat (6) @(posedge pclk);
       #(1.0);
-      presetn = 1'b1;
+      set_presetn(1'b1);
       cycles(4);
       release_core(delay);
       read_register(REG_PARAM, value);
@@ -1282,10 +1320,10 @@ module flit_tracer_tb;
 
     task presetn_pulse();
       #(real'(random_range(9000)) / 1000.0);
-      presetn = 1'b0;
+      set_presetn(1'b0);
       repeat (4) @(posedge pclk);
       #(1.0);
-      presetn = 1'b1;
+      set_presetn(1'b1);
       master.clear();
       active = new();
       repeat (3) @(posedge pclk);
@@ -1433,17 +1471,26 @@ module flit_tracer_tb;
       for (int k = 0; k < 10; k++) begin
         @(posedge pclk);
         #(1.0);
-        presetn = 1'b0;
+        set_presetn(1'b0);
         repeat (4) @(posedge pclk);
         #(1.0);
-        presetn = 1'b1;
+        set_presetn(1'b1);
         master.clear();
         active = new();
         repeat (k) @(posedge pclk);
         if (k % 2 == 0) begin
+          logic [31:0] expected;
+
+          // The setup phase starts at P+k, where P is the first edge that samples presetn
+          // high. STATUS.CORE_RESET holds 1 until a setup phase at P+3.
+          if (k % 4 == 0)
+            expected = ID_VALUE;
+          else
+            expected = (k < 3) ? 32'd1 : 32'd0;
           u_apb.read(k % 4 == 0 ? REG_ID : REG_STATUS, value, error, waits);
-          if (error || value !== (k % 4 == 0 ? ID_VALUE : 32'd0))
-            bench_fail($sformatf("read %0d pclk cycles after presetn returned %08h, PSLVERR %0d", k, value, error));
+          if (error || value !== expected)
+            bench_fail($sformatf("read %0d pclk cycles after presetn returned %08h, PSLVERR %0d, expected %08h",
+                                 k, value, error, expected));
         end else begin
           u_apb.write(REG_CTRL, 32'(k & 3), error, waits);
           if (error)
@@ -1466,18 +1513,18 @@ module flit_tracer_tb;
     task start_release(output longint release_at);
       @(posedge clk_adp);
       #(0.1);
-      rst_adp_n = 1'b1;
+      set_rst_adp_n(1'b1);
       repeat (2) @(posedge clk_adp);
       #(0.1);
       while (phase != 2'd0) begin
         @(posedge clk_adp);
         #(0.1);
       end
-      div_sync = 1'b1;
+      set_div_sync(1'b1);
       release_at = u_sb.cycle() + 5;
       @(posedge clk_adp);
       #(0.1);
-      div_sync = 1'b0;
+      set_div_sync(1'b0);
     endtask
 
     task flush_traffic();
@@ -1604,10 +1651,7 @@ module flit_tracer_tb;
         @(posedge clk_adp);
         #(0.1);
       end
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
     endtask
 
     task test_div_sync();
@@ -1627,28 +1671,19 @@ module flit_tracer_tb;
       // A div_sync while rst_adp_n is low, then two during the wait
       @(posedge clk_adp);
       #(0.1);
-      rst_adp_n = 1'b0;
+      set_rst_adp_n(1'b0);
       cycles(6);
       #(0.1);
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
       cycles(12);
       #(0.1);
-      rst_adp_n = 1'b1;
+      set_rst_adp_n(1'b1);
       cycles(3);
       #(0.1);
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
       cycles(1);
       #(0.1);
-      div_sync = 1'b1;
-      @(posedge clk_adp);
-      #(0.1);
-      div_sync = 1'b0;
+      pulse_div_sync();
       wait_core_running();
       short_traffic(30);
       check_counters("div_sync moved during the wait");
@@ -1676,8 +1711,8 @@ module flit_tracer_tb;
 
     task both_resets_pulse();
       #(0.05 + real'(random_range(800)) / 1000.0);
-      rst_adp_n = 1'b0;
-      presetn = 1'b0;
+      set_rst_adp_n(1'b0);
+      set_presetn(1'b0);
       fork
         begin
           cycles(16);
@@ -1687,7 +1722,7 @@ module flit_tracer_tb;
           #(40.0);
           @(posedge pclk);
           #(1.0);
-          presetn = 1'b1;
+          set_presetn(1'b1);
         end
       join
       master.clear();

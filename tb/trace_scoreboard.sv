@@ -86,6 +86,8 @@ module trace_scoreboard (
     int upper;
   } drop_interval_t;
 
+  typedef int entry_list_t [$];
+
   // ------------------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------------------
@@ -126,6 +128,8 @@ module trace_scoreboard (
   bit          stray_run     [2];
   bit          expected_known [2];
   logic [7:0]  expected_seq  [2];
+  bit          capture_marked [2];
+  bit          rx_in_step;
   longint      read_start_early [2];
   longint      read_start_late  [2];
 
@@ -255,6 +259,7 @@ module trace_scoreboard (
       stray_run[d] = 1'b0;
       expected_known[d] = 1'b0;
       expected_seq[d] = '0;
+      capture_marked[d] = 1'b0;
       read_start_early[d] = -100;
       read_start_late[d] = -100;
       read_start_candidate[d][0] = -100;
@@ -267,6 +272,7 @@ module trace_scoreboard (
     rule_hits_exact = 1'b1;
     div_sync_error = 1'b0;
     retry_edge = -1;
+    rx_in_step = 1'b0;
   endfunction
 
   function automatic void clear_output_accounting();
@@ -530,6 +536,7 @@ module trace_scoreboard (
   endfunction
 
   function automatic void drop_partial(int dir);
+    capture_marked[dir] = 1'b0;
     if (capture_mode[dir] == MODE_CAPTURE) begin
       entry_state[dir][write_pointer[dir]] = ENTRY_FREE;
       if (dir == RX)
@@ -543,6 +550,7 @@ module trace_scoreboard (
     int free;
     beat_count[dir] = 1;
     capture_seq[dir] = seq;
+    capture_marked[dir] = 1'b0;
     if (dir == RX && expected_known[RX] && seq != expected_seq[RX]) begin
       counter[RX_SUPERSEDED]++;
       capture_mode[dir] = MODE_SKIP;
@@ -590,6 +598,12 @@ module trace_scoreboard (
         if (beat_count[dir] == 8) begin
           if (capture_mode[dir] == MODE_CAPTURE) begin
             entry_state[dir][write_pointer[dir]] = ENTRY_OUTSTANDING;
+
+            // A marked flit is released as its last tap cycle ends and is read out as
+            // if released by an input sampled at the next clk_h edge
+            if (capture_marked[dir])
+              release_entry(dir, write_pointer[dir], phase[0] ? now + 2 : now + 1);
+            capture_marked[dir] = 1'b0;
             write_pointer[dir] = (write_pointer[dir] + 1) % 16;
             counter[dir == RX ? RX_CAPTURED : TX_CAPTURED]++;
           end
@@ -644,27 +658,69 @@ module trace_scoreboard (
       add_candidate_items(flit, sample_edge);
   endfunction
 
-  function automatic void apply_release(int dir, logic [7:0] seq, longint sample_edge);
-    int e = write_pointer[dir];
-    int match = -1;
-    int oldest;
+  // OUTSTANDING entries behind the write pointer, oldest first
+  function automatic entry_list_t outstanding_entries(int dir);
+    entry_list_t chain;
     for (int step = 1; step <= 16; step++) begin
       int i = (write_pointer[dir] + 16 - step) % 16;
       if (entry_state[dir][i] != ENTRY_OUTSTANDING)
         break;
-      oldest = i;
-      if (entry_seq[dir][i] == seq && match < 0)
-        match = i;
+      chain.push_front(i);
     end
-    if (match < 0) begin
-      counter[dir == RX ? RX_ACCEPT_OOW : TX_ACK_OOW]++;
+    return chain;
+  endfunction
+
+  function automatic bit at_or_before(logic [7:0] number, logic [7:0] bound);
+    logic [7:0] distance = bound - number;
+    return !distance[7];
+  endfunction
+
+  // Returns entries chain[first] onward and the capture in progress to FREE
+  function automatic void supersede_from(entry_list_t chain, int first);
+    if (capture_mode[RX] == MODE_CAPTURE) begin
+      supersede(write_pointer[RX]);
+      capture_mode[RX] = MODE_ABORTED;
+    end
+    capture_marked[RX] = 1'b0;
+    for (int k = first; k < chain.size(); k++)
+      supersede(chain[k]);
+    if (first < chain.size())
+      write_pointer[RX] = chain[first];
+  endfunction
+
+  function automatic void apply_release(int dir, logic [7:0] seq, longint sample_edge);
+    entry_list_t chain = outstanding_entries(dir);
+    int span = 0;
+    bit entry_named = 1'b0;
+    bit capture_named;
+
+    // Serial release runs from the oldest entry to the last one at or before S
+    foreach (chain[k]) begin
+      if (entry_seq[dir][chain[k]] == seq)
+        entry_named = 1'b1;
+      if (at_or_before(entry_seq[dir][chain[k]], seq))
+        span = k + 1;
+    end
+    capture_named = !entry_named && capture_mode[dir] == MODE_CAPTURE && capture_seq[dir] == seq;
+
+    // Before step confirmation an accept that names nothing drops the unaccepted flits
+    if (dir == RX && !rx_in_step && !entry_named && !capture_named) begin
+      counter[RX_ACCEPT_OOW]++;
+      supersede_from(chain, 0);
+      expected_known[RX] = 1'b0;
       return;
     end
-    for (int i = oldest; ; i = (i + 1) % 16) begin
-      release_entry(dir, i, sample_edge);
-      if (i == match)
-        break;
+
+    if (!entry_named && !capture_named)
+      counter[dir == RX ? RX_ACCEPT_OOW : TX_ACK_OOW]++;
+    if (dir == RX && (entry_named || capture_named))
+      rx_in_step = 1'b1;
+    if (capture_named) begin
+      span = chain.size();
+      capture_marked[dir] = 1'b1;
     end
+    for (int k = 0; k < span; k++)
+      release_entry(dir, chain[k], sample_edge);
   endfunction
 
   function automatic void supersede(int e);
@@ -673,36 +729,27 @@ module trace_scoreboard (
   endfunction
 
   function automatic void apply_rx_replay(logic [7:0] seq);
-    int chain [$];
+    entry_list_t chain = outstanding_entries(RX);
     int match = -1;
     counter[RX_REPLAYS]++;
 
-    // Entries that a replay can reach, oldest first
-    for (int step = 1; step <= 16; step++) begin
-      int i = (write_pointer[RX] + 16 - step) % 16;
-      if (entry_state[RX][i] != ENTRY_OUTSTANDING)
-        break;
-      chain.push_front(i);
-    end
-    if (capture_mode[RX] == MODE_CAPTURE)
-      chain.push_back(write_pointer[RX]);
+    // Case 1: an OUTSTANDING entry or the capture holds S
     foreach (chain[k])
       if (match < 0 && entry_seq[RX][chain[k]] == seq)
         match = k;
+    if (match < 0 && capture_mode[RX] == MODE_CAPTURE && capture_seq[RX] == seq)
+      match = chain.size();
 
-    if (match < 0 && expected_known[RX] && seq == expected_seq[RX])
+    // Case 2: S is the expected number of a mirror in step
+    if (match < 0 && expected_known[RX] && rx_in_step && seq == expected_seq[RX])
       return;
+
+    // Case 3: out of window
     if (match < 0) begin
       counter[RX_REPLAY_OOW]++;
       match = 0;
     end
-    if (chain.size() != 0) begin
-      for (int k = match; k < chain.size(); k++)
-        supersede(chain[k]);
-      write_pointer[RX] = chain[match];
-    end
-    if (capture_mode[RX] == MODE_CAPTURE)
-      capture_mode[RX] = MODE_ABORTED;
+    supersede_from(chain, match);
     expected_known[RX] = 1'b1;
     expected_seq[RX] = seq;
   endfunction
