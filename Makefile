@@ -38,6 +38,7 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include formal/model.mk
 -include scripts/own.mk
 
