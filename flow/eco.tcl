@@ -5,9 +5,10 @@
 source flow/setup.tcl
 source flow/reports.tcl
 
-set eco_source [setting_from_env ECO_SOURCE $layout_dir/6_route.odb]
-set eco_dir    [setting_from_env ECO_DIR build/eco]
-set eco_spef   [setting_from_env ECO_SPEF build/signoff/flit_tracer/parasitics]
+set eco_source  [setting_from_env ECO_SOURCE $layout_dir/6_route.odb]
+set eco_dir     [setting_from_env ECO_DIR build/eco]
+set eco_signoff [setting_from_env ECO_SIGNOFF build/signoff/flit_tracer]
+set eco_spef    [setting_from_env ECO_SPEF $eco_signoff/parasitics]
 file mkdir $eco_dir/reports
 
 set ::clock_tree_built 1
@@ -59,6 +60,54 @@ repair_timing -setup -setup_margin 0 -skip_cell_moves
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_delay_cells
+
+# ------------------------------------------------------------------------------
+# Sign-off hold misses
+# ------------------------------------------------------------------------------
+
+# Sign-off times each mode on its own constraints, and the shift budgets of
+# the functional ports are not in the layout's. Every end that a sign-off run
+# found under the margin, in any mode and corner, gets a delay cell of its own
+# in front of it, the smallest whose fast-corner delay covers the deficit.
+set deficits [dict create]
+foreach table [glob -nocomplain $eco_signoff/timing/*/*/sta.tsv] {
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] kind side check group slack end
+        if {$kind ne "slack" || $side ne "min" || ![string is double -strict $slack]} {
+            continue
+        }
+        set deficit [expr {$eco_hold_margin - 1000.0 * $slack}]
+        if {$deficit > 0 && (![dict exists $deficits $end] || $deficit > [dict get $deficits $end])} {
+            dict set deficits $end $deficit
+        }
+    }
+    close $file
+}
+puts "eco: [dict size $deficits] ends short of hold in sign-off"
+
+set index 0
+dict for {end deficit} $deficits {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+    if {[llength $pin] != 1} {
+        puts "eco: no single pin $end"
+        continue
+    }
+    set chosen ""
+    foreach {cell delay} $eco_delay_cells {
+        set chosen $cell
+        if {$delay >= $deficit} {
+            break
+        }
+    }
+    insert_buffer \
+        -buffer_cell $chosen \
+        -load_pins   $pin \
+        -buffer_name eco_hold_$index \
+        -net_name    eco_hold_net_$index
+    puts [format "eco: %-60s %5.1f ps short, %s" $end $deficit $chosen]
+    incr index
+}
 
 # Only new and resized cells move; every other cell is locked while the rows
 # are legalized and given back its status after
@@ -115,6 +164,12 @@ detailed_route \
 filler_placement $fill_cells
 global_connect
 check_placement
+
+set drc_report $eco_dir/reports/eco_drc.rpt
+detailed_route -check_only -output_drc $drc_report
+set report [open $drc_report]
+puts "eco: [regexp -all -line {^violation type} [read $report]] router violations"
+close $report
 
 write_db  $eco_dir/6_route.odb
 write_def $eco_dir/6_route.def

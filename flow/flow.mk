@@ -120,12 +120,13 @@ $(LAYOUT)/final.png $(LAYOUT)/final.def $(LAYOUT)/final.v: $(LAYOUT)/final.gds
 # ECO
 # ------------------------------------------------------------------------------
 
-# A round on the routed database, with sign-off's parasitics where they exist
-ECO_SPEF    ?= $(BUILD)/signoff/$(TOP)/parasitics
+# A round on the routed database, with the parasitics and slack tables of a
+# sign-off run where they exist
+ECO_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
 $(ECO)/6_route.odb: $(LAYOUT)/6_route.odb $(call hashed,eco) $(LAYOUT_COMMON)
 	@mkdir -p $(ECO)/logs
-	ECO_SOURCE=$(LAYOUT)/6_route.odb ECO_DIR=$(ECO) ECO_SPEF=$(ECO_SPEF) NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT) \
+	ECO_SOURCE=$(LAYOUT)/6_route.odb ECO_DIR=$(ECO) ECO_SIGNOFF=$(ECO_SIGNOFF) NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT) \
 	    THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    $(ROUTER) -exit flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; exit 1; }
 	grep -E "^(eco|slack|run):" $(ECO)/logs/eco.log

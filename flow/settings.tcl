@@ -189,3 +189,18 @@ set route_setup_floor    -40
 set routed_hold_margin   3
 # Fill of both flavors, since a gap between SLVT cells takes SLVT fill
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold slack that an ECO aims for at the ends sign-off finds short, and the
+# delay cells with their least delay at the fast corner in ps (FF Liberty,
+# smallest load)
+set eco_hold_margin      5
+set eco_delay_cells      {
+    HB1xp67_ASAP7_75t_L  9
+    HB2xp67_ASAP7_75t_L  15
+    HB3xp67_ASAP7_75t_L  21
+    HB4xp67_ASAP7_75t_L  28
+}
