@@ -4,4 +4,6 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01C,ec16d5d,final,134.5,0.0,7.1,0,0,10008.0,Macros on one track phase. Extracted slack with hold at the fast corner. Sign-off subset passed.
 02D,ec16d5d,final,70.4,0.0,0.9,0,0,9961.2,Lead measured against the launching register in a scratch folder and not kept.
 03E,ec16d5d,final,59.0,0.0,-0.0,3,0,10094.1,Netlist of 49807 cells. Three M2 tracks over capacity and one end at -0.0 ps of hold.
-03F,81b3950,final,61.1,0.0,6.8,0,0,10152.6,Same netlist with overflow stop and repair after routing. Sign-off reads +67.2 ps setup and +3.3 ps hold. This is build/layout.
+03F,81b3950,final,61.1,0.0,6.8,0,0,10152.6,Same netlist with overflow stop and repair after routing. Sign-off reads +67.2 ps setup and +3.3 ps hold.
+04G,101b8bc,final,75.2,0.0,9.0,0,0,10048.3,Netlist of 49889 cells with the scan_mux wrapper. Hold leaves out two gating checks of scan_mode that the layout constraints leave free. Sign-off reads +83.5 ps setup and -12.9 ps hold in shift. This is build/layout.
+04ECO,101b8bc,eco,83.5,0.0,5.0,0,0,10065.3,ECO round on run G from the sign-off slack tables. Slack is sign-off's. This is build/eco.
