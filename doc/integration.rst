@@ -118,7 +118,13 @@ top routes no signal across the block.
 
 The Makefile builds the views below from a clean checkout. Figures that rest on the macros'
 typical-only Liberty view are estimates, and the Liberty abstract's arcs through the macros are
-among them.
+among them. `make handoff` writes the views into build/handoff.
+
+The kit has one set of extraction rules, so the slow and the fast SPEF hold the same parasitics.
+clk_h and clk_q are generated inside the block, so the Liberty abstract times the rty, trace and
+APB-side ports against clk_adp and pclk as they reach the block. The chiplet top must apply its own
+divided clocks, or multicycles of two and four clk_adp periods, to the rty and trace pins. The SDC
+files source the sign-off helper /opt/signoff/sdc.tcl for at_mean_arrival, which the top needs too.
 
 ===================  ============================================================================
 View                 Content
@@ -127,7 +133,7 @@ GDS                  merged layout of the block with its macros
 LEF                  abstract with pins, obstructions and the M9 supply pins
 Liberty              timing abstract in the func mode at the slow and the fast corner
 Netlist              final gate-level netlist with the scan chains stitched
-SPEF                 parasitics extracted from the final layout, at maximum and minimum RC
+SPEF                 parasitics extracted from the final layout, one file per corner
 SDC                  constraints for the func and the shift mode
 Run records          table of runs and a record of each run that decided something
 ===================  ============================================================================
