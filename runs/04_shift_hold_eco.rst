@@ -85,11 +85,17 @@ shift  FF      +5,513.4      +5,513.5      -12.9         +5.0
 The ECO added 17.0 um2 of cells (10,048.3 to 10,065.3 um2). Its layout is
 ``build/eco/final.def`` and ``build/eco/final.gds``.
 
+Sign-off's power and IR checks passed on the ECO layout. The workload now
+runs on the final netlist, and gives 136.0 mW (104.0 mW of it in the macros,
+an estimate from their typical view and the 4 mW per macro) and a static
+drop of 2.85% (19.95 mV) against the limit of 3%, with the supplies fed at
+their M9 pins.
+
 6 Not checked
 =============
 
-After the ECO only sign-off's slack check was run. Routing, DRC, LVS and
-the electrical check were not repeated on the ECO layout, and the clocks,
-power and IR checks were not run on either layout. The flow's constraints
+After the ECO only sign-off's slack, power and IR checks were run. Routing,
+DRC, LVS and the electrical check were not repeated on the ECO layout, and
+the clocks check was not run on either layout. The flow's constraints
 still lack the shift budgets of the functional ports, so a rebuild needs the
 ECO round again.
