@@ -31,12 +31,26 @@ module flit_tracer_tb;
   logic rst_adp_n_level;
   logic presetn_level;
   logic div_sync_level;
+  logic scan_mode_level;
   event pin_update;
+
+  logic scan_clk;
+  logic scan_mode;
+  bit   scan_clock_run;
 
   always @(pin_update) begin
     rst_adp_n = rst_adp_n_level;
     presetn = presetn_level;
     div_sync = div_sync_level;
+    scan_mode = scan_mode_level;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(5.0);
+      scan_clk = scan_clock_run ? !scan_clk : 1'b0;
+    end
   end
 
   initial begin
@@ -109,6 +123,10 @@ module flit_tracer_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic [7:0]   scan_out;
+  logic         driver_clock;
+
+  // The flit buses follow scan_clk in scan mode, so that they hold still at its edges
+  assign driver_clock = scan_mode ? scan_clk : clk_adp;
 
   flit_tracer dut (
     .clk_adp             (clk_adp),
@@ -144,8 +162,8 @@ module flit_tracer_tb;
     .apb_prdata          (apb_prdata),
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
-    .scan_clk            (1'b0),
-    .scan_mode           (1'b0),
+    .scan_clk            (scan_clk),
+    .scan_mode           (scan_mode),
     .scan_en             (1'b0),
     .scan_in             (8'h00),
     .scan_out            (scan_out)
@@ -161,13 +179,13 @@ module flit_tracer_tb;
   );
 
   flit_driver u_rx_driver (
-    .clk  (clk_adp),
+    .clk  (driver_clock),
     .data (rx_in_data),
     .ctrl (rx_in_ctrl)
   );
 
   flit_driver u_tx_driver (
-    .clk  (clk_adp),
+    .clk  (driver_clock),
     .data (tx_in_data),
     .ctrl (tx_in_ctrl)
   );
@@ -250,6 +268,9 @@ module flit_tracer_tb;
     rst_adp_n_level = 1'b0;
     presetn_level = 1'b0;
     div_sync_level = 1'b0;
+    scan_mode_level = 1'b0;
+    scan_mode = 1'b0;
+    scan_clock_run = 1'b0;
     rules = 8;
     master = new();
     active = new();
@@ -322,6 +343,11 @@ module flit_tracer_tb;
 
     function void set_div_sync(logic level);
       div_sync_level = level;
+      -> pin_update;
+    endfunction
+
+    function void set_scan_mode(logic level);
+      scan_mode_level = level;
       -> pin_update;
     endfunction
 
@@ -566,6 +592,16 @@ module flit_tracer_tb;
       return (16'd1 << random_range(3)) | (16'd1 << (8 + random_range(3)));
     endfunction
 
+    // Empty, sparse and dense flits, so that frames hold from none to more than four hits
+    function logic [15:0] mixed_hits();
+      int density_table [4] = '{0, 0, 1, 3};
+      int density = density_table[random_range(3)];
+      logic [15:0] hits = '0;
+      for (int s = 0; s < 16; s++)
+        hits[s] = (random_range(7) < density);
+      return hits;
+    endfunction
+
     // At most one hit per quarter keeps a frame at four hits or fewer
     function logic [15:0] sparse_hits();
       logic [15:0] hits = '0;
@@ -794,6 +830,21 @@ module flit_tracer_tb;
       drain();
       set_auto_ack(1'b0);
       check_counters("burst with all-hit flits");
+
+      // Every rule on one opcode gives every hit the full vector, in every pick position
+      for (int r = 0; r < rules; r++)
+        set_rule(r, 64'hE7 << 56, 64'hFF << 56, 3'b111);
+      commit();
+      drain();
+      u_sb.start_strict();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 32; i++) begin
+        send(RX, mixed_hits());
+        send(TX, mixed_hits());
+      end
+      drain();
+      set_auto_ack(1'b0);
+      check_counters("burst with every rule on one opcode");
     endtask
 
     // ------------------------------------------------------------------------------
@@ -911,9 +962,10 @@ module flit_tracer_tb;
       send_rx_run(2, one_hit());
       accept_all_rx();
 
-      // A replay acting in each cycle around a flit's capture, of the flit itself or the one before
+      // A replay acting in each cycle around a flit's capture: of the flit before, of the
+      // flit itself, and of the expected number, which lets a capture continue
       for (int beat = -1; beat <= 9; beat++) begin
-        for (int target = 0; target < 2; target++) begin
+        for (int target = 0; target < 3; target++) begin
           base = next_seq[RX];
           send_rx_run(1, one_hit());
           flit = make_flit(RX, base + 8'd1, one_hit() | 16'h8000);
@@ -921,7 +973,7 @@ module flit_tracer_tb;
           next_seq[RX] = base + 8'd2;
           fork
             flit_at(RX, flit, beat, sample_edge);
-            retry_at(PORT_RX_REPLAY, target ? base + 8'd1 : base, sample_edge);
+            retry_at(PORT_RX_REPLAY, base + 8'(target), sample_edge);
           join
           while (driver_pending(RX) != 0)
             @(posedge clk_adp);
@@ -976,6 +1028,44 @@ module flit_tracer_tb;
 
       drain();
       check_counters("rx_replay");
+
+      // After a core reset a first flit whose number was corrupted to one below the
+      // expected one is dropped by the replay of its number
+      core_reset_pulse(16);
+      flush_traffic();
+      release_core(0);
+      base = next_seq[RX];
+      push_flit(RX, make_flit(RX, base - 8'd1, one_hit()));
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(4);
+      retry_at(PORT_RX_REPLAY, base, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+      drain();
+      check_counters("rx_replay, corrupted first flit after a core reset");
+
+      // With the mirror full and not in step, an accept that names nothing frees every
+      // entry for the first beat of its own tap cycle
+      core_reset_pulse(16);
+      flush_traffic();
+      release_core(0);
+      base = next_seq[RX];
+      send_rx_run(16, one_hit());
+      flit = make_flit(RX, base + 8'd16, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 16);
+      fork
+        flit_at(RX, flit, 0, sample_edge);
+        retry_at(PORT_RX_ACCEPT, base + 8'd100, sample_edge);
+      join
+      next_seq[RX] = base + 8'd17;
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(6);
+      accept_all_rx();
+      drain();
+      check_counters("rx_replay, accept naming nothing with the mirror full");
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1790,6 +1880,57 @@ module flit_tracer_tb;
         if (episode % 3 == 2)
           check_counters($sformatf("both_resets episode %0d", episode));
       end
+
+      scan_reset_bypass();
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // Scan mode
+    // ------------------------------------------------------------------------------
+
+    // In scan mode every tree carries scan_clk and rst_adp_n reaches the core without its
+    // synchronizer or the div_sync wait. The core is held first, so that a core still
+    // waiting for div_sync shows. The scoreboard stands aside from here to the end.
+    task scan_reset_bypass();
+      logic [263:0] rx_sampled [$];
+      logic [263:0] tx_sampled [$];
+      bit           running_at [$];
+      int           passed = 0;
+
+      set_rst_adp_n(1'b0);
+      cycles(20);
+      u_sb.stand_aside();
+      set_scan_mode(1'b1);
+      scan_clock_run = 1'b1;
+      repeat (4) @(negedge scan_clk);
+
+      // Each negedge records the inputs that the next scan_clk edge samples
+      for (int n = 0; n < 48; n++) begin
+        @(negedge scan_clk);
+        if (n == 10 || n == 30)
+          set_rst_adp_n(1'b1);
+        if (n == 24 || n == 40)
+          set_rst_adp_n(1'b0);
+        #(1.0);
+        rx_sampled.push_back({rx_in_ctrl, rx_in_data});
+        tx_sampled.push_back({tx_in_ctrl, tx_in_data});
+        running_at.push_back(rst_adp_n);
+        if (n >= 2) begin
+          bit passes = running_at[n - 2] && running_at[n - 1];
+          logic [7:0] rx_expected = passes ? rx_sampled[n - 2][263:256] : 8'h00;
+          logic [7:0] tx_expected = passes ? tx_sampled[n - 2][263:256] : 8'h00;
+          if (rx_out_data !== rx_sampled[n - 2][255:0] || tx_out_data !== tx_sampled[n - 2][255:0])
+            bench_fail($sformatf("scan mode: flit data not passed two scan_clk edges later in scan cycle %0d", n));
+          if (rx_out_ctrl !== rx_expected || tx_out_ctrl !== tx_expected)
+            bench_fail($sformatf("scan mode: rx_out_ctrl %02h and tx_out_ctrl %02h in scan cycle %0d, expected %02h and %02h (rst_adp_n %b at the two edges)",
+                                 rx_out_ctrl, tx_out_ctrl, n, rx_expected, tx_expected, {running_at[n - 2], running_at[n - 1]}));
+          if (passes && rx_expected != 8'h00)
+            passed++;
+        end
+      end
+      if (passed < 10)
+        bench_fail($sformatf("scan mode: only %0d beats passed with their ctrl bits", passed));
+      scan_clock_run = 1'b0;
     endtask
 
   endclass

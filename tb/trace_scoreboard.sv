@@ -79,6 +79,8 @@ module trace_scoreboard (
     int     id;
     int     slot;
     longint count;
+    longint frame;
+    int     write_slot;
   } candidate_output_t;
 
   typedef struct {
@@ -107,6 +109,11 @@ module trace_scoreboard (
   bit     flush_pending;
   bit     power_on;
   bit     presetn_low;
+  bit     fall_event;
+  longint fall_event_cycle;
+
+  // Scan mode runs the block on scan_clk, outside this model
+  bit     set_aside;
 
   // Pass-through history, index by cycle modulo 4
   logic [263:0] rx_in_history [4];
@@ -186,6 +193,8 @@ module trace_scoreboard (
   candidate_output_t   candidate_out [4][$];
   longint              candidate_frame [4];
   longint              candidate_pending [4];
+  bit                  marker_offset_known [4];
+  longint              marker_offset [4];
   longint              read_start_candidate [2][2];
 
   // ------------------------------------------------------------------------------
@@ -195,6 +204,7 @@ module trace_scoreboard (
   initial begin
     rule_set zero;
     now = 0;
+    set_aside = 1'b0;
     rule_count = 8;
     in_reset = 1'b0;
     running = 1'b0;
@@ -230,6 +240,7 @@ module trace_scoreboard (
       retry_valid[i] = 1'b0;
       retry_seq[i] = '0;
       candidate_alive[i] = 1'b0;
+      marker_offset_known[i] = 1'b0;
     end
     zero = new();
     versions.push_back(zero);
@@ -303,6 +314,10 @@ module trace_scoreboard (
 
   function automatic bit core_running();
     return running;
+  endfunction
+
+  function automatic void stand_aside();
+    set_aside = 1'b1;
   endfunction
 
   function automatic longint cycle();
@@ -417,16 +432,13 @@ module trace_scoreboard (
   // Core reset and divider sync
   // ------------------------------------------------------------------------------
 
-  // Called at the negedge of cycle now, with the inputs that edge now+1 samples
   // rst_adp_n may fall anywhere in a cycle
-  longint fall_event_cycle;
-  bit     fall_event;
-
   always @(negedge rst_adp_n) begin
     fall_event_cycle = now;
     fall_event = 1'b1;
   end
 
+  // Called at the negedge of cycle now, with the inputs that edge now+1 samples
   function automatic void reset_step();
     if (!presetn && !presetn_low) begin
       rule_set zero = new();
@@ -845,6 +857,8 @@ module trace_scoreboard (
           out.id = frame_items[i].id;
           out.slot = frame_items[i].slot;
           out.count = 0;
+          out.frame = candidate_frame[c];
+          out.write_slot = written;
           candidate_out[c].push_back(out);
           written++;
         end else begin
@@ -857,6 +871,8 @@ module trace_scoreboard (
         out.id = -1;
         out.slot = -1;
         out.count = candidate_pending[c];
+        out.frame = candidate_frame[c];
+        out.write_slot = frame_items.size();
         candidate_out[c].push_back(out);
         candidate_pending[c] = 0;
       end
@@ -864,9 +880,13 @@ module trace_scoreboard (
     end
   endfunction
 
-  function automatic void candidate_observe(bit marker, int id, int slot, longint count);
+  // A marker's timestamp is its write edge, so with the frame's four write slots on
+  // consecutive clk_adp edges it lies a fixed distance from 4 * frame + slot. The
+  // distance is the pipeline's, so it holds for every strict window of a run.
+  function automatic void candidate_observe(bit marker, int id, int slot, longint count, longint stamp);
     for (int c = 0; c < 4; c++) begin
       candidate_output_t head;
+      longint offset;
       if (!candidate_alive[c])
         continue;
       candidate_finalize(c);
@@ -876,10 +896,22 @@ module trace_scoreboard (
         continue;
       end
       head = candidate_out[c].pop_front();
-      if (head.marker != marker || head.id != id || head.slot != slot || head.count != count)
+      if (head.marker != marker || head.id != id || head.slot != slot || head.count != count) begin
         candidate_kill(c, $sformatf("alignment %0d expects %s, the port gives %s", c,
                                     describe_output(head.marker, head.id, head.slot, head.count),
                                     describe_output(marker, id, slot, count)));
+        continue;
+      end
+      if (!marker)
+        continue;
+      offset = stamp - 4 * head.frame - longint'(head.write_slot);
+      if (!marker_offset_known[c]) begin
+        marker_offset_known[c] = 1'b1;
+        marker_offset[c] = offset;
+      end else if (offset != marker_offset[c]) begin
+        candidate_kill(c, $sformatf("alignment %0d expects the marker of frame %0d in write slot %0d at timestamp %0d, it carries %0d",
+                                    c, head.frame, head.write_slot, stamp - offset + marker_offset[c], stamp));
+      end
     end
   endfunction
 
@@ -1023,7 +1055,7 @@ module trace_scoreboard (
       counter[REC_WRITTEN]++;
     records_out++;
     if (strict_enable)
-      candidate_observe(1'b0, expected[dir][found].id, slot, 0);
+      candidate_observe(1'b0, expected[dir][found].id, slot, 0, stamp);
 
     retire_flits(dir);
   endfunction
@@ -1074,7 +1106,7 @@ module trace_scoreboard (
     if (running)
       counter[MARKERS]++;
     if (strict_enable)
-      candidate_observe(1'b1, -1, -1, count);
+      candidate_observe(1'b1, -1, -1, count, stamp);
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -1201,7 +1233,11 @@ module trace_scoreboard (
   always @(posedge clk_adp)
     now <= now + 1;
 
-  always @(negedge clk_adp) begin
+  always @(negedge clk_adp)
+    if (!set_aside)
+      cycle_step();
+
+  function automatic void cycle_step();
     logic [263:0] rx_input;
     logic [263:0] tx_input;
     logic [263:0] rx_output;
@@ -1257,6 +1293,6 @@ module trace_scoreboard (
     tx_out_previous = tx_output;
     phase_previous = phase;
     history_cycles++;
-  end
+  endfunction
 
 endmodule

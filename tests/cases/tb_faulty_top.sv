@@ -14,6 +14,8 @@
 //   8 apb_reset     apb_pslverr held low
 //   9 order         first RX accept pulse lost
 //  10 backpressure  trace_tdata bit 0 toggling while trace_tready is low
+//  11 both_resets   rx_out_ctrl cleared in scan mode
+//  12 burst         timestamps one cycle late on markers of 16 drops or more
 // Run as: sed 's/^module flit_tracer$/module flit_tracer_core/' rtl/flit_tracer.sv > COPY, then the
 // simulator with the RTL files (that copy in place of rtl/flit_tracer.sv), this file with +define+FAULT=N,
 // and the bench files, and +test=RUN +period_ns=0.8889.
@@ -155,6 +157,8 @@ module flit_tracer (
       7: apb_prdata[0] = ~prdata[0];
       8: apb_pslverr = 1'b0;
       10: if (tvalid && !trace_tready) trace_tdata[0] = tdata[0] ^ toggle;
+      11: if (scan_mode) rx_out_ctrl = 8'h00;
+      12: if (tdata[189] && tdata[31:0] >= 32'd16) trace_tdata[175:128] = tdata[175:128] + 48'd1;
       default: ;
     endcase
   end
