@@ -51,3 +51,26 @@ set_input_delay  {*}$outside -max 4000.0 $scan_inputs
 set_input_delay  {*}$outside -min    0.0 $scan_inputs
 set_output_delay {*}$outside -max 4000.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
+
+# The tester also drives and strobes the functional pins against scan_clk in
+# shift. They get that budget beside their functional one, so that their hold
+# against the scan clock tree is repaired in the flow and not left to an ECO.
+set shift_inputs [get_ports {rx_in_* tx_in_* div_sync rty_* trace_tready
+                             apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set shift_outputs [get_ports {rx_out_* tx_out_* trace_tdata* trace_tvalid trace_tlast
+                              apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$outside -max 4000.0 -add_delay $shift_inputs
+set_input_delay  {*}$outside -min    0.0 -add_delay $shift_inputs
+set_output_delay {*}$outside -max 4000.0 -add_delay $shift_outputs
+set_output_delay {*}$outside -min    0.0 -add_delay $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Scan mux gates
+# ------------------------------------------------------------------------------
+
+# scan_mode is a static mode pin that never switches while a clock runs. The
+# timer still infers clock gating checks where it meets the root clocks in the
+# scan mux gates, and these are disabled here. Sign-off holds scan_mode by case
+# analysis in both modes, where the checks do not arise.
+set_disable_inferred_clock_gating [get_cells {u_clock_generator.*_mux.selector.*_and}]
