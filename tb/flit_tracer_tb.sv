@@ -1066,6 +1066,28 @@ module flit_tracer_tb;
       accept_all_rx();
       drain();
       check_counters("rx_replay, accept naming nothing with the mirror full");
+
+      // Not in step, an accept that names nothing aborts a capture in progress and the
+      // next first beat sets the expected number afresh
+      core_reset_pulse(16);
+      flush_traffic();
+      release_core(0);
+      base = next_seq[RX];
+      send_rx_run(2, one_hit());
+      flit = make_flit(RX, base + 8'd2, one_hit());
+      sample_edge = clk_h_edge_from(u_sb.cycle() + 16);
+      fork
+        flit_at(RX, flit, 3, sample_edge);
+        retry_at(PORT_RX_ACCEPT, base + 8'd100, sample_edge);
+      join
+      next_seq[RX] = base + 8'd3;
+      while (driver_pending(RX) != 0)
+        @(posedge clk_adp);
+      cycles(6);
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+      drain();
+      check_counters("rx_replay, accept naming nothing during a capture");
     endtask
 
     // ------------------------------------------------------------------------------
