@@ -34,6 +34,14 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The tester leaves the scan pins idle in functional mode, where the SDC times
+# them against the clock of their chain with no external delay
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # The tester's budget in shift: every pin against scan_clk at 4.0 ns
 [[timing.port]]
 name      = "*"
