@@ -37,9 +37,13 @@ load_ff = 5.0
 # The tester leaves the scan pins idle in functional mode, where the SDC times
 # them against the clock of their chain with no external delay
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.0]
 
 # The tester's budget in shift: every pin against scan_clk at 4.0 ns
