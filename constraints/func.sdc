@@ -16,15 +16,16 @@ source [file join [file dirname [info script]] clocks.sdc]
 # Scan ports
 # ------------------------------------------------------------------------------
 
-# The tester leaves its pins idle in functional mode, with no external delay.
-# Each scan port is still timed against the clock of its chain (scan_in order of
-# the layout's stitching), so that scan_out keeps its hold check.
+# The tester leaves its pins idle in functional mode. Each scan port is still
+# timed against the clock of its chain (scan_in order of the layout's
+# stitching), with a nominal 100 ps outside, so that scan_out keeps its hold
+# check.
 set chain_clocks {clk_adp clk_adp clk_adp clk_h clk_h clk_h clk_q pclk}
 
 foreach chain {0 1 2 3 4 5 6 7} clock $chain_clocks {
     set outside [at_mean_arrival $clock]
-    set_input_delay  {*}$outside -max 0.0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 0.0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}$outside -max 100.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min   0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 100.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min   0.0 [get_ports "scan_out\[$chain\]"]
 }

@@ -35,16 +35,16 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # The tester leaves the scan pins idle in functional mode, where the SDC times
-# them against the clock of their chain with no external delay
+# them against the clock of their chain with a nominal 100 ps outside
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # The tester's budget in shift: every pin against scan_clk at 4.0 ns
 [[timing.port]]
