@@ -47,21 +47,21 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 # ------------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 early: $(BUILD)/layout/2_gplace.def
-	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 check-floorplan: $(BUILD)/layout/2_gplace.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
 
 ci:
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) gplace THREADS=$(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) eq eq-placed THREADS=$(THREADS)
