@@ -61,7 +61,7 @@ signoff: final
 
 ci:
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) gplace THREADS=$(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) eq eq-placed THREADS=$(THREADS)
