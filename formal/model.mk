@@ -37,7 +37,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 # Counterexamples
 # ==============================================================================
 
-# Each script in tests/cases turns one rule back to the contract's wording or
+# Each script in tests/cases turns one rule back to its first, failing wording or
 # weakens one assumption. Every variant must fail.
 model-counterexamples:
 	@mkdir -p $(MODEL_DIR)/counterexamples
