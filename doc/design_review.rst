@@ -14,79 +14,93 @@ The design plan, which became the Kington-FTR specification, was reviewed before
 reviewers who had no part in it and who worked concrete cases through it. Each finding below comes
 with its failing case, and the plan was corrected for all of them. The covering tests are testbench
 runs selected with +test=NAME, the protocol models, and flow and sign-off runs. Each status names
-the run that gave its figure, by commit or by run (the run table and the run records). The
-testbench runs have no run record yet, so their rows read "to be run".
+the run that gave its figure, by commit or by run (the run table and the run records).
+
+Run S1 is the whole sign-off run on commit 7f12e9a, which gave SIGNOFF PASS. A testbench run that
+passes in run S1 passed on the RTL and, in the gate-level check, on the synthesized and final
+netlists from four start states each. In the same run coverage reached 99.3% of lines and 98.9% of
+branches, and the mutant check caught 30 of 30 mutants, 20 of 20 in control logic. The earlier whole
+run S0 on commit 0800c94, with the same RTL, testbench and layout, gave the same figures and failed
+only on the functional-mode budget of the scan ports and on a missing sign-off record.
 
 The findings of the first review are listed below.
 
-====  ================================  ========  ================================  ====================  ==========================
+====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
-====  ================================  ========  ================================  ====================  ==========================
-R1    With the trace FIFO written once  serious   The FIFO write port runs on       burst                 to be run
+====  ================================  ========  ================================  ====================  ==============================
+R1    With the trace FIFO written once  serious   The FIFO write port runs on       burst                 burst passes (run S1)
       per clk_q cycle, two hits per               clk_adp and takes up to four
       flit at line rate filled a small            records per clk_q cycle. More
       merge queue by cycle 8 and                  than four hits in one frame is
       dropped hits while 127 FIFO                 the only early drop, and it is
       entries stood empty.                        specified.
-R2    RX flits 43 to 46, in flight      serious   RX captures in sequence against   rx_replay,            message model passes
-      when flit 42 failed, were                   an expected number and            tx_replay, overflow,  (commit 383abad),
-      written into the rewound entries            supersedes mismatches. An RX      message model         testbench to be run
+R2    RX flits 43 to 46, in flight      serious   RX captures in sequence against   rx_replay,            message model passes (commit
+      when flit 42 failed, were                   an expected number and            tx_replay, overflow,  383abad), rx_replay, tx_replay
+      written into the rewound entries            supersedes mismatches. An RX      message model         and overflow pass (run S1)
       as duplicates, and a TX rewind              replay rewinds, changes nothing
       lost flits that are                         or supersedes all unaccepted
       retransmitted west of the block.            entries. A TX replay is only
                                                   counted.
-R3    After two rule loads a toggle     serious   Level handshakes. Both sides,     apb_reset,            to be run
-      handshake was back at 0, so                 the active rules, the enables     core_reset
+R3    After two rule loads a toggle     serious   Level handshakes. Both sides,     apb_reset,            apb_reset and core_reset pass
+      handshake was back at 0, so                 the active rules, the enables     core_reset            (run S1)
       presetn alone caused no transfer            and the snapshot registers are
       and the core kept recording with            in the APB reset domain. A
       the old rules.                              SNAPSHOT during a core reset
                                                   ends with PSLVERR.
-R4    The core left reset before the    serious   The core waits in reset for a     div_sync, four-state  to be run
-      first div_sync, which then                  div_sync, a load only stretches   reset simulation
-      arrived out of phase and was                a period, and the integration
+R4    The core left reset before the    serious   The core waits in reset for a     div_sync, four-state  div_sync passes (run S1),
+      first div_sync, which then                  div_sync, a load only stretches   reset simulation      four-state reset simulation
+      arrived out of phase and was                a period, and the integration                           not recorded
       ignored, leaving clk_q one to               notes require one div_sync after
       three cycles off the hub's.                 every reset.
-R5    A clock gate whose enable or      serious   No gate on the clk_adp root. The  CI flow check after   flow check passed in run
-      test enable is held at 1 passes             flow's SDC leaves scan_mode and   global placement,     01C (no unconstrained
-      no edge in the timer, so the                scan_en free, and only the        sign-off timing in    endpoint), shift sign-off
-      flow would have timed neither               sign-off modes hold them.         shift mode            to be run
-      the clk_adp domain nor the shift
-      paths.
-R6    Port driver, trunk, scan mux and  serious   No root gate, SLVT tree cells     clock-tree trial on   run C: clk_adp 330 ps of
-      root gate took about 139 ps                 and scan muxes, trunk and upper   the first placement   350, worst crossing 18.9
-      before a tree of 206 to 300 ps,             levels on M5 to M7, and clk_h                           ps of 80 (run record on
-      which gives 345 to 440 ps                   and clk_q balanced within their                         the clock tree, section 2)
-      against the 350 ps clk_adp                  70 ps larger limit.
-      limit.
-R7    About 4,800 hold buffers for the  serious   Routing-only channels under a     sign-off tap check,   run C: 404 macro hold
-      macros' 80 timed inputs each had            hard blockage, a 4 um row band    first placement       cells, all in the band
-      no legal place, because a 4 um              above the macros for hold         congestion map        (run record on the clock
-      channel keeps no rows and short             buffers and ties, and macro                             tree, section 3), tap
-      rows beside a macro get no taps.            clocks up to 50 ps early.                               check to be run
+R5    A clock gate whose enable or      serious   No gate on the clk_adp root. The  CI flow check after   flow check passed in run 01C
+      test enable is held at 1 passes             flow's SDC leaves scan_mode and   global placement,     (no unconstrained endpoint).
+      no edge in the timer, so the                scan_en free, and only the        sign-off timing in    Shift hold at the APB inputs
+      flow would have timed neither               sign-off modes hold them.         shift mode            missed by 12.9 ps in run 04G
+      the clk_adp domain nor the shift                                                                    and the ECO closed it
+      paths.                                                                                              (+5.0 ps). Sign-off in shift
+                                                                                                          passes at SS, TT and FF in run
+                                                                                                          S1, hold +5.5 ps at FF
+R6    Port driver, trunk, scan mux and  serious   No root gate, SLVT tree cells     clock-tree trial on   run C: clk_adp 330 ps of 350,
+      root gate took about 139 ps                 and scan muxes, trunk and upper   the first placement,  worst crossing 18.9 ps of 80
+      before a tree of 206 to 300 ps,             levels on M5 to M7, and clk_h     sign-off clocks       (run record on the clock tree,
+      which gives 345 to 440 ps                   and clk_q balanced within their   check                 section 2). Clocks check
+      against the 350 ps clk_adp                  70 ps larger limit.                                     passes in run S1 with 288 ps
+      limit.                                                                                              latency and 25 ps skew
+R7    About 4,800 hold buffers for the  serious   Routing-only channels under a     sign-off tap check,   run C: 404 macro hold cells,
+      macros' 80 timed inputs each had            hard blockage, a 4 um row band    first placement       all in the band (run record on
+      no legal place, because a 4 um              above the macros for hold         congestion map        the clock tree, section 3).
+      channel keeps no rows and short             buffers and ties, and macro                             Run 04G: 271 macro hold cells
+      rows beside a macro get no taps.            clocks up to 50 ps early.                               (run record on shift-mode
+                                                                                                          hold, section 2). Global route
+                                                                                                          without overflow in runs 03F
+                                                                                                          and 04G. Tap check passes in
+                                                                                                          run S1, farthest cell 12.4 um
+                                                                                                          from a tap against 30 um
 R8    set_max_delay -datapath_only is   minor     set_max_delay                     CI flow check after   passed in run 01C (no
       not an option of the timer and              -ignore_clock_latency with        global placement      constraint that matches
       stops the SDC from being read.              set_false_path -hold.                                   nothing)
-R9    A clk_h gate enabled in phase 0   minor     The clk_h gate is enabled in      div_sync (edge        to be run
+R9    A clk_h gate enabled in phase 0   minor     The clk_h gate is enabled in      div_sync (edge        div_sync passes (run S1)
       only divides by four while the              phases 0 and 2.                   spacing checked in
       SDC times clk_h at half rate.                                                 every run)
-R10   The order between directions      minor     In each frame RX precedes TX,     order                 to be run
+R10   The order between directions      minor     In each frame RX precedes TX,     order                 order passes (run S1)
       contradicted itself when RX and             each in slot order.
       TX releases were one clk_h cycle
       apart.
-R11   The acknowledge-to-first-beat     minor     Counted from the clk_h edge that  workload (latency     pipeline model holds the
-      count of five cycles had no                 samples the acknowledge at the    checked in every      limit (commit 383abad),
-      reference point.                            port, with the release folded     run), pipeline model  testbench to be run
-                                                  into the read address register.
-R12   ASAP7 has no scan flop with an    minor     Synchronous resets everywhere     CI flow check after   bad case fails on all
-      asynchronous reset.                         except the reset synchronizers,   global placement      twelve faults (commit
-                                                  which are non-scan and bypassed   (chain check)         ac68a45), result on the
-                                                  in scan mode.                                           block not recorded
-R13   The claim that the mirror write   minor     Floorplan corrected. About 1,060  first placement       global route without
-      buses take no west-to-east                  west-to-east wires against about  congestion map        overflow and detailed
-      tracks was wrong, since the                 4,300 M4 and M6 tracks still fit                        route without violation in
-      mirrors span about 100 um of the            (specification, section 8.3).                           run 01C (run table)
-      macro row.
-====  ================================  ========  ================================  ====================  ==========================
+R11   The acknowledge-to-first-beat     minor     Counted from the clk_h edge that  pipeline model,       pipeline model holds the limit
+      count of five cycles had no                 samples the acknowledge at the    assertion             (commit 383abad). The
+      reference point.                            port, with the release folded     release_to_read in    assertion holds in every
+                                                  into the read address register.   the mirror RTL        testbench run (run S1)
+R12   ASAP7 has no scan flop with an    minor     Synchronous resets everywhere     CI flow check after   bad case fails on all twelve
+      asynchronous reset.                         except the reset synchronizers,   global placement      faults (commit ac68a45),
+                                                  which are non-scan and bypassed   (chain check)         result on the block not
+                                                  in scan mode.                                           recorded
+R13   The claim that the mirror write   minor     Floorplan corrected. About 1,060  first placement       global route without overflow
+      buses take no west-to-east                  west-to-east wires against about  congestion map        and detailed route without
+      tracks was wrong, since the                 4,300 M4 and M6 tracks still fit                        violation in run 01C (run
+      mirrors span about 100 um of the            (specification, section 8.3).                           table), no overflow in runs
+      macro row.                                                                                          03F and 04G, routing check
+                                                                                                          passes in run S1
+====  ================================  ========  ================================  ====================  ==============================
 
 -----------------
 2 Second review
@@ -96,20 +110,20 @@ The revised plan was reviewed again in the same way. The cases found and the dec
 listed below. S4 and S5 stay open in this release and are listed in the Kington-FTR specification,
 section 11.
 
-====  ================================  ========  ================================  ====================  ==========================
+====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
-====  ================================  ========  ================================  ====================  ==========================
-S1    The hold multicycle on the        serious   No hold multicycle on that        sign-off hold in      flow hold +7.1 ps at the
-      record pick (clk_q to clk_adp)              crossing. Hold is checked at the  func mode             fast corner, extracted
-      hides a real race on the fourth             coincident edge and repaired.                           (run 01C), sign-off to be
-      pick, whose capture coincides                                                                       run
-      with the next frame's launch.
-S2    Holding the phase counter in a    serious   The counter is reset only while   core_reset,           to be run
-      core reset runs clk_h and clk_q             both resets are asserted.         both_resets
+====  ================================  ========  ================================  ====================  ==============================
+S1    The hold multicycle on the        serious   No hold multicycle on that        sign-off hold in      flow hold +7.1 ps at the fast
+      record pick (clk_q to clk_adp)              crossing. Hold is checked at the  func mode             corner, extracted (run 01C).
+      hides a real race on the fourth             coincident edge and repaired.                           Sign-off in func passes at SS,
+      pick, whose capture coincides                                                                       TT and FF in run S1, hold
+      with the next frame's launch.                                                                       +5.5 ps at FF
+S2    Holding the phase counter in a    serious   The counter is reset only while   core_reset,           core_reset and both_resets
+      core reset runs clk_h and clk_q             both resets are asserted.         both_resets           pass (run S1)
       at full rate while the
       APB-domain logic on clk_h keeps
       running.
-S3    Under sustained overload each     serious   Drop mode ends only when 32       burst                 to be run
+S3    Under sustained overload each     serious   Drop mode ends only when 32       burst                 burst passes (run S1)
       entry freed by a read went to               entries are free, and one marker
       the next drop marker, so the                then carries the total.
       trace carried only markers.
@@ -118,18 +132,18 @@ S4    Scan capture is timed in no       serious   Open in this release. A captur
       can race between the clock                  low, scan_clk on all trees, no
       trees.                                      functional hold exceptions) is
                                                   to be added to sign-off.
-S5    More than four hits in one clk_q  minor     Open in this release. The drop    burst (drop count)    open
-      frame drop hits while the trace             is specified and counted.
+S5    More than four hits in one clk_q  minor     Open in this release. The drop    burst (drop count)    open, drop count checked in
+      frame drop hits while the trace             is specified and counted.                               burst, which passes (run S1)
       FIFO may be empty.                          Holding frames would need back
                                                   pressure on the mirror read
                                                   port, for which the design has
                                                   no path.
-S6    The clk_h and clk_q edge that     serious   The first common clk_h and clk_q  div_sync              to be run
+S6    The clk_h and clk_q edge that     serious   The first common clk_h and clk_q  div_sync              div_sync passes (run S1)
       div_sync selects was undefined,             rising edge is the fourth         (independent divider
       so the hub and the retry                    clk_adp rising edge after the     in the testbench)
       controller could align to                   edge that samples div_sync.
       another edge.
-====  ================================  ========  ================================  ====================  ==========================
+====  ================================  ========  ================================  ====================  ==============================
 
 ------------------
 3 Protocol models
@@ -145,50 +159,50 @@ latency is known.
 
 The findings of the models are listed below.
 
-====  ================================  ========  ================================  ====================  ==========================
+====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
-====  ================================  ========  ================================  ====================  ==========================
-M1    TX flits 0 to 3 were sent with    serious   Serial cumulative release of      message model,        model passes and variant
-      entry 0 released but unread and             every outstanding entry at or     variant               fails (commit 383abad),
-      1 and 2 outstanding, so 3                   before S. Out of window counts    exact_release,        overflow to be run
+====  ================================  ========  ================================  ====================  ==============================
+M1    TX flits 0 to 3 were sent with    serious   Serial cumulative release of      message model,        model passes and variant fails
+      entry 0 released but unread and             every outstanding entry at or     variant               (commit 383abad), overflow
+      1 and 2 outstanding, so 3                   before S. Out of window counts    exact_release,        passes (run S1)
       overflowed. One acknowledge of 3            when no outstanding or capturing  overflow
       released nothing, 1 and 2 stayed            entry holds S, whether or not
       outstanding and every later flit            older entries are released
       overflowed until a core reset.              (interface, section 3.6).
-M2    After replay 0, in-flight flit 1  serious   Requirement (a) on the retry      message model,        model passes and variant
-      arrived with byte 0 corrupted to            controller, a replay for every    variant               fails (commit 383abad),
-      0 and was captured as 0. The                failed flit (interface, section   silent_retry,         rx_replay to be run
+M2    After replay 0, in-flight flit 1  serious   Requirement (a) on the retry      message model,        model passes and variant fails
+      arrived with byte 0 corrupted to            controller, a replay for every    variant               (commit 383abad), rx_replay
+      0 and was captured as 0. The                failed flit (interface, section   silent_retry,         passes (run S1)
       retry controller reported no                3.9).                             rx_replay
       second replay, the good 0 was
       superseded and accept 0 released
       the corrupt copy.
-M3    Flit 0 was cut short. The         serious   Requirement (b), a replay within  message model,        model passes and variant
-      retransmitted 0 was judged                  one clk_adp cycle of the failed   variant late_replay,  fails (commit 383abad),
-      before the late replay 0,                   flit's last beat. The adapter's   rx_replay             rx_replay to be run, open
-      captured and then dropped by it.            replay latency is open
+M3    Flit 0 was cut short. The         serious   Requirement (b), a replay within  message model,        model passes and variant fails
+      retransmitted 0 was judged                  one clk_adp cycle of the failed   variant late_replay,  (commit 383abad), rx_replay
+      before the late replay 0,                   flit's last beat. The adapter's   rx_replay             passes (run S1), replay
+      captured and then dropped by it.            replay latency is open                                  latency open
       Flit 1 with byte 0 corrupted to             (specification, section 11).
       0 took its place and accept 0
       released it.
-M4    After power-on the first flit, 0  serious   Step confirmation. After a core   message model,        model passes and variant
-      with byte 0 corrupted to 255,               reset the RX mirror is not in     variant               fails (commit 383abad),
-      set the expected number to 0.               step until an accept names an     trust_first_flit,     rx_replay to be run
+M4    After power-on the first flit, 0  serious   Step confirmation. After a core   message model,        model passes and variant fails
+      with byte 0 corrupted to 255,               reset the RX mirror is not in     variant               (commit 383abad), rx_replay
+      set the expected number to 0.               step until an accept names an     trust_first_flit,     passes (run S1)
       Replay 0 changed nothing, the               entry. Until then a replay equal  rx_replay
       good 0 was captured behind it               to the expected number is out of
       and accept 0 released both.                 window, and an accept naming no
                                                   entry drops the unaccepted
                                                   entries and clears the expected
                                                   number (interface, section 3.3).
-M5    Entries 14 and 15 were released   serious   Requirement (c), the accepts of   message model,        model passes and variant
-      and unread and 0 outstanding.               earlier flits no later than the   variant late_accept,  fails (commit 383abad),
-      Flit 1 was cut short and                    replay (interface, section 3.9).  overflow              overflow to be run
+M5    Entries 14 and 15 were released   serious   Requirement (c), the accepts of   message model,        model passes and variant fails
+      and unread and 0 outstanding.               earlier flits no later than the   variant late_accept,  (commit 383abad), overflow
+      Flit 1 was cut short and                    replay (interface, section 3.9).  overflow              passes (run S1)
       overflowed, and replay 1 came
       before accept 0. The replay was
       out of window and dropped 0,
       which the adapter had accepted.
-M6    The accept of S was driven with   serious   Release of the capturing entry    pipeline model,       model passes and variant
-      S's last beat on rx_in and acted            when its number equals S. It is   variant               fails (commit 383abad),
-      while beat 6 or 7 was still at              marked and becomes released at    accept_in_capture,    rx_replay to be run
+M6    The accept of S was driven with   serious   Release of the capturing entry    pipeline model,       model passes and variant fails
+      S's last beat on rx_in and acted            when its number equals S. It is   variant               (commit 383abad), rx_replay
+      while beat 6 or 7 was still at              marked and becomes released at    accept_in_capture,    passes (run S1)
       the tap. S was still capturing,             its eighth beat, while the older  rx_replay
       the accept counted out of window            entries are released at once
       and S stayed outstanding.                   (interface, section 3.6).
-====  ================================  ========  ================================  ====================  ==========================
+====  ================================  ========  ================================  ====================  ==============================

@@ -251,8 +251,9 @@ back are read without a gap, so the read port keeps up with line rate.
 With the read port idle, the first beat's address is presented at clk_h edge e+2 at the latest, where
 e is the clk_h edge that samples the acknowledge or accept at the port. The macros are clocked with it
 at edge e+3, and the first beat's data is valid in the cycle that starts there, the fourth after e.
-This meets the limit of five clk_adp cycles from the acknowledge to the first beat. The testbench
-checks the count at the mirror's macro read port.
+This meets the limit of five clk_adp cycles from the acknowledge to the first beat. An assertion in
+the mirror RTL checks the count, since the testbench sees only the block's ports (Kington-FTR
+specification, section 10.1).
 
 Back pressure at the trace port does not stop the read-out. The slots then go through the filter and
 the record merge (Kington-FTR specification, sections 2 and 5).
