@@ -7,3 +7,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 03F,81b3950,final,61.1,0.0,6.8,0,0,10152.6,Same netlist with overflow stop and repair after routing. Sign-off reads +67.2 ps setup and +3.3 ps hold.
 04G,101b8bc,final,75.2,0.0,9.0,0,0,10048.3,Netlist of 49889 cells with the scan_mux wrapper. Hold leaves out two gating checks of scan_mode that the layout constraints leave free. Sign-off reads +83.5 ps setup and -12.9 ps hold in shift. This is build/layout.
 04ECO,101b8bc,eco,83.5,0.0,5.0,0,0,10065.3,ECO round on run G from the sign-off slack tables. Slack is sign-off's. This is build/eco.
+S0,0800c94,signoff,80.2,0.0,5.5,0,0,10036.8,Whole sign-off of build/layout from the flow of 0800c94 and the netlist of 50468 cells. FAIL on sdc since the scan ports had no functional budget and on record with no runs/signoff.csv yet. Slack is sign-off's and overflow is the flow's.
+S1,7f12e9a,signoff,80.2,0.0,5.5,0,0,10036.8,Same layout rebuilt from the same sources with a nominal 100 ps scan port budget. SIGNOFF PASS with --record. Slack is sign-off's and overflow is the flow's.
