@@ -48,10 +48,11 @@ modes          = ["func"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# No setup uncertainty is given for the scan shift clock
+# No setup uncertainty is given for the scan clock. It clocks every tree in
+# shift and in the slow capture cycle between shifts.
 [[timing.clock]]
 name           = "scan_clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.0]
 
@@ -121,3 +122,10 @@ min    = 3370.0
 [[goal]]
 figure = "bench_record_rate_pct"
 min    = 99.9
+
+# Outline fixed at RTL freeze: die 158.166 um by 158.220 um at the 53%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 25024.9
+max    = 25025.1

@@ -6,10 +6,14 @@ include = "signoff/flit_tracer.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The build folder may be moved for a trial: -D build=build/trial
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/flit_tracer.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "$build/synth/flit_tracer.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
