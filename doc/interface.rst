@@ -258,6 +258,16 @@ specification, section 10.1).
 Back pressure at the trace port does not stop the read-out. The slots then go through the filter and
 the record merge (Kington-FTR specification, sections 2 and 5).
 
+The read-out pauses while the record merge writes a frame that holds more than four hits, for four
+clk_adp cycles at a time (Kington-FTR specification, section 5.3). A pause holds the read address and
+the beats already on their way, so no beat is lost or repeated and the pairing of even and odd beats
+is kept. A RELEASED entry can therefore wait in its mirror for many frames. No pause starts or
+continues while either mirror has three or fewer free entries (not in use, the CAPTURING entry
+included), so a pause never costs a capture. Capture, release and replays act during a pause exactly
+as without one, and a replay never touches a RELEASED or READING entry (section 3.7). The five-cycle
+limit above applies with no pause in progress. A release during a pause starts its read at the first
+edge that advances, and an entry becomes FREE only at an edge that advances its last read address.
+
 3.9 Retry controller requirements
 =================================
 
@@ -319,7 +329,7 @@ Bits                          Field
 4.3 Marker format
 =================
 
-A marker reports hits that were dropped (Kington-FTR specification, section 5.4). Its fields are
+A marker reports hits that were dropped (Kington-FTR specification, section 5.5). Its fields are
 listed below.
 
 ============================  ==========================================================================
@@ -469,9 +479,11 @@ TX_MISFRAMED        TX misframing, cases a, b and c of section 3.5
 TX_REPLAYS          TX replay input
 TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry
 REC_WRITTEN         record written into the trace FIFO (markers are not counted)
-REC_DROPPED         hit dropped, in a frame with more than four hits or in drop mode
+REC_DROPPED         hit dropped, in drop mode or from a frame with more than four hits while a mirror
+                    had three or fewer free entries
 MARKERS             marker written into the trace FIFO
-RULE_HITS[r]        slot that hit rule r, whether its record was written or dropped
+RULE_HITS[r]        slot that hit rule r, whether its record was written or dropped, counted once
+                    even when a pause holds it
 ==================  =============================================================================
 
 The counters are read through snapshot registers on clk_h in the APB reset domain. A write to
@@ -551,11 +563,20 @@ Repeated accept of a released number        Nothing released, counted as out of 
 Replay ahead of an earlier flit's accept    Not allowed at the port, requirement (c) of section 3.9.
 Flit with all 16 entries in use             Overflow (section 3.4).
 Several released flits, one read port       Read in release order, back to back.
-More than four hits in one frame            Hits after the fourth in delivered order are dropped and
-                                            counted (specification, section 5.2).
-Hit with 127 FIFO entries occupied          Drop mode (specification, section 5.3).
+More than four hits in one frame            Written four per clk_q cycle in delivered order while the
+                                            read-out pauses (specification, section 5.2).
+More than four hits, a mirror with three    Four hits written, the rest of the frame dropped and
+or fewer free entries                       counted (specification, section 5.2).
+Release during a pause                      Read starts at the first edge that advances (section 3.8).
+Replay, accept or overflow during a pause   Act on the capture side as without a pause. RELEASED
+                                            entries wait and are never dropped (section 3.8).
+Hit with 127 FIFO entries occupied          Drop mode (specification, section 5.4). A pause continues,
+                                            and the FIFO drops what it delivers.
+Core reset during a pause                   The pause and its frame are cleared with the core.
+presetn or COMMIT during a pause            Slots that reach the compare after it, held ones
+                                            included, are judged by the new rules.
 Pending marker, frame with four hits        The marker waits for a frame with a free write slot
-                                            (specification, section 5.4).
+                                            (specification, section 5.5).
 COMMIT during traffic                       Monotonic change at one clk_h edge (section 5.4).
 COMMIT and SNAPSHOT, or two of either       They cannot overlap. Each write holds the bus until its
                                             handshake is acknowledged, and a COMMIT or SNAPSHOT write
