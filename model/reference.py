@@ -11,6 +11,7 @@ FIFO_ENTRIES = 128
 FIFO_RECORDS = 127
 FIFO_RESUME_FREE = 32
 WRITES_PER_FRAME = 4
+RESUME_FREE = 3
 OUTPUT_STAGE = 2
 MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
@@ -277,6 +278,16 @@ class Mirror:
     # Read-out, one clk_h cycle
     # ------------------------------------------------------------------
 
+    def free_entries(self):
+        return ENTRIES - self.used
+
+    # A held read keeps its beat, so the read under way ends one cycle later
+    def hold_cycle(self):
+        if self.reading is not None:
+            self.read_busy_until += 1
+            start, entry = self.started
+            self.started = (start + 1, entry)
+
     def read_cycle(self, now):
         groups = []
         if self.reading is not None and self.read_busy_until <= now:
@@ -365,6 +376,7 @@ class Tracer:
         self.pending = 0
         self.pending_frame = None
         self.frame_slots = []
+        self.held = None
 
     def apb_reset(self):
         self.rules = [Rule() for _ in range(self.rules_count)]
@@ -383,7 +395,11 @@ class Tracer:
         if now % 2 == 0:
             self.frame_start()
         for direction in DIRECTIONS:
-            for group, entry in self.mirrors[direction].read_cycle(now):
+            mirror = self.mirrors[direction]
+            if self.held is not None:
+                mirror.hold_cycle()
+                continue
+            for group, entry in mirror.read_cycle(now):
                 for lane in range(4):
                     slot = 4 * group + lane
                     self.frame_slots.append((direction, now, slot, entry))
@@ -394,7 +410,8 @@ class Tracer:
     def busy(self):
         reading = any(m.reading is not None or any(
             e.state == RELEASED for e in m.entries) for m in self.mirrors.values())
-        return reading or self.frame_slots or (self.tready and (self.fifo or self.stage))
+        return (reading or self.frame_slots or self.held is not None
+                or (self.tready and (self.fifo or self.stage)))
 
     def drain(self, limit=100000):
         for _ in range(limit):
@@ -432,9 +449,26 @@ class Tracer:
         self.pending_frame = None
         self.write(record)
 
+    def mirrors_roomy(self):
+        return all(m.free_entries() > RESUME_FREE for m in self.mirrors.values())
+
+    # The merge takes four hits per clk_q cycle. While more remain and both mirrors
+    # have room, the read-out holds for one clk_q cycle and the rest wait.
     def frame_end(self, frame):
-        hits = self.frame_hits()
-        self.frame_slots = []
+        if self.held is None:
+            hits = self.frame_hits()
+            self.frame_slots = []
+        else:
+            hits = self.held
+            self.held = None
+        picks = hits[:WRITES_PER_FRAME]
+        rest = hits[WRITES_PER_FRAME:]
+        if rest and self.mirrors_roomy():
+            self.held = rest
+            rest = []
+        self.write_cycle(frame, picks, rest)
+
+    def write_cycle(self, frame, picks, excess):
         free_slots = WRITES_PER_FRAME
         base_time = 4 * frame - 2 * self.reset_time
 
@@ -443,7 +477,7 @@ class Tracer:
             self.marker(base_time)
             free_slots -= 1
 
-        for record in hits:
+        for record in picks:
             if self.drop_mode or free_slots == 0:
                 self.drop(frame)
             elif len(self.fifo) >= FIFO_RECORDS:
@@ -452,6 +486,8 @@ class Tracer:
             else:
                 self.write(record)
                 free_slots -= 1
+        for record in excess:
+            self.drop(frame)
 
         later = self.pending_frame is not None and self.pending_frame < frame
         if (not self.drop_mode and self.pending and later and free_slots > 0

@@ -9,7 +9,7 @@ import sys
 
 import pytest
 
-from model.reference import (FIFO_RECORDS, MASK32, OUTPUT_STAGE, RX, TX, Record,
+from model.reference import (FIFO_RECORDS, MASK32, OUTPUT_STAGE, RESUME_FREE, RX, TX, Record,
                              Tracer, flit_bytes, run_scenario)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -20,6 +20,7 @@ TAG = 0xA5
 TAG_RULE = {"match": TAG << 8, "mask": 0xFF00}
 TAGGED = {"0": TAG << 8}
 BAD = {"0": TAG << 8 | 0xBAD0000}
+ALL_HIT = {str(s): TAG << 8 for s in range(16)}
 
 
 def run(events, rules=(TAG_RULE,), **options):
@@ -254,17 +255,93 @@ def test_record_fields_are_placed_as_specified():
 # Record merge and trace FIFO
 # ==============================================================================
 
-def test_four_writes_per_frame_then_marker_with_count():
-    all_slots = {str(s): TAG << 8 for s in range(16)}
-    results = run([{"rx_flit": 0, "slots": all_slots}, {"rx_accept": 0}])
-    records = results["records"]
-    assert [r["slot"] for r in records[:12]] == [0, 1, 2, 3, 4, 5, 6, 7, 12, 13, 14, 15]
-    assert records[12]["marker"] and records[12]["dropped"] == 4
+def records_of(results):
+    return [(r["direction"], r["seq"], r["slot"]) if not r.get("marker") else ("marker", r["dropped"])
+            for r in results["records"]]
+
+
+def test_all_hit_flit_is_written_whole_while_the_read_out_pauses():
+    results = run([{"rx_flit": 0, "slots": ALL_HIT}, {"rx_accept": 0}])
+    assert records_of(results) == [(RX, 0, s) for s in range(16)]
     counters = results["counters"]
-    assert counters["REC_WRITTEN"] == 12
-    assert counters["REC_DROPPED"] == 4
-    assert counters["MARKERS"] == 1
+    assert counters["REC_WRITTEN"] == 16
+    assert counters["REC_DROPPED"] == 0
+    assert counters["MARKERS"] == 0
     assert counters["RULE_HITS[0]"] == 16
+
+
+def test_five_hits_in_one_frame_lose_none():
+    rx_slots = {"0": TAG << 8, "1": TAG << 8, "2": TAG << 8}
+    tx_slots = {"1": TAG << 8, "3": TAG << 8}
+    events = [{"rx_flit": 4, "slots": rx_slots}, {"tx_flit": 9, "slots": tx_slots}]
+    results = run(events + [{"rx_accept": 4, "tx_ack": 9}])
+    assert records_of(results) == [(RX, 4, 0), (RX, 4, 1), (RX, 4, 2), (TX, 9, 1), (TX, 9, 3)]
+    assert results["counters"]["REC_DROPPED"] == 0
+
+
+def all_hit_behind_outstanding_tx(outstanding, accept_wait=0):
+    events = flits(TX, range(outstanding), slots={})
+    return events + [{"rx_flit": 0, "slots": ALL_HIT}, {"wait": accept_wait, "rx_accept": 0}]
+
+
+def test_pause_needs_more_than_resume_free_entries_in_both_mirrors():
+    results = run(all_hit_behind_outstanding_tx(16 - RESUME_FREE - 1))
+    assert records_of(results) == [(RX, 0, s) for s in range(16)]
+
+    results = run(all_hit_behind_outstanding_tx(16 - RESUME_FREE))
+    assert records_of(results) == [(RX, 0, s) for s in range(8)] + [
+        (RX, 0, s) for s in range(12, 16)] + [("marker", 4)]
+    assert results["counters"]["REC_DROPPED"] == 4
+
+
+def test_frame_alignment_sets_which_hits_a_full_mirror_drops():
+    results = run(all_hit_behind_outstanding_tx(16 - RESUME_FREE, accept_wait=1))
+    assert records_of(results) == [(RX, 0, s) for s in (0, 1, 2, 3, 8, 9, 10, 11)] + [
+        ("marker", 8)]
+    assert results["counters"]["REC_DROPPED"] == 8
+    assert results["counters"]["RULE_HITS[0]"] == 16
+
+
+def test_capture_during_a_pause_ends_it_at_resume_free():
+    events = flits(TX, range(12), slots={}) + [{"rx_flit": 0, "slots": ALL_HIT}]
+    events += [{"wait": 1, "rx_accept": 0}, {"wait": 3, "tx_flit": 12}]
+    results = run(events)
+    assert records_of(results) == [(RX, 0, s) for s in (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11)] + [
+        ("marker", 4)]
+    assert results["counters"]["TX_OVERFLOWED"] == 0
+
+
+def test_release_during_a_pause_reads_after_it():
+    events = [{"rx_flit": 0, "slots": ALL_HIT}, {"tx_flit": 5, "slots": TAGGED}]
+    events += [{"rx_accept": 0}, {"wait": 4, "tx_ack": 5}]
+    results = run(events)
+    assert records_of(results) == [(RX, 0, s) for s in range(16)] + [(TX, 5, 0)]
+    assert results["counters"]["TX_DELIVERED"] == 1
+
+
+def test_replay_during_a_pause_keeps_the_released_flit():
+    events = [{"rx_flit": 0, "slots": ALL_HIT}, {"rx_accept": 0}]
+    events += flits(RX, [1]) + [{"wait": 4, "rx_replay": 1}]
+    events += flits(RX, [1]) + [{"rx_accept": 1}]
+    results = run(events)
+    assert records_of(results) == [(RX, 0, s) for s in range(16)] + [(RX, 1, 0)]
+    assert results["counters"]["RX_SUPERSEDED"] == 1
+
+
+def test_core_reset_during_a_pause_loses_the_frame():
+    events = [{"rx_flit": 0, "slots": ALL_HIT}, {"rx_accept": 0}, {"wait": 4, "core_reset": True}]
+    results = run(events + flits(RX, [7]) + [{"rx_accept": 7}])
+    assert records_of(results) == [(RX, 7, 0)]
+    assert results["counters"]["REC_WRITTEN"] == 1
+    assert results["counters"]["REC_DROPPED"] == 0
+
+
+def test_apb_reset_during_a_pause_stops_the_slots_read_after_it():
+    events = [{"rx_flit": 0, "slots": ALL_HIT}, {"rx_accept": 0}, {"wait": 4, "apb_reset": True}]
+    results = run(events)
+    assert records_of(results) == [(RX, 0, s) for s in range(12)]
+    assert results["counters"]["RULE_HITS[0]"] == 12
+    assert results["counters"]["REC_DROPPED"] == 0
 
 
 def test_rx_before_tx_within_a_frame():
@@ -298,6 +375,7 @@ def frame_with_hits(tracer, occupied, hits, frame=50):
 
 def test_drop_mode_ends_only_with_32_free_entries():
     tracer = Tracer()
+    tracer.mirrors[TX].used = 16 - RESUME_FREE
     tracer.drop_mode = True
     tracer.pending = 5
     tracer.pending_frame = 1
@@ -315,8 +393,28 @@ def test_drop_mode_ends_only_with_32_free_entries():
     assert tracer.counters["MARKERS"] == 1
 
 
+def test_resume_marker_and_pause_share_a_frame():
+    tracer = Tracer()
+    tracer.drop_mode = True
+    tracer.pending = 5
+    tracer.pending_frame = 1
+
+    frame_with_hits(tracer, occupied=96, hits=6)
+    written = tracer.fifo[96:]
+    assert written[0].marker and written[0].dropped == 5
+    assert [r.seq for r in written[1:]] == [0, 1, 2]
+    assert tracer.pending == 1
+    assert [r.seq for r in tracer.held] == [4, 5]
+
+    tracer.frame_end(51)
+    assert [r.seq for r in tracer.fifo[100:] if not r.marker] == [4, 5]
+    assert tracer.fifo[-1].marker and tracer.fifo[-1].dropped == 1
+    assert tracer.held is None
+
+
 def test_pending_marker_waits_for_a_later_frame_and_a_free_slot():
     tracer = Tracer()
+    tracer.mirrors[RX].used = 16 - RESUME_FREE
     frame_with_hits(tracer, occupied=0, hits=6, frame=10)
     assert tracer.pending == 2 and not any(r.marker for r in tracer.fifo)
 
