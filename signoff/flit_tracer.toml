@@ -106,11 +106,14 @@ from   = ["u_apb_registers.master_match", "u_apb_registers.master_mask", "u_apb_
 to     = ["u_rule_table.rule_match", "u_rule_table.rule_mask", "u_rule_table.rx_enable", "u_rule_table.tx_enable"]
 reason = "master rule copy, held stable during a COMMIT and loaded by the synchronized commit request"
 
+# The read data register samples the snapshots only through its read select,
+# and a read can start only after the SNAPSHOT write that changed them has
+# completed on the synchronized acknowledge, which holds the bus until then
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from   = ["u_counters.event_snapshot", "u_counters.hits_snapshot", "u_counters.status_snapshot"]
 to     = ["u_apb_registers.apb_prdata"]
-reason = "snapshot registers change only inside a SNAPSHOT handshake, and the APB side reads them after the acknowledge has passed its synchronizer"
+reason = "snapshot registers change only inside a SNAPSHOT handshake, and apb_prdata samples them only after the acknowledge has passed its synchronizer"
 
 # ------------------------------------------------------------------------------
 # Structure
