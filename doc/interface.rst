@@ -246,7 +246,7 @@ presented on eight consecutive clk_adp cycles, the first of which starts at a cl
 macros are clocked with each address at the end of its cycle. Even beats therefore come out in cycles
 of phase 0 or 2 and odd beats in cycles of phase 1 or 3, as the gearbox pairs them. DELIVERED counts
 once per flit, and the entry becomes FREE after its last beat has been read. Flits released back to
-back are read without a gap, so the read port keeps up with line rate.
+back are read without a gap, so the read port keeps up with line rate between pauses.
 
 With the read port idle, the first beat's address is presented at clk_h edge e+2 at the latest, where
 e is the clk_h edge that samples the acknowledge or accept at the port. The macros are clocked with it
@@ -265,8 +265,10 @@ is kept. A RELEASED entry can therefore wait in its mirror for many frames. No p
 continues while either mirror has three or fewer free entries (not in use, the CAPTURING entry
 included), so a pause never costs a capture. Capture, release and replays act during a pause exactly
 as without one, and a replay never touches a RELEASED or READING entry (section 3.7). The five-cycle
-limit above applies with no pause in progress. A release during a pause starts its read at the first
-edge that advances, and an entry becomes FREE only at an edge that advances its last read address.
+limit above holds without contention, that is with no pause in progress. A release during a pause
+starts its read at the first clk_h edge that advances, and an entry becomes FREE only at an edge that
+advances its last read address. The delay from a release to its first beat has no fixed bound while
+pauses follow one another.
 
 3.9 Retry controller requirements
 =================================
@@ -479,8 +481,9 @@ TX_MISFRAMED        TX misframing, cases a, b and c of section 3.5
 TX_REPLAYS          TX replay input
 TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry
 REC_WRITTEN         record written into the trace FIFO (markers are not counted)
-REC_DROPPED         hit dropped, in drop mode or from a frame with more than four hits while a mirror
-                    had three or fewer free entries
+REC_DROPPED         hit dropped, in drop mode, as the fourth pick of the write cycle that leaves
+                    drop mode, or from a frame with more than four hits while a mirror had three
+                    or fewer free entries
 MARKERS             marker written into the trace FIFO
 RULE_HITS[r]        slot that hit rule r, whether its record was written or dropped, counted once
                     even when a pause holds it
@@ -567,7 +570,8 @@ More than four hits in one frame            Written four per clk_q cycle in deli
                                             read-out pauses (specification, section 5.2).
 More than four hits, a mirror with three    Four hits written, the rest of the frame dropped and
 or fewer free entries                       counted (specification, section 5.2).
-Release during a pause                      Read starts at the first edge that advances (section 3.8).
+Release during a pause                      Read starts at the first clk_h edge that advances
+                                            (section 3.8).
 Replay, accept or overflow during a pause   Act on the capture side as without a pause. RELEASED
                                             entries wait and are never dropped (section 3.8).
 Hit with 127 FIFO entries occupied          Drop mode (specification, section 5.4). A pause continues,
