@@ -81,7 +81,8 @@
       "+test=apb_reset +seed=8",
       "+test=core_reset +seed=9",
       "+test=div_sync +seed=10",
-      "+test=both_resets +seed=11"
+      "+test=both_resets +seed=11",
+      "+test=pause +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -383,6 +383,14 @@ module flit_tracer_tb;
       return edge_index;
     endfunction
 
+    // Next clk_q edge that is at least a given edge
+    function longint clk_q_edge_from(longint first);
+      longint edge_index = u_sb.cycle() + 1 + longint'((4 - int'(phase)) % 4);
+      while (edge_index < first)
+        edge_index += 4;
+      return edge_index;
+    endfunction
+
     task wait_clk_q(int count);
       repeat (count) @(posedge clk_q);
     endtask
@@ -807,8 +815,9 @@ module flit_tracer_tb;
       u_sb.set_hysteresis_check(1'b0);
       check_counters("burst with trace_tready low");
 
-      // All-hit flits: four records per frame, the rest counted and reported
+      // All-hit flits with the FIFO empty: every hit written while the read-out pauses
       u_sb.start_strict();
+      mark_losses();
       for (int i = 0; i < 3; i++) begin
         send(RX, 16'hFFFF);
         send(TX, 16'h0000);
@@ -829,6 +838,7 @@ module flit_tracer_tb;
       end
       drain();
       set_auto_ack(1'b0);
+      expect_no_loss("burst with all-hit flits");
       check_counters("burst with all-hit flits");
 
       // Every rule on one opcode gives every hit the full vector, in every pick position
@@ -845,6 +855,275 @@ module flit_tracer_tb;
       drain();
       set_auto_ack(1'b0);
       check_counters("burst with every rule on one opcode");
+
+      standard_rules();
+      drain();
+      all_hit_traffic();
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // pause and all_hit
+    // ------------------------------------------------------------------------------
+
+    longint unsigned records_mark;
+    longint unsigned drops_mark;
+    longint unsigned markers_mark;
+
+    function void mark_losses();
+      records_mark = u_sb.records_observed();
+      drops_mark = u_sb.drops_seen();
+      markers_mark = u_sb.markers_observed();
+    endfunction
+
+    function int hit_count(logic [15:0] hits);
+      return $countones(hits);
+    endfunction
+
+    // Every hit since the mark was recorded and the strict check saw each frame
+    task expect_no_loss(string what);
+      string reason;
+      if (u_sb.drops_seen() != drops_mark || u_sb.markers_observed() != markers_mark)
+        bench_fail($sformatf("%s: %0d hits dropped and %0d markers with the FIFO never full", what,
+                             u_sb.drops_seen() - drops_mark, u_sb.markers_observed() - markers_mark));
+      if (!u_sb.strict_held(reason))
+        bench_fail($sformatf("%s: the strict order check could not follow the run (%s)", what, reason));
+    endtask
+
+    task expect_records(string what, int expected);
+      longint unsigned records = u_sb.records_observed() - records_mark;
+      if (records != longint'(expected))
+        bench_fail($sformatf("%s: %0d records, expected %0d", what, records, expected));
+      expect_no_loss(what);
+    endtask
+
+    function logic [7:0] send_held(int dir, logic [15:0] hits);
+      logic [7:0] seq = next_seq[dir];
+      send(dir, hits);
+      return seq;
+    endfunction
+
+    task test_pause();
+      logic [7:0] rx_seq;
+      logic [7:0] tx_seq;
+      logic [7:0] last_seq;
+      longint sample_edge;
+      logic [15:0] tx_patterns [4] = '{16'hFFFF, 16'h0F0F, 16'h1111, 16'h0000};
+
+      power_up(0);
+      standard_rules();
+      drain();
+
+      // One all-hit RX flit, TX idle and the FIFO empty, released at a clk_q edge and
+      // at the pick edge between two
+      for (int alignment = 0; alignment < 2; alignment++) begin
+        u_sb.start_strict();
+        mark_losses();
+        rx_seq = send_held(RX, 16'hFFFF);
+        wait_drivers();
+        retry_at(PORT_RX_ACCEPT, rx_seq, clk_q_edge_from(u_sb.cycle() + 4) + 2 * alignment);
+        drain();
+        expect_records($sformatf("all-hit RX flit, alignment %0d", alignment), 16);
+      end
+
+      // Five hits in one frame: three RX and two TX released together, and five in one
+      // RX flit that the frame grid may split
+      for (int alignment = 0; alignment < 4; alignment++) begin
+        u_sb.start_strict();
+        mark_losses();
+        rx_seq = send_held(RX, alignment < 2 ? 16'h0007 : 16'h001F);
+        tx_seq = send_held(TX, alignment < 2 ? 16'h0003 : 16'h0000);
+        wait_drivers();
+        sample_edge = clk_q_edge_from(u_sb.cycle() + 4) + 2 * (alignment % 2);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge);
+        join
+        drain();
+        expect_records($sformatf("five hits in one frame, case %0d", alignment), 5);
+      end
+
+      // Free entries at the threshold: twelve TX flits waiting still allow a pause,
+      // thirteen do not, and the hits beyond four in each frame are dropped
+      for (int waiting = 12; waiting <= 13; waiting++) begin
+        for (int alignment = 0; alignment < 2; alignment++) begin
+          u_sb.start_strict();
+          mark_losses();
+          for (int i = 0; i < waiting; i++)
+            last_seq = send_held(TX, 16'h0000);
+          rx_seq = send_held(RX, 16'hFFFF);
+          wait_drivers();
+          retry_at(PORT_RX_ACCEPT, rx_seq, clk_q_edge_from(u_sb.cycle() + 4) + 2 * alignment);
+          settle();
+          cycles(40);
+          retry_at(PORT_TX_ACK, last_seq, clk_h_edge_from(u_sb.cycle() + 4));
+          drain();
+          if (waiting == 12) begin
+            expect_records("all-hit flit with four free TX entries", 16);
+          end else begin
+            string reason;
+            if (u_sb.drops_seen() == drops_mark || u_sb.markers_observed() != markers_mark + 1)
+              bench_fail($sformatf("all-hit flit with three free TX entries: %0d drops and %0d markers, expected drops and one marker",
+                                   u_sb.drops_seen() - drops_mark, u_sb.markers_observed() - markers_mark));
+            if (!u_sb.strict_held(reason))
+              bench_fail($sformatf("all-hit flit with three free TX entries: %s", reason));
+          end
+        end
+      end
+      check_counters("pause at the free-entry threshold");
+
+      // A capture during the pauses that leaves three free TX entries ends them at the
+      // next decision edge. Near that edge the bench cannot tell which decision sees it,
+      // so only the windows that the strict check follows are counted.
+      begin
+        int followed = 0;
+        for (int offset = 0; offset < 12; offset++) begin
+          logic [2047:0] flit;
+          string reason;
+          u_sb.start_strict();
+          mark_losses();
+          for (int i = 0; i < 12; i++)
+            last_seq = send_held(TX, 16'h0000);
+          rx_seq = send_held(RX, 16'hFFFF);
+          wait_drivers();
+          flit = make_flit(TX, next_seq[TX], 16'h0000);
+          last_seq = next_seq[TX];
+          next_seq[TX]++;
+          sample_edge = clk_q_edge_from(u_sb.cycle() + 16);
+          fork
+            retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+            flit_at(TX, flit, 7, sample_edge + 4 + 2 * offset);
+          join
+          settle();
+          cycles(40);
+          retry_at(PORT_TX_ACK, last_seq, clk_h_edge_from(u_sb.cycle() + 4));
+          drain();
+          if (u_sb.strict_held(reason))
+            followed++;
+        end
+        if (followed < 6)
+          bench_fail($sformatf("capture during a pause: the strict check followed only %0d of 12 windows", followed));
+        check_counters("capture during a pause");
+      end
+
+      // Pauses of an all-hit RX flit while TX reads at every beat position, before it
+      // and after it, and with an RX flit read back to back behind it
+      for (int offset = -4; offset < 12; offset++) begin
+        logic [15:0] tx_hits = tx_patterns[(offset + 4) % 4];
+        int expected;
+        u_sb.start_strict();
+        mark_losses();
+        rx_seq = send_held(RX, 16'hFFFF);
+        if (offset % 2 != 0)
+          rx_seq = send_held(RX, 16'h8001);
+        tx_seq = send_held(TX, tx_hits);
+        wait_drivers();
+        expected = 16 + (offset % 2 != 0 ? 2 : 0) + hit_count(tx_hits);
+        sample_edge = clk_q_edge_from(u_sb.cycle() + 24) + ((offset & 8) ? 2 : 0);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge + 2 * (offset % 8) - 4);
+        join
+        drain();
+        expect_records($sformatf("TX released %0d clk_h edges after the RX all-hit flit", offset), expected);
+      end
+      check_counters("pause at each beat position");
+
+      // An accept and a TX acknowledge while both directions pause, then a replay that
+      // drops only the flit still waiting for its accept
+      for (int delay = 0; delay < 6; delay++) begin
+        logic [7:0] waiting_seq;
+        u_sb.start_strict();
+        mark_losses();
+        rx_seq = send_held(RX, 16'hFFFF);
+        tx_seq = send_held(TX, 16'hFFFF);
+        waiting_seq = send_held(RX, 16'h0101);
+        last_seq = send_held(TX, 16'h0110);
+        wait_drivers();
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge);
+        join
+        fork
+          retry_at(PORT_RX_ACCEPT, waiting_seq, sample_edge + 10 + 4 * delay);
+          retry_at(PORT_TX_ACK, last_seq, sample_edge + 12 + 2 * delay);
+        join
+        drain();
+        expect_records($sformatf("accept and acknowledge during a pause, delay %0d", delay), 36);
+      end
+
+      for (int delay = 0; delay < 4; delay++) begin
+        logic [7:0] waiting_seq;
+        mark_losses();
+        rx_seq = send_held(RX, 16'hFFFF);
+        waiting_seq = send_held(RX, 16'h0001);
+        wait_drivers();
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+        retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+        retry_at(PORT_RX_REPLAY, waiting_seq, sample_edge + 8 + 4 * delay);
+        cycles(10);
+        resend_rx(waiting_seq, 16'h0001);
+        cycles(8);
+        retry_at(PORT_RX_ACCEPT, waiting_seq, clk_h_edge_from(u_sb.cycle() + 4));
+        drain();
+        expect_records($sformatf("replay during a pause, delay %0d", delay), 17);
+      end
+      check_counters("accept, acknowledge and replay during a pause");
+
+      // rst_adp_n alone and presetn alone while a run of all-hit flits pauses
+      for (int episode = 0; episode < 4; episode++) begin
+        for (int i = 0; i < 6; i++) begin
+          rx_seq = send_held(RX, 16'hFFFF);
+          tx_seq = send_held(TX, 16'hFFFF);
+        end
+        wait_drivers();
+        sample_edge = clk_h_edge_from(u_sb.cycle() + 4);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge);
+        join
+        cycles(30 + random_range(60));
+        if (episode % 2 == 0) begin
+          core_reset_pulse(16 + random_range(4));
+          flush_traffic();
+          release_core(0);
+        end else begin
+          presetn_pulse();
+        end
+        drain();
+        check_counters($sformatf("%s during a pause", episode % 2 == 0 ? "rst_adp_n" : "presetn"));
+        if (episode % 2 != 0) begin
+          standard_rules();
+          drain();
+        end
+        short_traffic(12);
+        check_counters($sformatf("traffic after %s during a pause", episode % 2 == 0 ? "rst_adp_n" : "presetn"));
+      end
+    endtask
+
+    // Both directions at line rate with every slot hitting: the FIFO fills and drops,
+    // and no capture is lost to a pause
+    task all_hit_traffic();
+      mark_losses();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 120; i++) begin
+        send(RX, 16'hFFFF);
+        send(TX, 16'hFFFF);
+      end
+      drain();
+      set_auto_ack(1'b0);
+      if (u_sb.expected_counter(RX_OVERFLOWED) != 0 || u_sb.expected_counter(TX_OVERFLOWED) != 0)
+        bench_fail("all-hit traffic: the bench expects a mirror overflow");
+      if (u_sb.drops_seen() == drops_mark || u_sb.markers_observed() == markers_mark)
+        bench_fail("all-hit traffic: the FIFO never dropped");
+      check_counters("all-hit traffic on both directions");
+    endtask
+
+    task test_all_hit();
+      power_up(0);
+      standard_rules();
+      drain();
+      all_hit_traffic();
     endtask
 
     // ------------------------------------------------------------------------------
@@ -1977,6 +2256,8 @@ module flit_tracer_tb;
     case (test_name)
       "workload":     runner.test_workload();
       "burst":        runner.test_burst();
+      "pause":        runner.test_pause();
+      "all_hit":      runner.test_all_hit();
       "rx_replay":    runner.test_rx_replay();
       "tx_replay":    runner.test_tx_replay();
       "overflow":     runner.test_overflow();

@@ -49,6 +49,10 @@ module trace_scoreboard (
   // interface bounds only the read start, so this margin is the bench's own.
   localparam longint JUDGE_WINDOW = 256;
 
+  localparam int RESUME_FREE     = 3;
+  localparam int BASE_CANDIDATES = 8;
+  localparam int CANDIDATES      = 32;
+
   // ------------------------------------------------------------------------------
   // Types
   // ------------------------------------------------------------------------------
@@ -73,6 +77,12 @@ module trace_scoreboard (
     int     id;
     int     slot;
   } candidate_item_t;
+
+  typedef struct {
+    int          id;
+    logic [15:0] pending;
+    longint      ready;
+  } candidate_release_t;
 
   typedef struct {
     bit     marker;
@@ -185,17 +195,38 @@ module trace_scoreboard (
   logic [255:0] trace_waiting_data;
   bit           trace_checked;
 
-  // Strict frame candidates: read delay 2 or 4 cycles, frame offset 0 or 2 cycles
+  // Read-out pause allowance of the loose model, in clk_adp cycles
+  longint      pause_slack;
+  longint      pause_quiet;
+  longint      read_start_plain [2];
+  longint      entry_free_plain [2][16];
+  int          outstanding_history [2][8];
+  longint unsigned total_drops;
+  longint unsigned total_markers;
+
+  // Strict frame candidates: read delay 2 or 4 cycles, frame offset 0 or 2 cycles, and
+  // the decision edge of a frame 7 or 11 cycles after its first read at the earliest. A
+  // candidate that cannot tell the free entries at a decision edge forks into both outcomes.
   bit                  strict_enable;
-  bit                  candidate_alive [4];
-  string               candidate_reason [4];
-  candidate_item_t     candidate_items [4][$];
-  candidate_output_t   candidate_out [4][$];
-  longint              candidate_frame [4];
-  longint              candidate_pending [4];
-  bit                  marker_offset_known [4];
-  longint              marker_offset [4];
-  longint              read_start_candidate [2][2];
+  longint              candidate_delay [CANDIDATES];
+  longint              candidate_shift [CANDIDATES];
+  longint              candidate_lag [CANDIDATES];
+  bit                  strict_lost;
+  string               strict_lost_reason;
+  bit                  candidate_alive [CANDIDATES];
+  string               candidate_reason [CANDIDATES];
+  candidate_item_t     candidate_items [CANDIDATES][$];
+  candidate_output_t   candidate_out [CANDIDATES][$];
+  longint              candidate_frame [CANDIDATES];
+  longint              candidate_pending [CANDIDATES];
+  bit                  marker_offset_known [CANDIDATES];
+  longint              marker_offset [CANDIDATES];
+  candidate_release_t  candidate_queue [CANDIDATES][2][$];
+  longint              candidate_reads [CANDIDATES][2][$];
+  longint              candidate_last_start [CANDIDATES][2];
+  longint              candidate_time [CANDIDATES];
+  int                  candidate_hold [CANDIDATES];
+  longint              decision_residue;
 
   // ------------------------------------------------------------------------------
   // Set-up
@@ -234,13 +265,21 @@ module trace_scoreboard (
     fall_event_cycle = 0;
     transfers = 0;
     clk_q_cycles = 0;
+    records_out = 0;
+    strict_lost = 1'b0;
+    strict_lost_reason = "";
+    decision_residue = 0;
+    total_drops = 0;
+    total_markers = 0;
     for (int i = 0; i < 4; i++) begin
       rx_in_history[i] = '0;
       tx_in_history[i] = '0;
       retry_valid[i] = 1'b0;
       retry_seq[i] = '0;
-      candidate_alive[i] = 1'b0;
-      marker_offset_known[i] = 1'b0;
+    end
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_alive[c] = 1'b0;
+      marker_offset_known[c] = 1'b0;
     end
     zero = new();
     versions.push_back(zero);
@@ -273,9 +312,12 @@ module trace_scoreboard (
       capture_marked[d] = 1'b0;
       read_start_early[d] = -100;
       read_start_late[d] = -100;
-      read_start_candidate[d][0] = -100;
-      read_start_candidate[d][1] = -100;
+      read_start_plain[d] = -100;
+      for (int k = 0; k < 8; k++)
+        outstanding_history[d][k] = 0;
     end
+    pause_slack = 0;
+    pause_quiet = -1;
     for (int i = 0; i < COUNTER_COUNT; i++)
       counter[i] = 0;
     for (int r = 0; r < MAX_RULES; r++)
@@ -375,6 +417,24 @@ module trace_scoreboard (
 
   function automatic longint unsigned clk_q_count();
     return clk_q_cycles;
+  endfunction
+
+  function automatic longint unsigned drops_seen();
+    return total_drops;
+  endfunction
+
+  function automatic longint unsigned markers_observed();
+    return total_markers;
+  endfunction
+
+  function automatic longint unsigned records_observed();
+    return records_out;
+  endfunction
+
+  // The strict check stays on through a window unless the mirrors sit at the pause threshold
+  function automatic bit strict_held(output string reason);
+    reason = strict_lost_reason;
+    return strict_enable && !strict_lost;
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -544,6 +604,13 @@ module trace_scoreboard (
     end
     if (now < entry_free_early[dir][e])
       return 0;
+
+    // A pause must never cost a capture, so an entry that would be free without
+    // one is taken as free. A lost capture then shows in OVERFLOWED.
+    if (now >= entry_free_plain[dir][e]) begin
+      entry_state[dir][e] = ENTRY_FREE;
+      return 1;
+    end
     return 2;
   endfunction
 
@@ -639,13 +706,23 @@ module trace_scoreboard (
   function automatic void release_entry(int dir, int e, longint sample_edge);
     flit_t flit;
     int version;
-    longint early = (sample_edge + 2 > read_start_early[dir] + 8) ? sample_edge + 2 : read_start_early[dir] + 8;
-    longint late  = (sample_edge + 4 > read_start_late[dir] + 8)  ? sample_edge + 4 : read_start_late[dir] + 8;
+    longint early;
+    longint late;
+    longint plain;
+
+    if (now > pause_quiet)
+      pause_slack = 0;
+    early = (sample_edge + 2 > read_start_early[dir] + 8) ? sample_edge + 2 : read_start_early[dir] + 8;
+    late  = (sample_edge + 4 + pause_slack > read_start_late[dir] + 8) ? sample_edge + 4 + pause_slack
+                                                                         : read_start_late[dir] + 8;
+    plain = (sample_edge + 4 > read_start_plain[dir] + 8) ? sample_edge + 4 : read_start_plain[dir] + 8;
     read_start_early[dir] = early;
     read_start_late[dir] = late;
+    read_start_plain[dir] = plain;
     entry_state[dir][e] = ENTRY_RELEASED;
     entry_free_early[dir][e] = early + 6;
     entry_free_late[dir][e] = late + 10;
+    entry_free_plain[dir][e] = plain + 10;
     counter[dir == RX ? RX_DELIVERED : TX_DELIVERED]++;
 
     version = version_at(sample_edge);
@@ -665,9 +742,48 @@ module trace_scoreboard (
       if (flit.lazy || slot_hits(flit.id, dir, s, version) != '0)
         flit.pending[s] = 1'b1;
     expected[dir].push_back(flit);
+    widen_for_pauses(dir, e, hit_slots(flit.id, dir, version));
     retire_flits(dir);
     if (strict_enable)
-      add_candidate_items(flit, sample_edge);
+      candidate_release(flit, sample_edge);
+  endfunction
+
+  // Slots that hit under any rule version from the given one on
+  function automatic logic [15:0] hit_slots(int id, int dir, int version);
+    logic [15:0] slots = '0;
+    for (int v = version; v < versions.size(); v++)
+      for (int s = 0; s < 16; s++)
+        if (slot_hits(id, dir, s, v) != '0)
+          slots[s] = 1'b1;
+    return slots;
+  endfunction
+
+  // A frame of N > 4 hits holds the read-out for 4 * (ceil(N/4) - 1) cycles, at most
+  // four cycles for each hit beyond the first in a quarter. Every read that may still
+  // be waiting is allowed that much later.
+  function automatic void widen_for_pauses(int dir, int e, logic [15:0] pending);
+    longint extra = 0;
+    for (int q = 0; q < 4; q++) begin
+      int count = $countones(pending[4 * q +: 4]);
+      if (count > 1)
+        extra += 4 * (count - 1);
+    end
+    if (extra == 0) begin
+      if (pause_slack != 0 && entry_free_late[dir][e] + 32 > pause_quiet)
+        pause_quiet = entry_free_late[dir][e] + 32;
+      return;
+    end
+    pause_slack += extra;
+    for (int d = 0; d < 2; d++) begin
+      read_start_late[d] += extra;
+      for (int k = 0; k < 16; k++)
+        if (entry_state[d][k] == ENTRY_RELEASED)
+          entry_free_late[d][k] += extra;
+      foreach (expected[d][i])
+        expected[d][i].start_late += extra;
+    end
+    if (entry_free_late[dir][e] + 32 > pause_quiet)
+      pause_quiet = entry_free_late[dir][e] + 32;
   endfunction
 
   // OUTSTANDING entries behind the write pointer, oldest first
@@ -772,54 +888,254 @@ module trace_scoreboard (
 
   function automatic void start_strict();
     strict_enable = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      candidate_alive[c] = 1'b1;
+    strict_lost = 1'b0;
+    strict_lost_reason = "";
+    decision_residue = (now + 2 - longint'(phase) + 400) % 4;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_alive[c] = (c < BASE_CANDIDATES);
       candidate_reason[c] = "";
+      candidate_delay[c] = (c & 1) ? 4 : 2;
+      candidate_shift[c] = (c & 2) ? 2 : 0;
+      candidate_lag[c] = (c & 4) ? 11 : 7;
+      if (c >= BASE_CANDIDATES)
+        marker_offset_known[c] = 1'b0;
       candidate_items[c].delete();
       candidate_out[c].delete();
       candidate_pending[c] = 0;
+      candidate_time[c] = now;
+      candidate_hold[c] = 0;
       candidate_frame[c] = candidate_frame_of(c, now + 2);
-    end
-    for (int d = 0; d < 2; d++) begin
-      read_start_candidate[d][0] = read_start_early[d];
-      read_start_candidate[d][1] = read_start_late[d];
+      while (decision_edge(c, candidate_frame[c]) <= now)
+        candidate_frame[c]++;
+      for (int d = 0; d < 2; d++) begin
+        candidate_queue[c][d].delete();
+        candidate_reads[c][d].delete();
+        candidate_last_start[c][d] = now - 100;
+      end
     end
   endfunction
 
   function automatic void stop_strict();
     strict_enable = 1'b0;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
       candidate_items[c].delete();
       candidate_out[c].delete();
+      for (int d = 0; d < 2; d++) begin
+        candidate_queue[c][d].delete();
+        candidate_reads[c][d].delete();
+      end
     end
   endfunction
 
-  function automatic longint candidate_frame_of(int c, longint read_time);
-    longint offset = (c & 2) ? 2 : 0;
-    return (read_time - release_edge + offset + 400) / 4 - 100;
+  function automatic void lose_strict(string reason);
+    if (!strict_enable)
+      return;
+    strict_lost = 1'b1;
+    strict_lost_reason = reason;
+    $display("note: strict order check stops in cycle %0d: %s", now, reason);
+    stop_strict();
   endfunction
 
-  function automatic void add_candidate_items(flit_t flit, longint sample_edge);
-    for (int delay_index = 0; delay_index < 2; delay_index++) begin
-      longint delay = delay_index ? 4 : 2;
-      longint start = (sample_edge + delay > read_start_candidate[flit.dir][delay_index] + 8) ?
-                      sample_edge + delay : read_start_candidate[flit.dir][delay_index] + 8;
-      read_start_candidate[flit.dir][delay_index] = start;
-      for (int c = 0; c < 4; c++) begin
-        if ((c & 1) != delay_index)
-          continue;
-        for (int s = 0; s < 16; s++) begin
-          candidate_item_t item;
-          longint read_time = start + 2 * (s / 4);
-          if (!flit.pending[s])
-            continue;
-          item.frame = candidate_frame_of(c, read_time);
-          item.key = (longint'(flit.dir) << 40) | (read_time << 2) | longint'(s % 4);
-          item.id = flit.id;
-          item.slot = s;
-          candidate_items[c].push_back(item);
+  function automatic longint candidate_offset(int c);
+    return candidate_shift[c];
+  endfunction
+
+  function automatic longint candidate_frame_of(int c, longint read_time);
+    return (read_time - release_edge + candidate_offset(c) + 400) / 4 - 100;
+  endfunction
+
+  // Candidate times count only the edges at which the read pipeline advances. A hold
+  // is four edges, so they keep the phase of the clk_adp edges.
+  function automatic longint decision_edge(int c, longint frame);
+    longint first_read = release_edge + 4 * frame - candidate_offset(c);
+    longint earliest = first_read + candidate_lag[c];
+    return earliest + (decision_residue - earliest % 4 + 8) % 4;
+  endfunction
+
+  function automatic void candidate_release(flit_t flit, longint sample_edge);
+    candidate_release_t entry;
+    entry.id = flit.id;
+    entry.pending = flit.pending;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      entry.ready = sample_edge + candidate_delay[c];
+      candidate_queue[c][flit.dir].push_back(entry);
+    end
+  endfunction
+
+  function automatic int frame_untaken(int c);
+    int count = 0;
+    foreach (candidate_items[c][i])
+      if (candidate_items[c][i].frame == candidate_frame[c])
+        count++;
+    return count;
+  endfunction
+
+  // Free entries of a mirror as the candidate sees them: 1 more than RESUME_FREE in
+  // every reading, 0 at most RESUME_FREE in every reading, -1 undecided. The bench sees
+  // a capture end a few cycles away from the entry table, so the last eight cycles count.
+  function automatic int mirror_room(int c, int dir);
+    int outstanding_low = 16;
+    int outstanding_high = 0;
+    int unread_low = candidate_queue[c][dir].size();
+    int unread_high = candidate_queue[c][dir].size();
+    for (int k = 0; k < 8; k++) begin
+      if (outstanding_history[dir][k] < outstanding_low)
+        outstanding_low = outstanding_history[dir][k];
+      if (outstanding_history[dir][k] > outstanding_high)
+        outstanding_high = outstanding_history[dir][k];
+    end
+    if (capture_mode[dir] == MODE_CAPTURE && beat_count[dir] >= 5)
+      outstanding_high++;
+    foreach (candidate_reads[c][dir][i]) begin
+      if (candidate_time[c] < candidate_reads[c][dir][i] + 7)
+        unread_low++;
+      if (candidate_time[c] < candidate_reads[c][dir][i] + 10)
+        unread_high++;
+    end
+    if (16 - outstanding_high - unread_high > RESUME_FREE)
+      return 1;
+    if (16 - outstanding_low - unread_low <= RESUME_FREE)
+      return 0;
+    return -1;
+  endfunction
+
+  // Takes up to four untaken hits of the frame in delivered order. The last pick of a
+  // frame drops what it leaves, and a pick with a free write slot carries a pending marker.
+  function automatic void candidate_pick(int c, longint pick_edge, bit last);
+    candidate_item_t frame_items [$];
+    longint frame = (pick_edge - release_edge + 400) / 4 - 100;
+    int written = 0;
+    for (int i = candidate_items[c].size() - 1; i >= 0; i--)
+      if (candidate_items[c][i].frame == candidate_frame[c]) begin
+        frame_items.push_back(candidate_items[c][i]);
+        candidate_items[c].delete(i);
+      end
+    frame_items.sort(item) with (item.key);
+    foreach (frame_items[i]) begin
+      candidate_output_t out;
+      if (written < 4) begin
+        out.marker = 1'b0;
+        out.id = frame_items[i].id;
+        out.slot = frame_items[i].slot;
+        out.count = 0;
+        out.frame = frame;
+        out.write_slot = written;
+        candidate_out[c].push_back(out);
+        written++;
+      end else if (last) begin
+        candidate_pending[c]++;
+      end else begin
+        candidate_items[c].push_back(frame_items[i]);
+      end
+    end
+    if (written < 4 && candidate_pending[c] != 0) begin
+      candidate_output_t out;
+      out.marker = 1'b1;
+      out.id = -1;
+      out.slot = -1;
+      out.count = candidate_pending[c];
+      out.frame = frame;
+      out.write_slot = written;
+      candidate_out[c].push_back(out);
+      candidate_pending[c] = 0;
+    end
+  endfunction
+
+  function automatic void candidate_start_read(int c, int dir);
+    candidate_release_t entry = candidate_queue[c][dir].pop_front();
+    longint start = candidate_time[c];
+    candidate_reads[c][dir].push_back(start);
+    candidate_last_start[c][dir] = start;
+    for (int s = 0; s < 16; s++) begin
+      candidate_item_t item;
+      longint read_time = start + 2 * (s / 4);
+      if (!entry.pending[s])
+        continue;
+      item.frame = candidate_frame_of(c, read_time);
+      item.key = (longint'(dir) << 40) | (read_time << 2) | longint'(s % 4);
+      item.id = entry.id;
+      item.slot = s;
+      candidate_items[c].push_back(item);
+    end
+  endfunction
+
+  function automatic int candidate_fork(int c);
+    for (int f = 0; f < CANDIDATES; f++) begin
+      if (candidate_alive[f])
+        continue;
+      candidate_alive[f] = 1'b1;
+      candidate_reason[f] = "";
+      candidate_delay[f] = candidate_delay[c];
+      candidate_shift[f] = candidate_shift[c];
+      candidate_lag[f] = candidate_lag[c];
+      candidate_items[f] = candidate_items[c];
+      candidate_out[f] = candidate_out[c];
+      candidate_frame[f] = candidate_frame[c];
+      candidate_pending[f] = candidate_pending[c];
+      marker_offset_known[f] = marker_offset_known[c];
+      marker_offset[f] = marker_offset[c];
+      candidate_time[f] = candidate_time[c];
+      candidate_hold[f] = candidate_hold[c];
+      for (int d = 0; d < 2; d++) begin
+        candidate_queue[f][d] = candidate_queue[c][d];
+        candidate_reads[f][d] = candidate_reads[c][d];
+        candidate_last_start[f][d] = candidate_last_start[c][d];
+      end
+      return f;
+    end
+    return -1;
+  endfunction
+
+  // One clk_adp edge of a candidate. At the decision edge of a frame with more than four
+  // untaken hits the pipeline holds for four edges if both mirrors have room, and the
+  // pick edge after it takes four. Otherwise the pick edge takes four and drops the rest.
+  // room is 1 or 0 for a fork that takes that outcome, -1 to judge it here.
+  function automatic void candidate_step(int c, int room = -1);
+    longint next;
+    longint decision;
+    if (!candidate_alive[c])
+      return;
+    if (candidate_hold[c] > 0) begin
+      candidate_hold[c]--;
+      return;
+    end
+    next = candidate_time[c] + 1;
+    decision = decision_edge(c, candidate_frame[c]);
+    if (next == decision && frame_untaken(c) > 4) begin
+      if (room < 0) begin
+        int room_rx = mirror_room(c, RX);
+        int room_tx = mirror_room(c, TX);
+        if (room_rx == 0 || room_tx == 0) begin
+          room = 0;
+        end else if (room_rx == 1 && room_tx == 1) begin
+          room = 1;
+        end else begin
+          int f = candidate_fork(c);
+          if (f < 0) begin
+            lose_strict($sformatf("more than %0d frame alignments are open", CANDIDATES));
+            return;
+          end
+          candidate_step(f, 0);
+          room = 1;
         end
       end
+      if (room == 1) begin
+        candidate_pick(c, now + 1, 1'b0);
+        candidate_hold[c] = 3;
+        return;
+      end
+    end
+    candidate_time[c] = next;
+    if (next == decision + 1) begin
+      candidate_pick(c, now, 1'b1);
+      candidate_frame[c]++;
+    end
+    for (int d = 0; d < 2; d++) begin
+      while (candidate_reads[c][d].size() != 0 && candidate_reads[c][d][0] + 12 < next)
+        void'(candidate_reads[c][d].pop_front());
+      if (candidate_queue[c][d].size() != 0 && (next - decision_residue) % 2 == 1 &&
+          now >= candidate_queue[c][d][0].ready && next >= candidate_last_start[c][d] + 8)
+        candidate_start_read(c, d);
     end
   endfunction
 
@@ -828,68 +1144,21 @@ module trace_scoreboard (
       return;
     candidate_alive[c] = 1'b0;
     candidate_reason[c] = reason;
-    for (int other = 0; other < 4; other++)
+    for (int other = 0; other < CANDIDATES; other++)
       if (candidate_alive[other])
         return;
     bench_fail($sformatf("record order or frame drops match no frame alignment in cycle %0d: %s", now, reason));
-  endfunction
-
-  // Frames whose read cycles all lie before now+3 can receive no further slot
-  function automatic void candidate_finalize(int c);
-    longint offset = (c & 2) ? 2 : 0;
-    forever begin
-      candidate_item_t frame_items [$];
-      longint frame_end = release_edge + 4 * (candidate_frame[c] + 1) - offset;
-      int written;
-      if (frame_end > now + 2)
-        break;
-      for (int i = candidate_items[c].size() - 1; i >= 0; i--)
-        if (candidate_items[c][i].frame == candidate_frame[c]) begin
-          frame_items.push_back(candidate_items[c][i]);
-          candidate_items[c].delete(i);
-        end
-      frame_items.sort(item) with (item.key);
-      written = 0;
-      foreach (frame_items[i]) begin
-        candidate_output_t out;
-        if (written < 4) begin
-          out.marker = 1'b0;
-          out.id = frame_items[i].id;
-          out.slot = frame_items[i].slot;
-          out.count = 0;
-          out.frame = candidate_frame[c];
-          out.write_slot = written;
-          candidate_out[c].push_back(out);
-          written++;
-        end else begin
-          candidate_pending[c]++;
-        end
-      end
-      if (frame_items.size() < 4 && candidate_pending[c] != 0) begin
-        candidate_output_t out;
-        out.marker = 1'b1;
-        out.id = -1;
-        out.slot = -1;
-        out.count = candidate_pending[c];
-        out.frame = candidate_frame[c];
-        out.write_slot = frame_items.size();
-        candidate_out[c].push_back(out);
-        candidate_pending[c] = 0;
-      end
-      candidate_frame[c]++;
-    end
   endfunction
 
   // A marker's timestamp is its write edge, so with the frame's four write slots on
   // consecutive clk_adp edges it lies a fixed distance from 4 * frame + slot. The
   // distance is the pipeline's, so it holds for every strict window of a run.
   function automatic void candidate_observe(bit marker, int id, int slot, longint count, longint stamp);
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
       candidate_output_t head;
       longint offset;
       if (!candidate_alive[c])
         continue;
-      candidate_finalize(c);
       if (candidate_out[c].size() == 0) begin
         candidate_kill(c, $sformatf("alignment %0d expects nothing yet, the port gives %s", c,
                                     marker ? "a marker" : "a record"));
@@ -922,13 +1191,12 @@ module trace_scoreboard (
   endfunction
 
   function automatic void candidate_drain_check();
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < CANDIDATES; c++) begin
       if (!candidate_alive[c])
         continue;
-      candidate_finalize(c);
-      if (candidate_out[c].size() != 0 || candidate_pending[c] != 0)
-        candidate_kill(c, $sformatf("alignment %0d expects %0d more outputs and %0d unmarked drops after draining",
-                                    c, candidate_out[c].size(), candidate_pending[c]));
+      if (candidate_out[c].size() != 0 || candidate_pending[c] != 0 || candidate_items[c].size() != 0)
+        candidate_kill(c, $sformatf("alignment %0d expects %0d more outputs, %0d hits not yet picked and %0d unmarked drops after draining",
+                                    c, candidate_out[c].size(), candidate_items[c].size(), candidate_pending[c]));
     end
   endfunction
 
@@ -974,6 +1242,7 @@ module trace_scoreboard (
     interval.lower = last_record_marker[dir];
     interval.upper = upper_marker;
     drop_intervals.push_back(interval);
+    total_drops++;
     if (running)
       counter[REC_DROPPED]++;
   endfunction
@@ -1103,6 +1372,7 @@ module trace_scoreboard (
     last_marker_time = stamp;
     marker_count.push_back(count);
     markers_seen++;
+    total_markers++;
     if (running)
       counter[MARKERS]++;
     if (strict_enable)
@@ -1270,6 +1540,23 @@ module trace_scoreboard (
       capture_beat(RX, rx_output[263:256], rx_output[255:0]);
       if (history_cycles >= 3)
         capture_beat(TX, tx_out_previous[263:256], tx_out_previous[255:0]);
+    end
+
+    // In-use history for the candidates' pause decision
+    for (int d = 0; d < 2; d++) begin
+      int outstanding = 0;
+      for (int e = 0; e < 16; e++)
+        if (entry_state[d][e] == ENTRY_OUTSTANDING)
+          outstanding++;
+      outstanding_history[d][now % 8] = outstanding;
+    end
+    if (strict_enable && running) begin
+      bit stepping [CANDIDATES];
+      for (int c = 0; c < CANDIDATES; c++)
+        stepping[c] = candidate_alive[c];
+      for (int c = 0; c < CANDIDATES; c++)
+        if (stepping[c])
+          candidate_step(c);
     end
 
     // Retry inputs for the next clk_h edge
