@@ -55,8 +55,11 @@ early: $(BUILD)/layout/2_gplace.def
 check-floorplan: $(BUILD)/layout/2_gplace.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
 
 ci:
