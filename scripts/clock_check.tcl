@@ -222,7 +222,7 @@ if {$mode eq "func"} {
     lassign [lindex $sorted 0] early_pin early
     lassign [lindex $sorted end] late_pin late
     figure "skew $domain" [expr {$late - $early}] $skew_limit "$early_pin .. $late_pin"
-    if {$corner eq "slow" && [dict exists $insertion_limit $domain]} {
+    if {[dict exists $insertion_limit $domain]} {
       figure "insertion $domain" $late [dict get $insertion_limit $domain] $late_pin
     }
   }

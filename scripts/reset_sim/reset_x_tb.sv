@@ -70,8 +70,18 @@ module reset_x_tb;
   bit checking = 1'b0;
   int unknown  = 0;
 
+  // Once the chains are stitched, scan_out shows the last flop of its chain,
+  // which may hold data that no reset clears, so it is checked only before
+  logic [7:0] scan_out_checked;
+
+`ifdef RESET_STITCHED_CHAINS
+  assign scan_out_checked = '0;
+`else
+  assign scan_out_checked = scan_out;
+`endif
+
   task automatic check_controls(string clock);
-    if ($isunknown({rx_out_ctrl, tx_out_ctrl, trace_tvalid, trace_tlast, apb_pready, apb_pslverr, scan_out})) begin
+    if ($isunknown({rx_out_ctrl, tx_out_ctrl, trace_tvalid, trace_tlast, apb_pready, apb_pslverr, scan_out_checked})) begin
       unknown++;
       if (unknown <= 10) begin
         $display("%t %s: rx_out_ctrl=%b tx_out_ctrl=%b trace_tvalid=%b trace_tlast=%b apb_pready=%b apb_pslverr=%b scan_out=%b",
