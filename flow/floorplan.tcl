@@ -83,7 +83,7 @@ dict for {master_name count} $kept {
 read_constraints
 
 # ------------------------------------------------------------------------------
-# Core size
+# Outline
 # ------------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -112,34 +112,39 @@ foreach lib [$db getLibs] {
 set site_width      [microns [$site getWidth]]
 set row_height      [microns [$site getHeight]]
 
-# The macro row sets the least core width: pairs of macros, each pair with one
-# shared channel between its two pin edges.
+lassign $die_area  die_llx die_lly die_urx die_ury
+lassign $core_area core_llx core_lly core_urx core_ury
+set core_width      [expr {$core_urx - $core_llx}]
+set core_height     [expr {$core_ury - $core_lly}]
+set core_um2        [expr {$core_width * $core_height}]
+
+# A core off the site grid would leave rows short of the outline
+set sites           [expr {$core_width / $site_width}]
+set rows            [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
+
+# Pairs of macros, each pair with one shared channel between its pin edges
 set pair_count      [expr {([llength $macros] + 1) / 2}]
 set pair_width      [expr {2 * $macro_width + 2 * $macro_channel}]
 set row_width       [expr {$pair_count * $pair_width}]
-set core_area       [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width      [expr {max(sqrt($core_area), $row_width)}]
-set core_width      [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height     [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-set core_llx        $core_margin
-set core_lly        $core_margin
-set core_urx        [expr {$core_llx + $core_width}]
-set core_ury        [expr {$core_lly + $core_height}]
-set die_urx         [expr {$core_urx + $core_margin}]
-set die_ury         [expr {$core_ury + $core_margin}]
+if {$row_width > $core_width} {
+    error "the macro row needs [format %.2f $row_width] um, the core is [format %.3f $core_width] um wide"
+}
+set utilization     [expr {($cell_area + $macro_area) / $core_um2}]
 
 puts "floorplan: synthesized cell area [format %.1f $synth_cell_area] um2"
 puts "floorplan: cell area after scan swap [format %.1f $cell_area] um2"
 puts "floorplan: macro area [format %.1f $macro_area] um2 ([llength $macros] macros)"
-puts "floorplan: core area at $target_utilization: [format %.1f $core_area] um2"
 puts "floorplan: macro row needs [format %.2f $row_width] um of width"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um"
-puts "floorplan: die [format %.3f $die_urx] x [format %.3f $die_ury] um"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um at ($core_llx, $core_lly), [format %.1f $core_um2] um2"
+puts "floorplan: die [format %.3f [expr {$die_urx - $die_llx}]] x [format %.3f [expr {$die_ury - $die_lly}]] um"
+puts "floorplan: utilization [format %.1f [expr {100 * $utilization}]]% of the core (cells after scan swap and macros, before taps)"
 
 initialize_floorplan \
-    -die_area  [list 0 0 $die_urx $die_ury] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury] \
+    -die_area  $die_area \
+    -core_area $core_area \
     -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -245,7 +250,7 @@ set side_low       [expr {$band_top + 1.0}]
 set die_mid_y      [expr {max($die_ury / 2, $side_low + $flit_band_height / 2)}]
 set flit_low       [expr {$die_mid_y - $flit_band_height / 2}]
 set flit_high      [expr {$die_mid_y + $flit_band_height / 2}]
-set control_high   [expr {min($flit_high + $control_band_height, $die_ury - $core_margin)}]
+set control_high   [expr {min($flit_high + $control_band_height, $core_ury)}]
 set north_third    [expr {$die_urx / 3}]
 set north_half     [expr {$die_urx / 2}]
 

@@ -37,11 +37,13 @@ set macro_lib            $platform_dir/lib/NLDM/$macro_master.lib
 # ------------------------------------------------------------------------------
 
 set site_name            asap7sc7p5t
-# The core is sized for 53% after the scan swap. Placement repair may add up
-# to seven points before the outline counts as too small.
-set target_utilization   0.53
-set utilization_band     {0.52 0.60}
-set core_margin          2.16
+# Outline frozen at RTL freeze, when the core was sized for 53% of the netlist
+# of that time. A new netlist moves the utilization, never these rectangles.
+# Placement repair may add up to seven points, so the placed design must stay
+# under 60%.
+set die_area             {0 0 158.166 158.220}
+set core_area            {2.16 2.16 156.006 156.060}
+set utilization_limit    0.60
 
 # One row of macros along the south edge, pins of each pair facing a shared
 # channel. The instance patterns pick the macro groups from west to east.

@@ -207,10 +207,41 @@ class Report:
 # Checks
 # ------------------------------------------------------------------------------
 
-def check_utilization(layout, masters, settings, report):
-    margin = float(settings["core_margin"])
-    die = layout["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+def check_outline(layout, masters, settings, report):
+    die = tuple(float(value) for value in tcl_list(settings["die_area"]))
+    core = tuple(float(value) for value in tcl_list(settings["core_area"]))
+    found = layout["die"]
+    print("die: %.3f x %.3f um, frozen %.3f x %.3f um"
+          % (found[2] - found[0], found[3] - found[1], die[2] - die[0], die[3] - die[1]))
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(found, die)),
+                 "die (%.3f %.3f) (%.3f %.3f) is not the frozen (%.3f %.3f) (%.3f %.3f)" % (found + die))
+
+    # Rows span the core from west to east and reach its north edge. The macro
+    # stripe at the south has none.
+    rows = layout["rows"]
+    if report.check(rows, "no rows in the layout"):
+        ys = sorted({y for _, y, _ in rows})
+        height = min((b - a for a, b in zip(ys, ys[1:])), default=0.27)
+        west = min(x0 for x0, _, _ in rows)
+        east = max(x1 for _, _, x1 in rows)
+        print("rows: %d from x %.3f to %.3f, y %.3f to %.3f" % (len(rows), west, east, ys[0], ys[-1] + height))
+        report.check(abs(west - core[0]) < 0.0005 and abs(east - core[2]) < 0.0005,
+                     "rows run from x %.3f to %.3f, the core from %.3f to %.3f" % (west, east, core[0], core[2]))
+        report.check(abs(ys[-1] + height - core[3]) < 0.0005,
+                     "the top row ends at y %.3f, the core at %.3f" % (ys[-1] + height, core[3]))
+        report.check(ys[0] >= core[1] - 0.0005, "a row starts at y %.3f, below the core" % ys[0])
+        off_grid = [y for y in ys if abs((y - core[1]) / height - round((y - core[1]) / height)) > 1e-3]
+        report.check(not off_grid, "%d rows off the row grid of the core, such as y %.3f"
+                     % (len(off_grid), off_grid[0] if off_grid else 0.0))
+
+    outside = [name for name, part in layout["components"].items()
+               if part["at"] is not None and not contains(core, outline(part, masters))]
+    report.check(not outside, "%d instances outside the core, such as %s"
+                 % (len(outside), outside[0] if outside else ""))
+    return core
+
+
+def check_utilization(layout, masters, settings, core, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in layout["components"].values():
@@ -219,12 +250,11 @@ def check_utilization(layout, masters, settings, report):
             continue
         width, height = masters[component["master"]]["size"]
         used += width * height
-    low, high = (float(value) for value in tcl_list(settings["utilization_band"]))
+    limit = float(settings["utilization_limit"])
     utilization = used / core_area
-    print("utilization: %.1f%% of a %.1f x %.1f um core" % (100 * utilization, core[2] - core[0], core[3] - core[1]))
-    report.check(low <= utilization <= high,
-                 "utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
-    return core
+    print("utilization: %.1f%% of a %.3f x %.3f um core" % (100 * utilization, core[2] - core[0], core[3] - core[1]))
+    report.check(utilization <= limit,
+                 "utilization %.1f%% is above %.0f%%, the netlist has outgrown the frozen core" % (100 * utilization, 100 * limit))
 
 
 def check_macros(layout, masters, settings, core, report):
@@ -269,7 +299,7 @@ def check_pins(layout, settings, report):
     layers = {"west": set(tcl_list(settings["pin_layers_side"])),
               "east": set(tcl_list(settings["pin_layers_side"])),
               "north": set(tcl_list(settings["pin_layers_north"]))}
-    die = layout["die"]
+    die = tuple(float(value) for value in tcl_list(settings["die_area"]))
     counts = defaultdict(int)
 
     for name, pin in sorted(layout["pins"].items()):
@@ -281,6 +311,8 @@ def check_pins(layout, settings, report):
         distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         side = min(distance, key=distance.get)
         counts[side] += 1
+        report.check(0 <= distance[side] <= 0.1, "pin %s is not on the die edge (%.3f um off the %s edge)"
+                     % (name, distance[side], side))
         expected = [wanted for pattern, wanted in sides.items() if fnmatch.fnmatchcase(name, pattern)]
         if not report.check(expected, "pin %s belongs to no edge in the settings" % name):
             continue
@@ -467,6 +499,13 @@ def check_layers(layout, settings, report):
 # Main
 # ------------------------------------------------------------------------------
 
+REQUIRED_SETTINGS = ("vt_tags", "macro_master", "die_area", "core_area", "utilization_limit", "macro_channel",
+                     "pin_layers_side", "pin_layers_north", "west_flit_pins", "west_control_pins",
+                     "west_clock_pin", "east_flit_pins", "north_apb_pins", "north_scan_pins",
+                     "north_trace_pins", "scan_chains", "scan_enable_port", "scan_in_port", "scan_out_port",
+                     "scan_clock_pattern", "clock_groups", "max_routing_layer")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -476,6 +515,10 @@ def main():
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
+    missing = [name for name in REQUIRED_SETTINGS if name not in settings]
+    if missing:
+        print("FAIL settings lack %s" % " ".join(missing))
+        return 1
     lefs = [os.path.join(options.platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % tag)
             for tag in tcl_list(settings["vt_tags"])]
     lefs.append(os.path.join(options.platform, "lef/%s.lef" % settings["macro_master"]))
@@ -483,7 +526,8 @@ def main():
     layout = read_def(options.def_file)
 
     report = Report()
-    core = check_utilization(layout, masters, settings, report)
+    core = check_outline(layout, masters, settings, report)
+    check_utilization(layout, masters, settings, core, report)
     check_macros(layout, masters, settings, core, report)
     check_pins(layout, settings, report)
     check_scan(layout, masters, settings, options.sdc, report)

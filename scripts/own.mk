@@ -136,6 +136,12 @@ own-cases:
 	$(call must_fail,garbled,$(PYTHON) scripts/design_mix.py --def $(CASES)/own_design_mix/garbled.def)
 	$(call must_fail,stuck_enable,$(MAKE) --no-print-directory own-scan-case)
 	$(call must_fail,reset_x,$(MAKE) --no-print-directory own-reset-case)
+	$(call must_fail,floorplan_bad,$(call floorplan_case,floorplan_bad))
+	$(call must_fail,floorplan_outline,$(call floorplan_case,floorplan_outline))
+
+# $(call floorplan_case,NAME): the floorplan check on a hand-made layout
+floorplan_case = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --def $(CASES)/$(1)/flit_tracer.def \
+    --settings $(CASES)/$(1)/settings.tcl --sdc $(CASES)/$(1)/flow.sdc
 
 .PHONY: own-scan-case own-reset-case
 

@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------------------
 # Run: python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/flit_tracer.def
 #        --settings tests/cases/floorplan_bad/settings.tcl --sdc tests/cases/floorplan_bad/flow.sdc
-# It must end in FAIL. Faults: utilization far under the band, one macro out of
-# the south row and turned E, the other without a blockage on its pin channel,
-# a pin on the wrong edge, one on the south edge, one on the wrong layer, a
+# It must end in FAIL. Faults: utilization above the case's 30% limit, one
+# macro out of the south row and turned E, the other without a blockage on its
+# pin channel, a pin on the wrong edge, one on the south edge, one on the wrong layer, a
 # chain that ends on a flop fed from pclk, scan flops without scan_en or in
 # no chain, and signal routing up to M8 in the settings.
 VERSION 5.8 ;

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# settings.tcl    Settings fragment with signal routing up to M8
+# settings.tcl    Settings fragment with a low utilization limit and M8 routing
 # ------------------------------------------------------------------------------
 
 set vt_tags              {L}
 set macro_master         fakeregfile_128x64
-set core_margin          2.16
-set utilization_band     {0.52 0.60}
+set die_area             {0 0 40.0 60.0}
+set core_area            {2.16 2.16 37.8 49.14}
+set utilization_limit    0.30
 set macro_channel        4.0
 
 set pin_layers_side      {M4 M6}
