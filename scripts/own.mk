@@ -15,14 +15,14 @@ PYTHON      ?= python3
 VERILATOR   ?= verilator
 MACRO_MODEL := rtl/fakeregfile_128x64.sv
 
-.PHONY: own-checks own-mix own-clock own-scan own-reset own-reset-netlist own-cases
+.PHONY: own-checks own-mix own-clock own-scan own-reset own-reset-netlist own-reset-final own-cases
 
 # Every check runs, and the target fails if any one failed or could not run.
 # The checks read what the flow has built and never ask make to rebuild it,
 # so a missing input fails its check.
 own-checks:
 	@status=0; \
-	for check in own-mix own-clock own-scan own-reset own-reset-netlist; do \
+	for check in own-mix own-clock own-scan own-reset own-reset-netlist own-reset-final; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -109,6 +109,11 @@ RESET_NETLIST ?= $(BUILD)/synth/$(TOP).v
 own-reset-netlist:
 	@test -f $(RESET_NETLIST) || { echo "FAIL reset: $(RESET_NETLIST) does not exist"; exit 1; }
 	$(call reset_sim,$(RESET_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_netlist)
+
+# The final netlist has its chains stitched, so scan_out is left out there
+own-reset-final:
+	@test -f $(OWN_NETLIST) || { echo "FAIL reset: $(OWN_NETLIST) does not exist"; exit 1; }
+	$(call reset_sim,scripts/reset_sim/stitched_chains.sv $(OWN_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_final)
 
 # ------------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own case
