@@ -6,18 +6,39 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_LAYOUT  ?= $(BUILD)/layout
 HANDOFF_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 HANDOFF_CORNERS := SS FF
+STA             ?= sta
+TCLSH           ?= tclsh
 
-HANDOFF_SDC     := $(addprefix $(HANDOFF)/,func.sdc shift.sdc clocks.sdc)
+# The sign-off run that judged the layout, and its report. The manifest names
+# the run only where the report's DEF hash is that of the layout.
+HANDOFF_RUN           ?= S1
+HANDOFF_REPORT        ?= build/signoff/$(TOP)/report.json
+HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools design.json),+changes)
+
+# Modes and their SDC files, as NAME:FILE,FILE, from the sign-off configuration
+handoff_comma := ,
+handoff_empty :=
+handoff_space := $(handoff_empty) $(handoff_empty)
+HANDOFF_MODE_SDC := $(shell $(PYTHON) -c 'import sys, tomllib; \
+    modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+    print(*(mode["name"] + ":" + ",".join(mode["sdc"]) for mode in modes if not mode.get("vars")))' $(CONFIG))
+HANDOFF_MODES    := $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst :, ,$(entry))))
+handoff_mode_sdc  = $(subst $(handoff_comma), ,$(lastword $(subst :, ,$(filter $(1):%,$(HANDOFF_MODE_SDC)))))
+
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
+HANDOFF_TOP_SDC := $(HANDOFF)/$(TOP)_top.sdc
+HANDOFF_READ    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/read/$(mode)_$(corner).log))
 MODEL_SDC       := $(addprefix $(HANDOFF)/model/,func.sdc clocks.sdc)
 HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_VIEWS   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
-                   $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF_LIB) $(HANDOFF_SPEF)
+HANDOFF_VIEWS   := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SDC) $(HANDOFF_TOP_SDC)
 
 .PHONY: handoff handoff-cases
 
-handoff: $(HANDOFF)/check.log
-	@ls -l $(HANDOFF_VIEWS)
+handoff: $(HANDOFF)/check.log $(HANDOFF)/standalone.log $(HANDOFF_READ) $(HANDOFF)/abstract_ports.log \
+         $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
 
 # ------------------------------------------------------------------------------
 # Copies
@@ -31,7 +52,7 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT)/final.v $@
 
-$(HANDOFF_SDC): $(HANDOFF)/%: constraints/%
+$(HANDOFF_TOP_SDC): flow/handoff.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -63,6 +84,48 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_LAYOUT)/final.gds $(
 	$(call handoff_session,$*)
 
 # ------------------------------------------------------------------------------
+# Constraints of each mode and corner
+# ------------------------------------------------------------------------------
+
+# The port budgets of the project's SDC count from the mean clock arrival at
+# the routed block's registers, which the sign-off helper finds in the session.
+# The delivered SDC takes those arrivals as numbers, one file a corner, and
+# reads with nothing but the hand-off files and the kit's libraries.
+#
+# $(call handoff_mode,MODE,CORNER)
+define handoff_mode
+$(HANDOFF)/resolve/$(1)_$(2).arrival: $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF_LAYOUT)/final.gds $(SDC_FILES) \
+                                      scripts/handoff_timing.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/ports
+	TIMING_ROLE=project TIMING_CORNER=$(2) TIMING_DEF=$(HANDOFF_LAYOUT)/final.def \
+	    TIMING_SPEF=$(HANDOFF)/$(TOP)_$(2).spef TIMING_SDC="$(call handoff_mode_sdc,$(1))" \
+	    TIMING_ARRIVALS=$$@.part TIMING_PORTS=$(if $(filter func,$(1)),$(HANDOFF)/ports/project_$(1)_$(2).txt) \
+	    TIMING_THREADS=1 SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -exit scripts/handoff_timing.tcl > $(HANDOFF)/resolve/$(1)_$(2).log 2>&1 \
+	    || { tail -30 $(HANDOFF)/resolve/$(1)_$(2).log; exit 1; }
+	grep "^arrival:" $(HANDOFF)/resolve/$(1)_$(2).log
+	mv $$@.part $$@
+
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/resolve/$(1)_$(2).arrival $(SDC_FILES) $(CONFIG) scripts/handoff_sdc.tcl
+	$(TCLSH) scripts/handoff_sdc.tcl $(1) $(2) $$< $$@.part $(HANDOFF_LAYOUT) $(HANDOFF_LAYOUT_COMMIT) \
+	    $(call handoff_mode_sdc,$(1))
+	mv $$@.part $$@
+
+$(HANDOFF)/read/$(1)_$(2).log: $(HANDOFF)/$(1)_$(2).sdc $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef \
+                               scripts/handoff_timing.tcl
+	@mkdir -p $$(@D) $(HANDOFF)/ports
+	cd $(HANDOFF) && TIMING_ROLE=delivered TIMING_CORNER=$(2) TIMING_NETLIST=$(TOP).v \
+	    TIMING_SPEF=$(TOP)_$(2).spef TIMING_SDC=$(1)_$(2).sdc \
+	    TIMING_PORTS=$(if $(filter func,$(1)),ports/delivered_$(1)_$(2).txt) FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/handoff_timing.tcl > read/$(1)_$(2).log.part 2>&1; \
+	    status=$$$$?; grep -E "^(PASS|FAIL|ports)" read/$(1)_$(2).log.part; \
+	    test $$$$status -eq 0 || { tail -20 read/$(1)_$(2).log.part; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -70,14 +133,58 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_LAYOUT)/final.gds $(
 handoff_check = $(PYTHON) flow/handoff.py --top $(TOP) --settings flow/settings.tcl \
                     --netlist $(1) --lef $(2) --slow $(3) --fast $(4)
 
-$(HANDOFF)/check.log: $(HANDOFF_VIEWS) flow/handoff.py
+$(HANDOFF)/check.log: $(HANDOFF_LAYOUT_VIEWS) flow/handoff.py
 	$(call handoff_check,$(HANDOFF)/$(TOP).v,$(HANDOFF)/$(TOP).lef,$(word 1,$(HANDOFF_LIB)),$(word 2,$(HANDOFF_LIB))) \
 	    > $@.part; status=$$?; cat $@.part; exit $$status
 	mv $@.part $@
 
+$(HANDOFF)/standalone.log: $(HANDOFF_SDC) $(HANDOFF_TOP_SDC) scripts/check_handoff_sdc.py
+	@test -n "$(HANDOFF_MODES)" || { echo "FAIL handoff: $(CONFIG) lists no mode"; exit 1; }
+	$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC) $(HANDOFF_TOP_SDC) > $@.part; status=$$?; cat $@.part; exit $$status
+	mv $@.part $@
+
+# The abstract in a top of its own, with the delivered budgets and the top's
+# lines, against the block's own timing of the same ports
+ABSTRACT_TOLERANCE ?= 5.0
+
+$(HANDOFF)/ports/abstract_func_%.txt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/func_%.sdc $(HANDOFF_TOP_SDC) \
+                                      $(HANDOFF)/$(TOP).v scripts/handoff_timing.tcl
+	@mkdir -p $(@D) $(HANDOFF)/abstract
+	cd $(HANDOFF) && TIMING_ROLE=abstract TIMING_CORNER=$* TIMING_LIBERTY=$(TOP)_$*.lib TIMING_NETLIST=$(TOP).v \
+	    TIMING_SDC=func_$*.sdc TIMING_TOP_SDC=$(notdir $(HANDOFF_TOP_SDC)) TIMING_WORK=abstract \
+	    TIMING_PORTS=ports/abstract_func_$*.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/handoff_timing.tcl > abstract/func_$*.log 2>&1 \
+	    || { tail -30 abstract/func_$*.log; exit 1; }
+	grep -E "^(PASS|FAIL|ports)" $(HANDOFF)/abstract/func_$*.log
+
+$(HANDOFF)/abstract_ports.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ports/abstract_func_$(corner).txt \
+                               $(HANDOFF)/read/func_$(corner).log $(HANDOFF)/resolve/func_$(corner).arrival) \
+                               scripts/compare_ports.py
+	$(PYTHON) scripts/compare_ports.py --ports $(HANDOFF)/ports --corners $(HANDOFF_CORNERS) \
+	    --tolerance $(ABSTRACT_TOLERANCE) --table $(HANDOFF)/abstract_ports.rst \
+	    --source "$(HANDOFF_LAYOUT), commit $(HANDOFF_LAYOUT_COMMIT)" > $@.part; status=$$?; cat $@.part; exit $$status
+	mv $@.part $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --out $@ --def $(HANDOFF_LAYOUT)/final.def \
+	    --layout-commit $(HANDOFF_LAYOUT_COMMIT) --run $(HANDOFF_RUN) --report $(HANDOFF_REPORT) \
+	    $(addprefix --layout-view ,$(HANDOFF_LAYOUT_VIEWS)) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	        --sdc-view $(HANDOFF)/$(mode)_$(corner).sdc=$(subst $(handoff_space),$(handoff_comma),$(call handoff_mode_sdc,$(mode))))) \
+	    --sdc-view $(HANDOFF_TOP_SDC)=flow/handoff.sdc
+
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+
 # The bad case has a pin on the wrong edge, a flit input without a hold arc
 # and a fast view that repeats the slow clock-to-output. Each must be found.
 HANDOFF_CASE := tests/cases/handoff_bad
+
+# The bad SDC case sources the sign-off helper, sources a sibling SDC through
+# its own path, uses at_mean_arrival and reads another SDC. Each line must be
+# refused.
+HANDOFF_SDC_CASE := tests/cases/handoff_sdc_bad
 
 handoff-cases:
 	@mkdir -p $(HANDOFF)/cases
@@ -90,3 +197,12 @@ handoff-cases:
 	    grep -q "$$fault" $(HANDOFF)/cases/handoff_bad.log || { echo "FAIL handoff_bad: '$$fault' not reported"; exit 1; }; \
 	done
 	@echo "PASS handoff_bad: the check failed as it must"
+	@if $(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SDC_CASE)/func_SS.sdc > $(HANDOFF)/cases/handoff_sdc_bad.log 2>&1; then \
+	    echo "FAIL handoff_sdc_bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL" $(HANDOFF)/cases/handoff_sdc_bad.log
+	@for fault in "func_SS.sdc:5: sources a file" "func_SS.sdc:8: sources a file" \
+	             "func_SS.sdc:10: calls the sign-off helper" "func_SS.sdc:14: reads a file"; do \
+	    grep -q "$$fault" $(HANDOFF)/cases/handoff_sdc_bad.log || { echo "FAIL handoff_sdc_bad: '$$fault' not reported"; exit 1; }; \
+	done
+	@echo "PASS handoff_sdc_bad: the check failed as it must"

@@ -1,0 +1,245 @@
+# ------------------------------------------------------------------------------
+# handoff_sdc.tcl    Standalone SDC of one mode and corner
+# ------------------------------------------------------------------------------
+
+# tclsh scripts/handoff_sdc.tcl MODE CORNER ARRIVALS OUT SOURCE COMMIT SDC...
+#
+# Runs the mode's SDC with every SDC command recorded instead of executed, and
+# writes the record as plain commands beside the comments that stand above
+# them. Variables, loops and the sign-off helper are resolved on the way:
+# at_mean_arrival becomes '-clock CLOCK', and the clock's mean arrival at the
+# routed block's registers is added to each input delay and taken from each
+# output delay, which is what the helper's reference pin does.
+
+lassign $argv mode corner arrival_file out_file source_build commit
+set sdc_files [lrange $argv 6 end]
+set helper /opt/signoff/sdc.tcl
+set generator [file normalize [info script]]
+
+set file [open $arrival_file]
+set arrival [string trim [read $file]]
+close $file
+
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+
+# ------------------------------------------------------------------------------
+# Object queries
+# ------------------------------------------------------------------------------
+
+# A query returns a token that stands for its own text, so that the written
+# command names the same objects as the source did
+set token_count 0
+
+proc query {name args} {
+    global token_count tokens
+    incr token_count
+    set tokens($token_count) [linsert $args 0 $name]
+    return "\x01$token_count"
+}
+
+foreach name {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
+              all_inputs all_outputs all_clocks all_registers} {
+    proc $name {args} "query $name {*}\$args"
+}
+
+proc is_token {word} {
+    regexp {^\x01\d+$} $word
+}
+
+proc word_text {word} {
+    global tokens
+    if {[is_token $word]} {
+        set text [lmap part $tokens([string range $word 1 end]) {word_text $part}]
+        return "\[[join $text]\]"
+    }
+    if {[string first \x01 $word] >= 0} {
+        error "handoff_sdc: a collection is combined with something else ($word), which has no plain form"
+    }
+    if {[llength $word] > 1} {
+        return [list [join $word]]
+    }
+    return [list $word]
+}
+
+# ------------------------------------------------------------------------------
+# Sign-off helper
+# ------------------------------------------------------------------------------
+
+proc clock_arrival {clock} {
+    global arrival corner
+    if {[is_token $clock]} {
+        set clock [lindex $::tokens([string range $clock 1 end]) end]
+    }
+    if {![dict exists $arrival $clock]} {
+        error "handoff_sdc: no mean arrival of $clock at $corner"
+    }
+    return [dict get $arrival $clock]
+}
+
+proc at_mean_arrival {clock} {
+    clock_arrival $clock
+    return [list -clock $clock -mean_arrival $clock]
+}
+
+proc mean_clock_arrival {clock {ignored ""}} {
+    return [clock_arrival $clock]
+}
+
+rename source tcl_source
+
+proc source {path} {
+    global helper sources
+    if {[file normalize $path] eq $helper} {
+        return
+    }
+    if {[file pathtype $path] eq "absolute" && ![string match [pwd]/* [file normalize $path]]} {
+        error "handoff_sdc: $path lies outside the project"
+    }
+    uplevel #0 [list tcl_source $path]
+}
+
+# ------------------------------------------------------------------------------
+# Recorded commands
+# ------------------------------------------------------------------------------
+
+set output {}
+array set emitted {}
+
+# Comment lines and single blank lines of the source between the last command
+# written from that file and this one
+proc comments_before {path line} {
+    global emitted lines
+    set path [file normalize $path]
+    if {![info exists lines($path)]} {
+        set file [open $path]
+        set lines($path) [split [read $file] \n]
+        close $file
+        # The source's banner is left behind
+        set first 0
+        if {[string match "# ---*" [lindex $lines($path) 0]]} {
+            while {[string trim [lindex $lines($path) $first]] ne ""} {
+                incr first
+            }
+        }
+        set emitted($path) $first
+    }
+    set block {}
+    for {set index $emitted($path)} {$index < $line - 1} {incr index} {
+        set text [string trimright [lindex $lines($path) $index]]
+        if {[string match "#*" [string trimleft $text]]} {
+            lappend block [string trimleft $text]
+        } elseif {$text eq "" && [llength $block] && [lindex $block end] ne ""} {
+            lappend block ""
+        }
+    }
+    if {$line - 1 > $emitted($path)} {
+        set emitted($path) [expr {$line - 1}]
+    }
+    while {[llength $block] && [lindex $block end] eq ""} {
+        set block [lrange $block 0 end-1]
+    }
+    if {[string match "# ---*" [lindex $block end]]} {
+        lappend block ""
+    }
+    return $block
+}
+
+proc caller_location {} {
+    for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict exists $frame file] && [file normalize [dict get $frame file]] ne $::generator} {
+            return [list [file normalize [dict get $frame file]] [dict get $frame line]]
+        }
+    }
+    error "handoff_sdc: a command outside every SDC file"
+}
+
+# The delay of set_input_delay or set_output_delay against the helper's mean
+# arrival: later by it at an input, earlier by it at an output. The number
+# then counts from the clock's edge at the block's clk_adp pin, so it is
+# marked -source_latency_included. Without it a timer adds a divided clock's
+# insertion up to its gate a second time (100 ps at SS for clk_h).
+proc resolve_delay {command words} {
+    set index [lsearch -exact $words -mean_arrival]
+    if {$index < 0} {
+        return $words
+    }
+    set shift [clock_arrival [lindex $words $index+1]]
+    set words [lreplace $words $index $index+1]
+    if {$command eq "set_output_delay"} {
+        set shift [expr {-$shift}]
+    }
+    set valued {-clock -reference_pin}
+    for {set index 0} {$index < [llength $words]} {incr index} {
+        set word [lindex $words $index]
+        if {$word in $valued} {
+            incr index
+        } elseif {![string match -* $word]} {
+            set delay [format %.1f [expr {[lindex $words $index] + $shift}]]
+            return [linsert [lreplace $words $index $index $delay] $index -source_latency_included]
+        }
+    }
+    error "handoff_sdc: $command without a delay"
+}
+
+proc record {command args} {
+    global output
+    lassign [caller_location] path line
+    set block [comments_before $path $line]
+    if {[llength $block]} {
+        lappend output "" {*}$block
+    }
+    if {$command in {set_input_delay set_output_delay}} {
+        set args [resolve_delay $command $args]
+    }
+    lappend output [join [concat $command [lmap word $args {word_text $word}]]]
+}
+
+foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+                 set_clock_transition set_propagated_clock set_clock_groups set_clock_gating_check
+                 set_timing_derate set_driving_cell set_input_transition set_load set_input_delay
+                 set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+                 set_case_analysis set_disable_timing set_disable_inferred_clock_gating
+                 set_max_transition set_max_capacitance set_max_fanout set_logic_zero set_logic_one
+                 set_ideal_network set_sense set_data_check group_path} {
+    proc $command {args} "record $command {*}\$args"
+}
+
+# Anything else that an SDC might call on the timer has no plain form here
+proc unknown {args} {
+    error "handoff_sdc: [lindex $args 0] has no standalone form"
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+foreach sdc_file $sdc_files {
+    source $sdc_file
+}
+
+set header {}
+lappend header "# [string repeat - 78]"
+set title [format "%-16s Mode %s at %s, port budgets resolved" [file tail [regsub {\.part$} $out_file ""]] $mode $corner]
+lappend header "# $title" "# [string repeat - 78]" ""
+lappend header "# Generated by scripts/handoff_sdc.tcl from [join $sdc_files {, }] (commit $commit)"
+lappend header "# on the routed block of $source_build. Do not edit."
+lappend header "#"
+lappend header "# Times are in ps and loads in fF, the units of the kit's Liberty. Each port"
+lappend header "# budget counts from the mean clock arrival at the block's registers at $corner,"
+lappend header "# which is added to the input delays and taken from the output delays. These"
+lappend header "# delays count from the clock edge at the block's clock pin and so carry"
+lappend header "# -source_latency_included. The mean arrivals are:"
+lappend header "#"
+dict for {clock value} $arrival {
+    lappend header [format "#     %-10s %8.1f ps" $clock $value]
+}
+lappend header "#"
+lappend header "# Valid at $corner only, with flit_tracer_$corner.spef."
+
+lappend output "" "# The trees are built, so every clock is propagated" "set_propagated_clock \[all_clocks\]"
+
+set file [open $out_file w]
+puts $file [join [concat $header $output] \n]
+close $file
