@@ -10,72 +10,181 @@ Kington-FTR integration notes
 1 Block
 -------
 
-Kington-FTR (top module flit_tracer) is delivered as one hardened flat block, and the chiplet places
-one per die-to-die module, four in all. The die-to-die adapter lies on its west edge, the protocol
-layer on its east edge and the debug hub on its north edge. The south edge has no pins. The flit bus
-crosses the block in exactly two clk_adp cycles in both directions, as the adapter's signed-off
-budget assumes. The outline is given in the Kington-FTR specification, section 8.1, and is fixed at
-RTL freeze. The figures there come from the first layout on the RULES = 8 netlist, and the block at
-RULES = 6 will be a little smaller.
+Kington-FTR (top module flit_tracer) is delivered as one hardened flat ASAP7 block of 158.166 um by
+158.220 um, and the chiplet places one per die-to-die module, four in all. The die-to-die adapter lies
+on its west edge, the protocol layer on its east edge and the debug hub on its north edge. The south
+edge has no pins. The flit bus crosses the block in exactly two clk_adp cycles in both directions, as
+the adapter's signed-off budget assumes. The block holds twelve fakeregfile_128x64 macros, whose
+Liberty view is typical only.
+
+The views and figures in these notes come from the layout that sign-off run S1 judged (SIGNOFF PASS,
+commit 7f12e9a), until a later run replaces it. The hand-off manifest (section 10) names the run and
+commit of each view.
+
+------
+2 Pins
+------
+
+Every signal pin lies on the edge that faces its partner. The pins by edge and layer are listed below.
+
+======  =====  ==================================================  ==========  =======================
+Edge    Pins   Ports                                               Layers      Position
+======  =====  ==================================================  ==========  =======================
+West      528  rx_in_*, tx_out_*                                   M4, M6      48 um band at mid height
+West       38  rty_* (36), div_sync, rst_adp_n                     M4, M6      16 um band above it
+West        1  clk_adp                                             M6          mid height
+East      528  tx_in_*, rx_out_*                                   M4, M6      48 um band at mid height
+North      83  apb_* (81), pclk, presetn                           M5, M7      west third
+North      19  scan_clk, scan_mode, scan_en, scan_in, scan_out     M5, M7      one third to one half
+North     259  trace_*                                             M5, M7      east half
+South       0  none
+======  =====  ==================================================  ==========  =======================
+
+Signals inside the block use M1 to M7, and the abstract LEF blocks M1 to M7 over the whole block, so
+the top routes no signal across it. M8 and M9 carry the block's power mesh. The supply pins are the
+VDD and VSS straps on M9, 1.6 um wide at a pitch of 10.8 um.
+
+Every port was timed with the driver and load below, the same at all ports. The top must not load a
+port more, nor drive it more weakly, without timing the port again.
+
+===========  ====================  ===========================================
+Assumption   Value                 Applies to
+===========  ====================  ===========================================
+Driver       BUFx4_ASAP7_75t_L     every input, the clock inputs included
+Load         5.0 fF                every output
+===========  ====================  ===========================================
 
 --------
-2 Clocks
+3 Clocks
 --------
 
-The top supplies the three clocks below.
+The top supplies the three clocks below. The block divides clk_adp itself, so the top delivers neither
+clk_h nor clk_q.
 
-========  ==================  ==========  ===================================================
-Clock     Source              Frequency   Note
-========  ==================  ==========  ===================================================
-clk_adp   adapter PLL         1.125 GHz   must run during both resets
-pclk      APB fabric          100 MHz     asynchronous to clk_adp, must run during presetn
-scan_clk  test pin            100 MHz     used only in scan mode
-========  ==================  ==========  ===================================================
+========  ==================  ==========  ==========  ===================================
+Clock     Source              Frequency   Period      Note
+========  ==================  ==========  ==========  ===================================
+clk_adp   adapter PLL         1.125 GHz   888.9 ps    must run during both resets
+pclk      APB fabric          100 MHz     10 ns       asynchronous, must run during presetn
+scan_clk  test pin            100 MHz     10 ns       scan modes only, held low otherwise
+========  ==================  ==========  ==========  ===================================
 
-The block divides clk_adp itself, so the top delivers neither clk_h nor clk_q. The adapter's retry
-controller and the debug hub's trace port run on their own clk_h and clk_q, and their rising edges
-must coincide with those of the block, derived from clk_adp at the block's pin. The port budgets in
-the Kington-FTR interface, section 1, are external delays against these clocks. The block's clock
-insertion delays (at most 350 ps for clk_adp and 420 ps for clk_h and clk_q) are carried in its
-Liberty abstract, and the top balances the adapter's and the hub's clocks against them.
+Inside the block, two clock gates on the clk_adp root make clk_h (two clk_adp periods) and clk_q (four
+clk_adp periods), each high for half a clk_adp period. Their rising edges are clk_adp rising edges.
+The retry controller runs on its own clk_h and the debug hub on its own clk_q, and their rising edges
+must coincide with those of the block at the block's clk_adp pin.
 
---------------
-3 Divider sync
---------------
+The alignment is made by div_sync. The top connects the adapter's divider sync pulse, one clk_adp cycle
+wide, to div_sync, and the same pulse aligns the dividers of the retry controller and the debug hub.
+Call the clk_adp rising edge that samples div_sync high edge 0. The edges that follow are given below
+(Kington-FTR specification, section 3.2).
 
-The top connects the adapter's divider sync pulse, one clk_adp cycle wide, to div_sync. The same
-pulse must align the dividers of the retry controller and the debug hub, under the rule of the
-Kington-FTR specification, section 3.2. The first common rising edge of clk_h and clk_q is then the
-fourth clk_adp rising edge after the edge that samples the pulse, in all three dividers.
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
+clk_adp edge              0    1    2    3    4    5    6    7    8
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
+clk_h rises                         yes       yes       yes       yes
+clk_q rises                                   yes                 yes
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-After every core reset one div_sync must be sampled at or after the first clk_adp rising edge at which
-rst_adp_n is high (edge R in the Kington-FTR specification, section 4.2). The block stays in reset
-until it is. Meanwhile no valid beat crosses it and STATUS.CORE_RESET reads 1. A pulse sampled more
-than one edge earlier loads the divider but does not end the wait. Further pulses during the wait move
-the release, so one pulse is enough. After the release every div_sync must be in phase. One out of
-phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
+The first common rising edge of clk_h and clk_q is edge 4, the fourth clk_adp rising edge after the
+edge that samples div_sync, in all three dividers. Edges 8, 12 and so on are common edges from then
+on. A load only stretches a period and never shortens one.
 
--------------------
-4 Retry controller
--------------------
+After every core reset one div_sync must be sampled at or after the first clk_adp rising edge at
+which rst_adp_n is high (edge R in the Kington-FTR specification, section 4.2). The block stays in
+reset until it is, and meanwhile no valid beat crosses it. A pulse sampled more than one edge earlier
+loads the divider but does not end the wait. After the release every div_sync must be in phase. One
+out of phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
 
-The mirror cannot tell a good RX flit from a corrupted one, so the adapter's retry controller must
-meet three requirements, which are stated exactly in the Kington-FTR interface, section 3.9.
+The clock insertion limits and the arrivals measured on the signed-off layout are listed below. The
+insertion is the latest register clock arrival at SS without derates (project checks on the S1
+layout). The top balances the adapter's and the hub's clocks against the block's arrivals, which the
+Liberty abstract carries as its clock tree path.
 
-* It reports a replay for every RX flit that fails its check, also while it waits for a
-  retransmission.
-* It reports the replay of a failed flit within one clk_adp cycle of that flit's last beat on
-  rx_in.
-* It reports the accept of every earlier flit no later than a replay.
+========  ==========  ===============  ===========================================
+Clock     Limit       Insertion, SS    Abstract clock tree path, SS (min to max)
+========  ==========  ===============  ===========================================
+clk_adp   350 ps      288.9 ps         235 to 310 ps (rise, by input slew)
+clk_h     420 ps      287.2 ps         carried by the rty and trace arcs
+clk_q     420 ps      280.9 ps         carried by the rty and trace arcs
+========  ==========  ===============  ===========================================
 
-The second requirement is open, because the adapter's replay latency is not yet known (Kington-FTR
-specification, section 11). If the retry controller cannot meet it, the block needs a delayed RX
-capture decision, which changes its area.
+-------------
+4 Port timing
+-------------
 
-After a core reset the RX mirror does not trust the first flit's number until an accept names a flit
-that it holds (Kington-FTR interface, section 3.3). Until then flits may be missing or repeated in
-the trace. After a core reset during traffic, a flit corrupted on the link in that time may also be
-recorded.
+4.1 Budgets
+===========
+
+The external delays of the Kington-FTR interface, section 1, count from the mean clock arrival at the
+block's registers. The top's launching and capturing registers are thus assumed to be clocked at the
+same time as the block's registers on average. The budgets and the mean arrivals that they assume are
+listed below. The arrivals are those of the hand-off's own extraction of the S1 layout, and S1's own
+figures at SS (268.8, 271.2, 266.6 and 139.7 ps) lie within 1 ps of them.
+
+================================  ========  ========  =============  =============
+Ports                             Clock     External  Arrival, SS    Arrival, FF
+================================  ========  ========  =============  =============
+rx_in_*, tx_in_*, div_sync        clk_adp   400 ps    268.7 ps       164.5 ps
+rx_out_*, tx_out_*                clk_adp   400 ps    268.7 ps       164.5 ps
+rty_*                             clk_h     800 ps    271.0 ps       171.1 ps
+trace_*                           clk_q     1.4 ns    267.6 ps       162.9 ps
+apb_*                             pclk      4.0 ns    139.9 ps       89.2 ps
+scan ports (shift, capture)       scan_clk  4.0 ns    286.9 ps       174.4 ps
+================================  ========  ========  =============  =============
+
+The minimum external delay is 0 at every port. In the func mode the scan ports carry a nominal 100 ps
+against the clock of their chain, and the tester leaves them idle. rst_adp_n and presetn are
+asynchronous and are bounded inside the block only.
+
+4.2 Divided-clock pins
+======================
+
+clk_h and clk_q are made inside the block, so the Liberty abstract relates every rty and trace pin to
+clk_adp. Timed as written, the top would check these pins one clk_adp cycle after launch, which is
+half the real setup time of an rty pin and a quarter of that of a trace pin, and it would check hold
+one cycle late. The top must therefore add the lines below for each instance, after its own clocks.
+They are delivered as flit_tracer_top.sdc, which expects the variable flit_tracer_instances to hold the
+four instance names.
+
+::
+
+    foreach tracer $flit_tracer_instances {
+        set_multicycle_path -setup -end 2 -to [get_pins $tracer/rty_*]
+        set_multicycle_path -hold  -end 1 -to [get_pins $tracer/rty_*]
+        set_multicycle_path -setup -end 4 -to [get_pins $tracer/trace_tready]
+        set_multicycle_path -hold  -end 3 -to [get_pins $tracer/trace_tready]
+        set_multicycle_path -setup -start 4 -through [get_pins "$tracer/trace_tdata* $tracer/trace_tvalid $tracer/trace_tlast"]
+        set_multicycle_path -hold  -start 3 -through [get_pins "$tracer/trace_tdata* $tracer/trace_tvalid $tracer/trace_tlast"]
+    }
+
+The reason for each pair is given below.
+
+===============  ==================================================================================
+Pins             Reason
+===============  ==================================================================================
+rty_*            Launched by the retry controller's clk_h and captured by the block's clk_h, whose
+                 next edge after launch is the second clk_adp edge. Hold stays at the launch edge.
+trace_tready     Launched by the hub's clk_q and captured by the block's clk_q at the fourth clk_adp
+                 edge. Hold stays at the launch edge.
+trace outputs    Launched by the block's clk_q, so they change only at clk_adp edges that are clk_q
+                 edges, and captured by the hub's clk_q one clk_q period later. Hold is checked at
+                 the launch edge.
+===============  ==================================================================================
+
+The lines hold only while div_sync aligns the three dividers (section 3). The flit, div_sync and APB
+pins need no line. With these lines the abstract reads the real edge relation at every rty and trace
+pin, and its port slack lies within 6.7 ps of sign-off's own at the rty and trace pins and within
+5.6 ps of the block timed with the delivered SDC at the flit inputs and trace outputs (run record
+"Abstract port timing"). At the rx_out and tx_out pins the abstract reads up to 30 ps (SS) and 16 ps
+(FF) more slack than the block, for setup and for hold. Until that is mended, the top adds 16 ps of
+hold margin and 30 ps of setup margin at these pins.
+
+The block was signed off with a setup uncertainty of 53 ps on clk_h and 107 ps on clk_q, and 8 ps of
+hold uncertainty. In the abstract the capture clock of the rty and trace_tready pins is clk_adp, so the
+top applies its clk_h and clk_q uncertainty to those pins as an uncertainty between clocks. The
+abstract already contains the block's own derates (5% on cells and nets, 10% on the macros), so the
+top derates the instances no further.
 
 --------
 5 Resets
@@ -89,72 +198,156 @@ below with what each one cuts off.
 Reset        Minimum low time      Effect seen by the top
 ===========  ====================  ==========================================================
 rst_adp_n    16 clk_adp cycles     no valid beat on the flit bus, trace_tvalid low, retry
-                                   inputs ignored, counters cleared
+             (14.2 ns)             inputs ignored, counters cleared
 presetn      4 pclk cycles         APB accesses wait, rules and enables cleared, recording
-                                   stops
+             (40 ns)               stops
 ===========  ====================  ==========================================================
 
-At power-on both resets are asserted together, and they may be released in either order. The block
-then waits for div_sync as above.
+At power-on both resets are asserted together, and they may be released in either order. clk_adp and
+pclk must run while their resets are asserted, because the resets act synchronously. The block then
+waits for div_sync (section 3). A core reset lasts at least 17 clk_adp cycles (15.1 ns) with that wait.
 
 A core reset cuts the link, because the flit bus outputs carry no valid beat while the core is in
-reset. rst_adp_n must therefore be asserted only together with the adapter's own reset. The core
-reset also drops trace_tvalid without a transfer, so the debug hub's trace receiver is reset with it.
+reset. rst_adp_n must therefore be asserted only together with the adapter's own reset. The core reset
+also drops trace_tvalid without a transfer, so the debug hub's trace receiver is reset with it.
 presetn is the APB fabric's reset. An APB access during it waits and completes afterwards
 (Kington-FTR interface, section 6).
 
--------------------
-6 Pins and routing
--------------------
+------------------
+6 Retry controller
+------------------
 
-Every pin lies on the edge facing its partner, as listed in the Kington-FTR specification,
-section 8.4. The flit bus pins sit in the middle of the west and east edges, at the height of the
-pass-through band. Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh, so the
-top routes no signal across the block.
+The mirror cannot tell a good RX flit from a corrupted one, so the adapter's retry controller must meet
+the three requirements below, stated exactly in the Kington-FTR interface, section 3.9.
 
-----------------
-7 Hand-off views
-----------------
+a. It reports a replay for every RX flit that fails its check, also while it waits for a
+   retransmission.
+b. It reports the replay of a failed flit within one clk_adp cycle of that flit's last beat on rx_in.
+c. It reports the accept of every earlier flit no later than a replay.
 
-The Makefile builds the views below from a clean checkout. Figures that rest on the macros'
-typical-only Liberty view are estimates, and the Liberty abstract's arcs through the macros are
-among them. `make handoff` writes the views into build/handoff.
+Requirement b is open, because the adapter's replay latency is not yet known (Kington-FTR
+specification, section 11, item M3). A later replay can record a corrupted copy of a flit. If the
+retry controller cannot meet it, the RX capture decision must be delayed by the replay latency less one
+cycle, at about 264 flops for each cycle of delay, which changes the block's area.
 
-The kit has one set of extraction rules, so the slow and the fast SPEF hold the same parasitics.
-clk_h and clk_q are generated inside the block, so the Liberty abstract times the rty, trace and
-APB-side ports against clk_adp and pclk as they reach the block. The chiplet top must apply its own
-divided clocks, or multicycles of two and four clk_adp periods, to the rty and trace pins. The SDC
-files source the sign-off helper /opt/signoff/sdc.tcl for at_mean_arrival, which the top needs too.
+After a core reset the RX mirror does not trust the first flit's number until an accept names a flit
+that it holds (Kington-FTR interface, section 3.3). Until then flits may be missing or repeated in the
+trace.
+
+------
+7 Test
+------
+
+The scan ports are scan_clk, scan_mode, scan_en, scan_in[7:0] and scan_out[7:0]. There are eight
+chains, each inside one clock domain (chains 0 to 2 clk_adp, 3 to 5 clk_h, 6 clk_q, 7 pclk), and chain
+i runs from scan_in[i] to scan_out[i]. The three modes and the SDC delivered for each are listed below.
+
+=======  =========  =======  ==========================================  ==========================
+Mode     scan_mode  scan_en  Clocks                                      SDC
+=======  =========  =======  ==========================================  ==========================
+func     0          0        clk_adp, clk_h, clk_q, pclk; scan_clk low   func_SS.sdc, func_FF.sdc
+shift    1          1        scan_clk on every tree, dividers held       shift_SS.sdc, shift_FF.sdc
+capture  1          0        scan_clk on every tree, dividers held       capture_SS.sdc,
+                                                                         capture_FF.sdc
+=======  =========  =======  ==========================================  ==========================
+
+In both scan modes the clock muxes pass scan_clk to all three trees and the divider gates are forced
+open, so clk_h and clk_q registers see every scan_clk pulse. The reset synchronizers are bypassed, and
+rst_adp_n and presetn act directly. Shift and capture are timed at 100 MHz with the tester's budget of
+4.0 ns at every pin.
+
+A capture pattern must follow the rules below, which the capture SDC assumes.
+
+* scan_mode stays high through shift and capture, and clk_adp and pclk stay low.
+* scan_en falls after the last shift pulse and rises before the next shift pulse, never within
+  4.0 ns of a scan_clk edge.
+* rst_adp_n and presetn change only between capture pulses.
+* Inputs are driven and outputs strobed against scan_clk with 4.0 ns outside the block.
+
+.. admonition:: Capture masking rule (to be given)
+
+   The rule that states which capture results the tester must mask is still to be set, and is to be
+   given here before capture patterns are written.
+
+No sign-off run has judged the capture mode yet. S1 judged func and shift.
+
+-------
+8 Power
+-------
+
+The block's supply pins are its M9 straps for VDD and VSS, and the chiplet's grid feeds them from above.
+The block's share of the static IR limit is 3% per rail (21 mV at the typical corner's 0.7 V), measured
+from its M9 pins. The figures that sign-off run S1 reached are listed below.
+
+==========================================  ==================  ==================
+Figure                                      Limit               S1
+==========================================  ==================  ==================
+Static drop, VDD                            3% (21 mV)          2.04% (14.3 mV)
+Static drop, VSS                            3% (21 mV)          2.84% (19.9 mV)
+Power at TT, workload run                   none (plan 100 mW)  136.1 mW
+==========================================  ==================  ==================
+
+S1 fed the block with ideal supplies at the M9 pins, so the chiplet's own drop to those pins adds to
+these figures, and the chiplet's IR budget must leave the block its 3% (Kington-FTR specification,
+section 11, item IR). Both figures rest on the macros' typical-only power view and an assumed 4 mW per
+macro, so they are estimates, and the power is likely overstated.
+
+-----------------
+9 Abstract limits
+-----------------
+
+The Liberty abstract is written in the func mode at SS and at FF, one corner a session, from constraints
+without the port driving cells. The kit has one set of extraction rules, so the slow and the fast SPEF
+hold the same parasitics.
+
+The figures of the abstract that rest on the macros' typical-only Liberty view are estimates. They are
+listed below.
+
+=====================================  ======================================================
+Figure                                 Why it is an estimate
+=====================================  ======================================================
+minimum_period of clk_adp              set by the block's internal paths, the macro read and
+                                       write paths among them
+clock tree path of clk_adp             macro clock pins hang on the register tree, and the
+                                       macros' clock pin capacitance is typical
+every arc through a macro              typical view with a 10% derate in place of SS and FF
+leakage and internal power             macro power is the typical view and an assumed 4 mW
+=====================================  ======================================================
+
+-----------------
+10 Hand-off views
+-----------------
+
+``make handoff`` builds the views below from the routed layout into build/handoff, and checks each one.
+The manifest (MANIFEST) lists every view with the commit and sign-off run that it comes from and its
+SHA-256.
 
 ===================  ============================================================================
 View                 Content
 ===================  ============================================================================
 GDS                  merged layout of the block with its macros
-LEF                  abstract with pins, obstructions and the M9 supply pins
-Liberty              timing abstract in the func mode at the slow and the fast corner
+LEF                  abstract with pins, obstructions over M1 to M7 and the M9 supply pins
+Liberty              timing abstract in the func mode, flit_tracer_SS.lib and flit_tracer_FF.lib
 Netlist              final gate-level netlist with the scan chains stitched
-SPEF                 parasitics extracted from the final layout, one file per corner
-SDC                  constraints for the func and the shift mode
-Run records          table of runs and a record of each run that decided something
+SPEF                 parasitics extracted from the final layout, one file a corner
+SDC                  one file a mode and corner, MODE_SS.sdc and MODE_FF.sdc
+Top lines            flit_tracer_top.sdc, the lines of section 4.2
+Manifest             MANIFEST
 ===================  ============================================================================
 
----------------
-8 Power feed
----------------
+Each delivered SDC reads in a fresh timer session with the hand-off netlist and SPEF of its corner and
+the kit's Liberty, and needs no other file. Its port budgets are plain numbers: the mean clock arrival
+of section 4.1 is added to each input delay and taken from each output delay, and each such delay is
+marked -source_latency_included because it already counts from the clock edge at the block's pin.
+clk_h and clk_q are defined as in the block, as generated clocks on the two divider gate outputs, and
+every exception keeps the comment that gives its reason. The arrivals differ by about 100 ps between
+SS and FF, so one file serves one corner only.
 
-The block's supply pins are its M9 straps for VDD and VSS, and the chiplet's grid feeds them from
-above. The estimated power is about 100 mW at the typical corner (Kington-FTR specification,
-section 8.6). The block's own static drop, measured from its M9 pins, stays within 3% per rail, and
-its grid is sized for that share alone. Because the drops of the levels add, the top's drop up to the
-block's pins must fit within the top's own share of the chiplet's IR budget.
+The project's own SDC places each budget at a register near the mean arrival, and a timer then takes
+that register's late arrival for setup and its early arrival for hold. The plain numbers sit at the
+mean, so the delivered SDC reads about 21 ps (SS) and 12 ps (FF) more slack than sign-off at the
+inputs and as much less at the outputs.
 
-------
-9 Test
-------
-
-The scan ports are scan_clk, scan_mode, scan_en, scan_in[7:0] and scan_out[7:0], all on the north
-edge. In functional operation the top holds scan_mode and scan_en low. In scan mode scan_clk drives
-every clock tree, the reset synchronizers are bypassed, and rst_adp_n and presetn act directly, so
-the tester controls them. The eight chains, one clock domain each, and the shift mode are described in
-the Kington-FTR specification, section 9. Shift is signed off at 100 MHz. Scan capture is not a
-sign-off mode in this release (specification, section 11), so capture timing is not guaranteed.
+In OpenSTA the shift and capture files leave the clk_h and clk_q registers unclocked, because a clock
+gate whose test enable is held at 1 passes no edge in that timer. Sign-off times those registers. The
+chiplet's timer must be seen to clock them before it judges these two modes.
