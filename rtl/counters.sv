@@ -32,6 +32,7 @@ module counters
   input  logic [3:0]                          records_dropped,
   input  logic                                div_sync_error,
   input  logic [RULES-1:0][3:0]               rule_hit_count,
+  input  logic                                hits_held,
   input  logic                                snapshot_request,
   output logic                                snapshot_acknowledge,
   output logic [COUNT_EVENTS-1:0][31:0]       event_snapshot,
@@ -96,10 +97,14 @@ module counters
   // ------------------------------------------------------------------------------
   // Rule hit counters in clk_h
   // ------------------------------------------------------------------------------
+
+  // A read-out pause holds the slots in stage 2 of the filters, so they are
+  // counted only at the edge that moves them on. The pause comes from clk_adp
+  // and is used as an enable, which keeps it out of the adders.
   always_ff @(posedge clk_h) begin
     if (reset_h) begin
       hit_count <= '0;
-    end else begin
+    end else if (!hits_held) begin
       for (int r = 0; r < RULES; r++) begin
         hit_count[r] <= hit_count[r] + {28'd0, rule_hit_count[r]};
       end

@@ -2,12 +2,17 @@
 // flit_mirror.sv    Replay-window mirror for one link direction
 // ------------------------------------------------------------------------------
 
-module flit_mirror #(
+module flit_mirror
+  import flit_tracer_pkg::*;
+#(
   parameter bit TRANSMIT = 1'b0
 ) (
   input  logic         clk,
   input  logic         reset,
   input  logic [1:0]   phase,
+  input  logic         read_hold,
+  input  logic         pause,
+  output logic         room,
   input  logic [255:0] tap_data,
   input  logic [7:0]   tap_ctrl,
   input  logic [47:0]  timestamp,
@@ -509,6 +514,15 @@ module flit_mirror #(
   // presented from a clk_h edge and the even beats leave the macros in cycles
   // of phase 0 or 2, as the gearbox pairs them. An acknowledge reaches the read
   // pointer through release_mask in the cycle before that edge.
+  //
+  // A read-out pause holds every register of the address side for four edges.
+  // The macro read itself is not held, so it reads the held address again and
+  // repeats the same beat. The entry is freed only on an edge that advances,
+  // so a capture can never take it while its last beat is still repeated.
+  //
+  // A read starts, and a last beat is addressed, only in cycles of phase 0 or 2,
+  // where read_hold equals the registered pause. Both use the register, which
+  // keeps the decision path off the entry table.
   logic               read_enable;
   logic [3:0]         read_entry;
   logic [2:0]         read_address_beat;
@@ -520,12 +534,12 @@ module flit_mirror #(
   logic [ENTRIES-1:0] read_free;
 
   assign read_ready = !read_enable || (read_address_beat == 3'd7);
-  assign start_read = !phase[0] && read_ready && (|(released_after & read_onehot));
+  assign start_read = !phase[0] && !pause && read_ready && (|(released_after & read_onehot));
   assign last_read  = read_enable && (read_address_beat == 3'd7);
 
   always_comb begin
     read_free = '0;
-    read_free[read_entry] = last_read;
+    read_free[read_entry] = last_read && !pause;
   end
 
   always_ff @(posedge clk) begin
@@ -535,16 +549,18 @@ module flit_mirror #(
       read_address_beat <= '0;
       read_pointer      <= '0;
       read_onehot       <= ENTRIES'(1);
-    end else if (start_read) begin
-      read_enable       <= 1'b1;
-      read_entry        <= read_pointer;
-      read_address_beat <= '0;
-      read_pointer      <= read_pointer + 4'd1;
-      read_onehot       <= rotate(read_onehot);
-    end else if (read_enable && !last_read) begin
-      read_address_beat <= read_address_beat + 3'd1;
-    end else begin
-      read_enable <= 1'b0;
+    end else if (!read_hold) begin
+      if (start_read) begin
+        read_enable       <= 1'b1;
+        read_entry        <= read_pointer;
+        read_address_beat <= '0;
+        read_pointer      <= read_pointer + 4'd1;
+        read_onehot       <= rotate(read_onehot);
+      end else if (read_enable && !last_read) begin
+        read_address_beat <= read_address_beat + 3'd1;
+      end else begin
+        read_enable <= 1'b0;
+      end
     end
   end
 
@@ -599,7 +615,8 @@ module flit_mirror #(
   // ------------------------------------------------------------------------------
 
   // The read data leaves straight from the macros and is registered in the
-  // gearbox. The side band follows it one cycle behind the address.
+  // gearbox. The side band follows it one cycle behind the address, and so
+  // does its hold.
   logic        data_valid;
   logic [2:0]  data_beat;
   logic [7:0]  data_seq;
@@ -608,15 +625,17 @@ module flit_mirror #(
   always_ff @(posedge clk) begin
     if (reset) begin
       data_valid <= 1'b0;
-    end else begin
+    end else if (!pause) begin
       data_valid <= read_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_beat  <= read_address_beat;
-    data_seq   <= address_seq;
-    data_stamp <= address_stamp;
+    if (!pause) begin
+      data_beat  <= read_address_beat;
+      data_seq   <= address_seq;
+      data_stamp <= address_stamp;
+    end
   end
 
   assign read_valid     = data_valid;
@@ -624,6 +643,22 @@ module flit_mirror #(
   assign read_beat      = data_beat;
   assign read_seq       = data_seq;
   assign read_timestamp = data_stamp;
+
+  // ------------------------------------------------------------------------------
+  // Room for a pause
+  // ------------------------------------------------------------------------------
+
+  // The entry being written is not yet in use, so it counts as free
+  logic [4:0] used_count;
+
+  always_comb begin
+    used_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      used_count = used_count + 5'(in_use[i]);
+    end
+  end
+
+  assign room = (used_count < 5'(ENTRIES - RESUME_FREE));
 
   // ------------------------------------------------------------------------------
   // Events
@@ -678,14 +713,31 @@ module flit_mirror #(
   // An acknowledge sampled at clk_h edge e is compared in the cycle after e and
   // reaches the read pointer in the next one, so with the read port idle the
   // first address is presented from edge e+2 and the macros are clocked with it
-  // at e+3.
+  // at e+3. A release during a pause starts at the first edge that advances.
   logic head_release;
 
   assign head_release = (|(release_mask & read_onehot)) && !read_enable;
 
   release_to_read : assert property (
     @(posedge clk) disable iff (reset !== 1'b0)
-    !head_release || start_read
+    !head_release || read_hold || start_read
+  );
+
+  // Pause checks
+  data_side_follows : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    pause == $past(read_hold)
+  );
+
+  // A held address is always an even beat, so no entry is freed under a hold
+  free_on_advance : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    !read_hold || !last_read
+  );
+
+  pause_needs_room : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    !(read_hold && (phase == 2'd1)) || (ENTRIES - $countones(in_use) > RESUME_FREE)
   );
 
   read_on_even_phase : assert property (

@@ -172,6 +172,9 @@ module flit_tracer
     .rx_replay_seq       (rx_replay_seq)
   );
 
+  logic               pause;
+  logic               read_hold;
+  logic [1:0]         mirror_room;
   logic [1:0]         read_valid;
   logic [1:0][255:0]  read_data;
   logic [1:0][2:0]    read_beat;
@@ -190,6 +193,9 @@ module flit_tracer
     .clk                   (clk_adp_root),
     .reset                 (core_reset_adp),
     .phase                 (phase),
+    .read_hold             (read_hold),
+    .pause                 (pause),
+    .room                  (mirror_room[0]),
     .tap_data              (rx_tap_data),
     .tap_ctrl              (rx_tap_ctrl),
     .timestamp             (timestamp),
@@ -216,6 +222,9 @@ module flit_tracer
     .clk                   (clk_adp_root),
     .reset                 (core_reset_adp),
     .phase                 (phase),
+    .read_hold             (read_hold),
+    .pause                 (pause),
+    .room                  (mirror_room[1]),
     .tap_data              (tx_out_data),
     .tap_ctrl              (tx_out_ctrl),
     .timestamp             (timestamp),
@@ -284,6 +293,7 @@ module flit_tracer
       .clk            (clk_adp_root),
       .reset          (core_reset_adp),
       .phase          (phase),
+      .hold           (pause),
       .read_valid     (read_valid[direction]),
       .read_data      (read_data[direction]),
       .read_beat      (read_beat[direction]),
@@ -300,6 +310,7 @@ module flit_tracer
       .clk            (clk_h),
       .reset          (core_reset_h),
       .scan_en        (scan_en),
+      .hold           (pause),
       .pair_valid     (pair_valid[direction]),
       .pair_data      (pair_data[direction]),
       .pair_quarter   (pair_quarter[direction]),
@@ -331,6 +342,8 @@ module flit_tracer
   logic [3:0]                   records_dropped;
 
   record_merge #(.RULES(RULES)) u_record_merge (
+    .clk_adp        (clk_adp_root),
+    .reset_adp      (core_reset_adp),
     .clk_h          (clk_h),
     .reset_h        (core_reset_h),
     .clk_q          (clk_q),
@@ -342,6 +355,9 @@ module flit_tracer
     .slot_quarter   (slot_quarter),
     .slot_seq       (slot_seq),
     .slot_timestamp (slot_timestamp),
+    .mirror_room    (mirror_room),
+    .pause          (pause),
+    .read_hold      (read_hold),
     .pick           (pick),
     .pick_count     (pick_count),
     .pick_excess    (pick_excess),
@@ -414,6 +430,7 @@ module flit_tracer
     .records_dropped      (records_dropped),
     .div_sync_error       (div_sync_error),
     .rule_hit_count       (rule_hit_count),
+    .hits_held            (pause),
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .event_snapshot       (event_snapshot),

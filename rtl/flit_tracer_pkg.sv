@@ -15,6 +15,9 @@ package flit_tracer_pkg;
   localparam int FIFO_RECORDS  = 127;
   localparam int FIFO_RESUME   = 32;
 
+  // A read-out pause needs more than this many free entries in each mirror
+  localparam int RESUME_FREE   = 3;
+
   // ------------------------------------------------------------------------------
   // Record fields (bit positions in the 256-bit record)
   // ------------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module gearbox (
   input  logic         clk,
   input  logic         reset,
   input  logic [1:0]   phase,
+  input  logic         hold,
   input  logic         read_valid,
   input  logic [255:0] read_data,
   input  logic [2:0]   read_beat,
@@ -27,11 +28,15 @@ module gearbox (
   // The launch registers below are sampled on clk_h, so they load only at the
   // end of a phase 1 or 3 cycle, reset included. This keeps them stable over
   // every clk_h edge and backs the hold multicycle on the crossing.
-  assign load = phase[0];
+  //
+  // A read-out pause holds them at both such edges of the pause, because the
+  // filter does not take the pair at the clk_h edges between them and the
+  // mirror repeats an even beat meanwhile.
+  assign load = phase[0] && !hold;
 
   // Even beat hold
   always_ff @(posedge clk) begin
-    if (read_valid && !read_beat[0]) begin
+    if (read_valid && !read_beat[0] && !hold) begin
       even_data <= read_data;
     end
   end
@@ -83,9 +88,10 @@ module gearbox (
           && pair_data === $past(pair_data))
   );
 
+  // A pause repeats an even beat into cycles of phase 1 and 3
   odd_beat_on_odd_phase : assert property (
     @(posedge clk) disable iff (reset !== 1'b0)
-    !read_valid || (read_beat[0] == phase[0])
+    !read_valid || (hold ? !read_beat[0] : (read_beat[0] == phase[0]))
   );
 
 endmodule

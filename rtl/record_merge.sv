@@ -7,6 +7,8 @@ module record_merge
 #(
   parameter int RULES = 8
 ) (
+  input  logic                                 clk_adp,
+  input  logic                                 reset_adp,
   input  logic                                 clk_h,
   input  logic                                 reset_h,
   input  logic                                 clk_q,
@@ -18,6 +20,9 @@ module record_merge
   input  logic [1:0][1:0]                      slot_quarter,
   input  logic [1:0][7:0]                      slot_seq,
   input  logic [1:0][47:0]                     slot_timestamp,
+  input  logic [1:0]                           mirror_room,
+  output logic                                 pause,
+  output logic                                 read_hold,
   output logic [3:0][PICK_HITS_LSB+RULES-1:0]  pick,
   output logic [2:0]                           pick_count,
   output logic [3:0]                           pick_excess,
@@ -38,6 +43,7 @@ module record_merge
 
   logic [15:0][127:0]           candidate_data;
   logic [15:0][RULES-1:0]       candidate_hits;
+  logic [15:0]                  candidate_hit;
   logic [15:0]                  candidate_valid;
   logic [3:0][1:0]              group_quarter;
   logic [3:0][7:0]              group_seq;
@@ -49,12 +55,20 @@ module record_merge
   logic [15:0][3:0]             ahead;
   logic [3:0][15:0]             select;
   logic [3:0][3:0]              group_select;
-  logic [4:0]                   total;
+  logic [15:0]                  picked;
+  logic                         more_than_four;
+  logic [4:0]                   remaining;
   logic [3:0][PICK_WIDTH-1:0]   frame_pick;
+  logic [2:0]                   count_next;
+  logic [3:0]                   excess_next;
 
   logic [3:0][PICK_WIDTH-1:0]   held_pick;
   logic [2:0]                   held_count;
   logic [3:0]                   held_excess;
+  logic [15:0]                  taken;
+
+  logic                         decision_edge;
+  logic                         pause_next;
 
   // An edge of clk_h that ends a phase 0 cycle is also an edge of clk_q
   assign quarter_edge = (phase == 2'd0);
@@ -69,16 +83,18 @@ module record_merge
   // ------------------------------------------------------------------------------
   // First half of the frame
   // ------------------------------------------------------------------------------
+
+  // A paused frame keeps its first half over the next quarter edge
   always_ff @(posedge merge_clock) begin
     if (reset_h) begin
       first_hits <= '0;
-    end else if (quarter_edge) begin
+    end else if (quarter_edge && !pause) begin
       first_hits <= slot_hits;
     end
   end
 
   always_ff @(posedge merge_clock) begin
-    if (quarter_edge) begin
+    if (quarter_edge && !pause) begin
       first_data      <= slot_data;
       first_quarter   <= slot_quarter;
       first_seq       <= slot_seq;
@@ -107,7 +123,8 @@ module record_merge
       end
     end
     for (int k = 0; k < 16; k++) begin
-      candidate_valid[k] = |candidate_hits[k];
+      candidate_hit[k]   = |candidate_hits[k];
+      candidate_valid[k] = candidate_hit[k] && !taken[k];
     end
   end
 
@@ -159,10 +176,20 @@ module record_merge
     end
   end
 
+  // A fifth hit is one with four hits ahead of it. The pause decision takes it
+  // from the prefix count, whose path is much shorter than the full count's.
   always_comb begin
-    total = 5'd0;
+    more_than_four = 1'b0;
     for (int k = 0; k < 16; k++) begin
-      total = total + {4'd0, candidate_valid[k]};
+      picked[k]      = select[0][k] || select[1][k] || select[2][k] || select[3][k];
+      more_than_four = more_than_four || (candidate_valid[k] && ahead[k][3]);
+    end
+  end
+
+  always_comb begin
+    remaining = 5'd0;
+    for (int k = 0; k < 16; k++) begin
+      remaining = remaining + {4'd0, candidate_valid[k]};
     end
   end
 
@@ -192,15 +219,50 @@ module record_merge
   end
 
   // ------------------------------------------------------------------------------
+  // Read-out pause in clk_adp
+  // ------------------------------------------------------------------------------
+
+  // Decided at the clk_adp edge just before each pick edge, from the frame as
+  // the last clk_h edge left it, and registered there. The register holds the
+  // clk_h side at the next two clk_h edges and the mirror data side at the next
+  // four clk_adp edges. The mirror address side holds one edge earlier, at the
+  // decision edge itself, so it takes the decision before it is registered.
+  assign decision_edge = (phase == 2'd1);
+  assign pause_next    = more_than_four && (&mirror_room);
+  assign read_hold     = decision_edge ? pause_next : pause;
+
+  always_ff @(posedge clk_adp) begin
+    if (reset_adp) begin
+      pause <= 1'b0;
+    end else if (decision_edge) begin
+      pause <= pause_next;
+    end
+  end
+
+  // ------------------------------------------------------------------------------
   // Picks in clk_h, loaded at the edge between clk_q edges
   // ------------------------------------------------------------------------------
+
+  // Hits beyond the four are dropped only when the frame moves on without a pause
+  assign count_next  = more_than_four ? 3'd4 : remaining[2:0];
+  assign excess_next = (more_than_four && !pause) ? 4'(remaining - 5'd4) : 4'd0;
+
   always_ff @(posedge merge_clock) begin
     if (reset_h) begin
       held_count  <= 3'd0;
       held_excess <= 4'd0;
     end else if (!quarter_edge) begin
-      held_count  <= (total > 5'd4) ? 3'd4 : total[2:0];
-      held_excess <= (total > 5'd4) ? 4'(total - 5'd4) : 4'd0;
+      held_count  <= count_next;
+      held_excess <= excess_next;
+    end
+  end
+
+  // Candidates already written while the frame is paused
+  always_ff @(posedge merge_clock) begin
+    if (reset_h) begin
+      taken <= '0;
+    end else if (!quarter_edge) begin
+      taken <= pause ? (taken | picked) : '0;
     end
   end
 
@@ -242,7 +304,7 @@ module record_merge
   end
 
   // ------------------------------------------------------------------------------
-  // Hits per rule in this clk_h cycle
+  // Hits per rule in stage 2
   // ------------------------------------------------------------------------------
   always_comb begin
     for (int r = 0; r < RULES; r++) begin
@@ -254,5 +316,65 @@ module record_merge
       end
     end
   end
+
+  // ------------------------------------------------------------------------------
+  // Pause checks
+  // ------------------------------------------------------------------------------
+
+  // Taken candidates are hits, and no hit that is still to be written lies
+  // ahead of a taken one in delivered order
+  logic taken_in_order;
+  logic open_ahead;
+
+  always_comb begin
+    taken_in_order = 1'b1;
+    open_ahead     = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      if (taken[k] && (open_ahead || !candidate_hit[k])) begin
+        taken_in_order = 1'b0;
+      end
+      if (candidate_valid[k]) begin
+        open_ahead = 1'b1;
+      end
+    end
+  end
+
+  taken_prefix : assert property (
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
+    taken_in_order
+  );
+
+  // A paused pick adds exactly its picks to the taken mask, so none is written twice
+  taken_grows_by_picks : assert property (
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
+    !$past(!quarter_edge && pause)
+      || ($countones(taken) == $countones($past(taken)) + int'(held_count))
+  );
+
+  // The prefix count and the full count agree on a fifth hit
+  fifth_hit : assert property (
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
+    more_than_four == (remaining > 5'd4)
+  );
+
+  // When the frame moves on, each of its hits is written or counted as dropped
+  frame_accounted : assert property (
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
+    quarter_edge || pause
+      || ($countones(candidate_hit) == $countones(taken) + int'(count_next) + int'(excess_next))
+  );
+
+  // Stage 2 of both filters and the first half stand still while paused
+  frame_held : assert property (
+    @(posedge clk_h) disable iff (reset_h !== 1'b0)
+    !$past(pause) || ({first_hits, slot_hits} == $past({first_hits, slot_hits}))
+  );
+
+  // Holds come in whole windows of four clk_adp edges, from the decision edge
+  // through the next quarter edge
+  hold_window : assert property (
+    @(posedge clk_adp) disable iff (reset_adp !== 1'b0)
+    decision_edge || (read_hold == $past(read_hold))
+  );
 
 endmodule

@@ -8,6 +8,7 @@ module slot_filter #(
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        scan_en,
+  input  logic                        hold,
   input  logic                        pair_valid,
   input  logic [511:0]                pair_data,
   input  logic [1:0]                  pair_quarter,
@@ -31,10 +32,11 @@ module slot_filter #(
   logic [47:0]           held_timestamp;
   logic [3:0][RULES-1:0] hits;
 
-  // Runs while a pair is on its way through, and once more to clear the hits
+  // Runs while a pair is on its way through, and once more to clear the hits.
+  // Both stages stand still during a read-out pause.
   clock_gate filter_gate (
     .clock       (clk),
-    .enable      (reset || pair_valid || held_valid || (|slot_hits)),
+    .enable      (reset || (!hold && (pair_valid || held_valid || (|slot_hits)))),
     .test_enable (scan_en),
     .gated_clock (filter_clock)
   );
@@ -85,5 +87,19 @@ module slot_filter #(
     slot_seq       <= held_seq;
     slot_timestamp <= held_timestamp;
   end
+
+  // ------------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------------
+
+  // Stage 1 takes the four pairs of every read in quarter order, none twice
+  // and none skipped, because a flit is read without a gap. This holds only if
+  // the gearbox and the filter see the same pause.
+  pair_taken_once : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0)
+    hold
+      || (pair_valid ? (pair_quarter == (held_valid ? held_quarter + 2'd1 : 2'd0))
+                     : (!held_valid || (held_quarter == 2'd3)))
+  );
 
 endmodule
