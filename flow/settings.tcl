@@ -85,9 +85,16 @@ set rail_width           0.018
 set m5_strap             {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap             {width 0.288 spacing 5.112 pitch 10.8 offset 2.0}
-set m8_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 2.0}
+# Each M8 strap is centred on the VSS and VDD M6 pair below it, so that the
+# M7-M8 vias of both nets stand over their own M6-M7 vias. At offset 2.0 no M6
+# strap lay under an M8 strap of its net and the VSS ones lay furthest off, so
+# the macros' current ran along the thin M7 straps and VSS dropped 2.84%
+# against 2.04% on VDD.
+set m8_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 0.705}
 set m9_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 1.688}
-set macro_m5_strap       {width 0.12  spacing 0.96  pitch 2.16 offset 1.5}
+# Four straps of each net over every macro, centred on its 8.36 um width. At
+# offset 1.5 only three VDD straps fitted beside four VSS straps.
+set macro_m5_strap       {width 0.12  spacing 0.96  pitch 2.16 offset 0.4}
 set m6_m7_cut_pitch      {0.34 0.08}
 set m8_m9_cut_pitch      0.114
 set m8_resistance        8.4e-3
