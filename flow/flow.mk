@@ -24,8 +24,8 @@ HASH_INPUTS_place        := flow/place.tcl flow/picture.tcl
 HASH_INPUTS_cts          := flow/cts.tcl flow/reports.tcl
 HASH_INPUTS_groute       := flow/groute.tcl flow/reports.tcl flow/picture.tcl
 HASH_INPUTS_route        := flow/route.tcl flow/reports.tcl
-HASH_INPUTS_final        := flow/final.tcl flow/reports.tcl flow/merge_gds.py flow/picture.tcl
-HASH_INPUTS_eco          := flow/eco.tcl flow/final.tcl flow/reports.tcl flow/merge_gds.py
+HASH_INPUTS_final        := flow/final.tcl flow/reports.tcl flow/merge_gds.py flow/picture.py
+HASH_INPUTS_eco          := flow/eco.tcl flow/final.tcl flow/reports.tcl flow/merge_gds.py flow/picture.py
 
 # A new synthesis run with the same netlist leaves the layout alone
 $(call hashed,netlist): $(NETLIST)
@@ -97,7 +97,8 @@ MERGE_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 MERGE_GDS   := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# $(call final_views,SOURCE,DIR,LOG): final database, netlist, GDS and picture
+# $(call final_views,SOURCE,DIR,LOG): final database, netlist, GDS and the
+# floorplan picture
 define final_views
 	@mkdir -p $(2)/logs
 	FINAL_SOURCE=$(1) FINAL_DIR=$(2) NETLIST=$(NETLIST) LAYOUT_DIR=$(LAYOUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -105,8 +106,8 @@ define final_views
 	$(PYTHON_EXE) flow/merge_gds.py --def $(2)/final.def --top $(TOP) --technology $(PLATFORM)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(MERGE_LEFS)) $(addprefix --gds ,$(MERGE_GDS)) --black-box 'fakeregfile_128x64' \
 	    --out $(2)/final.gds > $(2)/logs/$(3)_gds.log 2>&1 || { tail -30 $(2)/logs/$(3)_gds.log; exit 1; }
-	PICTURE_DEF=$(2)/final.def PICTURE_PNG=$(2)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(2)/logs/$(3)_picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py --def $(2)/final.def $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(MERGE_LEFS))) \
+	    --out $(2)/final.png > $(2)/logs/$(3)_picture.log 2>&1 || { tail -30 $(2)/logs/$(3)_picture.log; exit 1; }
 	grep -E "^(slack|cells|run):" $(2)/logs/$(3).log
 endef
 
