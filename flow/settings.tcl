@@ -92,9 +92,9 @@ set m7_strap             {width 0.288 spacing 5.112 pitch 10.8 offset 2.0}
 # against 2.04% on VDD.
 set m8_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 0.705}
 set m9_strap             {width 1.6   spacing 3.8   pitch 10.8 offset 1.688}
-# Four straps of each net over every macro, centred on its 8.36 um width. At
-# offset 1.5 only three VDD straps fitted beside four VSS straps.
-set macro_m5_strap       {width 0.12  spacing 0.96  pitch 2.16 offset 0.4}
+# Three VDD and four VSS straps fit over each macro. Four of each (offset 0.4)
+# moved the placement, and global routing then left one gcell over capacity.
+set macro_m5_strap       {width 0.12  spacing 0.96  pitch 2.16 offset 1.5}
 set m6_m7_cut_pitch      {0.34 0.08}
 set m8_m9_cut_pitch      0.114
 set m8_resistance        8.4e-3
