@@ -27,6 +27,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
@@ -50,10 +54,10 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.1]
 
-# The tester's budget in shift: every pin against scan_clk at 4.0 ns
+# The tester's budget in shift and capture: every pin against scan_clk at 4.0 ns
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -94,6 +98,14 @@ from   = ["presetn"]
 to     = ["u_reset_control.apb_sync_h.stage_1", "u_reset_control.apb_sync_h.stage_2", "u_reset_control.apb_sync_pclk.stage_1", "u_reset_control.apb_sync_pclk.stage_2"]
 modes  = ["func"]
 reason = "APB reset port, asserted asynchronously and released through two-flop synchronizers in pclk and clk_h"
+
+# In capture the synchronizers are bypassed and both resets reach the core
+# and APB flops as data on scan_clk, so the reset scheme cannot hold there
+[[crossing]]
+scheme = "other"
+from   = ["rst_adp_n", "presetn"]
+modes  = ["capture"]
+reason = "scan capture: the tester drives both resets past their synchronizers, and changes them only between capture pulses while scan_clk is low"
 
 [[crossing]]
 scheme = "synchroniser"
