@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.sdc    Layout constraints covering functional and shift paths
+# flow.sdc    Layout constraints for functional, shift and capture paths
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clocks.sdc]
@@ -9,7 +9,10 @@ source [file join [file dirname [info script]] clocks.sdc]
 # ------------------------------------------------------------------------------
 
 # scan_mode and scan_en stay free here, so that the layout times and repairs
-# the shift paths beside the functional ones
+# the shift and capture paths beside the functional ones. Capture times the
+# functional data paths on scan_clk with a hold check at the same edge: the
+# hold multicycles of clocks.sdc name clk_h and clk_q only, and the pclk
+# handshakes have no exception on the scan clocks.
 set scan_period 10000.0
 
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
