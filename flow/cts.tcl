@@ -94,6 +94,11 @@ foreach clock [all_clocks] {
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
+# The pclk tree is about 130 ps shorter than the core trees. In capture both
+# carry scan_clk, and the builder pads the scan_clk branch to the pclk mux by
+# that difference, since it counts the trees behind the two muxes. Do not pass
+# -no_insertion_delay: a trial with it left the pclk tree 340 ps ahead of
+# clk_h on scan_clk and failed hold after 11,700 hold cells.
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
