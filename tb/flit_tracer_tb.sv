@@ -602,7 +602,7 @@ module flit_tracer_tb;
 
     // Empty, sparse and dense flits, so that frames hold from none to more than four hits
     function logic [15:0] mixed_hits();
-      int density_table [4] = '{0, 0, 1, 3};
+      int density_table [4] = '{0, 1, 3, 6};
       int density = density_table[random_range(3)];
       logic [15:0] hits = '0;
       for (int s = 0; s < 16; s++)
@@ -848,7 +848,7 @@ module flit_tracer_tb;
       drain();
       u_sb.start_strict();
       set_auto_ack(1'b1);
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < 48; i++) begin
         send(RX, mixed_hits());
         send(TX, mixed_hits());
       end
@@ -942,31 +942,42 @@ module flit_tracer_tb;
         expect_records($sformatf("five hits in one frame, case %0d", alignment), 5);
       end
 
-      // Free entries at the threshold: twelve TX flits waiting still allow a pause,
-      // thirteen do not, and the hits beyond four in each frame are dropped
-      for (int waiting = 12; waiting <= 13; waiting++) begin
-        for (int alignment = 0; alignment < 2; alignment++) begin
-          u_sb.start_strict();
-          mark_losses();
-          for (int i = 0; i < waiting; i++)
-            last_seq = send_held(TX, 16'h0000);
-          rx_seq = send_held(RX, 16'hFFFF);
-          wait_drivers();
-          retry_at(PORT_RX_ACCEPT, rx_seq, clk_q_edge_from(u_sb.cycle() + 4) + 2 * alignment);
-          settle();
-          cycles(40);
-          retry_at(PORT_TX_ACK, last_seq, clk_h_edge_from(u_sb.cycle() + 4));
-          drain();
-          if (waiting == 12) begin
-            expect_records("all-hit flit with four free TX entries", 16);
-          end else begin
-            string reason;
-            if (u_sb.drops_seen() == drops_mark || u_sb.markers_observed() != markers_mark + 1)
-              bench_fail($sformatf("all-hit flit with three free TX entries: %0d drops and %0d markers, expected drops and one marker",
-                                   u_sb.drops_seen() - drops_mark, u_sb.markers_observed() - markers_mark));
-            if (!u_sb.strict_held(reason))
-              bench_fail($sformatf("all-hit flit with three free TX entries: %s", reason));
-          end
+      // Free entries at the threshold in either mirror: twelve flits waiting for their
+      // acknowledge or accept still allow a pause, thirteen do not, and the hits beyond
+      // four in each frame are dropped. A sparse flit read first fills the output stage,
+      // so with trace_tready low no FIFO read meets the marker's frame start, and with it
+      // high one does.
+      for (int variant = 0; variant < 8; variant++) begin
+        int waiting_dir = variant[2] ? RX : TX;
+        int hit_dir = variant[2] ? TX : RX;
+        int waiting = variant[1] ? 13 : 12;
+        string what = $sformatf("all-hit flit with %0d free %s entries", 16 - waiting, waiting_dir == RX ? "RX" : "TX");
+        logic [7:0] hit_seq;
+        u_sb.start_strict();
+        mark_losses();
+        for (int i = 0; i < waiting; i++)
+          last_seq = send_held(waiting_dir, 16'h0000);
+        hit_seq = send_held(hit_dir, 16'h1111);
+        hit_seq = send_held(hit_dir, 16'hFFFF);
+        wait_drivers();
+        if (variant[0])
+          u_hub.set_ready(0);
+        retry_at(hit_dir == RX ? PORT_RX_ACCEPT : PORT_TX_ACK, hit_seq,
+                 clk_q_edge_from(u_sb.cycle() + 4) + 2 * variant[0]);
+        settle();
+        cycles(40);
+        u_hub.set_ready(100);
+        retry_at(waiting_dir == RX ? PORT_RX_ACCEPT : PORT_TX_ACK, last_seq, clk_h_edge_from(u_sb.cycle() + 4));
+        drain();
+        if (waiting == 12) begin
+          expect_records(what, 20);
+        end else begin
+          string reason;
+          if (u_sb.drops_seen() == drops_mark || u_sb.markers_observed() != markers_mark + 1)
+            bench_fail($sformatf("%s: %0d drops and %0d markers, expected drops and one marker", what,
+                                 u_sb.drops_seen() - drops_mark, u_sb.markers_observed() - markers_mark));
+          if (!u_sb.strict_held(reason))
+            bench_fail($sformatf("%s: %s", what, reason));
         end
       end
       check_counters("pause at the free-entry threshold");
@@ -1116,6 +1127,8 @@ module flit_tracer_tb;
         bench_fail("all-hit traffic: the bench expects a mirror overflow");
       if (u_sb.drops_seen() == drops_mark || u_sb.markers_observed() == markers_mark)
         bench_fail("all-hit traffic: the FIFO never dropped");
+      $display("all-hit traffic: %0d records, %0d hits dropped, %0d markers", u_sb.records_observed() - records_mark,
+               u_sb.drops_seen() - drops_mark, u_sb.markers_observed() - markers_mark);
       check_counters("all-hit traffic on both directions");
     endtask
 
