@@ -18,9 +18,16 @@ const
   STALE_LIMIT        : LINK_WINDOW + WIRE_DEPTH;
   READ_LAG           : 2;
 
+  -- The design's 3 of 16 free entries scales to 0.56 of 3 and is rounded down,
+  -- which only lets released flits wait longer.
+  RESUME_FREE        : 0;
+
   -- mirror rules
   SERIAL_RELEASE     : true;
   CONFIRM_IN_STEP    : true;
+
+  -- Set false for a read-out that never pauses and keeps up with line rate.
+  READ_PAUSE         : true;
 
   -- retry controller
   ACCEPT_WITH_REPLAY : true;
@@ -155,6 +162,20 @@ end;
 function read_ready(d : Direction) : boolean;
 begin
   return used(d) > 0 & mirror[d].slot[entry_at(mirror[d].rp)].state = RELEASED;
+end;
+
+-- A released flit may wait for any number of messages while the pause is
+-- allowed. Once the free entries fall to RESUME_FREE, the read-out runs at
+-- line rate again and lags by at most READ_LAG messages from then on.
+
+function pause_allowed(d : Direction) : boolean;
+begin
+  return READ_PAUSE & ENTRIES - used(d) > RESUME_FREE;
+end;
+
+function may_take(d : Direction) : boolean;
+begin
+  return mirror[d].waited < READ_LAG | pause_allowed(d);
 end;
 
 function released(d : Direction) : Count;
@@ -422,8 +443,22 @@ begin
 end;
 
 -- ==============================================================================
--- Rotation of sequence numbers
+-- Rotation of sequence numbers and entries
 -- ==============================================================================
+
+-- The read-out renumbers the entries so that the read pointer is 0 again.
+-- Nothing depends on which macro row holds a flit, so this is exact.
+
+procedure rotate(d : Direction);
+var old : array [Entry] of Slot;
+begin
+  old := mirror[d].slot;
+  for k : Entry do
+    mirror[d].slot[k] := old[entry_at(advance(mirror[d].rp, k))];
+  endfor;
+  mirror[d].wp := used(d);
+  mirror[d].rp := 0;
+end;
 
 -- The rules that move the acknowledge point renumber every sequence number so
 -- that it is 0 again. The mirror compares numbers only for equality and modular
@@ -619,8 +654,8 @@ ruleset i : 0..WIRE_DEPTH-1 do
 
   ruleset offset : 1..SEQS-1 do
     rule "bit error in sequence byte"
-      i < wire_count & errors < ERROR_BUDGET & wire[i].good & settled_link()
-      & (offset >= SEQS - 2 | offset = HALF)
+      (offset >= SEQS - 2 | offset = HALF)
+      & i < wire_count & errors < ERROR_BUDGET & wire[i].good & settled_link()
     ==>
     begin
       wire[i].seq := (wire[i].seq + offset) % SEQS;
@@ -728,7 +763,7 @@ end;
 
 procedure mirror_message(d : Direction; m : Message);
 begin
-  if read_ready(d) then
+  if read_ready(d) & !pause_allowed(d) then
     mirror[d].waited := mirror[d].waited + 1;
   endif;
   switch m.kind
@@ -737,11 +772,14 @@ begin
     case ACCEPT: mirror_accept(d, m.seq);
     case REPLAY: mirror_replay(d, m.seq);
   endswitch;
+  if pause_allowed(d) then
+    mirror[d].waited := 0;
+  endif;
 end;
 
 ruleset d : Direction do
   rule "mirror takes a message"
-    queue[d].count > 0 & !in_reset & mirror[d].waited < READ_LAG
+    queue[d].count > 0 & !in_reset & may_take(d)
   ==>
   var m : Message;
   begin
@@ -752,7 +790,7 @@ ruleset d : Direction do
 
   ruleset i : 1..QUEUE_DEPTH-1 do
     rule "first beat overtakes retry messages"
-      HEAD_BEFORE_REPLAY & !in_reset & mirror[d].waited < READ_LAG & i < queue[d].count
+      HEAD_BEFORE_REPLAY & !in_reset & may_take(d) & i < queue[d].count
       & queue[d].item[i].kind = HEAD
       & forall j : 0..QUEUE_DEPTH-1 do
           j >= i | ((queue[d].item[j].kind = ACCEPT | queue[d].item[j].kind = REPLAY)
@@ -782,6 +820,7 @@ ruleset d : Direction do
     free_slot(d, e);
     mirror[d].rp := advance(mirror[d].rp, 1);
     mirror[d].waited := 0;
+    rotate(d);
   end;
 
   rule "mirror ignores a message in reset"
@@ -814,37 +853,75 @@ end;
 -- Invariants
 -- ==============================================================================
 
+-- The ownership checks read each entry once, because they run in every state.
+
+function owned(d : Direction) : boolean;
+var
+  n     : Count;
+  state : EntryState;
+begin
+  n := used(d);
+  for k : 0..ENTRIES-1 do
+    state := mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state;
+    if k < n then
+      if state != OUTSTANDING & state != RELEASED then
+        return false;
+      endif;
+    elsif k = n & mirror[d].capture = WRITING then
+      if state != CAPTURING then
+        return false;
+      endif;
+    elsif state != FREE then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function released_first(d : Direction) : boolean;
+var
+  n          : Count;
+  unaccepted : boolean;
+  state      : EntryState;
+begin
+  n := used(d);
+  unaccepted := false;
+  for k : 0..ENTRIES-1 do
+    if k < n then
+      state := mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state;
+      if state = OUTSTANDING then
+        unaccepted := true;
+      elsif unaccepted then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function distinct(d : Direction) : boolean;
+begin
+  for j : 0..ENTRIES-2 do
+    if mirror[d].slot[j].state != FREE then
+      for k : 0..ENTRIES-1 do
+        if k > j & mirror[d].slot[k].state != FREE
+           & mirror[d].slot[j].seq = mirror[d].slot[k].seq then
+          return false;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return true;
+end;
+
 invariant "ownership: entries in use are captured, free ones are free"
-  forall d : Direction do
-    forall k : 0..ENTRIES-1 do
-      (k < used(d)
-        -> (mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state = OUTSTANDING
-          | mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state = RELEASED))
-      & (k = used(d) & mirror[d].capture = WRITING
-        -> mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state = CAPTURING)
-      & (k > used(d) | (k = used(d) & mirror[d].capture != WRITING)
-        -> mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state = FREE)
-    endforall
-  endforall;
+  forall d : Direction do owned(d) endforall;
 
 invariant "ownership: released entries precede outstanding ones"
-  forall d : Direction do
-    forall k : 0..ENTRIES-2 do
-      k + 1 < used(d)
-      & mirror[d].slot[entry_at(advance(mirror[d].rp, k))].state = OUTSTANDING
-      -> mirror[d].slot[entry_at(advance(mirror[d].rp, k + 1))].state = OUTSTANDING
-    endforall
-  endforall;
+  forall d : Direction do released_first(d) endforall;
 
 invariant "ownership: sequence numbers in the window are distinct"
-  forall d : Direction do
-    forall j : Entry do
-      forall k : Entry do
-        j != k & mirror[d].slot[j].state != FREE & mirror[d].slot[k].state != FREE
-        -> mirror[d].slot[j].seq != mirror[d].slot[k].seq
-      endforall
-    endforall
-  endforall;
+  forall d : Direction do distinct(d) endforall;
 
 invariant "order: everything accepted is delivered once the link is quiet"
   forall d : Direction do

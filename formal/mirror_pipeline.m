@@ -7,11 +7,16 @@
 -- ==============================================================================
 
 const
-  ENTRIES           : 3;
+  ENTRIES           : 6;
   SEQS              : 8;
   HALF              : 4;
   BEATS             : 8;
   FIRST_READ_LIMIT  : 4;
+
+  -- Held at the design value, because the margin it buys is counted in cycles
+  -- of read-out, not in a share of the mirror. Six entries leave room for a
+  -- pause with two entries in use.
+  RESUME_FREE       : 3;
 
   -- Cycles from the adapter driving a flit's last beat on rx_in to it driving
   -- the accept for that flit. Zero is the fastest retry controller.
@@ -20,6 +25,10 @@ const
   -- mirror rules
   RELEASE_CAPTURING : true;
   SERIAL_RELEASE    : true;
+
+  -- Set true to count the cycles that the pause holds in the first-read limit,
+  -- as the acknowledge-to-first-beat check did before the read-out could pause.
+  LIMIT_IN_PAUSE    : false;
 
 -- ==============================================================================
 -- Types
@@ -62,9 +71,16 @@ var
   early        : boolean;
   read_beat    : Beat;
 
+  -- read-out pause, decided at the edge before the pick edge
+  pause        : boolean;
+
   -- checker
   written      : array [Entry] of boolean;
   waiting      : 0..FIRST_READ_LIMIT+1;
+
+  -- checker: read-out of the same mirror without the pause
+  ahead        : Count;
+  shadow_beat  : Beat;
 
 -- ==============================================================================
 -- Functions
@@ -112,6 +128,14 @@ begin
   written[e] := false;
 end;
 
+-- Nothing compares the number of a released entry again, so it is dropped.
+
+procedure release_entry(e : Entry);
+begin
+  state[e] := RELEASED;
+  undefine seq[e];
+end;
+
 -- ==============================================================================
 -- Release
 -- ==============================================================================
@@ -150,7 +174,7 @@ begin
 
   for k : 0..ENTRIES-1 do
     if k < last & state[at(k)] = OUTSTANDING then
-      state[at(k)] := RELEASED;
+      release_entry(at(k));
     endif;
   endfor;
 end;
@@ -257,6 +281,7 @@ begin
         written[e] := false;
         capture := WRITING;
       else
+        assert ahead = 0 "capture lost behind a pause";
         capture := SKIPPING;
       endif;
     endif;
@@ -268,7 +293,7 @@ begin
           e := entry_at(wp);
           written[e] := true;
           if early then
-            state[e] := RELEASED;
+            release_entry(e);
           else
             state[e] := OUTSTANDING;
           endif;
@@ -295,6 +320,8 @@ procedure read_out();
 begin
   if reading() then
     if read_beat = BEATS - 1 then
+      assert ahead > 0 "read-out ahead of one that never pauses";
+      ahead := ahead - 1;
       free_entry(at(0));
       rp := advance(rp, 1);
       undefine read_beat;
@@ -315,8 +342,33 @@ begin
   endif;
 end;
 
+-- The same read-out without the pause runs alongside. It reads the entries
+-- below ahead early, and a capture that the mirror drops for want of an
+-- entry while ahead is not zero is one that the pause cost.
+
+procedure shadow_read_out();
+begin
+  if !isundefined(shadow_beat) then
+    if shadow_beat = BEATS - 1 then
+      ahead := ahead + 1;
+      undefine shadow_beat;
+    else
+      shadow_beat := shadow_beat + 1;
+      return;
+    endif;
+  endif;
+
+  if (phase = 0 | phase = 2) & ahead < used() then
+    if state[at(ahead)] = RELEASED then
+      shadow_beat := 0;
+    else
+      assert state[at(ahead)] != READING "read-out ahead of one that never pauses";
+    endif;
+  endif;
+end;
+
 -- ==============================================================================
--- Rotation of sequence numbers
+-- Rotation of sequence numbers and entries
 -- ==============================================================================
 
 -- Numbers are kept relative to the expected number, which is exact because the
@@ -343,14 +395,45 @@ begin
   expected := 0;
 end;
 
+-- Entries are kept with the read pointer at 0. Nothing depends on which
+-- macro row holds a flit, so this is exact as well.
+
+procedure rotate();
+var
+  old_state   : array [Entry] of EntryState;
+  old_seq     : array [Entry] of Seq;
+  old_written : array [Entry] of boolean;
+  e           : Entry;
+begin
+  if rp = 0 then
+    return;
+  endif;
+  old_state := state;
+  old_seq := seq;
+  old_written := written;
+  for k : Entry do
+    e := at(k);
+    state[k] := old_state[e];
+    written[k] := old_written[e];
+    if isundefined(old_seq[e]) then
+      undefine seq[k];
+    else
+      seq[k] := old_seq[e];
+    endif;
+  endfor;
+  wp := used();
+  rp := 0;
+end;
+
 -- The adapter window keeps every number on the tap within half the number
--- space ahead of the oldest entry. Without this, entries that are never
--- accepted meet their own numbers again after a wrap.
+-- space ahead of the oldest entry that waits for its accept. Without this,
+-- entries that are never accepted meet their own numbers again after a wrap.
 
 function in_window(s : Seq) : boolean;
 begin
   return forall e : Entry do
-           state[e] = FREE | distance(seq[e], s) < HALF
+           (state[e] != OUTSTANDING & state[e] != CAPTURING)
+           | distance(seq[e], s) < HALF
          endforall;
 end;
 
@@ -375,7 +458,10 @@ begin
   taken := 0;
   early := false;
   undefine read_beat;
+  pause := false;
   undefine waiting;
+  ahead := 0;
+  undefine shadow_beat;
 end;
 
 -- ==============================================================================
@@ -409,9 +495,10 @@ begin
   endswitch;
 end;
 
-procedure cycle(t : TapChoice; accept : PortChoice; rewind : PortChoice);
+procedure cycle(t : TapChoice; accept : PortChoice; rewind : PortChoice; hold : boolean);
 var
   released_idle : boolean;
+  held          : boolean;
   beat          : TapBeat;
   s             : Seq;
 begin
@@ -423,6 +510,13 @@ begin
   endif;
 
   released_idle := false;
+
+  -- The pause is decided in the cycle that ends one edge before the pick edge
+  -- and holds the read address side at that edge and the next three.
+  if phase = 1 then
+    pause := hold;
+  endif;
+  held := pause;
 
   -- control takes the port one cycle after the clk_h edge
   if phase = 1 | phase = 3 then
@@ -437,10 +531,13 @@ begin
   endif;
 
   tap(beat, s);
-  read_out();
+  shadow_read_out();
+  if !held then
+    read_out();
+  endif;
 
-  -- checker: edges since the clk_h edge that sampled the accept
-  if !isundefined(waiting) then
+  -- checker: edges since the clk_h edge that sampled the accept, less held ones
+  if !isundefined(waiting) & (!held | LIMIT_IN_PAUSE) then
     assert waiting < FIRST_READ_LIMIT "first beat read too late after the accept";
     waiting := waiting + 1;
   endif;
@@ -472,6 +569,7 @@ begin
 
   phase := (phase + 1) % 4;
   normalize();
+  rotate();
 end;
 
 function accept_allowed(t : TapChoice; accept : PortChoice) : boolean;
@@ -490,13 +588,31 @@ begin
   return true;
 end;
 
+-- The pause needs more than four hits left in the frame, which the model
+-- leaves free, and more than RESUME_FREE free entries. The entry being
+-- captured counts as free.
+
+function pause_allowed() : boolean;
+begin
+  return ENTRIES - used() > RESUME_FREE;
+end;
+
 ruleset t : TapChoice do
   rule "clk_adp cycle without clk_h edge"
-    (phase = 1 | phase = 3) & (t >= SEQS | in_window(t))
+    phase = 3 & (t >= SEQS | in_window(t))
   ==>
   begin
-    cycle(t, 0, 0);
+    cycle(t, 0, 0, false);
   end;
+
+  ruleset hold : boolean do
+    rule "clk_adp cycle before the pick edge"
+      phase = 1 & (t >= SEQS | in_window(t)) & (!hold | pause_allowed())
+    ==>
+    begin
+      cycle(t, 0, 0, hold);
+    end;
+  endruleset;
 
   ruleset accept : 0..5 do
     ruleset rewind : PortChoice do
@@ -504,7 +620,7 @@ ruleset t : TapChoice do
         (phase = 0 | phase = 2) & (t >= SEQS | in_window(t)) & accept_allowed(t, accept)
       ==>
       begin
-        cycle(t, accept, rewind);
+        cycle(t, accept, rewind, false);
       end;
     endruleset;
   endruleset;
@@ -544,8 +660,19 @@ invariant "data: numbers compared by a replay are distinct"
     endforall
   endforall;
 
-invariant "order: reads start on clk_h edges and run eight cycles"
-  reading() -> !isundefined(read_beat) & (read_beat % 2 = 0 -> (phase = 1 | phase = 3));
+-- A held address repeats in every phase of the pause, and the parity must be
+-- right again in the first cycle that can advance.
 
-invariant "deadlock: a released flit at the read pointer is read at the next clk_h edge"
-  !reading() & used() > 0 & state[at(0)] = RELEASED -> (phase = 0 | phase = 2);
+invariant "order: reads start on clk_h edges and keep their beat parity"
+  reading()
+  -> !isundefined(read_beat)
+     & ((pause & phase != 1) | (read_beat % 2 = 0 -> (phase = 1 | phase = 3)));
+
+invariant "deadlock: a released flit at the read pointer is read at the next clk_h edge that the pause does not hold"
+  !reading() & used() > 0 & state[at(0)] = RELEASED -> (phase = 0 | phase = 2 | pause);
+
+invariant "pause: the read-out without the pause reads released entries only"
+  ahead <= used()
+  & forall k : 0..ENTRIES-1 do
+      k < ahead -> (state[at(k)] = RELEASED | state[at(k)] = READING)
+    endforall;

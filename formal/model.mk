@@ -4,7 +4,7 @@
 
 THREADS ?= 8
 
-MODEL_DIR    := build/formal
+MODEL_DIR    := $(BUILD)/formal
 MODELS       := messages mirror_pipeline
 RUMUR_FLAGS  := --threads $(THREADS) --pack-state off --set-capacity 4000000000
 MODEL_CFLAGS := -O2 -mcx16 -pthread

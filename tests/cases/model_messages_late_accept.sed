@@ -1,5 +1,4 @@
 # ------------------------------------------------------------------------------
-# model_messages_late_accept.sed    Accept after the replay, slower read-out
+# model_messages_late_accept.sed    Accept reported after the replay
 # ------------------------------------------------------------------------------
 s/^  ACCEPT_WITH_REPLAY : true;/  ACCEPT_WITH_REPLAY : false;/
-s/^  READ_LAG           : 2;/  READ_LAG           : 3;/
