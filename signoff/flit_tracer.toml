@@ -135,3 +135,16 @@ reason = "snapshot registers change only inside a SNAPSHOT handshake, and apb_pr
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The read-out pause is checked by RTL assertions that the testbench runs carry
+[[fault]]
+patch = "tests/faults/pause_without_room.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pair_load_in_pause.patch"
+fails = "bench"
