@@ -9,3 +9,6 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04ECO,101b8bc,eco,83.5,0.0,5.0,0,0,10065.3,ECO round on run G from the sign-off slack tables. Slack is sign-off's. This is build/eco.
 S0,0800c94,signoff,80.2,0.0,5.5,0,0,10036.8,Whole sign-off of build/layout from the flow of 0800c94 and the netlist of 50468 cells. FAIL on sdc since the scan ports had no functional budget and on record with no runs/signoff.csv yet. Slack is sign-off's and overflow is the flow's.
 S1,7f12e9a,signoff,80.2,0.0,5.5,0,0,10036.8,Same layout rebuilt from the same sources with a nominal 100 ps scan port budget. SIGNOFF PASS with --record. Slack is sign-off's and overflow is the flow's.
+07A,538ffdb,final,80.2,0.0,5.5,0,0,10036.8,Clean export of 538ffdb in build/capture with the capture mode added to sign-off only. Every DEF equal to that of S1. Capture hold +13.5 ps at SS and +5.5 ps at FF. Slack is sign-off's.
+07T,538ffdb,clock tree,9.5,0.0,-208.0,,,,Trial of the tree step with -no_insertion_delay on the placement of 07A. The pclk tree came 342 ps ahead of clk_h on scan_clk and hold repair added 11709 cells and still missed by 313 ps at SS. Slack is the flow's. Not routed.
+07B,94e4128,final,80.2,0.0,5.5,0,0,10036.8,Flow and constraints of 94e4128 on the netlist of 07A. Every DEF equal to 07A. Sign-off timing passes in func shift and capture and the crossing check passes with the capture reset entry. Slack is sign-off's.
