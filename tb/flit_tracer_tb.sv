@@ -856,6 +856,26 @@ module flit_tracer_tb;
       set_auto_ack(1'b0);
       check_counters("burst with every rule on one opcode");
 
+      // The same opcode with every rule disabled but naming both directions hits nothing
+      for (int r = 0; r < rules; r++)
+        set_rule(r, 64'hE7 << 56, 64'hFF << 56, 3'b110);
+      commit();
+      drain();
+      mark_losses();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 4; i++)
+        for (int dir = 0; dir < 2; dir++) begin
+          logic [2047:0] flit = make_flit(dir, next_seq[dir], 16'h0000);
+          for (int slot = 0; slot < 16; slot++)
+            flit[128 * slot + 56 +: 8] = 8'hE7;
+          push_flit(dir, flit);
+          next_seq[dir]++;
+        end
+      drain();
+      set_auto_ack(1'b0);
+      if (u_sb.records_observed() != records_mark || u_sb.drops_seen() != drops_mark)
+        bench_fail("disabled rules naming both directions gave records or drops");
+
       standard_rules();
       drain();
       all_hit_traffic();
