@@ -90,7 +90,9 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_LAYOUT)/final.gds $(
 # The port budgets of the project's SDC count from the mean clock arrival at
 # the routed block's registers, which the sign-off helper finds in the session.
 # The delivered SDC takes those arrivals as numbers, one file a corner, and
-# reads with nothing but the hand-off files and the kit's libraries.
+# reads with nothing but the hand-off files and the kit's libraries. The same
+# session lists the clock gates that the mode holds open, with the clock's
+# arrival at each, because a fresh timer would leave their registers untimed.
 #
 # $(call handoff_mode,MODE,CORNER)
 define handoff_mode
@@ -100,14 +102,16 @@ $(HANDOFF)/resolve/$(1)_$(2).arrival: $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF_LAYO
 	TIMING_ROLE=project TIMING_CORNER=$(2) TIMING_DEF=$(HANDOFF_LAYOUT)/final.def \
 	    TIMING_SPEF=$(HANDOFF)/$(TOP)_$(2).spef TIMING_SDC="$(call handoff_mode_sdc,$(1))" \
 	    TIMING_ARRIVALS=$$@.part TIMING_PORTS=$(if $(filter func,$(1)),$(HANDOFF)/ports/project_$(1)_$(2).txt) \
-	    TIMING_THREADS=1 SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    TIMING_GATES=$(HANDOFF)/resolve/$(1)_$(2).gates TIMING_THREADS=1 \
+	    SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -exit scripts/handoff_timing.tcl > $(HANDOFF)/resolve/$(1)_$(2).log 2>&1 \
 	    || { tail -30 $(HANDOFF)/resolve/$(1)_$(2).log; exit 1; }
-	grep "^arrival:" $(HANDOFF)/resolve/$(1)_$(2).log
+	grep -E "^(arrival|gate):" $(HANDOFF)/resolve/$(1)_$(2).log
 	mv $$@.part $$@
 
 $(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/resolve/$(1)_$(2).arrival $(SDC_FILES) $(CONFIG) scripts/handoff_sdc.tcl
-	$(TCLSH) scripts/handoff_sdc.tcl $(1) $(2) $$< $$@.part $(HANDOFF_LAYOUT) $(HANDOFF_LAYOUT_COMMIT) \
+	$(TCLSH) scripts/handoff_sdc.tcl $(1) $(2) $$< $(HANDOFF)/resolve/$(1)_$(2).gates $$@.part \
+	    $(HANDOFF_LAYOUT) $(HANDOFF_LAYOUT_COMMIT) \
 	    $(call handoff_mode_sdc,$(1))
 	mv $$@.part $$@
 
@@ -118,7 +122,7 @@ $(HANDOFF)/read/$(1)_$(2).log: $(HANDOFF)/$(1)_$(2).sdc $(HANDOFF)/$(TOP).v $(HA
 	    TIMING_SPEF=$(TOP)_$(2).spef TIMING_SDC=$(1)_$(2).sdc \
 	    TIMING_PORTS=$(if $(filter func,$(1)),ports/delivered_$(1)_$(2).txt) FLOW_HOME=$(FLOW_HOME) \
 	    $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/handoff_timing.tcl > read/$(1)_$(2).log.part 2>&1; \
-	    status=$$$$?; grep -E "^(PASS|FAIL|ports)" read/$(1)_$(2).log.part; \
+	    status=$$$$?; grep -E "^(PASS|FAIL|ports|slack)" read/$(1)_$(2).log.part; \
 	    test $$$$status -eq 0 || { tail -20 read/$(1)_$(2).log.part; exit 1; }
 	mv $$@.part $$@
 endef
@@ -186,7 +190,11 @@ HANDOFF_CASE := tests/cases/handoff_bad
 # refused.
 HANDOFF_SDC_CASE := tests/cases/handoff_sdc_bad
 
-handoff-cases:
+# The bad read case is a shift SDC without the clocks on the gates that the
+# mode holds open. A fresh timer must find their registers unconstrained.
+HANDOFF_READ_CASE := tests/cases/handoff_read_bad
+
+handoff-cases: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef
 	@mkdir -p $(HANDOFF)/cases
 	@if $(call handoff_check,$(HANDOFF_CASE)/flit_tracer.v,$(HANDOFF_CASE)/flit_tracer.lef,$(HANDOFF_CASE)/flit_tracer_SS.lib,$(HANDOFF_CASE)/flit_tracer_FF.lib) \
 	    > $(HANDOFF)/cases/handoff_bad.log 2>&1; then \
@@ -206,3 +214,12 @@ handoff-cases:
 	    grep -q "$$fault" $(HANDOFF)/cases/handoff_sdc_bad.log || { echo "FAIL handoff_sdc_bad: '$$fault' not reported"; exit 1; }; \
 	done
 	@echo "PASS handoff_sdc_bad: the check failed as it must"
+	@if cd $(HANDOFF) && TIMING_ROLE=delivered TIMING_CORNER=SS TIMING_NETLIST=$(TOP).v TIMING_SPEF=$(TOP)_SS.spef \
+	    TIMING_SDC=$(CURDIR)/$(HANDOFF_READ_CASE)/shift_SS.sdc TIMING_PORTS= FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/handoff_timing.tcl > cases/handoff_read_bad.log 2>&1; then \
+	    echo "FAIL handoff_read_bad: the read passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL" $(HANDOFF)/cases/handoff_read_bad.log
+	@count=$$(grep -c "^unconstrained endpoint: " $(HANDOFF)/cases/handoff_read_bad.log); \
+	    test $$count -gt 0 || { echo "FAIL handoff_read_bad: no unconstrained endpoint reported"; exit 1; }; \
+	    echo "PASS handoff_read_bad: the read failed as it must, $$count unconstrained endpoints"

@@ -2,7 +2,7 @@
 # handoff_sdc.tcl    Standalone SDC of one mode and corner
 # ------------------------------------------------------------------------------
 
-# tclsh scripts/handoff_sdc.tcl MODE CORNER ARRIVALS OUT SOURCE COMMIT SDC...
+# tclsh scripts/handoff_sdc.tcl MODE CORNER ARRIVALS GATES OUT SOURCE COMMIT SDC...
 #
 # Runs the mode's SDC with every SDC command recorded instead of executed, and
 # writes the record as plain commands beside the comments that stand above
@@ -11,13 +11,17 @@
 # routed block's registers is added to each input delay and taken from each
 # output delay, which is what the helper's reference pin does.
 
-lassign $argv mode corner arrival_file out_file source_build commit
-set sdc_files [lrange $argv 6 end]
+lassign $argv mode corner arrival_file gate_file out_file source_build commit
+set sdc_files [lrange $argv 7 end]
 set helper /opt/signoff/sdc.tcl
 set generator [file normalize [info script]]
 
 set file [open $arrival_file]
 set arrival [string trim [read $file]]
+close $file
+
+set file [open $gate_file]
+set held_pins [string trim [read $file]]
 close $file
 
 set ::env(SIGNOFF_MODE) $mode
@@ -50,7 +54,11 @@ proc is_token {word} {
 proc word_text {word} {
     global tokens
     if {[is_token $word]} {
-        set text [lmap part $tokens([string range $word 1 end]) {word_text $part}]
+        set query $tokens([string range $word 1 end])
+        if {[lindex $query 0] eq "get_clocks"} {
+            set query [lmap part $query {with_twins $part}]
+        }
+        set text [lmap part $query {word_text $part}]
         return "\[[join $text]\]"
     }
     if {[string first \x01 $word] >= 0} {
@@ -193,7 +201,7 @@ proc record {command args} {
     if {$command in {set_input_delay set_output_delay}} {
         set args [resolve_delay $command $args]
     }
-    lappend output [join [concat $command [lmap word $args {word_text $word}]]]
+    lappend output [list \x02 $command $args]
 }
 
 foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
@@ -219,6 +227,138 @@ foreach sdc_file $sdc_files {
     source $sdc_file
 }
 
+# ------------------------------------------------------------------------------
+# Clocks of the standalone file
+# ------------------------------------------------------------------------------
+
+proc option_value {words option} {
+    set index [lsearch -exact $words $option]
+    if {$index < 0} {
+        return ""
+    }
+    return [lindex $words $index+1]
+}
+
+proc is_command {item} {
+    expr {[string index $item 0] eq "\x02"}
+}
+
+set defined {}
+foreach item $output {
+    if {[is_command $item] && [lindex $item 1] in {create_clock create_generated_clock}} {
+        dict set defined [option_value [lindex $item 2] -name] [lrange $item 1 2]
+    }
+}
+
+# Rise, fall and period of a clock made with -edges from a master clock
+proc clock_waveform {clock} {
+    global defined
+    lassign [dict get $defined $clock] command words
+    if {$command eq "create_clock"} {
+        set period [option_value $words -period]
+        set waveform [option_value $words -waveform]
+        if {$waveform eq ""} {
+            set waveform [list 0.0 [expr {$period / 2.0}]]
+        }
+        return [list {*}$waveform $period]
+    }
+    set edges [option_value $words -edges]
+    set master [option_value $words -master_clock]
+    if {[llength $edges] != 3 || $master eq ""} {
+        error "handoff_sdc: $clock is not made with -edges and -master_clock"
+    }
+    lassign [clock_waveform $master] rise fall period
+    set times [lmap edge $edges {
+        expr {($edge - 1) / 2 * $period + ($edge % 2 ? $rise : $fall)}
+    }]
+    lassign $times first second third
+    return [list $first $second [expr {$third - $first}]]
+}
+
+set twins {}
+set additions {}
+
+# A port budget against a divided clock is launched or captured outside, by
+# the top's own divider. It is given a virtual clock of the same waveform, so
+# that the timer credits no clock reconvergence along the block's own path up
+# to its divider gate, which the outside never shares.
+foreach item $output {
+    if {![is_command $item] || [lindex $item 1] ni {set_input_delay set_output_delay}} {
+        continue
+    }
+    set clock [option_value [lindex $item 2] -clock]
+    if {[dict exists $twins $clock] || [lindex [dict get $defined $clock] 0] ne "create_generated_clock"} {
+        continue
+    }
+    lassign [clock_waveform $clock] rise fall period
+    set twin ${clock}_io
+    dict set twins $clock $twin
+    dict lappend additions $clock "" "# Outside copy of $clock for the port budgets" \
+        [format "create_clock -name %s -period %.1f -waveform {%.2f %.2f}" $twin $period $rise $fall]
+}
+
+# A get_clocks that names a divided clock names its virtual copy as well
+proc with_twins {word} {
+    global twins
+    if {[string match -* $word]} {
+        return $word
+    }
+    set names {}
+    foreach name $word {
+        lappend names $name
+        if {[dict exists $twins $name]} {
+            lappend names [dict get $twins $name]
+        }
+    }
+    if {[llength $names] == [llength $word]} {
+        return $word
+    }
+    return $names
+}
+
+# A clock gate whose enable or test enable is held at 1 passes no rising edge
+# in OpenSTA, which leaves its registers untimed. That pin is held at 0 at the
+# gate instead, so that the gate passes the clock on its free enable as it does
+# in the mode, and the clock path keeps its reconvergence credit.
+set last_case -1
+for {set index 0} {$index < [llength $output]} {incr index} {
+    set item [lindex $output $index]
+    if {[is_command $item] && [lindex $item 1] eq "set_case_analysis"} {
+        set last_case $index
+    }
+}
+if {[llength $held_pins]} {
+    set held_lines [list "" "# Clock gates held open" "set_case_analysis 0 \[get_pins {"]
+    foreach pin [lsort $held_pins] {
+        lappend held_lines "    $pin"
+    }
+    lappend held_lines "}\]"
+    set output [linsert $output [expr {$last_case + 1}] {*}$held_lines]
+}
+
+set written {}
+foreach item $output {
+    if {![is_command $item]} {
+        lappend written $item
+        continue
+    }
+    lassign $item -> command words
+    if {$command in {set_input_delay set_output_delay}} {
+        set index [lsearch -exact $words -clock]
+        set clock [lindex $words $index+1]
+        if {[dict exists $twins $clock]} {
+            lset words $index+1 [dict get $twins $clock]
+        }
+    }
+    lappend written [join [concat $command [lmap word $words {word_text $word}]]]
+    if {$command in {create_clock create_generated_clock}} {
+        set name [option_value $words -name]
+        if {[dict exists $additions $name]} {
+            lappend written {*}[dict get $additions $name]
+        }
+    }
+}
+
 set header {}
 lappend header "# [string repeat - 78]"
 set title [format "%-16s Mode %s at %s, port budgets resolved" [file tail [regsub {\.part$} $out_file ""]] $mode $corner]
@@ -235,11 +375,21 @@ lappend header "#"
 dict for {clock value} $arrival {
     lappend header [format "#     %-10s %8.1f ps" $clock $value]
 }
+if {[dict size $twins]} {
+    lappend header "#"
+    lappend header "# The budgets against [join [dict keys $twins] { and }] count from virtual clocks of the same"
+    lappend header "# waveform ([join [dict values $twins] {, }]), which stand for the top's own dividers."
+}
+if {[llength $held_pins]} {
+    lappend header "#"
+    lappend header "# This mode holds [llength $held_pins] clock gates open. Their held enables are set to 0 at"
+    lappend header "# the gate, against the propagated 1, so that OpenSTA passes their clocks."
+}
 lappend header "#"
 lappend header "# Valid at $corner only, with flit_tracer_$corner.spef."
 
-lappend output "" "# The trees are built, so every clock is propagated" "set_propagated_clock \[all_clocks\]"
+lappend written "" "# The trees are built, so every clock is propagated" "set_propagated_clock \[all_clocks\]"
 
 set file [open $out_file w]
-puts $file [join [concat $header $output] \n]
+puts $file [join [concat $header $written] \n]
 close $file

@@ -83,13 +83,19 @@ proc check_constraints {{strict 1} {bounded {}}} {
     with_output_to_variable text { check_setup -verbose }
     set kept {}
     set accepted {}
-    set skipping 0
+    set reached {}
+    set opened {}
+    set section ""
     foreach line [split $text \n] {
         if {[regexp {^Warning: There (is|are) \d+ input ports? missing set_input_delay} $line]} {
-            set skipping 1
+            set section inputs
             continue
         }
-        if {$skipping && [string match "  *" $line]} {
+        if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+            set section endpoints
+            continue
+        }
+        if {$section eq "inputs" && [string match "  *" $line]} {
             set name [string trim $line]
             if {$name in $bounded} {
                 lappend accepted $name
@@ -98,12 +104,49 @@ proc check_constraints {{strict 1} {bounded {}}} {
             }
             continue
         }
-        set skipping 0
+        # An endpoint that only those inputs reach, such as a reset synchronizer
+        # bypassed in a scan mode, has their set_max_delay and nothing else
+        if {$section eq "endpoints" && [string match "  *" $line]} {
+            set name [string trim $line]
+            set endpoint [get_pins -quiet $name]
+            if {![llength $endpoint]} {
+                set endpoint [get_ports -quiet $name]
+            }
+            set starts {}
+            if {[llength $endpoint]} {
+                set starts [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled]
+            }
+            set others 0
+            foreach start $starts {
+                if {[get_full_name $start] ni $bounded} {
+                    incr others
+                }
+            }
+            if {[llength $starts] && $others == 0} {
+                lappend reached $name
+            } else {
+                lappend kept "unconstrained endpoint: $name"
+            }
+            continue
+        }
+        # The held enables that the delivered SDC sets to 0 at a clock gate
+        if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} \
+                 $line -> name] && [get_property [get_cells -of_objects [get_pins $name]] is_clock_gate]} {
+            lappend opened $name
+            continue
+        }
+        set section ""
         lappend kept $line
     }
     set text [string trim [join $kept \n]]
     if {[llength $accepted]} {
         puts "note check_setup: no input delay at [join $accepted {, }], bounded by set_max_delay"
+    }
+    if {[llength $reached]} {
+        puts "note check_setup: [join $reached {, }] reached only from those inputs"
+    }
+    if {[llength $opened]} {
+        puts "note check_setup: [llength $opened] clock gate enables held at 0 against a propagated 1"
     }
     if {[llength $::unmatched]} {
         puts "FAIL names: [llength $::unmatched] queries match nothing"
@@ -190,6 +233,35 @@ if {$role eq "project"} {
     if {[env_or_empty TIMING_PORTS] ne ""} {
         write_ports $::env(TIMING_PORTS) ""
     }
+
+    # Clock gates held open
+    # Each enable pin that the mode holds at 1 on a clock gate is listed. The
+    # gate must keep another enable that is free, or the list would close it.
+    set file [open $::env(TIMING_GATES) w]
+    foreach cell [get_cells -hierarchical *] {
+        if {![get_property $cell is_clock_gate]} {
+            continue
+        }
+        set held {}
+        set free {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[llength [get_property $pin clocks]]} {
+                continue
+            }
+            switch [sta::pin_sim_logic_value $pin] {
+                1 { lappend held [get_full_name $pin] }
+                X { lappend free [get_full_name $pin] }
+            }
+        }
+        if {[llength $held] && ![llength $free]} {
+            error "handoff_timing: [get_full_name $cell] has no free enable beside [join $held {, }]"
+        }
+        foreach pin $held {
+            puts $file $pin
+            puts "gate: $pin held at 1"
+        }
+    }
+    close $file
     exit
 }
 
@@ -207,6 +279,7 @@ if {$role eq "delivered"} {
     read_sdc $::env(TIMING_SDC)
     unwatch_queries
     check_constraints 1 [bounded_inputs $::env(TIMING_SDC)]
+    puts [format "slack: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
     if {[env_or_empty TIMING_PORTS] ne ""} {
         write_ports $::env(TIMING_PORTS) ""
@@ -262,24 +335,22 @@ close $file
 read_verilog $top
 link_design tracer_top
 
-# Clocks, drivers, loads and port budgets of the delivered SDC, which names
-# the block's ports and so the top's. clk_h and clk_q stand for the retry
-# controller's and the debug hub's dividers, aligned with the block's.
-set adp_period 0
+# Clocks, derates, drivers, loads and port budgets of the delivered SDC, which
+# names the block's ports and so the top's. Its virtual clocks stand for the
+# retry controller's and the debug hub's dividers.
+#
+# The abstract's clock-to-output arcs hold no derate, while its setup and hold
+# arcs do, so the top must derate the cell as it derates its own. Only the
+# derates that name no cell are taken, because the abstract hides the block's
+# cells.
 set file [open $::env(TIMING_SDC)]
 set lines [split [read $file] \n]
 close $file
-foreach line $lines {
-    if {[regexp {^create_clock .*-period (\S+)} $line -> period] && [string match "*clk_adp*" $line]} {
-        set adp_period $period
-    }
-}
-create_clock -name clk_h -period [expr {2 * $adp_period}]
-create_clock -name clk_q -period [expr {4 * $adp_period}]
 
 watch_queries
 foreach line $lines {
-    if {[regexp {^(create_clock|set_driving_cell|set_load|set_input_delay|set_output_delay) } $line]} {
+    if {[regexp {^(create_clock|set_driving_cell|set_load|set_input_delay|set_output_delay) } $line]
+        || ([string match "set_timing_derate *" $line] && ![string match {*\[*} $line])} {
         eval $line
     }
 }
