@@ -174,17 +174,19 @@ trace outputs    Launched by the block's clk_q, so they change only at clk_adp e
 
 The lines hold only while div_sync aligns the three dividers (section 3). The flit, div_sync and APB
 pins need no line. With these lines the abstract reads the real edge relation at every rty and trace
-pin, and its port slack lies within 6.7 ps of sign-off's own at the rty and trace pins and within
-5.6 ps of the block timed with the delivered SDC at the flit inputs and trace outputs (run record
-"Abstract port timing"). At the rx_out and tx_out pins the abstract reads up to 30 ps (SS) and 16 ps
-(FF) more slack than the block, for setup and for hold. Until that is mended, the top adds 16 ps of
-hold margin and 30 ps of setup margin at these pins.
+pin, and its port slack lies within 1.0 ps of the block timed with the delivered SDC at every port
+group, at SS and at FF (run record "Abstract port timing").
 
 The block was signed off with a setup uncertainty of 53 ps on clk_h and 107 ps on clk_q, and 8 ps of
 hold uncertainty. In the abstract the capture clock of the rty and trace_tready pins is clk_adp, so the
-top applies its clk_h and clk_q uncertainty to those pins as an uncertainty between clocks. The
-abstract already contains the block's own derates (5% on cells and nets, 10% on the macros), so the
-top derates the instances no further.
+top applies its clk_h and clk_q uncertainty to those pins as an uncertainty between clocks.
+
+The abstract's setup and hold arcs contain the block's own derates (5% on cells and nets, 10% on the
+macros). Its clock-to-output arcs do not, because the router writes delay arcs without derates. The
+top must therefore derate each instance's cell delays as it derates its own cells (5% early and late),
+which then covers the clock-to-output arcs, and must set no check derate (set_timing_derate
+-cell_check) on the instances, which would count the derate twice. Without the cell derate the top
+reads up to 30 ps (SS) and 16 ps (FF) too much setup and hold slack at the rx_out and tx_out pins.
 
 --------
 5 Resets
@@ -297,8 +299,9 @@ macro, so they are estimates, and the power is likely overstated.
 -----------------
 
 The Liberty abstract is written in the func mode at SS and at FF, one corner a session, from constraints
-without the port driving cells. The kit has one set of extraction rules, so the slow and the fast SPEF
-hold the same parasitics.
+without the port driving cells, so no arc holds the driver's delay at clk_adp. The port budgets of
+those constraints do not enter the arcs. The clock-to-output arcs carry no derate (section 4.2). The
+kit has one set of extraction rules, so the slow and the fast SPEF hold the same parasitics.
 
 The figures of the abstract that rest on the macros' typical-only Liberty view are estimates. They are
 listed below.
@@ -343,11 +346,40 @@ clk_h and clk_q are defined as in the block, as generated clocks on the two divi
 every exception keeps the comment that gives its reason. The arrivals differ by about 100 ps between
 SS and FF, so one file serves one corner only.
 
+The budgets of the rty and trace pins count from the virtual clocks clk_h_io and clk_q_io, which have
+the waveforms of clk_h and clk_q and stand for the retry controller's and the debug hub's dividers.
+Against the block's own clk_h and clk_q, OpenSTA would credit these pins with the clock reconvergence
+along the block's path up to its divider gate (18 ps at SS for clk_h), which an outside launch or
+capture never shares. Every clock uncertainty and exception that names clk_h or clk_q names its
+virtual clock as well.
+
 The project's own SDC places each budget at a register near the mean arrival, and a timer then takes
 that register's late arrival for setup and its early arrival for hold. The plain numbers sit at the
 mean, so the delivered SDC reads about 21 ps (SS) and 12 ps (FF) more slack than sign-off at the
 inputs and as much less at the outputs.
 
-In OpenSTA the shift and capture files leave the clk_h and clk_q registers unclocked, because a clock
-gate whose test enable is held at 1 passes no edge in that timer. Sign-off times those registers. The
-chiplet's timer must be seen to clock them before it judges these two modes.
+OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, which
+would leave the registers behind it untimed. The scan modes hold such enables, as listed below. Each
+delivered shift and capture file sets those pins to 0 at the gate, so that the gate passes the clock
+on its free enable, and OpenSTA then warns once per pin (Warning 1521) that the propagated 1 differs.
+The clock paths keep their reconvergence credit.
+
+=======  ==============================================================  =====
+Mode     Held enables                                                    Gates
+=======  ==============================================================  =====
+shift    SE of every clock gate (scan_en)                                9
+capture  SE of the two divider gates (scan_mode)                         2
+=======  ==============================================================  =====
+
+The fresh-session reads of the delivered files give the worst slack below, with the files' own
+uncertainties. Every register is clocked, and check_setup reports nothing beyond the two reset inputs
+and the APB core reset synchronizer's first stage, which in the scan modes only those inputs reach and
+their set_max_delay bounds.
+
+=======  =================  =================  =================  =================
+Mode     Setup, SS          Hold, SS           Setup, FF          Hold, FF
+=======  =================  =================  =================  =================
+func     +71.4 ps           +26.0 ps           +276.7 ps          +5.8 ps
+shift    +5130.9 ps         +25.3 ps           +5491.9 ps         +5.8 ps
+capture  +5130.9 ps         +25.3 ps           +5491.9 ps         +5.8 ps
+=======  =================  =================  =================  =================
