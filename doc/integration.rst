@@ -263,15 +263,13 @@ A capture pattern must follow the rules below, which the capture SDC assumes.
 * scan_mode stays high through shift and capture, and clk_adp and pclk stay low.
 * scan_en falls after the last shift pulse and rises before the next shift pulse, never within
   4.0 ns of a scan_clk edge.
-* rst_adp_n and presetn change only between capture pulses.
+* rst_adp_n and presetn change only between capture pulses, while scan_clk is low, because in
+  capture they reach their flops past the synchronizers and are bounded only by one scan_clk period.
 * Inputs are driven and outputs strobed against scan_clk with 4.0 ns outside the block.
 
-.. admonition:: Capture masking rule (to be given)
-
-   The rule that states which capture results the tester must mask is still to be set, and is to be
-   given here before capture patterns are written.
-
-No sign-off run has judged the capture mode yet. S1 judged func and shift.
+No capture result needs masking for timing. The pclk tree is balanced to the core trees on
+scan_clk, every path between the trees meets hold in capture at every corner, and no capture path is
+declared false. The capture mode's figures come from the sign-off run named in the README.
 
 -------
 8 Power
