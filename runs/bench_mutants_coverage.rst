@@ -168,11 +168,194 @@ apb_registers  ``default: ;`` of the rule write    A write needs a mapped offset
                                                    are unmapped.
 =============  ==================================  ==============================================
 
-5 Open items
+5 Read-out pause
+================
+
+5.1 Runs
+--------
+
+The read-out pause (Kington-FTR specification, section 5.3) writes every hit
+of a frame while both mirrors have more than three free entries, so the bench
+no longer expects a frame to drop its hits beyond four. The bench was changed
+from the specification and the interface, and then run on the RTL before and
+after the pause. The runs and their folders under ``build/pause_tb`` are
+listed below. Each used two or three jobs.
+
+===========================  ===================  =======  =======  ================================
+Run                          Folder               Bench    RTL      Command
+===========================  ===================  =======  =======  ================================
+Bench before the pause RTL   local copy, not      22cdd10  c60f760  ``--only design,bench``
+                             kept
+Bench                        ``bench2``           07c2d78  56c8ee9  ``--only lock,design,bench``
+Coverage and mutants, first  ``cover_mutants``    22cdd10  56c8ee9  ``--only coverage,mutants``
+Coverage and mutants         ``cover_mutants2``   07c2d78  56c8ee9  ``--only coverage,mutants``
+Mutants, second draw         ``mutants_seed2``    07c2d78  56c8ee9  ``--only mutants --seed 2``
+All function checks          ``final``            e94b9cd  56c8ee9  ``--only lock,design,bench,``
+                                                                    ``coverage,mutants``
+===========================  ===================  =======  =======  ================================
+
+5.2 Bench
+---------
+
+The scoreboard's frame alignments now follow the read pipeline edge by edge.
+At the decision edge of a frame with more than four hits not yet taken, an
+alignment holds the read side for four clk_adp cycles if both mirrors have
+more than three free entries, and otherwise picks four and drops the rest of
+the frame. The documents do not fix the depth of the read pipeline, so the
+decision edge of a frame is a third unknown (7 or 11 cycles after its first
+read at the earliest), which gives eight alignments. The bench sees a capture
+end a few cycles away from the entry table. Where that leaves the free count
+at a decision edge open, the alignment forks into both outcomes, up to 32.
+
+The loose read windows allow four clk_adp cycles of pause for each hit beyond
+the first in a quarter of a released flit. A pause must never cost a capture,
+so an entry that would be free without a pause is taken as free, and a lost
+capture then shows in OVERFLOWED.
+
+The new run pause (seed 12) checks an all-hit RX flit with TX idle at both
+frame alignments (16 records, no marker), five hits in one frame, and the
+threshold of 12 and 13 unreleased flits in either mirror. It also checks a
+capture that ends the pauses, a TX release at 16 offsets around an all-hit RX
+flit, an accept, an acknowledge and a replay during a pause, and rst_adp_n
+alone and presetn alone during a run of pausing frames. burst now expects its
+all-hit flits whole and ends with 120 all-hit flits on each direction at line
+rate. That traffic must drop with every marker's count equal to the hits
+missing around it, and with no overflow. The bench allows twelve runs, so this
+traffic closes burst and is not a run of its own (``+test=all_hit`` still
+selects it alone).
+
+The bench check before and after the pause RTL is compared in the table below.
+
+==========================  ================  ================
+Item                        RTL c60f760       RTL 56c8ee9
+==========================  ================  ================
+Runs passed                 10 of 12          12 of 12
+record_rate_pct (workload)  100.00            100.00
+Simulated time, all runs    not measured      182 us
+Run time, all runs          not measured      1.5 s
+Bench check with build      42 s              98 s
+==========================  ================  ================
+
+The last column is from the run ``final`` (bench e94b9cd). That run was made
+from a copy of the tree, where the lock check had nothing to compare. The lock
+check passed in ``bench2``.
+
+Before the pause RTL, burst and pause stopped where the RTL dropped slots 8
+to 11 of an all-hit flit, as in the lines below.
+
+::
+
+    fail run/test=burst,seed=2: BENCH FAIL: record order or frame drops match no frame
+      alignment in cycle 8730: alignment 7 expects record of flit 881 slot 8, the port
+      gives record of flit 881 slot 12
+    fail run/test=pause,seed=12: BENCH FAIL: record order or frame drops match no frame
+      alignment in cycle 1615: alignment 7 expects record of flit 0 slot 8, the port
+      gives record of flit 0 slot 12
+
+On the pause RTL the all-hit traffic of burst printed the line below.
+
+::
+
+    all-hit traffic: 449 records, 3391 hits dropped, 8 markers
+
+5.3 Mutants
+-----------
+
+The first mutant run caught 27 of 30 mutants over all modules and 19 of 20 in
+control logic, with one more proved equivalent. The four survivors and their
+answers are listed in the table below.
+
+====  ===================================  ============================  ==============================================
+No.   Place                                Change                        Answer (run that fails)
+====  ===================================  ============================  ==============================================
+0     trace_fifo.sv:77, fifo_full          constant 0 inverted when a    A sparse flit ahead of the dropping one fills
+                                           read is seen at frame start   the output stage, so that markers are written
+                                                                         with trace_tready low and high, with and
+                                                                         without a FIFO read at their frame start
+                                                                         (pause)
+1     flit_mirror.sv:657, RX used_count    bit 3 stuck at 0              The free-entry threshold with 12 and 13
+                                                                         unreleased flits in the RX mirror as well as
+                                                                         the TX one (pause)
+24    record_merge.sv:206, frame_pick      one hit bit stuck at 0 in     Denser flits with every rule on one opcode,
+                                           one pick position             so that every pick position carries every
+                                                                         candidate (burst)
+109   slot_filter.sv:39, filter gate       reset stuck at 0              None. The pause register clears at the first
+      enable                                                             clk_adp edge of a core reset, and the gate
+                                                                         then runs while either stage holds a valid
+                                                                         pair or a hit, so both stages reach their
+                                                                         reset values either way.
+====  ===================================  ============================  ==============================================
+
+Each answer was first run against its mutant in a local build of the draw,
+and then the check was run again (``cover_mutants2``, and again in ``final``
+with the same figures), with the result below.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 733 s
+    all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The draw holds four mutants of the pause control besides 109. Mutants 19
+(the excess held back while paused) and 29 (the taken mask ignored) fail burst,
+and mutant 1 fails pause.
+
+A second draw (``--seed 2``) holds eight more mutants of the pause control.
+Seven fail tx_replay, burst or pause, and the eighth (gearbox.sv:40, the
+even-beat load with the hold stuck at 1) was proved equivalent. The draw
+passed with 26 of 30 over all modules (3 proved equivalent) and 19 of 20 in
+control logic. Its survivors are listed in the table below.
+
+====  ===================================  ============================  ==============================================
+No.   Place                                Change                        Answer
+====  ===================================  ============================  ==============================================
+0     slot_filter.sv:39, filter gate       valid terms stuck at 1        None. A power-saving enable whose extra loads
+      enable                                                             leave held_valid and the hits at 0.
+8     rule_table.sv:73, tx_enable          enable bit of rule 2 stuck    Every rule disabled but naming both
+                                           at 1                          directions, on flits of its opcode, must give
+                                                                         no record (burst, commit e94b9cd)
+11    gearbox.sv:62, pair_timestamp        bit 14 stuck at 0 on the      Open
+                                           keeping path
+19    TX mirror entry_stamp write data     bit 16 stuck at 0             Open. Bit 16 first rises 65,536 cycles after
+                                                                         the core leaves reset, beyond most runs.
+94    flit_mirror.sv:444, RX               stuck at 1                    Open
+      plain_capturing
+====  ===================================  ============================  ==============================================
+
+5.4 Coverage
+------------
+
+The coverage figures before and after the pause are given in the table below.
+
+==========  ==========================  ==========================
+Measure     Before the pause (sec. 4)   Pause RTL (final)
+==========  ==========================  ==========================
+Lines       99.31 % (716 of 721)        99.07 % (747 of 754)
+Branches    98.88 % (264 of 267)        98.61 % (283 of 287)
+==========  ==========================  ==========================
+
+The one new point is the branch at record_merge.sv:333, in the logic that
+feeds the assertion taken_prefix. It is taken only if a taken candidate is not
+a hit or follows an open one, which the assertion itself forbids.
+
+6 Open items
 ============
 
-* The three exclusions are not yet in ``signoff/flit_tracer.toml``. Without
-  them coverage still passes at 99.31 % and 98.88 %.
+* The three exclusions of section 4 are not yet in
+  ``signoff/flit_tracer.toml``, and record_merge.sv:333 would be a fourth.
+  Without them coverage passes at 99.07 % and 98.61 %.
+* Mutant 109 of the sign-off draw and mutant 0 of the second draw survive.
+  They are judged equivalent at the ports above and are not proved.
+* Mutants 11, 19 and 94 of the second draw have no answer yet. None of them
+  is in the pause control, and the sign-off draw does not hold them.
+* In burst's section with every rule on one opcode, dense flits at line rate
+  keep the mirrors near the threshold and the strict check stops (more than
+  32 alignments open). That section rests on the per-record checks of hit
+  vector, order within a direction and marker counts.
+* Each strict window starts all eight alignments afresh, so an alignment that
+  failed in an earlier window is not held against the RTL later.
+* all_hit is specified as a run of its own, and the bench runs it at the end
+  of burst because of the limit of twelve runs.
 * The gate-level runs of the bench (gatesim) were not run here.
 * Scan mode is checked only for the pass-through and the core reset, with
   scan_en low. The shift path is left to the scan shift simulation.
