@@ -107,8 +107,9 @@ R13   The claim that the mirror write   minor     Floorplan corrected. About 1,0
 -----------------
 
 The revised plan was reviewed again in the same way. The cases found and the decisions taken are
-listed below. S4 and S5 stay open in this release and are listed in the Kington-FTR specification,
-section 11.
+listed below. S4 and S5 were first left open and were then closed by the capture mode and the
+read-out pause (section 4). Two cases of S5 stay open and are listed in the Kington-FTR
+specification, section 11.
 
 ====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
@@ -127,17 +128,17 @@ S3    Under sustained overload each     serious   Drop mode ends only when 32   
       entry freed by a read went to               entries are free, and one marker
       the next drop marker, so the                then carries the total.
       trace carried only markers.
-S4    Scan capture is timed in no       serious   Open in this release. A capture   none yet              open
-      sign-off mode, and capture edges            mode (scan_mode high, scan_en
-      can race between the clock                  low, scan_clk on all trees, no
-      trees.                                      functional hold exceptions) is
-                                                  to be added to sign-off.
-S5    More than four hits in one clk_q  minor     Open in this release. The drop    burst (drop count)    open, drop count checked in
-      frame drop hits while the trace             is specified and counted.                               burst, which passes (run S1)
-      FIFO may be empty.                          Holding frames would need back
-                                                  pressure on the mirror read
-                                                  port, for which the design has
-                                                  no path.
+S4    Scan capture is timed in no       serious   A capture sign-off mode           sign-off in capture   capture passes at SS, TT and
+      sign-off mode, and capture edges            (scan_mode high, scan_en low,     mode                  FF (run S2). The pclk tree is
+      can race between the clock                  scan_clk on all trees, no                               balanced to the core trees,
+      trees.                                      functional hold exceptions). The                        and no capture path is false
+                                                  flow's SDC already timed these
+                                                  paths.
+S5    More than four hits in one clk_q  minor     The read-out pauses and the       pause, burst          pause and burst pass (run S2).
+      frame drop hits while the trace             mirrors buffer the frame's hits.                        Open in two cases (P2): no
+      FIFO may be empty.                          Hits beyond four drop only while                        room in a mirror, and bursts
+                                                  a mirror has three or fewer free                        larger than the mirrors hold
+                                                  entries.
 S6    The clk_h and clk_q edge that     serious   The first common clk_h and clk_q  div_sync              div_sync passes (run S1)
       div_sync selects was undefined,             rising edge is the fourth         (independent divider
       so the hub and the retry                    clk_adp rising edge after the     in the testbench)
@@ -205,4 +206,62 @@ M6    The accept of S was driven with   serious   Release of the capturing entry
       the tap. S was still capturing,             its eighth beat, while the older  rx_replay
       the accept counted out of window            entries are released at once
       and S stayed outstanding.                   (interface, section 3.6).
+====  ================================  ========  ================================  ====================  ==============================
+
+------------------------------
+4 Review of the read-out pause
+------------------------------
+
+The read-out pause (Kington-FTR specification, section 5.3) changes the architecture after RTL
+freeze, so its specification and interface text was read in the same way before the RTL was
+written, by a reviewer who had no part in it and who worked concrete cases through it. The faults
+found and their fixes are listed below. Run S2 is the whole sign-off run of the block with the
+pause and the capture mode (runs/10_signoff_s2.rst).
+
+====  ================================  ========  ================================  ====================  ==============================
+ID    Failing case                      Severity  Fix or decision                   Covered by            Status
+====  ================================  ========  ================================  ====================  ==============================
+P1    The hold table held the gearbox   serious   The pair registers hold at their  pause, assertions     pause passes (run S2). The
+      pair registers at the clk_h                 own load edges, D+2 and D+4.      pair_taken_once and   fault that loads them during a
+      edges, where they never load, so                                              gearbox beat phase    pause is caught by the bench
+      they reloaded an empty pair from                                                                    (run S2, faults)
+      the repeated even beat and four
+      slots were lost without a count.
+P2    Hits still drop while the FIFO    serious   The pause spends the mirrors'     burst (all-hit        open, listed as S5 in the
+      has room: a TX window with 13               room, which bounds the burst      traffic on both       specification's open items,
+      unreleased flits leaves no room             that can wait. Stated in the      directions), pause    with the counts of run S2
+      to pause, and all-hit traffic on            specification (sections 5.2 and
+      both directions fills the                   6) and kept as an open item.
+      mirrors about 30 clk_q cycles
+      before the FIFO.
+P3    The protocol models assumed a     serious   Both models pause the read-out    message model,        models pass and both pause
+      read-out lag of two messages and            as far as the rule allows, and    pipeline model,       variants fail (commit d5a9468)
+      no hold, so their deadlock and              the properties count only cycles  short_margin,
+      timing properties no longer                 that no pause holds. A new        limit_in_pause
+      described the design.                       property compares with a read
+                                                  port that never pauses.
+P4    The first-beat limit of five      serious   Without contention is read as     release_to_read       passes in every bench run (run
+      cycles no longer holds while                the read port idle and no pause   assertion, pause      S2)
+      pauses follow one another, and              in progress, and the unbounded
+      the delay then has no bound.                delay under pauses is stated.
+P5    Drop mode could end in the        minor     Drop mode ends per write cycle.   burst, pause          burst passes (run S2)
+      middle of a paused frame, where             Its fourth pick is dropped and
+      the text and the RTL differed.              the rest of the frame written.
+P6    The free-entry count was taken    minor     The count is the one in the       pause_needs_room      pause passes (run S2). The
+      at the pick edge in one section             cycle that ends at the decision   assertion, pause      fault that ignores the room is
+      and at the decision edge in the             edge.                                                   caught (run S2, faults)
+      other.
+P7    An all-hit flit was said to       minor     Both alignments (8 and 8 slots,   pause                 pause passes (run S2)
+      reach the merge as two frames of            or 4, 8 and 4) are stated.
+      eight, which holds only for a
+      read that starts at a clk_q
+      edge.
+P8    A release during a pause was      minor     The read starts at the first      pause, pipeline       pause passes (run S2)
+      said to start at the first edge             clk_h edge that advances, and a   model
+      that advances, but reads start              read due at the last held edge
+      only at clk_h edges.                        starts two cycles late.
+P9    The decision path had no timing   minor     A budgeted path of one clk_adp    sign-off setup in     func setup passes at every
+      budget, although it runs from               cycle (639 ps, plan 543 ps) from  func mode             corner (run S2)
+      both mirrors to the merge and               the merge's hit vectors to the
+      back in one clk_adp cycle.                  mirrors' read address registers.
 ====  ================================  ========  ================================  ====================  ==============================

@@ -12,3 +12,4 @@ S1,7f12e9a,signoff,80.2,0.0,5.5,0,0,10036.8,Same layout rebuilt from the same so
 07A,538ffdb,final,80.2,0.0,5.5,0,0,10036.8,Clean export of 538ffdb in build/capture with the capture mode added to sign-off only. Every DEF equal to that of S1. Capture hold +13.5 ps at SS and +5.5 ps at FF. Slack is sign-off's.
 07T,538ffdb,clock tree,9.5,0.0,-208.0,,,,Trial of the tree step with -no_insertion_delay on the placement of 07A. The pclk tree came 342 ps ahead of clk_h on scan_clk and hold repair added 11709 cells and still missed by 313 ps at SS. Slack is the flow's. Not routed.
 07B,94e4128,final,80.2,0.0,5.5,0,0,10036.8,Flow and constraints of 94e4128 on the netlist of 07A. Every DEF equal to 07A. Sign-off timing passes in func shift and capture and the crossing check passes with the capture reset entry. Slack is sign-off's.
+S2,c23edbc,signoff,74.1,0.0,4.9,0,0,10149.0,Whole sign-off of a fresh clone of c23edbc with an empty build folder (make signoff THREADS=8 SIGNOFF_FLAGS=--record): read-out pause in the RTL (51249 cells) and the capture mode in sign-off. SIGNOFF PASS with 29 checks and every own check passed. Slack is sign-off's and overflow is the flow's.
