@@ -11,7 +11,7 @@ TCLSH           ?= tclsh
 
 # The sign-off run that judged the layout, and its report. The manifest names
 # the run only where the report's DEF hash is that of the layout.
-HANDOFF_RUN           ?= S1
+HANDOFF_RUN           ?= S2
 HANDOFF_REPORT        ?= build/signoff/$(TOP)/report.json
 HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools design.json),+changes)
 
