@@ -17,8 +17,8 @@ edge has no pins. The flit bus crosses the block in exactly two clk_adp cycles i
 the adapter's signed-off budget assumes. The block holds twelve fakeregfile_128x64 macros, whose
 Liberty view is typical only.
 
-The views and figures in these notes come from the layout that sign-off run S1 judged (SIGNOFF PASS,
-commit 7f12e9a), until a later run replaces it. The hand-off manifest (section 10) names the run and
+The views and figures in these notes come from the layout that sign-off run S2 judged (SIGNOFF PASS,
+commit c23edbc), the layout of release 1.0. The hand-off manifest (section 10) names the run and
 commit of each view.
 
 ------
@@ -97,16 +97,16 @@ loads the divider but does not end the wait. After the release every div_sync mu
 out of phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
 
 The clock insertion limits and the arrivals measured on the signed-off layout are listed below. The
-insertion is the latest register clock arrival at SS without derates (project checks on the S1
+insertion is the latest register clock arrival at SS without derates (project checks on the S2
 layout). The top balances the adapter's and the hub's clocks against the block's arrivals, which the
 Liberty abstract carries as its clock tree path.
 
 ========  ==========  ===============  ===========================================
 Clock     Limit       Insertion, SS    Abstract clock tree path, SS (min to max)
 ========  ==========  ===============  ===========================================
-clk_adp   350 ps      288.9 ps         235 to 310 ps (rise, by input slew)
-clk_h     420 ps      287.2 ps         carried by the rty and trace arcs
-clk_q     420 ps      280.9 ps         carried by the rty and trace arcs
+clk_adp   350 ps      300.3 ps         248 to 322 ps (rise, by input slew)
+clk_h     420 ps      296.5 ps         carried by the rty and trace arcs
+clk_q     420 ps      295.5 ps         carried by the rty and trace arcs
 ========  ==========  ===============  ===========================================
 
 -------------
@@ -119,18 +119,18 @@ clk_q     420 ps      280.9 ps         carried by the rty and trace arcs
 The external delays of the Kington-FTR interface, section 1, count from the mean clock arrival at the
 block's registers. The top's launching and capturing registers are thus assumed to be clocked at the
 same time as the block's registers on average. The budgets and the mean arrivals that they assume are
-listed below. The arrivals are those of the hand-off's own extraction of the S1 layout, and S1's own
-figures at SS (268.8, 271.2, 266.6 and 139.7 ps) lie within 1 ps of them.
+listed below. The arrivals are those of the hand-off's own extraction of the S2 layout, and S2's own
+figures at SS (282.6, 275.1, 274.9 and 128.2 ps) lie within 1.5 ps of them.
 
 ================================  ========  ========  =============  =============
 Ports                             Clock     External  Arrival, SS    Arrival, FF
 ================================  ========  ========  =============  =============
-rx_in_*, tx_in_*, div_sync        clk_adp   400 ps    268.7 ps       164.5 ps
-rx_out_*, tx_out_*                clk_adp   400 ps    268.7 ps       164.5 ps
-rty_*                             clk_h     800 ps    271.0 ps       171.1 ps
-trace_*                           clk_q     1.4 ns    267.6 ps       162.9 ps
-apb_*                             pclk      4.0 ns    139.9 ps       89.2 ps
-scan ports (shift, capture)       scan_clk  4.0 ns    286.9 ps       174.4 ps
+rx_in_*, tx_in_*, div_sync        clk_adp   400 ps    282.6 ps       178.1 ps
+rx_out_*, tx_out_*                clk_adp   400 ps    282.6 ps       178.1 ps
+rty_*                             clk_h     800 ps    275.7 ps       174.6 ps
+trace_*                           clk_q     1.4 ns    276.4 ps       172.2 ps
+apb_*                             pclk      4.0 ns    128.9 ps       82.3 ps
+scan ports (shift, capture)       scan_clk  4.0 ns    299.5 ps       186.0 ps
 ================================  ========  ========  =============  =============
 
 The minimum external delay is 0 at every port. In the func mode the scan ports carry a nominal 100 ps
@@ -277,17 +277,17 @@ declared false. The capture mode's figures come from the sign-off run named in t
 
 The block's supply pins are its M9 straps for VDD and VSS, and the chiplet's grid feeds them from above.
 The block's share of the static IR limit is 3% per rail (21 mV at the typical corner's 0.7 V), measured
-from its M9 pins. The figures that sign-off run S1 reached are listed below.
+from its M9 pins. The figures that sign-off run S2 reached are listed below.
 
 ==========================================  ==================  ==================
-Figure                                      Limit               S1
+Figure                                      Limit               S2
 ==========================================  ==================  ==================
-Static drop, VDD                            3% (21 mV)          2.04% (14.3 mV)
-Static drop, VSS                            3% (21 mV)          2.84% (19.9 mV)
-Power at TT, workload run                   none (plan 100 mW)  136.1 mW
+Static drop, VDD                            3% (21 mV)          1.75% (12.3 mV)
+Static drop, VSS                            3% (21 mV)          1.38% (9.7 mV)
+Power at TT, workload run                   none (plan 100 mW)  136.7 mW
 ==========================================  ==================  ==================
 
-S1 fed the block with ideal supplies at the M9 pins, so the chiplet's own drop to those pins adds to
+S2 fed the block with ideal supplies at the M9 pins, so the chiplet's own drop to those pins adds to
 these figures, and the chiplet's IR budget must leave the block its 3% (Kington-FTR specification,
 section 11, item IR). Both figures rest on the macros' typical-only power view and an assumed 4 mW per
 macro, so they are estimates, and the power is likely overstated.

@@ -9,11 +9,12 @@ Abstract port timing
 1 Run
 =====
 
-The hand-off views were built with ``make handoff BUILD=build/handoff2 THREADS=2
-HANDOFF_LAYOUT=build/handoff/layout HANDOFF_LAYOUT_COMMIT=bf39dba`` from an export of commit
-9c8c903, with the hand-off scripts of this record's commit and the capture constraints and mode list
-of commit 2f1d206. The layout is the S1 layout of the first hand-off build, whose routed DEF sign-off
-run S1 judged. The abstract Liberty files of this build equal those of the first one byte for byte.
+The comparison runs in every ``make handoff``. The table below comes from the hand-off build of
+release 1.0 (``make handoff THREADS=6`` in the fresh clone of commit c23edbc), on the layout that
+sign-off run S2 judged. The causes and fixes of section 3 were found on the S1 layout, in a hand-off
+build (``make handoff BUILD=build/handoff2 THREADS=2 HANDOFF_LAYOUT=build/handoff/layout
+HANDOFF_LAYOUT_COMMIT=bf39dba``) from an export of commit 9c8c903 with the hand-off scripts of
+commit b65ea5b.
 
 Each corner was timed in three sessions of its own, with every clock uncertainty set to zero so that
 only the block's own requirement is compared:
@@ -32,13 +33,14 @@ timed with the same budgets (the delivered SDC) within 5 ps.
 
 .. include:: 08_abstract_ports_table.rst
 
-Every row now passes, with no difference above 1.0 ps::
+Every row passes on the S2 layout. The largest difference is 3.4 ps, at trace_tready hold at SS::
 
-    delivered sdc SS setup: largest difference from the block's own 23.3 ps
-    delivered sdc FF setup: largest difference from the block's own 13.0 ps
+    delivered sdc SS setup: largest difference from the block's own 23.6 ps
+    delivered sdc FF setup: largest difference from the block's own 12.8 ps
     abstract ports: PASS, tolerance 5.0 ps, 0 failed
 
-The first comparison failed on 13 of 20 rows. The largest differences, abstract less delivered, were
+On the S1 layout, after the fixes, no difference was above 1.0 ps. The first comparison there failed
+on 13 of 20 rows. The largest differences, abstract less delivered, were
 as follows.
 
 ======  ========================  =====  ======  =====
