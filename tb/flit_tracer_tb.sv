@@ -1101,6 +1101,42 @@ module flit_tracer_tb;
       end
       check_counters("accept, acknowledge and replay during a pause");
 
+      // Pauses at timestamps with bits 16 and 14 set, from 81,920 cycles after the core
+      // left reset, which no earlier case reaches. Records are matched on the exact
+      // capture timestamp, so a lost high bit shows as an unexpected record.
+      if (u_sb.capture_time() > 32'h14000)
+        bench_fail($sformatf("pause: timestamp %0d already past 81920 before the late pauses", u_sb.capture_time()));
+      while (u_sb.capture_time() < 32'h14000 + 16)
+        @(posedge clk_adp);
+      for (int offset = 0; offset < 4; offset++) begin
+        u_sb.start_strict();
+        mark_losses();
+        rx_seq = send_held(RX, 16'hFFFF);
+        tx_seq = send_held(TX, tx_patterns[offset]);
+        wait_drivers();
+        sample_edge = clk_q_edge_from(u_sb.cycle() + 24) + 2 * (offset % 2);
+        fork
+          retry_at(PORT_RX_ACCEPT, rx_seq, sample_edge);
+          retry_at(PORT_TX_ACK, tx_seq, sample_edge + 2 * offset);
+        join
+        drain();
+        expect_records($sformatf("late timestamps, TX released %0d clk_h edges after RX", offset),
+                       16 + hit_count(tx_patterns[offset]));
+      end
+
+      // Sixteen TX flits in a row, so that every TX entry holds a late timestamp once
+      u_sb.start_strict();
+      mark_losses();
+      for (int i = 0; i < 16; i++)
+        tx_seq = send_held(TX, one_hit());
+      wait_drivers();
+      retry_at(PORT_TX_ACK, tx_seq, clk_h_edge_from(u_sb.cycle() + 4));
+      drain();
+      expect_records("sixteen TX flits at late timestamps", 16);
+      if (u_sb.capture_time() > 32'h17FFF)
+        bench_fail($sformatf("pause: the late pauses ran past timestamp bit 14 (%0d)", u_sb.capture_time()));
+      check_counters("pauses at late timestamps");
+
       // rst_adp_n alone and presetn alone while a run of all-hit flits pauses
       for (int episode = 0; episode < 4; episode++) begin
         for (int i = 0; i < 6; i++) begin
@@ -1400,6 +1436,24 @@ module flit_tracer_tb;
       accept_all_rx();
       drain();
       check_counters("rx_replay, accept naming nothing during a capture");
+
+      // Not in step, a replay drops the last captured flit and an accept then names
+      // that number with the link idle. It names nothing, so the flit still waiting
+      // ahead of it is dropped and the next first beat sets the expected number.
+      core_reset_pulse(16);
+      flush_traffic();
+      release_core(0);
+      base = next_seq[RX];
+      send_rx_run(2, one_hit());
+      retry_at(PORT_RX_REPLAY, base + 8'd1, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      retry_at(PORT_RX_ACCEPT, base + 8'd1, clk_h_edge_from(u_sb.cycle() + 4));
+      cycles(6);
+      next_seq[RX] = base;
+      send_rx_run(2, one_hit());
+      accept_all_rx();
+      drain();
+      check_counters("rx_replay, accept of a replayed number with the link idle");
     endtask
 
     // ------------------------------------------------------------------------------

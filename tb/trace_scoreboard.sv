@@ -366,6 +366,11 @@ module trace_scoreboard (
     return now;
   endfunction
 
+  // Timestamp of a first beat tapped in the current cycle
+  function automatic longint capture_time();
+    return now - release_edge;
+  endfunction
+
   // Newest OUTSTANDING sequence number of a direction
   function automatic bit newest_outstanding(int dir, output logic [7:0] seq);
     int e = (write_pointer[dir] + 15) % 16;
