@@ -314,13 +314,53 @@ No.   Place                                Change                        Answer
 8     rule_table.sv:73, tx_enable          enable bit of rule 2 stuck    Every rule disabled but naming both
                                            at 1                          directions, on flits of its opcode, must give
                                                                          no record (burst, commit e94b9cd)
-11    gearbox.sv:62, pair_timestamp        bit 14 stuck at 0 on the      Open
-                                           keeping path
-19    TX mirror entry_stamp write data     bit 16 stuck at 0             Open. Bit 16 first rises 65,536 cycles after
-                                                                         the core leaves reset, beyond most runs.
-94    flit_mirror.sv:444, RX               stuck at 1                    Open
-      plain_capturing
+11    gearbox.sv:62, pair_timestamp        bit 14 stuck at 0 on the      None. The keeping path loads only at an edge
+                                           keeping path                  that also clears pair_valid, and a record
+                                                                         takes its timestamp only from a candidate
+                                                                         with hits. Also run with pauses at timestamp
+                                                                         81,939 (pause), which passes.
+19    TX mirror entry_stamp write data     bit 16 stuck at 0             Sixteen TX flits after 81,920 cycles, so
+                                                                         that entry 13 holds a timestamp with bit 16
+                                                                         set (pause)
+94    flit_mirror.sv:444, RX               stuck at 1                    Not in step after a core reset, a replay
+      plain_capturing                                                    drops the last captured flit and an accept
+                                                                         of its number with the link idle must drop
+                                                                         the flit ahead of it (rx_replay)
 ====  ===================================  ============================  ==============================================
+
+The answers to the second draw were added to two runs. pause now waits until
+the timestamp has bits 16 and 14 set (81,936 cycles after the core left reset)
+and then repeats four cases of an all-hit RX flit with TX released at
+different edges, followed by sixteen TX flits in a row. The scoreboard matches
+every record on the exact capture timestamp of its flit, so a lost high bit
+shows as an unexpected record. The mutated write port of mutant 19 belongs to
+TX entry 13 only, which is why a few TX flits were not enough and the run sends
+sixteen. rx_replay gained a case after a core reset, where a replay of the
+second of two flits drops it and an accept then names that number while the
+link is idle. The accept names nothing, so the first flit must be dropped. The
+mutant treats the number as the flit being captured and releases it.
+
+Each answer was run against the mutants of the draw, built from its netlist
+with the changed bench, and then the bench check was run on the RTL in
+``build/mut3/bench`` (bench 573d460, RTL 56c8ee9). The failing lines and the
+bench check are given below.
+
+::
+
+    mutant 19, pause:     BENCH FAIL: unexpected record TX seq 75 slot 15 ts 18244 in cycle 84027,
+                          next expected seq 75 ts 83780 slots 8000
+    mutant 94, rx_replay: BENCH FAIL: unexpected record RX seq 93 slot 1 ts 4 in cycle 11125,
+                          next expected nothing
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 25 s
+    PASS  bench        17 of 17 items passed, 55 s
+
+Mutant 11 passed all twelve runs of the changed bench. It was not proved
+equivalent, because the proof of the draw ran out of its time limit, so it
+stays a listed survivor. The pause run now simulates 89 us instead of 41 us,
+and rx_replay 11 us instead of 10 us. The mutant check was not run again on
+the changed bench.
 
 5.4 Coverage
 ------------
