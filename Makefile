@@ -10,6 +10,9 @@ PYTHON     ?= python3
 SIGNOFF    ?= signoff
 CONFIG     := signoff/$(TOP).toml
 
+# The layout closes at the 1.25 GHz grade; both grades sign off on it
+FLOW_GRADE := 1250
+
 .PHONY: all help bench early signoff signoff-only ci check-floorplan clean FORCE
 
 all: final

@@ -8,8 +8,24 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ------------------------------------------------------------------------------
 
-set adp_period    888.9
-set half_period  1777.8
+# Speed grade: the clk_adp frequency in MHz, from the Tcl variable GRADE or,
+# failing that, the environment. Every period-derived bound below follows
+# adp_period; nothing else names a period of the grade. An SDC read without a
+# grade stops, so that no tool times the block at a grade it did not ask for.
+set grade_periods {1125 888.9 1250 800.0}
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    error "clocks.sdc: no speed grade; set GRADE to one of [dict keys $grade_periods]"
+}
+if {![dict exists $grade_periods $grade]} {
+    error "clocks.sdc: unknown speed grade '$grade'; known: [dict keys $grade_periods]"
+}
+
+set adp_period  [dict get $grade_periods $grade]
+set half_period [expr {2.0 * $adp_period}]
 set apb_period  10000.0
 
 create_clock -name clk_adp -period $adp_period [get_ports clk_adp]

@@ -17,6 +17,10 @@ set design_name          flit_tracer
 set platform_dir         $::env(FLOW_HOME)/platforms/asap7
 set netlist_file         [setting_from_env NETLIST build/synth/flit_tracer.v]
 set sdc_file             [setting_from_env FLOW_SDC constraints/flow.sdc]
+
+# The layout closes at the faster speed grade, and the slower one signs off on
+# the same database
+set ::GRADE              [setting_from_env GRADE 1250]
 set layout_dir           [setting_from_env LAYOUT_DIR build/layout]
 set thread_count         [setting_from_env THREADS 8]
 
