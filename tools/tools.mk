@@ -31,14 +31,14 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "RULES=$(RULES)" | cmp -s - $@ || echo "RULES=$(RULES)" > $@
+	@printf "RULES=$(RULES)\nGRADE=$(FLOW_GRADE)\n" | cmp -s - $@ || printf "RULES=$(RULES)\nGRADE=$(FLOW_GRADE)\n" > $@
 
 $(SYNTH_DIR)/$(TOP).v: $(call hashed,rtl) $(call hashed,sdc) $(call hashed,synth) $(SYNTH_DIR)/settings.txt
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_DIR=$(SYNTH_DIR) RULES="$(RULES)" THREADS=$(THREADS) RTL="$(SYNTH_RTL)" FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_DIR=$(SYNTH_DIR) RULES="$(RULES)" GRADE=$(FLOW_GRADE) THREADS=$(THREADS) RTL="$(SYNTH_RTL)" FLOW_HOME=$(FLOW_HOME) \
 	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
-	sed -e '/^source .*clocks\.sdc/{r constraints/clocks.sdc' -e 'd}' constraints/flow.sdc > $(SYNTH_DIR)/$(TOP).sdc
+	{ echo "set GRADE $(FLOW_GRADE)"; sed -e '/^source .*clocks\.sdc/{r constraints/clocks.sdc' -e 'd}' constraints/flow.sdc; } > $(SYNTH_DIR)/$(TOP).sdc
 
 # ------------------------------------------------------------------------------
 # Equivalence
