@@ -57,6 +57,7 @@ module trace_fifo
   logic [31:0]  pending_next;
 
   logic [1:0]   data_index;
+  logic         data_hit;
   logic         data_is_marker;
   logic [PICK_WIDTH-1:0] chosen_pick;
   logic [255:0] hit_record;
@@ -159,9 +160,12 @@ module trace_fifo
   // ------------------------------------------------------------------------------
 
   // Chosen without the occupancy, which only decides whether the write happens.
-  // In drop mode slot 0 holds either the marker or nothing.
+  // Outside slot 0 the shift is the frame's register, so the hit test here does
+  // not pass through the resume decision as hit_present does. In drop mode slot
+  // 0 holds either the marker or nothing.
   assign data_index     = frame_start ? 2'd0 : (slot - {1'b0, shifted_frame});
-  assign data_is_marker = frame_start ? (drop_mode || (pick_count == 3'd0)) : !hit_present;
+  assign data_hit       = ({1'b0, data_index} < pick_count);
+  assign data_is_marker = frame_start ? (drop_mode || (pick_count == 3'd0)) : !data_hit;
   assign chosen_pick    = pick[data_index];
 
   always_comb begin
