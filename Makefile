@@ -61,9 +61,29 @@ check-floorplan: $(BUILD)/layout/2_gplace.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
+# Both grades sign off on the one layout, one whole run at a time, and then the
+# own checks run at both. Every step runs even after a failed one, and only a
+# run whose verdict is SIGNOFF PASS counts, because an open run also exits 0.
+SIGNOFF_CONFIGS := $(TOP)_1250 $(TOP)
+
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) own-checks
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config"; \
+	    $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	        2>&1 | tee $(BUILD)/signoff/$$config.log; \
+	    verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log | tail -1); \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS "*) ;; \
+	        *) echo "FAIL sign-off $$config: $${verdict:-no verdict}"; status=1 ;; \
+	    esac; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$$config: $$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log | tail -1)"; \
+	done; \
+	exit $$status
 
 ci:
 	$(PYTHON) -m pytest -q model

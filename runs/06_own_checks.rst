@@ -39,9 +39,11 @@ Crossing, clk_adp>clk_h   17.1        17.4        80
 Crossing, clk_h>clk_q     11.3        15.3        80
 ========================  ==========  ==========  ==========
 
-The crossing figure is the largest arrival difference over 5,642 register
-pairs from clk_adp to clk_h and 787 pairs from clk_h to clk_q. The worst pair
-at SS is ``gen_direction[1].u_gearbox.pair_data[54]`` to
+The crossing figures are those that this run printed for each corner. Each is
+the largest difference, in either direction, between the clock arrivals of the
+launch and the capture register, over 5,642 register pairs from clk_adp to
+clk_h and 787 pairs from clk_h to clk_q. The check printed no sign then. The
+worst pair at SS is ``gen_direction[1].u_gearbox.pair_data[54]`` to
 ``gen_direction[1].u_slot_filter.held_data[54]``. Both modes and corners have
 no unclocked register and no register without a rising edge.
 

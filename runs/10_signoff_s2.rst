@@ -46,7 +46,7 @@ reset must clear, but that is not proved.
 
 S1 is the whole run on commit 7f12e9a, before the pause, the capture mode and the grid change. Its
 figures and those of S2 are listed below. Own-check figures come from make own-checks on the same
-layout.
+layout, run after S1 on commit 5fc9dbf and after S2 in the same make signoff.
 
 ========================================  =====================  =====================
 Figure                                    S1 (7f12e9a)           S2 (c23edbc)
@@ -62,7 +62,8 @@ Hold, capture, SS / TT / FF               not a mode             +24.8 / +11.2 /
 Clock skew (sign-off)                     25 ps                  25.9 ps
 Insertion adp / h / q at SS (own)         289 / 287 / 281 ps     300.3 / 296.5 / 295.5 ps
 Insertion adp / h / q at FF (own)         not read               191.5 / 191.5 / 183.1 ps
-Crossing arrivals adp-h / h-q (own)       17.1 / 11.3 ps         19.6 / 9.8 ps
+Crossing arrivals adp-h / h-q, SS (own)   17.1 / 11.3 ps         19.6 / 8.2 ps
+Crossing arrivals adp-h / h-q, FF (own)   17.4 / 15.3 ps         14.7 / 9.8 ps
 SLVT share (own)                          1.84%                  1.98%
 Static IR drop VDD / VSS                  2.04% / 2.84%          1.75% / 1.38%
 Power at TT, workload run                 136.1 mW               136.7 mW
@@ -105,6 +106,27 @@ make own-checks ran on the same layout and passed every check: utilization and S
 insertion at the slow and the fast corner, crossing arrivals, clock slew, the scan shift through
 every chain, and the four-state reset simulation on the RTL, the synthesized netlist and, new in
 this run, the final netlist.
+
+The crossing figure is printed once for each corner in func. It is the largest difference, in
+either direction, between the clock arrivals of the launch and the capture register, over every
+register pair of the crossing (7,074 from clk_adp to clk_h and 787 from clk_h to clk_q, none from
+a macro). The own check of S2 printed these lines, shortened here::
+
+    PASS func  slow   crossing clk_adp>clk_h           19.6 ps  limit   80  7074 register pairs
+    PASS func  slow   crossing clk_h>clk_q              8.2 ps  limit   80  787 register pairs
+    PASS func  fast   crossing clk_adp>clk_h           14.7 ps  limit   80  7074 register pairs
+    PASS func  fast   crossing clk_h>clk_q              9.8 ps  limit   80  787 register pairs
+
+An earlier record of this run gave 19.6 / 9.8 ps, which took the larger of the two corners for
+each crossing (SS for clk_adp to clk_h, FF for clk_h to clk_q). The same make signoff also prints
+the flow's clock tree report after CTS, at 16.5 / -7.4 ps (SS) and 12.3 / 8.8 ps (FF). That report
+gives the launch arrival less the capture arrival, with its sign, on parasitics estimated from the
+placement, so it is not the own check's figure.
+
+A later run of the clock check at both speed grades, on the S2 layout with S2's parasitics
+(``build/owngrade``), printed the same four figures at each grade. That check also prints the worst
+pair's launch arrival less its capture arrival, which was positive in all four cases (+19.6, +8.2,
++14.7 and +9.8 ps).
 
 5 Not checked
 =============

@@ -17,34 +17,43 @@ proc setting {name default} {
   return $default
 }
 
-set corner     [setting CLOCK_CORNER slow]
-set mode       [setting CLOCK_MODE func]
-set def        [setting CLOCK_DEF build/layout/final.def]
-set sdc        [setting CLOCK_SDC constraints/$mode.sdc]
-set given_spef [setting CLOCK_SPEF ""]
-set out        [setting CLOCK_OUT build/own/clock]
-set macros     [setting CLOCK_MACROS fakeregfile_128x64]
-set platform   $::env(FLOW_HOME)/platforms/asap7
+set speed_grade [setting GRADE ""]
+set corner      [setting CLOCK_CORNER slow]
+set mode        [setting CLOCK_MODE func]
+set def         [setting CLOCK_DEF build/layout/final.def]
+set sdc         [setting CLOCK_SDC constraints/$mode.sdc]
+set given_spef  [setting CLOCK_SPEF ""]
+set out         [setting CLOCK_OUT build/own/$speed_grade/clock]
+set macros      [setting CLOCK_MACROS fakeregfile_128x64]
+set platform    $::env(FLOW_HOME)/platforms/asap7
+
+# The SDC reads the grade from GRADE as well, and every line names it
+if {$speed_grade eq ""} {
+  puts [format "FAIL %-4s %-5s %-6s no speed grade: GRADE is not set" - $mode $corner]
+  exit 1
+}
+set ::GRADE $speed_grade
 file mkdir $out $out/lib
 
 set failed 0
 set report [open $out/${mode}_$corner.rpt w]
 
 proc figure {name value limit where {unit ps}} {
-  global mode corner failed report
+  global speed_grade mode corner failed report
   set verdict PASS
   if {$limit ne "none" && $value > $limit} {
     set verdict FAIL
     set failed 1
   }
-  set line [format "%-4s %-5s %-6s %-28s %8.1f %-3s limit %4s  %s" $verdict $mode $corner $name $value $unit $limit $where]
+  set line [format "%-4s %-4s %-5s %-6s %-28s %8.1f %-3s limit %4s  %s" \
+              $verdict $speed_grade $mode $corner $name $value $unit $limit $where]
   puts $line
   puts $report $line
 }
 
 proc unreadable {what message} {
-  global mode corner
-  puts [format "FAIL %-5s %-6s could not read %s: %s" $mode $corner $what $message]
+  global speed_grade mode corner
+  puts [format "FAIL %-4s %-5s %-6s could not read %s: %s" $speed_grade $mode $corner $what $message]
   exit 1
 }
 
@@ -135,7 +144,7 @@ set extracted $out/extracted.spef
 if {[setting CLOCK_ESTIMATE 0]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  puts "note: parasitics estimated from placement, for trials before routing"
+  puts "note: $speed_grade $mode $corner parasitics estimated from placement, for trials before routing"
   set spef ""
 } elseif {$given_spef ne "" && [file exists $given_spef] && [file mtime $given_spef] >= [file mtime $def]} {
   set spef $given_spef
@@ -158,7 +167,7 @@ if {[setting CLOCK_ESTIMATE 0]} {
   set spef $extracted
 }
 if {$spef ne ""} {
-  puts "note: parasitics from $spef"
+  puts "note: $speed_grade $mode $corner parasitics from $spef"
   set file [open $spef]
   set header [read $file 4096]
   close $file
@@ -234,11 +243,14 @@ if {$mode eq "func"} {
 
 # Launch registers are found in the fan-in of each endpoint that a path from the
 # other clock reaches, so every launch and capture pair is compared. Macros are
-# clocked early on purpose and are counted apart.
+# clocked early on purpose and are counted apart. The figure is the largest
+# difference of the two arrivals in either direction, and the worst pair's
+# launch arrival less its capture arrival is printed with its sign.
 if {$mode eq "func"} {
   foreach pair $crossings {
     lassign $pair launch capture
     set worst 0
+    set signed 0
     set where ""
     set count 0
     set macro_count 0
@@ -266,9 +278,10 @@ if {$mode eq "func"} {
           continue
         }
         incr count
-        set difference [expr {abs([dict get $arrival $capture_pin] - [dict get $arrival $launch_pin])}]
-        if {$difference > $worst} {
-          set worst $difference
+        set difference [expr {[dict get $arrival $launch_pin] - [dict get $arrival $capture_pin]}]
+        if {abs($difference) > $worst} {
+          set worst [expr {abs($difference)}]
+          set signed $difference
           set where "$launch_pin > $capture_pin"
         }
       }
@@ -277,7 +290,8 @@ if {$mode eq "func"} {
       unreadable "crossing $launch to $capture" "no register pair found"
     }
     figure "crossing $launch>$capture" $worst $crossing_limit \
-        "$count register pairs, $macro_count from macros left out, worst $where"
+        [format "%d register pairs, %d from macros left out, worst launch less capture %+.1f ps at %s" \
+           $count $macro_count $signed $where]
   }
 }
 
@@ -318,7 +332,7 @@ foreach name [lsort [dict keys $worst]] {
   figure "slew $name" $slew $limit $pin
 }
 if {$over > 0} {
-  puts "     $over clock pins over the slew limit, listed in $out/${mode}_$corner.rpt"
+  puts "     $speed_grade $mode $corner: $over clock pins over the slew limit, listed in $out/${mode}_$corner.rpt"
 }
 
 close $report

@@ -8,23 +8,51 @@ OWN_DIR     := $(BUILD)/own
 OWN_THREADS ?= 4
 OWN_DEF     ?= $(BUILD)/layout/final.def
 OWN_NETLIST ?= $(BUILD)/layout/final.v
-OWN_SPEF    ?= $(BUILD)/signoff/$(TOP)/parasitics
 OWN_SHELL   ?= $(or $(ROUTER),openroad)
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
 VERILATOR   ?= verilator
 MACRO_MODEL := rtl/fakeregfile_128x64.sv
 
+# Speed grades
+# One layout serves both grades. The period-bound checks run once a grade, with
+# the parasitics of that grade's sign-off run, and write under own/GRADE.
+OWN_GRADES    ?= 1250 1125
+OWN_SPEF_1250 ?= $(BUILD)/signoff/$(TOP)_1250/parasitics
+OWN_SPEF_1125 ?= $(BUILD)/signoff/$(TOP)/parasitics
+OWN_GRADE     ?=
+GRADE_DIR     := $(OWN_DIR)/$(OWN_GRADE)
+
+# $(call grade_period,GRADE): the clk_adp period in ps that clocks.sdc gives GRADE
+grade_period = $(shell awk -v grade=$(1) '/^set grade_periods/ { gsub(/[{}]/, ""); \
+    for (i = 3; i < NF; i += 2) if ($$i == grade) print $$(i + 1) }' constraints/clocks.sdc)
+
+# $(call need_grade,CHECK): a per-grade check stops unless OWN_GRADE names a grade
+need_grade = test -n "$(filter $(OWN_GRADE),$(OWN_GRADES))" || \
+    { echo "FAIL $(1): OWN_GRADE='$(OWN_GRADE)' is not one of $(OWN_GRADES)"; exit 1; }
+
 .PHONY: own-checks own-mix own-clock own-scan own-reset own-reset-netlist own-reset-final own-cases
 
 # Every check runs, and the target fails if any one failed or could not run.
 # The checks read what the flow has built and never ask make to rebuild it,
 # so a missing input fails its check.
+OWN_ONCE      := own-mix own-scan
+OWN_PER_GRADE := own-clock own-reset own-reset-netlist own-reset-final
+
 own-checks:
-	@status=0; \
-	for check in own-mix own-clock own-scan own-reset own-reset-netlist own-reset-final; do \
-	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	@mkdir -p $(OWN_DIR)
+	@status=0; rm -f $(OWN_DIR)/summary.log; \
+	for check in $(OWN_ONCE); do \
+	    if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf "%-4s %-18s %s\n" $$verdict $$check "both grades, one layout" >> $(OWN_DIR)/summary.log; \
 	done; \
+	for grade in $(OWN_GRADES); do \
+	    for check in $(OWN_PER_GRADE); do \
+	        if $(MAKE) --no-print-directory $$check OWN_GRADE=$$grade; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	        printf "%-4s %-18s %s\n" $$verdict $$check "grade $$grade" >> $(OWN_DIR)/summary.log; \
+	    done; \
+	done; \
+	echo "own checks:"; cat $(OWN_DIR)/summary.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -35,21 +63,23 @@ own-mix:
 	@mkdir -p $(OWN_DIR)
 	@test -f $(OWN_DEF) || { echo "FAIL design mix: $(OWN_DEF) does not exist"; exit 1; }
 	$(PYTHON) scripts/design_mix.py --def $(OWN_DEF) | tee $(OWN_DIR)/design_mix.log; exit $${PIPESTATUS[0]}
+	@echo "note: utilization and SLVT share do not depend on the clock period, so they hold for grades $(OWN_GRADES) on this one layout"
 
 # ------------------------------------------------------------------------------
-# Clock tree figures, one session per mode and corner
+# Clock tree figures, one session per grade, mode and corner
 # ------------------------------------------------------------------------------
 
-CLOCK_DIR  := $(OWN_DIR)/clock
+CLOCK_DIR  := $(GRADE_DIR)/clock
 CLOCK_RUNS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
 
 own-clock:
+	@$(call need_grade,clock)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for run in $(CLOCK_RUNS); do \
 	    IFS=: read mode corner tag <<< "$$run"; \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(OWN_DEF) CLOCK_SPEF=$(OWN_SPEF)/$$tag.spef \
-	    CLOCK_OUT=$(CLOCK_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    GRADE=$(OWN_GRADE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(OWN_DEF) \
+	    CLOCK_SPEF=$(OWN_SPEF_$(OWN_GRADE))/$$tag.spef CLOCK_OUT=$(CLOCK_DIR) FLOW_HOME=$(FLOW_HOME) \
 	        $(OWN_SHELL) -exit -no_init -threads $(OWN_THREADS) scripts/clock_check.tcl \
 	        > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL|note)|clock pins over" $(CLOCK_DIR)/$${mode}_$$corner.log; \
@@ -73,7 +103,8 @@ define scan_shift
 	$(3)/obj/Vscan_shift_tb | tee $(3)/shift.log | grep -E "PASS|FAIL"; exit $${PIPESTATUS[0]}
 endef
 
-# Before the final netlist exists, the chains are read from the placed DEF
+# The shift runs without cell delays on scan_clk, whose period no grade sets.
+# Before the final netlist exists, the chains are read from the placed DEF.
 own-scan:
 	@mkdir -p $(SCAN_DIR)
 	@if [ ! -f $(OWN_NETLIST) ]; then \
@@ -82,38 +113,43 @@ own-scan:
 	        $(OWN_SHELL) -exit -no_init scripts/scan_shift/def_netlist.tcl > $(SCAN_DIR)/def_netlist.log 2>&1; \
 	fi
 	$(call scan_shift,$(if $(wildcard $(OWN_NETLIST)),$(OWN_NETLIST),$(SCAN_DIR)/placed.v),$(TOP),$(SCAN_DIR))
+	@echo "note: the scan shift does not depend on the clk_adp period, so it holds for grades $(OWN_GRADES) on this one layout"
 
 # ------------------------------------------------------------------------------
-# Four-state reset simulation of the RTL
+# Four-state reset simulation at the clk_adp period of each grade
 # ------------------------------------------------------------------------------
 
-RESET_DIR := $(OWN_DIR)/reset
 RESET_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# $(call reset_sim,SOURCES,DIR): kit cells that the sources name, then the run
+# $(call reset_sim,SOURCES,DIR,PERIOD_PS,LABEL): kit cells that the sources
+# name, then the run with clk_adp at the given period
 define reset_sim
 	@mkdir -p $(2)
+	@test -n "$(3)" || { echo "FAIL $(4): no clk_adp period for this grade in constraints/clocks.sdc"; exit 1; }
 	$(PYTHON) scripts/reset_sim/kit_models.py --out $(2)/kit_cells.v $(1)
 	tools/hooks/reset_sim.sh $(abspath $(2)) $(abspath $(2)/kit_cells.v $(1) scripts/reset_sim/reset_x_tb.sv) \
-	    > $(2)/reset_sim.log 2>&1; status=$$?; \
-	    grep -m 4 -A 1 -i "error" $(2)/reset_sim.log; grep "RESET X" $(2)/reset_sim.log; \
-	    echo "$$(grep -c -i "error" $(2)/reset_sim.log) error lines, exit status $$status"; exit $$status
+	    +clk_adp_period_ps=$(3) > $(2)/reset_sim.log 2>&1; status=$$?; \
+	    grep -m 4 -A 1 -i "error" $(2)/reset_sim.log; grep -E "^clk_adp period|RESET X" $(2)/reset_sim.log | sed "s/^/$(4): /"; \
+	    echo "$(4): $$(grep -c -i "error" $(2)/reset_sim.log) error lines, exit status $$status"; exit $$status
 endef
 
 own-reset:
-	$(call reset_sim,$(RESET_RTL),$(RESET_DIR))
+	@$(call need_grade,reset)
+	$(call reset_sim,$(RESET_RTL),$(GRADE_DIR)/reset,$(call grade_period,$(OWN_GRADE)),$(OWN_GRADE) reset RTL)
 
 # The synthesized netlist, before the chains are stitched, runs the same way
 RESET_NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 own-reset-netlist:
-	@test -f $(RESET_NETLIST) || { echo "FAIL reset: $(RESET_NETLIST) does not exist"; exit 1; }
-	$(call reset_sim,$(RESET_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_netlist)
+	@$(call need_grade,reset)
+	@test -f $(RESET_NETLIST) || { echo "FAIL $(OWN_GRADE) reset: $(RESET_NETLIST) does not exist"; exit 1; }
+	$(call reset_sim,$(RESET_NETLIST) $(MACRO_MODEL),$(GRADE_DIR)/reset_netlist,$(call grade_period,$(OWN_GRADE)),$(OWN_GRADE) reset synthesized netlist)
 
 # The final netlist has its chains stitched, so scan_out is left out there
 own-reset-final:
-	@test -f $(OWN_NETLIST) || { echo "FAIL reset: $(OWN_NETLIST) does not exist"; exit 1; }
-	$(call reset_sim,scripts/reset_sim/stitched_chains.sv $(OWN_NETLIST) $(MACRO_MODEL),$(OWN_DIR)/reset_final)
+	@$(call need_grade,reset)
+	@test -f $(OWN_NETLIST) || { echo "FAIL $(OWN_GRADE) reset: $(OWN_NETLIST) does not exist"; exit 1; }
+	$(call reset_sim,scripts/reset_sim/stitched_chains.sv $(OWN_NETLIST) $(MACRO_MODEL),$(GRADE_DIR)/reset_final,$(call grade_period,$(OWN_GRADE)),$(OWN_GRADE) reset final netlist)
 
 # ------------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own case
@@ -131,12 +167,16 @@ define must_fail
 	fi
 endef
 
+# The clock tree case is clocked as the 1125 grade, and the reset case runs at
+# that grade's period
 own-cases:
 	@mkdir -p $(CASE_DIR)
 	CASE_OUT=$(CASE_DIR) FLOW_HOME=$(FLOW_HOME) $(OWN_SHELL) -exit -no_init -threads $(OWN_THREADS) \
 	    $(CASES)/own_clock_tree/place.tcl > $(CASE_DIR)/clock_tree_place.log 2>&1
-	$(call must_fail,clock_tree,CLOCK_DEF=$(CASE_DIR)/clock_tree.def CLOCK_SDC=$(CASES)/own_clock_tree/func.sdc \
+	$(call must_fail,clock_tree,GRADE=1125 CLOCK_DEF=$(CASE_DIR)/clock_tree.def CLOCK_SDC=$(CASES)/own_clock_tree/func.sdc \
 	    CLOCK_OUT=$(CASE_DIR)/clock FLOW_HOME=$(FLOW_HOME) $(OWN_SHELL) -exit -no_init scripts/clock_check.tcl)
+	$(call must_fail,clock_no_grade,CLOCK_DEF=$(CASE_DIR)/clock_tree.def CLOCK_SDC=$(CASES)/own_clock_tree/func.sdc \
+	    CLOCK_OUT=$(CASE_DIR)/clock_no_grade FLOW_HOME=$(FLOW_HOME) env -u GRADE $(OWN_SHELL) -exit -no_init scripts/clock_check.tcl)
 	$(call must_fail,slvt_heavy,$(PYTHON) scripts/design_mix.py --def $(CASES)/own_design_mix/slvt_heavy.def)
 	$(call must_fail,garbled,$(PYTHON) scripts/design_mix.py --def $(CASES)/own_design_mix/garbled.def)
 	$(call must_fail,stuck_enable,$(MAKE) --no-print-directory own-scan-case)
@@ -155,4 +195,4 @@ own-scan-case:
 	$(call scan_shift,$(CASES)/own_scan_shift/stuck_enable.v,stuck_enable,$(CASE_DIR)/scan)
 
 own-reset-case:
-	$(call reset_sim,$(CASES)/own_reset_x/flit_tracer.sv,$(CASE_DIR)/reset)
+	$(call reset_sim,$(CASES)/own_reset_x/flit_tracer.sv,$(CASE_DIR)/reset,$(call grade_period,1125),reset case)

@@ -7,7 +7,6 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CLK_ADP_HALF   = 0.4444ns;
   localparam realtime PCLK_HALF      = 5ns;
   localparam realtime RESET_LENGTH   = 40ns;
   localparam int      DIV_SYNC_DELAY = 20;
@@ -63,7 +62,19 @@ module reset_x_tb;
 
   flit_tracer dut (.*);
 
-  always #CLK_ADP_HALF clk_adp = ~clk_adp;
+  // clk_adp period of the speed grade, in ps, from +clk_adp_period_ps
+  realtime clk_adp_half;
+  string   period_text;
+
+  initial begin
+    if (!$value$plusargs("clk_adp_period_ps=%s", period_text) || period_text.atoreal() <= 0.0) begin
+      $fatal(1, "no clk_adp period: the run needs +clk_adp_period_ps=PS");
+    end
+    clk_adp_half = period_text.atoreal() / 2.0 * 1ps;
+    $display("clk_adp period %s ps", period_text);
+    forever #clk_adp_half clk_adp = ~clk_adp;
+  end
+
   always #PCLK_HALF pclk = ~pclk;
 
   // Control outputs
