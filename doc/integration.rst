@@ -17,9 +17,10 @@ edge has no pins. The flit bus crosses the block in exactly two clk_adp cycles i
 the adapter's signed-off budget assumes. The block holds twelve fakeregfile_128x64 macros, whose
 Liberty view is typical only.
 
-The views and figures in these notes come from the layout that sign-off run S2 judged (SIGNOFF PASS,
-commit c23edbc), the layout of release 1.0. The hand-off manifest (section 10) names the run and
-commit of each view.
+The block is delivered for two speed grades, 1125 and 1250, on one layout (section 3.1). The views
+and figures in these notes come from the layout that sign-off run S2 judged at grade 1125 (SIGNOFF
+PASS, commit c23edbc), the layout of release 1.0. The hand-off manifest (section 10) names the grade,
+run and commit of each view.
 
 ------
 2 Pins
@@ -64,7 +65,7 @@ clk_h nor clk_q.
 ========  ==================  ==========  ==========  ===================================
 Clock     Source              Frequency   Period      Note
 ========  ==================  ==========  ==========  ===================================
-clk_adp   adapter PLL         1.125 GHz   888.9 ps    must run during both resets
+clk_adp   adapter PLL         by grade    by grade    must run during both resets
 pclk      APB fabric          100 MHz     10 ns       asynchronous, must run during presetn
 scan_clk  test pin            100 MHz     10 ns       scan modes only, held low otherwise
 ========  ==================  ==========  ==========  ===================================
@@ -108,6 +109,66 @@ clk_adp   350 ps      300.3 ps         248 to 322 ps (rise, by input slew)
 clk_h     420 ps      296.5 ps         carried by the rty and trace arcs
 clk_q     420 ps      295.5 ps         carried by the rty and trace arcs
 ========  ==========  ===============  ===========================================
+
+3.1 Speed grades
+================
+
+A speed grade is named by its clk_adp frequency in MHz and sets the clk_adp period alone. clk_h and
+clk_q follow it at two and four clk_adp periods, and pclk and scan_clk are the same at both grades.
+One layout serves both grades. It is closed at grade 1250 and signed off at each grade with the
+configuration given below.
+
+=====  ===================  =========  =========  =====  ========  =============================
+Grade  clk_adp              clk_h      clk_q      pclk   scan_clk  Sign-off configuration
+=====  ===================  =========  =========  =====  ========  =============================
+1125   1.125 GHz, 888.9 ps  1777.8 ps  3555.6 ps  10 ns  10 ns     signoff/flit_tracer.toml
+1250   1.25 GHz, 800.0 ps   1600.0 ps  3200.0 ps  10 ns  10 ns     signoff/flit_tracer_1250.toml
+=====  ===================  =========  =========  =====  ========  =============================
+
+The port budgets of section 4.1 are the same in ns at both grades, so at grade 1250 the block keeps
+a smaller share of each period. The budgets and their share of the capture clock's period are
+listed below.
+
+==========================  ========  ========  ===============  ===============
+Ports                       Clock     External  Share at 1125    Share at 1250
+==========================  ========  ========  ===============  ===============
+rx_in_*, tx_in_*, div_sync  clk_adp   400 ps    45%              50%
+rx_out_*, tx_out_*          clk_adp   400 ps    45%              50%
+rty_*                       clk_h     800 ps    45%              50%
+trace_*                     clk_q     1.4 ns    39%              44%
+apb_*                       pclk      4.0 ns    40%              40%
+==========================  ========  ========  ===============  ===============
+
+The bounds that the constraints derive from a period, at the reset inputs and the handshakes between
+pclk and the core, follow the grade as the Kington-FTR specification, section 7.1, lists them.
+
+The top chooses a grade as follows.
+
+* A session that times the block from its netlist, alone or flat in the top, reads the delivered SDC
+  files of its grade with the hand-off netlist and SPEF. They stand in the hand-off folder of the
+  grade's name (1125 or 1250, section 10) and hold periods and bounds as plain numbers, so no
+  variable is set.
+* A top that uses the Liberty abstract times it with its own clk_adp at the grade's period and with
+  flit_tracer_top.sdc. The abstract, the top lines, the LEF, the netlist and the SPEF are the same at
+  both grades. The abstract's minimum_period of clk_adp belongs to the layout and must not exceed the
+  grade's period.
+* A flow that reads the project's own constraints/func.sdc or constraints/flow.sdc sets the Tcl
+  variable GRADE, or else the environment variable GRADE, to 1125 or 1250 before reading it. Without
+  either, the SDC stops with an error. The shift and capture constraints do not depend on the grade.
+
+The results of each grade on the final layout are listed below.
+
+=============================================  ================  ================
+Figure                                         Grade 1125        Grade 1250
+=============================================  ================  ================
+Sign-off run and verdict                       see run record    see run record
+Worst setup slack, func, SS                    see run record    see run record
+Worst hold slack, func, FF                     see run record    see run record
+Delivered SDC read, func, setup at SS          see run record    see run record
+Delivered SDC read, func, hold at FF           see run record    see run record
+Abstract against delivered SDC, largest        see run record    see run record
+minimum_period of clk_adp in the abstract      see run record    see run record
+=============================================  ================  ================
 
 -------------
 4 Port timing
@@ -298,8 +359,11 @@ macro, so they are estimates, and the power is likely overstated.
 
 The Liberty abstract is written in the func mode at SS and at FF, one corner a session, from constraints
 without the port driving cells, so no arc holds the driver's delay at clk_adp. The port budgets of
-those constraints do not enter the arcs. The clock-to-output arcs carry no derate (section 4.2). The
-kit has one set of extraction rules, so the slow and the fast SPEF hold the same parasitics.
+those constraints do not enter the arcs, and neither does the clock period. The abstract is written
+at grade 1125 and serves both grades, because ``make handoff`` also writes it at grade 1250 and
+requires the same arcs with every number within 0.01 ps. The clock-to-output arcs carry no derate
+(section 4.2). The kit has one set of extraction rules, so the slow and the fast SPEF hold the same
+parasitics.
 
 The figures of the abstract that rest on the macros' typical-only Liberty view are estimates. They are
 listed below.
@@ -320,8 +384,10 @@ leakage and internal power             macro power is the typical view and an as
 -----------------
 
 ``make handoff`` builds the views below from the routed layout into build/handoff, and checks each one.
-The manifest (MANIFEST) lists every view with the commit and sign-off run that it comes from and its
-SHA-256.
+The views made from the layout serve both grades, and the constraints of each grade stand in a folder
+of the grade's name. The manifest (MANIFEST) lists every view with its grade ("both" for the views of
+the layout), the commit and the sign-off run of each grade that it comes from, and its SHA-256. A grade
+whose sign-off run has no report yet is listed as judged by no run.
 
 ===================  ============================================================================
 View                 Content
@@ -331,7 +397,7 @@ LEF                  abstract with pins, obstructions over M1 to M7 and the M9 s
 Liberty              timing abstract in the func mode, flit_tracer_SS.lib and flit_tracer_FF.lib
 Netlist              final gate-level netlist with the scan chains stitched
 SPEF                 parasitics extracted from the final layout, one file a corner
-SDC                  one file a mode and corner, MODE_SS.sdc and MODE_FF.sdc
+SDC                  one file a grade, mode and corner, GRADE/MODE_SS.sdc and GRADE/MODE_FF.sdc
 Top lines            flit_tracer_top.sdc, the lines of section 4.2
 Manifest             MANIFEST
 ===================  ============================================================================
@@ -369,10 +435,10 @@ shift    SE of every clock gate (scan_en)                                9
 capture  SE of the two divider gates (scan_mode)                         2
 =======  ==============================================================  =====
 
-The fresh-session reads of the delivered files give the worst slack below, with the files' own
-uncertainties. Every register is clocked, and check_setup reports nothing beyond the two reset inputs
-and the APB core reset synchronizer's first stage, which in the scan modes only those inputs reach and
-their set_max_delay bounds.
+The fresh-session reads of the delivered files of grade 1125 give the worst slack below, with the
+files' own uncertainties. Every register is clocked, and check_setup reports nothing beyond the two
+reset inputs and the APB core reset synchronizer's first stage, which in the scan modes only those
+inputs reach and their set_max_delay bounds.
 
 =======  =================  =================  =================  =================
 Mode     Setup, SS          Hold, SS           Setup, FF          Hold, FF

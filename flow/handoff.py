@@ -295,6 +295,65 @@ def check_corners(slow, fast, outputs, clock, report):
                   % (corner, len(delays), min(delays.values()), max(delays.values())))
 
 
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+def liberty_tokens(path):
+    """Tokens of a Liberty file without comments, each with the pin and timing
+    type that it stands in."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    place = ["library", ""]
+    for index, token in enumerate(tokens):
+        if index >= 2 and tokens[index - 1] == "(" and tokens[index - 2] == "pin":
+            place = [token.strip('"'), ""]
+        elif index >= 2 and tokens[index - 1] == ":" and tokens[index - 2] == "timing_type":
+            place[1] = token
+        yield token, " ".join(place).strip()
+
+
+def numbers(token):
+    try:
+        return [float(value) for value in token.strip('"').replace(",", " ").split()]
+    except ValueError:
+        return None
+
+
+def check_grades(label, path, written_at, other_path, other_grade, tolerance, report):
+    """The view written at another grade must hold the same groups and the
+    same numbers within the tolerance."""
+    largest = (0.0, "")
+    count = 0
+    ours = liberty_tokens(path)
+    theirs = liberty_tokens(other_path)
+    while True:
+        mine = next(ours, None)
+        other = next(theirs, None)
+        if mine is None or other is None:
+            report.check(mine is None and other is None, "liberty grades",
+                         "%s at %s ends before that at %s" % (label, other_grade if other is None else written_at,
+                                                               written_at if other is None else other_grade))
+            break
+        if mine[0] == other[0]:
+            continue
+        values, other_values = numbers(mine[0]), numbers(other[0])
+        if values is None or other_values is None or len(values) != len(other_values):
+            report.check(False, "liberty grades", "%s at %s holds %s at %s, at %s %s"
+                         % (label, other_grade, other[0], other[1], written_at, mine[0]))
+            break
+        count += len(values)
+        difference = max(abs(a - b) for a, b in zip(values, other_values))
+        if difference > largest[0]:
+            largest = (difference, mine[1])
+    if report.check(largest[0] <= tolerance, "liberty grades",
+                    "%s at %s differs from %s by %g at %s" % (label, other_grade, written_at, largest[0], largest[1])):
+        print("liberty grades: %s at %s agrees with %s within %g, %d numbers differ, the largest by %g%s"
+              % (label, other_grade, written_at, tolerance, count, largest[0],
+                 " (%s)" % largest[1] if largest[1] else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off LEF and Liberty against netlist and floorplan")
     parser.add_argument("--top", default="flit_tracer")
@@ -304,7 +363,13 @@ def main():
     parser.add_argument("--slow", required=True, help="Liberty of the slow corner")
     parser.add_argument("--fast", required=True, help="Liberty of the fast corner")
     parser.add_argument("--clock", default="clk_adp", help="clock of the flit ports")
+    parser.add_argument("--written-at", help="speed grade of the SDC that the Liberty views were written from")
+    parser.add_argument("--other-grade", nargs=3, action="append", default=[], metavar=("GRADE", "SLOW", "FAST"),
+                        help="the same views written at another grade, which must agree with them")
+    parser.add_argument("--grade-tolerance", type=float, default=0.01, help="largest difference in ps or fF")
     options = parser.parse_args()
+    if options.other_grade and not options.written_at:
+        parser.error("--other-grade needs --written-at")
 
     settings = read_settings(options.settings)
     ports = read_ports(options.netlist, options.top)
@@ -320,6 +385,9 @@ def main():
     check_liberty("liberty slow", slow, ports, flits, options.clock, report)
     check_liberty("liberty fast", fast, ports, flits, options.clock, report)
     check_corners(slow, fast, outputs, options.clock, report)
+    for grade, other_slow, other_fast in options.other_grade:
+        for label, path, other_path in (("slow", options.slow, other_slow), ("fast", options.fast, other_fast)):
+            check_grades(label, path, options.written_at, other_path, grade, options.grade_tolerance, report)
 
     for failure in report.failures[:40]:
         print("FAIL " + failure)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl    Abstract LEF, or one corner's parasitics and Liberty
+# handoff.tcl    Abstract LEF, one corner's parasitics or Liberty
 # ------------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -26,9 +26,10 @@ if {$handoff_view eq "lef"} {
 # Corner
 # ------------------------------------------------------------------------------
 
-# One corner a session. With both loaded, the fast view gets the slow
-# corner's clock-to-output, which hides hold misses at the top.
-set tag $handoff_view
+if {$handoff_view ni {spef lib}} {
+    error "handoff: no view $handoff_view"
+}
+set tag [setting_from_env HANDOFF_CORNER ""]
 set corner ""
 foreach {name process} $timing_corners {
     if {$process eq $tag} {
@@ -36,11 +37,27 @@ foreach {name process} $timing_corners {
     }
 }
 if {$corner eq ""} {
-    error "handoff: $tag is no corner of {$timing_corners}"
+    error "handoff: '$tag' is no corner of {$timing_corners}"
 }
+set spef_file $handoff_dir/${design_name}_$tag.spef
 
+# One corner a session. With both loaded, the fast view gets the slow
+# corner's clock-to-output, which hides hold misses at the top.
 set ::clock_tree_built 1
 read_libraries [list $corner $tag]
+
+set scenes [lmap scene [sta::scenes] {$scene name}]
+if {[llength $scenes] != 1} {
+    error "handoff: [llength $scenes] timing corners loaded ($scenes), the views need one"
+}
+foreach library [get_libs *] {
+    set library_name [get_name $library]
+    if {$library_name ne $macro_master && ![string match *_${tag}_* $library_name]} {
+        error "handoff: $library_name is loaded in the $tag session"
+    }
+}
+puts "corner: $tag alone, [llength [get_libs *]] libraries"
+
 read_db $final_db
 set_wire_values
 
@@ -48,14 +65,27 @@ set_wire_values
 # Parasitics
 # ------------------------------------------------------------------------------
 
-set spef_file $handoff_dir/${design_name}_$tag.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
+if {$handoff_view eq "spef"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    report_run handoff_spef_$tag
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
+
+# settings.tcl gives the layout's own grade as a default, so the grade of the
+# model is taken from the make rule alone
+if {![info exists ::env(HANDOFF_GRADE)] || $::env(HANDOFF_GRADE) eq ""} {
+    error "handoff: no HANDOFF_GRADE for the timing model"
+}
+set ::GRADE $::env(HANDOFF_GRADE)
+
+# The model is timed on the delivered SPEF as read back from its file, which
+# moves a few arcs by about 0.1 ps against the extraction held in memory
+read_spef $spef_file
 
 set sdc_file [setting_from_env HANDOFF_SDC $handoff_dir/model/func.sdc]
 read_constraints
@@ -63,7 +93,9 @@ if {[llength $::unmatched_constraints]} {
     error "handoff: queries in $sdc_file match nothing: $::unmatched_constraints"
 }
 set_propagated_clock [all_clocks]
+puts [format "grade: %s, clk_adp %.1f ps" $::GRADE [get_property [get_clocks clk_adp] period]]
 
-write_timing_model -library_name ${design_name}_$tag -cell_name $design_name \
-    $handoff_dir/${design_name}_$tag.lib
-report_run handoff_$tag
+set lib_file [setting_from_env HANDOFF_LIB $handoff_dir/${design_name}_$tag.lib]
+file mkdir [file dirname $lib_file]
+write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $lib_file
+report_run handoff_lib_${tag}_$::GRADE

@@ -23,6 +23,14 @@ OUTSIDE = [
     (r"(^|[\s\"{\[])(/|~/|\.\./)[\w.]", "names a path outside the hand-off"),
 ]
 
+# A mode's file holds numbers only. The top's lines are a template that the
+# top completes with its instance names, so they may read variables. Netlist
+# names can hold a '$', which Tcl leaves alone inside braces.
+VARIABLE = re.compile(r"(?<!\\)\$(\{|::|\w)")
+
+ADP_PERIOD = re.compile(r"^\s*create_clock\b.*-name\s+clk_adp\b.*-period\s+([-\d.eE+]+)"
+                        r"|^\s*create_clock\b.*-period\s+([-\d.eE+]+).*-name\s+clk_adp\b")
+
 
 def code_part(line):
     """The line without its comment: a whole-line comment or a trailing ;# one."""
@@ -32,36 +40,72 @@ def code_part(line):
     return re.split(r";\s*#", line, maxsplit=1)[0]
 
 
-def check(path):
+def outside_braces(code):
+    while True:
+        stripped = re.sub(r"\{[^{}]*\}", "{}", code)
+        if stripped == code:
+            return code
+        code = stripped
+
+
+def check(path, patterns, numbers_only, grade=None):
+    """Faults of one file, and how many clk_adp definitions it holds. grade is
+    (name, period) where the file belongs to a speed grade."""
     faults = []
+    defined = 0
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        return ["%s: cannot be read (%s)" % (path, error.strerror)]
+        return ["%s: cannot be read (%s)" % (path, error.strerror)], 0
     if not any(code_part(line).strip() for line in lines):
         faults.append("%s: holds no command" % path)
     for number, line in enumerate(lines, 1):
         code = code_part(line)
-        for pattern, what in OUTSIDE:
+        for pattern, what in patterns:
             if re.search(pattern, code):
                 faults.append("%s:%d: %s: %s" % (path, number, what, line.strip()))
-    return faults
+        if numbers_only and VARIABLE.search(outside_braces(code)):
+            faults.append("%s:%d: reads a variable: %s" % (path, number, line.strip()))
+        match = ADP_PERIOD.search(code)
+        if match and grade:
+            defined += 1
+            period = float(match.group(1) or match.group(2))
+            if abs(period - grade[1]) > 0.05:
+                faults.append("%s:%d: clk_adp has %.1f ps, grade %s has %.1f ps"
+                              % (path, number, period, grade[0], grade[1]))
+    return faults, defined
 
 
 def main():
     parser = argparse.ArgumentParser(description="Refuse a delivered SDC that reads anything from outside")
-    parser.add_argument("sdc", nargs="+")
+    parser.add_argument("sdc", nargs="*", help="a mode's delivered file")
+    parser.add_argument("--top-lines", action="append", default=[], help="the top's lines, which may read variables")
+    parser.add_argument("--grade", help="speed grade of the mode files, the clk_adp frequency in MHz")
     options = parser.parse_args()
+    if not options.sdc and not options.top_lines:
+        parser.error("no file to check")
+
+    # The grade is the clk_adp frequency in MHz, so its period is known
+    # without the project's SDC
+    grade = (options.grade, round(1e6 / float(options.grade), 1)) if options.grade else None
 
     faults = []
-    for path in options.sdc:
-        found = check(path)
+    defined = 0
+    for path, mode_file in [(path, True) for path in options.sdc] + [(path, False) for path in options.top_lines]:
+        found, count = check(path, OUTSIDE, mode_file, grade if mode_file else None)
         faults += found
+        defined += count
         print("%s %s" % ("FAIL" if found else "PASS", path))
+    if grade:
+        if defined:
+            print("grade %s: clk_adp defined %d times, %.1f ps expected" % (grade[0], defined, grade[1]))
+        else:
+            faults.append("grade %s: no file defines clk_adp, so the grade's period is unchecked" % grade[0])
     for fault in faults:
         print("FAIL " + fault)
-    print("standalone sdc: %s, %d files, %d faults"
-          % ("FAIL" if faults else "PASS", len(options.sdc), len(faults)))
+    count = len(options.sdc) + len(options.top_lines)
+    print("standalone sdc: %s%s, %d files, %d faults"
+          % ("FAIL" if faults else "PASS", " at grade %s" % grade[0] if grade else "", count, len(faults)))
     return 1 if faults else 0
 
 

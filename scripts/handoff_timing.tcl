@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # One corner a session, in one of three roles:
-#   project    openroad, routed DEF and the project's SDC: mean clock arrivals
-#              and the block's own port slack
+#   project    openroad, routed DEF and the project's SDC at one speed grade:
+#              mean clock arrivals and the block's own port slack
 #   delivered  sta, hand-off netlist and SPEF with a delivered SDC alone
 #   abstract   sta, the Liberty abstract in a one-instance top with the
 #              delivered budgets and the top's lines for the divided clocks
@@ -212,6 +212,11 @@ if {$role eq "project"} {
     read_def $::env(TIMING_DEF)
     read_spef $::env(TIMING_SPEF)
 
+    # The grade comes from the make rule alone, never from a caller's GRADE
+    if {[env_or_empty TIMING_GRADE] eq ""} {
+        error "handoff_timing: no TIMING_GRADE for the project's SDC"
+    }
+    set ::GRADE $::env(TIMING_GRADE)
     set ::clock_tree_built 1
     foreach sdc_file $::env(TIMING_SDC) {
         read_sdc $sdc_file
