@@ -30,4 +30,4 @@ vars = { GRADE = "1250" }
 # The workload runs at the grade's clk_adp period; the bench reads the first
 # period given
 [power]
-workload = "test=workload +seed=1 +period_ns=0.8"
+workload = "test=workload,seed=1 +period_ns=0.8"
