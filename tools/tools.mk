@@ -86,3 +86,43 @@ $(EQ_DIR)/placed/verdict.txt: $(EQ_DIR)/synth/verdict.txt $(EQ_PLACED_DEF) tools
 	cd $$(readlink -f $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -3 eqcheck.log; exit $$status
 	grep -h "Verdict" $(@D)/eqcheck.log > $@
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+
+# Surviving mutants of the mutant check, each a patch against the release RTL,
+# proved from reset against the release. Not part of ci: a whole-block proof
+# runs up to 30 minutes. The caught mutant must be refuted with a trace, which
+# shows that the job can fail.
+MUTANT_DIR   := $(BUILD)/mutproof
+MUTANT_CASES := mutant_109 mutant_seed2_11
+MUTANT_BAD   := mutant_seed2_29
+MUTANT_DEPS  := tools/eqcheck/mutant.sh tools/eqcheck/mutant.yaml tools/eqcheck/mutant_lowered.yaml
+MUTANT_WALL  ?= 1800
+
+# Smallest enclosing module of each mutant, proved with its inputs free
+MUTANT_UNIT_mutant_109      := slot_filter
+MUTANT_UNIT_mutant_seed2_11 := gearbox
+
+.PHONY: eq-mutants eq-mutant-units
+
+eq-mutants: $(MUTANT_DIR)/$(MUTANT_BAD)/refuted.txt $(MUTANT_CASES:%=$(MUTANT_DIR)/%/verdict.txt)
+
+eq-mutant-units: $(MUTANT_CASES:%=$(MUTANT_DIR)/%_unit/verdict.txt)
+
+$(MUTANT_DIR)/%_unit/verdict.txt: tests/cases/%.patch $(MUTANT_DEPS)
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	    tools/eqcheck/mutant.sh $< $(@D) $(MUTANT_UNIT_$*)
+	grep -h "Verdict" $(@D)/eqcheck.log > $@
+
+$(MUTANT_DIR)/%/verdict.txt: tests/cases/%.patch $(MUTANT_DEPS)
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	    tools/eqcheck/mutant.sh $< $(@D)
+	grep -h "Verdict" $(@D)/eqcheck.log > $@
+
+$(MUTANT_DIR)/$(MUTANT_BAD)/refuted.txt: tests/cases/$(MUTANT_BAD).patch $(MUTANT_DEPS)
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	    tools/eqcheck/mutant.sh $< $(@D); test $$? -eq 1
+	grep -q "Difference was found" $(@D)/eqcheck.log && test -s $(@D)/difference.vcd
+	grep -h "Verdict" $(@D)/eqcheck.log > $@
