@@ -358,9 +358,9 @@ bench check are given below.
 
 Mutant 11 passed all twelve runs of the changed bench. It was not proved
 equivalent, because the proof of the draw ran out of its time limit, so it
-stays a listed survivor. The pause run now simulates 89 us instead of 41 us,
-and rx_replay 11 us instead of 10 us. The mutant check was not run again on
-the changed bench.
+stays a listed survivor (section 5.5). The pause run now simulates 89 us
+instead of 41 us, and rx_replay 11 us instead of 10 us. The mutant check was
+not run again on the changed bench.
 
 5.4 Coverage
 ------------
@@ -378,16 +378,125 @@ The one new point is the branch at record_merge.sv:333, in the logic that
 feeds the assertion taken_prefix. It is taken only if a taken candidate is not
 a hit or follows an open one, which the assertion itself forbids.
 
+5.5 Proofs of survivors 109 and 11
+----------------------------------
+
+Survivor 109 of the sign-off draw and survivor 11 of the second draw were
+written as patches against the RTL of commit ad2f0e0, in
+``tests/cases/mutant_109.patch`` and ``tests/cases/mutant_seed2_11.patch``.
+The mutant check changes only the RX instance (``gen_direction[0]``), so each
+patch adds a parameter MUTANT to the module and sets it for that instance.
+Mutant 29 of the second draw, a caught mutant in the slot filter
+(``slot_hits`` bit 4 stuck at 1), was written the same way in
+``tests/cases/mutant_seed2_29.patch``. Each patch was built with the locked
+testbench in Verilator. With 109 and with 11 all twelve runs pass, and with 29
+tx_replay stops as it did in the draw.
+
+::
+
+    mutant 29, tx_replay: BENCH FAIL: unexpected record RX seq 00 slot 0 ts 0 in cycle 95,
+                          next expected nothing
+
+The equivalence checker compared each mutated design with the released one,
+both read from ad2f0e0 and not from the work tree. The claim is sequential. A
+run starts at power-up with rst_adp_n and presetn asserted, scan_en and
+scan_mode are held at 0 as the sign-off scan entry holds them, and every
+other input stays free, the resets included, so a reset of any length is
+covered. All outputs and the pins of the twelve register file macros, taken
+as boxes, are compared in every cycle. Flops that the reset does not set
+power up alike (or opposite) in both designs where the checker pairs them,
+and what the others hold must never reach a compared point. The checker reads
+the mutated design as a netlist of gate cells, so that netlist is first proved
+equal to the mutated RTL, register by register, which passed for every patch.
+``make eq-mutants`` runs the caught mutant and the two survivors on the whole
+block, and ``make eq-mutant-units`` runs the survivors on their own modules,
+both into ``build/mutproof/``. Neither is part of ci.
+
+The results are listed in the table below. Every run used four threads, and
+the times are wall times of the sequential proof.
+
+=======  ==================  ===========  ======  ==========  ============================
+Mutant   Scope               Verdict      Limit   Time        Folder in build/mutproof
+=======  ==================  ===========  ======  ==========  ============================
+109      whole block         undecided    1800 s  1361 s      ``mutant_109``
+109      whole block         undecided    7200 s  4523 s      ``long/mutant_109``
+109      slot_filter alone   refuted      1800 s  1 s         ``mutant_109_unit``
+11       whole block         undecided    1800 s  1392 s      ``mutant_seed2_11``
+11       whole block         undecided    7200 s  4551 s      ``long/mutant_seed2_11``
+11       gearbox alone       refuted      1800 s  under 1 s   ``mutant_seed2_11_unit``
+29       whole block         refuted      1800 s  8 s         ``mutant_seed2_29``
+=======  ==================  ===========  ======  ==========  ============================
+
+The longer runs were made with ``make eq-mutants MUTANT_WALL=7200
+MUTANT_DIR=build/mutproof/long``, and their search gave up after 4521 s and
+4549 s with the same verdicts as the shorter ones. The equivalence checker's
+verdicts of the shorter runs are quoted below. Each run found the changed
+gate or register (the filter gate enable for 109, ``pair_timestamp[14]`` of
+the RX gearbox for 11), but neither a trace that carries the change to a
+compared point nor a relation between the registers of the two designs that
+proves it cannot.
+
+::
+
+    mutant_109       Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+                     used up its share at 1359 s; no-proof no relation between the registers
+                     was found
+                     diagnosis: no trace: runs made paired registers differ, but no port
+                     showed it
+    mutant_seed2_11  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+                     used up its share at 1390 s; no-proof no relation between the registers
+                     was found
+    mutant_seed2_29  Found difference for PO: $box.cell:fakeregfile_128x64.wen_in
+                     Verdict: NOT-EQUIVALENT (exit 1)
+
+The caught mutant 29 is refuted in 8 s. Its trace first differs at the write
+enable of a register file macro in frame 30, the fifteenth clk_adp edge, which
+shows that the job fails on a mutant that changes the block.
+
+The unit proofs take the module alone, the filter with RULES = 6, with its
+reset held for four clock edges and every input free. Both are refuted, with
+the traces below. A frame is half a clock period, and the first rising edge
+is in frame 1.
+
+=======  ==================================================  ==========================
+Mutant   Inputs                                              Output that differs
+=======  ==================================================  ==========================
+109      Reset high for edges 1 to 4, pair_valid high, and   ``slot_data[100]`` in
+         hold high before edges 1 and 3. The release clocks  frame 9, with
+         the filter at every reset edge. The mutant's gate   ``slot_hits`` 0 in both
+         stays shut at edges 1 and 3, so slot_data keeps
+         the pair of edge 2 in place of that of edge 3.
+11       Reset high for edges 1 to 4. At edge 5 an odd beat  ``pair_timestamp[14]`` in
+         with ``read_timestamp[14]`` set loads a pair, and   frame 12, with
+         at edge 6 (phase[0] high, no hold) an even beat     ``pair_valid`` 0 in both
+         ends it. The mutant clears bit 14 as pair_valid
+         falls.
+=======  ==================================================  ==========================
+
+Neither unit trace is a trace of the block. In the block the read-out pause
+clears at the first clk_adp edge of a core reset, the gearbox holds its pair
+outputs while the port reset keeps phase at 0, and a record takes its slot
+fields only from a candidate with hits. Both traces differ only in fields whose
+valid or hit bits are 0. So neither shows a difference at a port of the block
+or a testbench gap, and neither mutant is proved at any scope. Both stay
+survivors, undecided.
+
 6 Open items
 ============
 
 * The three exclusions of section 4 are not yet in
   ``signoff/flit_tracer.toml``, and record_merge.sv:333 would be a fourth.
   Without them coverage passes at 99.07 % and 98.61 %.
-* Mutant 109 of the sign-off draw and mutant 0 of the second draw survive.
-  They are judged equivalent at the ports above and are not proved.
-* Mutants 11, 19 and 94 of the second draw have no answer yet. None of them
-  is in the pause control, and the sign-off draw does not hold them.
+* Mutant 109 of the sign-off draw and mutant 11 of the second draw survive.
+  Their sequential proofs on the whole block stayed undecided (section 5.5),
+  and the refutations on their own modules do not reach a port of the block.
+  A proof needs a relation in which the pair and slot fields of the two
+  designs agree only where their valid or hit bits are set, and the
+  equivalence checker found none in 75 minutes.
+* Mutant 0 of the second draw survives, judged equivalent at the ports and
+  not proved. No proof was tried.
+* Mutants 19 and 94 of the second draw are caught by the changed bench
+  (section 5.3), and the mutant check has not been run again on it.
 * In burst's section with every rule on one opcode, dense flits at line rate
   keep the mirrors near the threshold and the strict check stops (more than
   32 alignments open). That section rests on the per-record checks of hit
