@@ -272,48 +272,50 @@ P9    The decision path had no timing   minor     A budgeted path of one clk_adp
 
 The speed grade of 1.25 GHz (Kington-FTR specification, section 7.1) adds a second set of limits to
 the same layout, so its plan was read in the same way before the constraints were changed. The
-findings and their fixes are listed below. Run S3 is the whole sign-off run of both grades on one
-layout (runs/13_speed_grade_closure.rst).
+findings and their fixes are listed below. Run S4 is the whole sign-off run of both grades on one
+layout (run record "Closure of the 1.25 GHz grade").
 
 ====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
 ====  ================================  ========  ================================  ====================  ==============================
-G1    The first limits of the grade     serious   The grade keeps the port budgets  the grade's sign-off  not yet run 
-      scaled the port budgets with the            of 400 ps, 800 ps, 1.4 ns and     timing with the
-      period, which took 40, 80 and               4.0 ns. The block keeps 373, 747  routed layout, at
-      139 ps from the neighbours at the           and 1,693 ps of those paths at    400 ps on div_sync
-      flit bus, rty_* and trace_*. A              800 ps.
-      hub path of 1.30 ns that met the
-      1.125 GHz grade would fail at the
-      top while both blocks sign off.
-G2    A trace budget as a share of the  minor     Moot with G1: the budget is       the grade's sign-off  not yet run 
-      period rounds down (39.4% of                1.4 ns in both grades.            sdc check
+G1    The first limits of the grade     serious   The grade keeps the port budgets  the grade's sign-off  met in S4 at 1250: div_sync
+      scaled the port budgets with the            of 400 ps, 800 ps, 1.4 ns and     timing with the       +99.6 ps, flit outputs +99.1
+      period, which took 40, 80 and               4.0 ns. The block keeps 373, 747  routed layout, at     ps, rty_* +512.3 ps at SS
+      139 ps from the neighbours at               and 1,693 ps of those paths at    400 ps on div_sync
+      the flit bus, rty_* and                     800 ps.
+      trace_*. A hub path of 1.30 ns
+      that met the 1.125 GHz grade
+      would fail at the top while both
+      blocks sign off.
+G2    A trace budget as a share of the  minor     Moot with G1: the budget is       the grade's sign-off  met in S4: the sdc check
+      period rounds down (39.4% of                1.4 ns in both grades.            sdc check             passes with trace_* at 1.4 ns
       3,200 ps is 1,260.8 ps), and an
-      SDC with 1,260 ps fails the bound.
-G3    The constraints set the half      minor     One variable, GRADE, selects the  the grade's SDC read  not yet run 
-      period as a literal of its own,             clk_adp period, and every         in sign-off, with
-      so a grade that changes only the            period-derived bound is computed  the bounds listed in
-      full-rate period leaves the                 from it (specification, section   the run record
+      SDC with 1,260 ps fails it.
+G3    The constraints set the half      minor     One variable, GRADE, selects the  the grade's SDC read  met in S4: 800 / 1,600 /
+      period as a literal of its own,             clk_adp period, and every         in sign-off, with     1,600 ps read from the SDC of
+      so a grade that changes only the            period-derived bound is computed  the bounds listed in  the grade (closure record,
+      full-rate period leaves the                 from it (specification, section   the run record        section 5)
       pclk-to-clk_h and presetn bounds            7.1).
-      11% looser than one clk_h period.
-G4    The workload takes its period     minor     The grade's configuration runs    the grade's power and not yet run 
-      from the design description                 the workload at 800 ps, and its   IR figures in S3
+      11% looser than a clk_h period.
+G4    The workload takes its period     minor     The grade's configuration runs    the grade's power     met in S4: 151.5 mW at 800 ps,
+      from the design description                 the workload at 800 ps, and its   and IR figures in S4  IR 1.96% (VDD) and 1.54% (VSS)
       (888.9 ps), so a grade that                 limits assume 4.5 mW a macro.
       shares it fails the power check
       or reports the slower grade's
       figure, and the 4 mW a macro is
       the 1.125 GHz figure.
-G5    Moving the trace FIFO's macro     minor     The paths were read first. The    before-and-after      not yet run 
-      clock earlier gains only about              phase counter is not ahead of     worst paths of the
-      0.27 ps a picosecond, since the             the FIFO's write clock in this    closure record
+G5    Moving the trace FIFO's macro     minor     The paths were read first. The    before-and-after      met in S4: FIFO write data
+      clock earlier gains only about              phase counter is not ahead of     worst paths of the    -14.8 to +83.7 ps at SS; worst
+      0.27 ps a picosecond, since the             the FIFO's write clock in this    closure record        setup +50.0 ps, in the mirrors
       delay cells scale about 2x from             layout (298.7 against 261.1 ps
       FF to SS and the tree 1.57x.                at SS in S2), and the address
       Proposed: register the write                and enable had over 180 ps of
       address and enable beside the               slack. The misses came from the
-      FIFO from a leaf-clocked copy               occupancy reaching the write data
-      of the phase.                               select, removed in the RTL, and
-                                                  from hold cells on the shared
-                                                  mux output, which closure at
-                                                  800 ps moves to the short inputs
-                                                  (specification, section 7.2).
+      FIFO from a leaf-clocked copy               occupancy reaching the write
+      of the phase.                               data select, removed in the RTL,
+                                                  and from hold cells on the
+                                                  shared mux output, which closure
+                                                  at 800 ps moves to the short
+                                                  inputs (specification, section
+                                                  7.2).
 ====  ================================  ========  ================================  ====================  ==============================

@@ -13,3 +13,6 @@ S1,7f12e9a,signoff,80.2,0.0,5.5,0,0,10036.8,Same layout rebuilt from the same so
 07T,538ffdb,clock tree,9.5,0.0,-208.0,,,,Trial of the tree step with -no_insertion_delay on the placement of 07A. The pclk tree came 342 ps ahead of clk_h on scan_clk and hold repair added 11709 cells and still missed by 313 ps at SS. Slack is the flow's. Not routed.
 07B,94e4128,final,80.2,0.0,5.5,0,0,10036.8,Flow and constraints of 94e4128 on the netlist of 07A. Every DEF equal to 07A. Sign-off timing passes in func shift and capture and the crossing check passes with the capture reset entry. Slack is sign-off's.
 S2,c23edbc,signoff,74.1,0.0,4.9,0,0,10149.0,Whole sign-off of a fresh clone of c23edbc with an empty build folder (make signoff THREADS=8 SIGNOFF_FLAGS=--record): read-out pause in the RTL (51249 cells) and the capture mode in sign-off. SIGNOFF PASS with 29 checks and every own check passed. Slack is sign-off's and overflow is the flow's.
+13A,3617c4d,sign-off timing,-14.8,-36.3,4.9,0,0,10149.0,Layout of S2 (c23edbc) timed by the sign-off timing check of the 1250 grade (800 ps). Setup fails at 8 trace FIFO write data pins through hold cells on the write data mux. Slack is sign-off's.
+13B,a50d8fa,final,50.0,0.0,3.4,0,0,10133.5,Write data select change and the flow closed at 800 ps in a build folder of its own. Sign-off timing passes at both grades (+138.9 ps setup at 1125). Slack is sign-off's at 1250 and overflow is the flow's.
+S3,a157738,signoff,50.0,0.0,3.4,0,0,10133.5,Whole run from a fresh clone with the layout of 13B. Grade 1250 failed power and IR on the workload run's name and passed its other 27 checks. Stopped during the 1125 run.
