@@ -81,8 +81,8 @@ handoff_config   = $(call handoff_field,2,$(firstword $(call handoff_entries,$(1
 # manifest names a grade's run only where its report holds the layout's DEF
 # hash and times clk_adp at the grade's period. A grade without a run name
 # and without a report is delivered as judged by no run.
-HANDOFF_RUN_1125 ?= S2
-HANDOFF_RUN_1250 ?=
+HANDOFF_RUN_1125 ?= S4
+HANDOFF_RUN_1250 ?= S4
 $(foreach grade,$(HANDOFF_GRADES),$(eval HANDOFF_REPORT_$(grade) ?= \
     $(BUILD)/signoff/$(call handoff_config,$(grade))/report.json))
 
