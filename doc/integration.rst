@@ -18,9 +18,11 @@ the adapter's signed-off budget assumes. The block holds twelve fakeregfile_128x
 Liberty view is typical only.
 
 The block is delivered for two speed grades, 1125 and 1250, on one layout (section 3.1). The views
-and figures in these notes come from the layout that sign-off run S2 judged at grade 1125 (SIGNOFF
-PASS, commit c23edbc), the layout of release 1.0. The hand-off manifest (section 10) names the grade,
-run and commit of each view.
+and figures in these notes come from the layout of sign-off run S4 (commit 82ae805), which passed at
+both grades (SIGNOFF PASS, 29 checks passed at each), and from hand-off build H2 of that layout. H2
+was made in the clone of S4 at commit eae155c, whose RTL, constraints, flow and sign-off
+configurations equal those of 82ae805, so the manifest names eae155c as the layout's commit. The
+manifest (section 10) names the grade, run and commit of each view.
 
 ------
 2 Pins
@@ -98,16 +100,17 @@ loads the divider but does not end the wait. After the release every div_sync mu
 out of phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
 
 The clock insertion limits and the arrivals measured on the signed-off layout are listed below. The
-insertion is the latest register clock arrival at SS without derates (project checks on the S2
-layout). The top balances the adapter's and the hub's clocks against the block's arrivals, which the
-Liberty abstract carries as its clock tree path.
+insertion is the latest register clock arrival at SS without derates, from the project's own checks
+in run S4, and the clock tree path is that of H2's slow abstract. Both are the same at the two
+grades, because the tree does not depend on the period. The top balances the adapter's and the hub's
+clocks against the block's arrivals, which the Liberty abstract carries as its clock tree path.
 
 ========  ==========  ===============  ===========================================
 Clock     Limit       Insertion, SS    Abstract clock tree path, SS (min to max)
 ========  ==========  ===============  ===========================================
-clk_adp   350 ps      300.3 ps         248 to 322 ps (rise, by input slew)
-clk_h     420 ps      296.5 ps         carried by the rty and trace arcs
-clk_q     420 ps      295.5 ps         carried by the rty and trace arcs
+clk_adp   350 ps      294.3 ps         240 to 308 ps (rise, by input slew)
+clk_h     420 ps      283.7 ps         carried by the rty and trace arcs
+clk_q     420 ps      289.6 ps         carried by the rty and trace arcs
 ========  ==========  ===============  ===========================================
 
 3.1 Speed grades
@@ -156,19 +159,27 @@ The top chooses a grade as follows.
   variable GRADE, or else the environment variable GRADE, to 1125 or 1250 before reading it. Without
   either, the SDC stops with an error. The shift and capture constraints do not depend on the grade.
 
-The results of each grade on the final layout are listed below.
+The results of each grade on the final layout are listed below. The slack of sign-off comes from
+run S4, and the delivered SDC reads, the abstract comparison and the abstract itself from hand-off
+build H2 (run record "Abstract port timing of run S4").
 
-=============================================  ================  ================
-Figure                                         Grade 1125        Grade 1250
-=============================================  ================  ================
-Sign-off run and verdict                       see run record    see run record
-Worst setup slack, func, SS                    see run record    see run record
-Worst hold slack, func, FF                     see run record    see run record
-Delivered SDC read, func, setup at SS          see run record    see run record
-Delivered SDC read, func, hold at FF           see run record    see run record
-Abstract against delivered SDC, largest        see run record    see run record
-minimum_period of clk_adp in the abstract      see run record    see run record
-=============================================  ================  ================
+=============================================  ========================  ========================
+Figure                                         Grade 1125                Grade 1250
+=============================================  ========================  ========================
+Sign-off run and verdict                       S4, SIGNOFF PASS          S4, SIGNOFF PASS
+Worst setup slack, func, SS                    +138.9 ps                 +50.0 ps
+Worst hold slack, func, FF                     +3.4 ps                   +3.4 ps
+Delivered SDC read, func, setup at SS          +130.0 ps                 +41.1 ps
+Delivered SDC read, func, hold at FF           +6.2 ps                   +6.2 ps
+Abstract against delivered SDC, largest        0.7 ps (tolerance 5 ps)   0.7 ps (tolerance 5 ps)
+minimum_period of clk_adp in the abstract      762.2 ps SS, 433.8 ps FF  762.2 ps SS, 433.8 ps FF
+=============================================  ========================  ========================
+
+The abstract's minimum_period of clk_adp at SS lies 37.8 ps below the period of grade 1250 and
+126.7 ps below that of grade 1125. The delivered reads time the hand-off SPEF, and their worst func
+setup at SS is 8.9 ps lower than sign-off's at both grades. At grade 1250 it lies on the same path as
+in sign-off (u_rx_mirror.released[9] to u_rx_mirror.in_use[3]). Their worst hold at FF is 2.8 ps
+higher than sign-off's.
 
 -------------
 4 Port timing
@@ -180,18 +191,19 @@ minimum_period of clk_adp in the abstract      see run record    see run record
 The external delays of the Kington-FTR interface, section 1, count from the mean clock arrival at the
 block's registers. The top's launching and capturing registers are thus assumed to be clocked at the
 same time as the block's registers on average. The budgets and the mean arrivals that they assume are
-listed below. The arrivals are those of the hand-off's own extraction of the S2 layout, and S2's own
-figures at SS (282.6, 275.1, 274.9 and 128.2 ps) lie within 1.5 ps of them.
+listed below. The arrivals are those that hand-off build H2 found on its own extraction of the S4
+layout, the same at both grades and as the delivered SDC files hold them. The figures of run S4 at SS
+(274.8, 268.4, 272.1 and 139.1 ps) lie within 2.1 ps of them.
 
 ================================  ========  ========  =============  =============
 Ports                             Clock     External  Arrival, SS    Arrival, FF
 ================================  ========  ========  =============  =============
-rx_in_*, tx_in_*, div_sync        clk_adp   400 ps    282.6 ps       178.1 ps
-rx_out_*, tx_out_*                clk_adp   400 ps    282.6 ps       178.1 ps
-rty_*                             clk_h     800 ps    275.7 ps       174.6 ps
-trace_*                           clk_q     1.4 ns    276.4 ps       172.2 ps
-apb_*                             pclk      4.0 ns    128.9 ps       82.3 ps
-scan ports (shift, capture)       scan_clk  4.0 ns    299.5 ps       186.0 ps
+rx_in_*, tx_in_*, div_sync        clk_adp   400 ps    274.6 ps       171.1 ps
+rx_out_*, tx_out_*                clk_adp   400 ps    274.6 ps       171.1 ps
+rty_*                             clk_h     800 ps    268.3 ps       169.3 ps
+trace_*                           clk_q     1.4 ns    274.1 ps       168.7 ps
+apb_*                             pclk      4.0 ns    139.0 ps       88.0 ps
+scan ports (shift, capture)       scan_clk  4.0 ns    294.8 ps       182.1 ps
 ================================  ========  ========  =============  =============
 
 The minimum external delay is 0 at every port. In the func mode the scan ports carry a nominal 100 ps
@@ -235,19 +247,21 @@ trace outputs    Launched by the block's clk_q, so they change only at clk_adp e
 
 The lines hold only while div_sync aligns the three dividers (section 3). The flit, div_sync and APB
 pins need no line. With these lines the abstract reads the real edge relation at every rty and trace
-pin, and its port slack lies within 1.0 ps of the block timed with the delivered SDC at every port
-group, at SS and at FF (run record "Abstract port timing").
+pin, and its port slack lies within 0.7 ps of the block timed with the delivered SDC at every port,
+at SS and at FF and at both grades (hand-off build H2, run record "Abstract port timing of run S4").
 
-The block was signed off with a setup uncertainty of 53 ps on clk_h and 107 ps on clk_q, and 8 ps of
-hold uncertainty. In the abstract the capture clock of the rty and trace_tready pins is clk_adp, so the
-top applies its clk_h and clk_q uncertainty to those pins as an uncertainty between clocks.
+The block was signed off at both grades with a setup uncertainty of 53 ps on clk_h and 107 ps on
+clk_q, and 8 ps of hold uncertainty. In the abstract the capture clock of the rty and trace_tready
+pins is clk_adp, so the top applies its clk_h and clk_q uncertainty to those pins as an uncertainty
+between clocks.
 
 The abstract's setup and hold arcs contain the block's own derates (5% on cells and nets, 10% on the
 macros). Its clock-to-output arcs do not, because the router writes delay arcs without derates. The
 top must therefore derate each instance's cell delays as it derates its own cells (5% early and late),
 which then covers the clock-to-output arcs, and must set no check derate (set_timing_derate
 -cell_check) on the instances, which would count the derate twice. Without the cell derate the top
-reads up to 30 ps (SS) and 16 ps (FF) too much setup and hold slack at the rx_out and tx_out pins.
+read up to 30 ps (SS) and 16 ps (FF) too much setup and hold slack at the rx_out and tx_out pins on
+the layout of run S1 (run record "Abstract port timing").
 
 --------
 5 Resets
@@ -261,14 +275,16 @@ below with what each one cuts off.
 Reset        Minimum low time      Effect seen by the top
 ===========  ====================  ==========================================================
 rst_adp_n    16 clk_adp cycles     no valid beat on the flit bus, trace_tvalid low, retry
-             (14.2 ns)             inputs ignored, counters cleared
+             (14.2 ns at 1125,     inputs ignored, counters cleared
+             12.8 ns at 1250)
 presetn      4 pclk cycles         APB accesses wait, rules and enables cleared, recording
              (40 ns)               stops
 ===========  ====================  ==========================================================
 
 At power-on both resets are asserted together, and they may be released in either order. clk_adp and
 pclk must run while their resets are asserted, because the resets act synchronously. The block then
-waits for div_sync (section 3). A core reset lasts at least 17 clk_adp cycles (15.1 ns) with that wait.
+waits for div_sync (section 3). A core reset lasts at least 17 clk_adp cycles with that wait, 15.1 ns
+at grade 1125 and 13.6 ns at grade 1250.
 
 A core reset cuts the link, because the flit bus outputs carry no valid beat while the core is in
 reset. rst_adp_n must therefore be asserted only together with the adapter's own reset. The core reset
@@ -338,20 +354,22 @@ declared false. The capture mode's figures come from the sign-off run named in t
 
 The block's supply pins are its M9 straps for VDD and VSS, and the chiplet's grid feeds them from above.
 The block's share of the static IR limit is 3% per rail (21 mV at the typical corner's 0.7 V), measured
-from its M9 pins. The figures that sign-off run S2 reached are listed below.
+from its M9 pins. The figures that sign-off run S4 reached at each grade are listed below. The
+workload runs at the grade's clk_adp period, so the drop follows the grade.
 
-==========================================  ==================  ==================
-Figure                                      Limit               S2
-==========================================  ==================  ==================
-Static drop, VDD                            3% (21 mV)          1.75% (12.3 mV)
-Static drop, VSS                            3% (21 mV)          1.38% (9.7 mV)
-Power at TT, workload run                   none (plan 100 mW)  136.7 mW
-==========================================  ==================  ==================
+==========================================  ==================  ================  ================
+Figure                                      Limit               S4, grade 1125    S4, grade 1250
+==========================================  ==================  ================  ================
+Static drop, VDD                            3% (21 mV)          1.75% (12.3 mV)   1.96% (13.7 mV)
+Static drop, VSS                            3% (21 mV)          1.38% (9.7 mV)    1.54% (10.8 mV)
+Power at TT, workload run                   none (plan 100 mW)  136.1 mW          151.5 mW
+==========================================  ==================  ================  ================
 
-S2 fed the block with ideal supplies at the M9 pins, so the chiplet's own drop to those pins adds to
+S4 fed the block with ideal supplies at the M9 pins, so the chiplet's own drop to those pins adds to
 these figures, and the chiplet's IR budget must leave the block its 3% (Kington-FTR specification,
-section 11, item IR). Both figures rest on the macros' typical-only power view and an assumed 4 mW per
-macro, so they are estimates, and the power is likely overstated.
+section 11, item IR). Both figures rest on the macros' typical-only power view and an assumed power
+per macro (4 mW at grade 1125, 4.5 mW at grade 1250), so they are estimates, and the power is likely
+overstated.
 
 -----------------
 9 Abstract limits
@@ -361,9 +379,10 @@ The Liberty abstract is written in the func mode at SS and at FF, one corner a s
 without the port driving cells, so no arc holds the driver's delay at clk_adp. The port budgets of
 those constraints do not enter the arcs, and neither does the clock period. The abstract is written
 at grade 1125 and serves both grades, because ``make handoff`` also writes it at grade 1250 and
-requires the same arcs with every number within 0.01 ps. The clock-to-output arcs carry no derate
-(section 4.2). The kit has one set of extraction rules, so the slow and the fast SPEF hold the same
-parasitics.
+requires the same arcs with every number within 0.01 ps. In H2 only the minimum_period of clk_adp
+differed between the grades, by 0.0002 ps at SS and 0.0001 ps at FF. The clock-to-output arcs carry
+no derate (section 4.2). The kit has one set of extraction rules, so the slow and the fast SPEF hold
+the same parasitics.
 
 The figures of the abstract that rest on the macros' typical-only Liberty view are estimates. They are
 listed below.
@@ -389,6 +408,13 @@ of the grade's name. The manifest (MANIFEST) lists every view with its grade ("b
 the layout), the commit and the sign-off run of each grade that it comes from, and its SHA-256. A grade
 whose sign-off run has no report yet is listed as judged by no run.
 
+The manifest of hand-off build H2 lists 20 views. It names run S4 for both grades, because each
+grade's report holds the DEF of the layout with the same SHA-256 and times clk_adp at the grade's
+period. The seven views of the layout (GDS, netlist, LEF, two Liberty and two SPEF files) carry
+1125:S4,1250:S4 and commit eae155c, and the twelve delivered SDC files carry S4 and the commits of
+their sources (3617c4d for func, 0671e65 for shift and 2f1d206 for capture). The top lines carry no
+run, because no sign-off run reads them.
+
 ===================  ============================================================================
 View                 Content
 ===================  ============================================================================
@@ -413,14 +439,14 @@ SS and FF, so one file serves one corner only.
 The budgets of the rty and trace pins count from the virtual clocks clk_h_io and clk_q_io, which have
 the waveforms of clk_h and clk_q and stand for the retry controller's and the debug hub's dividers.
 Against the block's own clk_h and clk_q, OpenSTA would credit these pins with the clock reconvergence
-along the block's path up to its divider gate (18 ps at SS for clk_h), which an outside launch or
-capture never shares. Every clock uncertainty and exception that names clk_h or clk_q names its
-virtual clock as well.
+along the block's path up to its divider gate (18 ps at SS for clk_h on the layout of run S1), which
+an outside launch or capture never shares. Every clock uncertainty and exception that names clk_h or
+clk_q names its virtual clock as well.
 
 The project's own SDC places each budget at a register near the mean arrival, and a timer then takes
 that register's late arrival for setup and its early arrival for hold. The plain numbers sit at the
-mean, so the delivered SDC reads about 21 ps (SS) and 12 ps (FF) more slack than sign-off at the
-inputs and as much less at the outputs.
+mean, so in H2 the delivered SDC reads about 20 ps (SS) and 12 ps (FF) more slack than the project's
+SDC at the flit inputs and as much less at the flit outputs, at both grades.
 
 OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, which
 would leave the registers behind it untimed. The scan modes hold such enables, as listed below. Each
@@ -435,15 +461,17 @@ shift    SE of every clock gate (scan_en)                                9
 capture  SE of the two divider gates (scan_mode)                         2
 =======  ==============================================================  =====
 
-The fresh-session reads of the delivered files of grade 1125 give the worst slack below, with the
-files' own uncertainties. Every register is clocked, and check_setup reports nothing beyond the two
-reset inputs and the APB core reset synchronizer's first stage, which in the scan modes only those
-inputs reach and their set_max_delay bounds.
+The fresh-session reads of the delivered files in H2 give the worst slack below, with the files' own
+uncertainties. Only the func setup depends on the grade, because shift and capture have no clock of
+the grade. Every register is clocked, and check_setup reports nothing beyond the two reset inputs and
+the APB core reset synchronizer's first stage, which in the scan modes only those inputs reach and
+their set_max_delay bounds.
 
-=======  =================  =================  =================  =================
-Mode     Setup, SS          Hold, SS           Setup, FF          Hold, FF
-=======  =================  =================  =================  =================
-func     +71.4 ps           +26.0 ps           +276.7 ps          +5.8 ps
-shift    +5130.9 ps         +25.3 ps           +5491.9 ps         +5.8 ps
-capture  +5130.9 ps         +25.3 ps           +5491.9 ps         +5.8 ps
-=======  =================  =================  =================  =================
+=======  =====  =================  =================  =================  =================
+Mode     Grade  Setup, SS          Hold, SS           Setup, FF          Hold, FF
+=======  =====  =================  =================  =================  =================
+func     1125   +130.0 ps          +24.5 ps           +311.7 ps          +6.2 ps
+func     1250   +41.1 ps           +24.5 ps           +222.8 ps          +6.2 ps
+shift    both   +5068.7 ps         +24.5 ps           +5457.5 ps         +6.2 ps
+capture  both   +5068.7 ps         +24.5 ps           +5457.5 ps         +6.2 ps
+=======  =====  =================  =================  =================  =================
