@@ -314,8 +314,8 @@ G5    Moving the trace FIFO's macro     minor     The paths were read first. The
       FIFO from a leaf-clocked copy               occupancy reaching the write
       of the phase.                               data select, removed in the RTL,
                                                   and from hold cells on the
-                                                  shared mux output, which closure
-                                                  at 800 ps moves to the short
-                                                  inputs (specification, section
-                                                  7.2).
+                                                  shared mux output, which remain
+                                                  and fit in the slack that the
+                                                  RTL change gave back
+                                                  (specification, section 7.2).
 ====  ================================  ========  ================================  ====================  ==============================

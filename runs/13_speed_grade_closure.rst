@@ -102,7 +102,10 @@ Hold, shift and capture, FF          +3.4                      +3.4
 ===================================  ========================  ========================
 
 The worst hold path at FF is now u_record_merge.pick to the FIFO's write data (+3.4 ps in every
-mode), which is the short branch that the delay cells serve. The worst setup path at SS moved to the
+mode), through the mux and a buffer with no delay cell. The delay cells on the mux outputs remain:
+the worst write data path at SS (from the phase counter through the select) still carries an
+HB4xp67 and an HB1xp67 of 158 ps together, and has +83.7 ps of setup slack on S4's parasitics,
+because the select no longer carries the occupancy. The worst setup path at SS moved to the
 mirrors' entry state and release compare.
 
 4 Whole run S3
@@ -180,8 +183,9 @@ interface. The worst hold paths are the record merge's picks into the trace FIFO
 The figures of the 1125 grade in run S2 (release 1.0) and in run S4 are listed below. Every figure
 stays within its limit. Setup improved by 64.8 ps, because the layout is closed at 800 ps and the
 write data select no longer carries the occupancy. Hold at the fast corner lost 3.2 ps in func and
-1.5 ps in shift and capture, because the hold cells of the trace FIFO now stand on the short
-inputs, where the repair stops at its margin.
+1.5 ps in shift and capture. The worst hold path is now a pick-to-write-data path with no delay
+cell. The flow's own extraction reads the worst hold after routing at +5.4 ps, above its routed hold
+margin of 3 ps, so repair stops there, and sign-off's extraction reads +3.4 ps.
 
 =========================================  ==========================  ==========================
 Figure, grade 1125                         S2 (c23edbc)                S4 (82ae805)

@@ -16,3 +16,4 @@ S2,c23edbc,signoff,74.1,0.0,4.9,0,0,10149.0,Whole sign-off of a fresh clone of c
 13A,3617c4d,sign-off timing,-14.8,-36.3,4.9,0,0,10149.0,Layout of S2 (c23edbc) timed by the sign-off timing check of the 1250 grade (800 ps). Setup fails at 8 trace FIFO write data pins through hold cells on the write data mux. Slack is sign-off's.
 13B,a50d8fa,final,50.0,0.0,3.4,0,0,10133.5,Write data select change and the flow closed at 800 ps in a build folder of its own. Sign-off timing passes at both grades (+138.9 ps setup at 1125). Slack is sign-off's at 1250 and overflow is the flow's.
 S3,a157738,signoff,50.0,0.0,3.4,0,0,10133.5,Whole run from a fresh clone with the layout of 13B. Grade 1250 failed power and IR on the workload run's name and passed its other 27 checks. Stopped during the 1125 run.
+S4,82ae805,signoff,50.0,0.0,3.4,0,0,10133.5,Whole sign-off of both grades from a fresh clone of 82ae805 with an empty build folder (make signoff THREADS=8 SIGNOFF_FLAGS=--record). SIGNOFF PASS at 1250 and at 1125 (29 checks each) on one layout and every own check passed at both. Setup is +50.0 ps at 1250 and +138.9 ps at 1125. Slack is sign-off's and overflow is the flow's.
