@@ -86,8 +86,8 @@ not verified.
 =============
 
 * The release runs were made on commit eae155c, not on 82ae805, where S4 was built. The commits
-  between them change documents, run records, mutant patches and the mutant proof jobs, and no
-  input of the layout, so make rebuilt nothing.
+  between them change documents, run records, the sign-off record that S4 wrote, mutant patches
+  and the mutant proof jobs, and no input of the layout, so make rebuilt nothing.
 * The mutant proofs (``make eq-mutants``) are not part of the release; their result is in the
   mutant record.
 
