@@ -43,6 +43,7 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 -include flow/flow.mk
 -include flow/handoff.mk
 -include formal/model.mk
+-include formal/mutant/mutant.mk
 -include scripts/own.mk
 
 # ------------------------------------------------------------------------------

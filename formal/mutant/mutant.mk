@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------------------
+# mutant.mk    Sequential miters of the surviving mutants
+# ------------------------------------------------------------------------------
+
+# Each survivor is proved or refuted against the release by a miter of the
+# two flattened designs, and an undecided one fails. Not part of ci: a proof
+# runs up to 90 minutes. The caught mutant must be refuted with a trace and
+# the control patch, which changes no logic, must be proved, so that the job
+# is seen to answer both ways.
+MITER_DIR     := $(BUILD)/miter
+MITER_CASES   := mutant_109 mutant_seed2_11
+MITER_BAD     := mutant_seed2_29
+MITER_CONTROL := mutant_control
+MITER_DEPS    := $(wildcard formal/mutant/*.py formal/mutant/*.sh formal/mutant/*.v)
+MITER_BUDGET  ?= 5400
+
+.PHONY: mutant-miters
+
+mutant-miters: $(MITER_DIR)/$(MITER_BAD)/refuted.txt $(MITER_DIR)/$(MITER_CONTROL)/proved.txt \
+               $(MITER_CASES:%=$(MITER_DIR)/%/result.txt)
+
+$(MITER_DIR)/%/result.txt: tests/cases/%.patch $(MITER_DEPS)
+	MITER_BUDGET_S=$(MITER_BUDGET) formal/mutant/prove.sh $< $(@D) || test $$? -eq 1
+	cp $(@D)/verdict.txt $@
+
+$(MITER_DIR)/$(MITER_BAD)/refuted.txt: tests/cases/$(MITER_BAD).patch $(MITER_DEPS)
+	MITER_BUDGET_S=$(MITER_BUDGET) formal/mutant/prove.sh $< $(@D); test $$? -eq 1
+	grep -q "bad=1" $(@D)/trace.txt
+	cp $(@D)/verdict.txt $@
+
+$(MITER_DIR)/$(MITER_CONTROL)/proved.txt: tests/cases/$(MITER_CONTROL).patch $(MITER_DEPS)
+	MITER_BUDGET_S=$(MITER_BUDGET) formal/mutant/prove.sh $< $(@D)
+	cp $(@D)/verdict.txt $@
