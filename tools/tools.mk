@@ -98,7 +98,8 @@ $(EQ_DIR)/placed/verdict.txt: $(EQ_DIR)/synth/verdict.txt $(EQ_PLACED_DEF) tools
 MUTANT_DIR   := $(BUILD)/mutproof
 MUTANT_CASES := mutant_109 mutant_seed2_11
 MUTANT_BAD   := mutant_seed2_29
-MUTANT_DEPS  := tools/eqcheck/mutant.sh tools/eqcheck/mutant.yaml tools/eqcheck/mutant_lowered.yaml
+MUTANT_JOB   ?= mutant
+MUTANT_DEPS  := tools/eqcheck/mutant.sh tools/eqcheck/$(MUTANT_JOB).yaml tools/eqcheck/mutant_lowered.yaml
 MUTANT_WALL  ?= 1800
 
 # Smallest enclosing module of each mutant, proved with its inputs free
@@ -112,17 +113,17 @@ eq-mutants: $(MUTANT_DIR)/$(MUTANT_BAD)/refuted.txt $(MUTANT_CASES:%=$(MUTANT_DI
 eq-mutant-units: $(MUTANT_CASES:%=$(MUTANT_DIR)/%_unit/verdict.txt)
 
 $(MUTANT_DIR)/%_unit/verdict.txt: tests/cases/%.patch $(MUTANT_DEPS)
-	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) MUTANT_JOB=$(MUTANT_JOB) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
 	    tools/eqcheck/mutant.sh $< $(@D) $(MUTANT_UNIT_$*)
 	grep -h "Verdict" $(@D)/eqcheck.log > $@
 
 $(MUTANT_DIR)/%/verdict.txt: tests/cases/%.patch $(MUTANT_DEPS)
-	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) MUTANT_JOB=$(MUTANT_JOB) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
 	    tools/eqcheck/mutant.sh $< $(@D)
 	grep -h "Verdict" $(@D)/eqcheck.log > $@
 
 $(MUTANT_DIR)/$(MUTANT_BAD)/refuted.txt: tests/cases/$(MUTANT_BAD).patch $(MUTANT_DEPS)
-	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_WALL) MUTANT_JOB=$(MUTANT_JOB) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) FLOW_HOME=$(FLOW_HOME) \
 	    tools/eqcheck/mutant.sh $< $(@D); test $$? -eq 1
 	grep -q "Difference was found" $(@D)/eqcheck.log && test -s $(@D)/difference.vcd
 	grep -h "Verdict" $(@D)/eqcheck.log > $@

@@ -5,6 +5,7 @@
 set -euo pipefail
 
 # mutant.sh PATCH OUTPUT_DIR [UNIT]
+# MUTANT_JOB names the job file: mutant (from reset) or mutant_replace.
 # UNIT names a module proved alone with its inputs free (slot_filter or
 # gearbox). Without it the whole block is proved. The exit code is the
 # checker's, or 7 where the scope is unknown or the lowering is not proved.
@@ -18,6 +19,7 @@ eqcheck=${EQCHECK:-eqcheck}
 base=${MUTANT_BASE:-ad2f0e0}
 threads=${THREADS:-4}
 budget=${EQ_BUDGET_S:-1800}
+job=${MUTANT_JOB:-mutant}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 rm -rf "$out"
@@ -114,7 +116,7 @@ fill() {
 
 cd "$out"
 fill "$here/mutant_lowered.yaml" lowered.yaml
-fill "$here/mutant.yaml" job.yaml
+fill "$here/$job.yaml" job.yaml
 
 # Lowered netlist against its own reference
 status=0
