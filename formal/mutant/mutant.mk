@@ -31,3 +31,16 @@ $(MITER_DIR)/$(MITER_BAD)/refuted.txt: tests/cases/$(MITER_BAD).patch $(MITER_DE
 $(MITER_DIR)/$(MITER_CONTROL)/proved.txt: tests/cases/$(MITER_CONTROL).patch $(MITER_DEPS)
 	MITER_BUDGET_S=$(MITER_BUDGET) formal/mutant/prove.sh $< $(@D)
 	cp $(@D)/verdict.txt $@
+
+# Where mutant 109 first parts from the release inside: its RX filter's hit
+# and valid registers, compared as outputs
+MITER_PROBE_109 := gen_direction[0].u_slot_filter.held_valid gen_direction[0].u_slot_filter.slot_hits
+MITER_SHOW_109  := u_record_merge.pause u_reset_control.held_adp u_reset_control.held_h probe_
+
+.PHONY: mutant-probe
+
+mutant-probe: $(MITER_DIR)/probe_mutant_109/trace.txt
+
+$(MITER_DIR)/probe_mutant_109/trace.txt: tests/cases/mutant_109.patch $(MITER_DEPS)
+	MITER_PROBE="$(MITER_PROBE_109)" MITER_SHOW="$(MITER_SHOW_109)" MITER_BUDGET_S=600 \
+	    formal/mutant/prove.sh $< $(@D); test $$? -eq 1

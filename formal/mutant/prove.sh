@@ -46,6 +46,18 @@ for side in golden mutant; do
         setundef -anyseq; rename flit_tracer $side; write_rtlil $side.il" > /dev/null
 done
 
+# MITER_PROBE names internal wires (in flattened form) that become compared
+# outputs, so that a run shows where the designs first part inside. MITER_SHOW
+# names registers whose power-up the replay of a trace prints.
+for wire in ${MITER_PROBE:-}; do
+    port="probe_$(echo "$wire" | tr -c 'A-Za-z0-9_\n' '_')"
+    for side in golden mutant; do
+        pattern=$(printf '%s' "$wire" | sed 's/[].[]/\\&/g')
+        sed -i "s/\\\\$pattern\b/\\\\$port/g" $side.il
+        yosys -q -p "read_rtlil $side.il; expose w:$port; write_rtlil $side.il" > /dev/null
+    done
+done
+
 # ------------------------------------------------------------------------------
 # Miter
 # ------------------------------------------------------------------------------
@@ -71,7 +83,7 @@ if grep -q "Networks are equivalent" abc.log; then
     verdict="proved"; code=0
 elif grep -q -i "Networks are not equivalent" abc.log; then
     verdict="refuted"; code=1
-    python3 "$here/trace.py" miter.aag miter.map cex.txt > trace.txt
+    python3 "$here/trace.py" miter.aag miter.map cex.txt ${MITER_SHOW:-} > trace.txt
 else
     verdict="undecided"; code=2
 fi

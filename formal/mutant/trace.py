@@ -4,11 +4,12 @@
 # ------------------------------------------------------------------------------
 """Replay a counterexample on the miter and name what differs.
 
-    trace.py MITER.aag MITER.map CEX.txt
+    trace.py MITER.aag MITER.map CEX.txt [REGISTER ...]
 
 The counterexample is ABC's, for the miter with coupled power-up inputs. Each
 power-up input of the mutant takes the value of its partner in the release, as
-in the coupled miter, so the replay runs the same trace.
+in the coupled miter, so the replay runs the same trace. The power-up value
+of each named register (a part of its flattened name) is printed first.
 """
 
 import re
@@ -22,9 +23,10 @@ SHOWN_INPUTS = ("clk_adp", "pclk", "rst_adp_n", "presetn", "div_sync", "scan_clk
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__)
-    aag_path, map_path, cex_path = sys.argv[1:]
+    aag_path, map_path, cex_path = sys.argv[1:4]
+    shown_registers = sys.argv[4:]
 
     with open(aag_path) as handle:
         header = handle.readline().split()
@@ -66,6 +68,13 @@ def main():
                 frames[int(match.group(2))][int(match.group(1))] = int(match.group(3))
     if not frames:
         raise SystemExit("trace.py: no input values in the counterexample")
+
+    power_up = defaultdict(int)
+    for (stem, bit), pair in sorted(sides.items()):
+        if "golden" in pair and any(part in stem for part in shown_registers):
+            power_up[stem] |= frames[0].get(pair["golden"], 0) << bit
+    for stem, word in sorted(power_up.items()):
+        print(f"power-up {stem.replace('@.', '')}: {word:#x}")
 
     def value(values, literal):
         return values[literal >> 1] ^ (literal & 1)
