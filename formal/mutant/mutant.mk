@@ -44,3 +44,20 @@ mutant-probe: $(MITER_DIR)/probe_mutant_109/trace.txt
 $(MITER_DIR)/probe_mutant_109/trace.txt: tests/cases/mutant_109.patch $(MITER_DEPS)
 	MITER_PROBE="$(MITER_PROBE_109)" MITER_SHOW="$(MITER_SHOW_109)" MITER_BUDGET_S=600 \
 	    formal/mutant/prove.sh $< $(@D); test $$? -eq 1
+
+# Bounded searches on mutant 109, which no engine decides: free clocks, and
+# clk_adp in every step with pclk in every fourth, which reaches deeper
+MITER_BMC_FREE    ?= 12
+MITER_BMC_REGULAR ?= 40
+
+.PHONY: mutant-bounds
+
+mutant-bounds: $(MITER_DIR)/bmc_free_mutant_109/verdict.txt $(MITER_DIR)/bmc_regular_mutant_109/verdict.txt
+
+$(MITER_DIR)/bmc_free_mutant_109/verdict.txt: tests/cases/mutant_109.patch $(MITER_DEPS)
+	MITER_BMC=$(MITER_BMC_FREE) MITER_BUDGET_S=2400 formal/mutant/prove.sh $< $(@D) || test $$? -eq 2
+	grep -q "^bounded" $@
+
+$(MITER_DIR)/bmc_regular_mutant_109/verdict.txt: tests/cases/mutant_109.patch $(MITER_DEPS)
+	MITER_BMC=$(MITER_BMC_REGULAR) MITER_CLOCKS=regular MITER_BUDGET_S=2400 formal/mutant/prove.sh $< $(@D) || test $$? -eq 2
+	grep -q "^bounded" $@

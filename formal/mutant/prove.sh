@@ -5,7 +5,8 @@
 set -euo pipefail
 
 # prove.sh PATCH OUTPUT_DIR
-# Exit 0: proved equal, 1: a run that tells them apart, 2: no answer.
+# Exit 0: proved equal, 1: a run that tells them apart, 2: no answer or only
+# a bound. MITER_CLOCKS=regular fixes the clocks (miter.py).
 patch_file=$(readlink -f "$1")
 out=$2
 here=$(cd "$(dirname "$0")" && pwd)
@@ -62,13 +63,16 @@ done
 # Miter
 # ------------------------------------------------------------------------------
 
-python3 "$here/miter.py" golden.il mutant.il miter.v | tee miter.txt
+clock_flag=""
+if [ "${MITER_CLOCKS:-free}" = regular ]; then
+    clock_flag="--regular-clocks"
+fi
+python3 "$here/miter.py" golden.il mutant.il miter.v $clock_flag | tee miter.txt
 yosys -q -l miter.log -p "read_rtlil golden.il; read_rtlil mutant.il
     read_verilog -formal miter.v; hierarchy -top miter; proc; flatten; opt_clean
     clk2fflogic -nopeepopt; opt_clean; techmap; opt -fast; aigmap; opt_clean
     write_aiger -ascii -zinit -vmap miter.map miter.aag" > /dev/null
 python3 "$here/couple.py" miter.aag miter.map coupled.aig | tee -a miter.txt
-
 
 # ------------------------------------------------------------------------------
 # Proof
@@ -78,15 +82,23 @@ python3 "$here/couple.py" miter.aag miter.map coupled.aig | tee -a miter.txt
 # property-directed reachability
 start=$(date +%s)
 status=0
-timeout $((budget + 1800)) yosys-abc -c "read_aiger coupled.aig; print_stats; dprove -v -T $budget; write_cex -n cex.txt" > abc.log 2>&1 || status=$?
+# MITER_BMC=N replaces the proof by a bounded search of N steps
+if [ -n "${MITER_BMC:-}" ]; then
+    engine="&get -n; &scorr; &put; print_stats; bmc3 -F $MITER_BMC -T $budget"
+else
+    engine="dprove -v -T $budget"
+fi
+timeout $((budget + 1800)) yosys-abc -c "read_aiger coupled.aig; print_stats; $engine; write_cex -n cex.txt" > abc.log 2>&1 || status=$?
 if grep -q "Networks are equivalent" abc.log; then
     verdict="proved"; code=0
-elif grep -q -i "Networks are not equivalent" abc.log; then
+elif grep -q -i -E "Networks are not equivalent|was asserted in frame" abc.log; then
     verdict="refuted"; code=1
     python3 "$here/trace.py" miter.aag miter.map cex.txt ${MITER_SHOW:-} > trace.txt
+elif grep -q "No output asserted in" abc.log; then
+    verdict="bounded"; code=2
 else
     verdict="undecided"; code=2
 fi
 echo "wall $(( $(date +%s) - start )) s, exit $status" > time.txt
-echo "$verdict: $(grep -h -E 'Networks are|was asserted' abc.log | tr '\n' ' ')" | tee verdict.txt
+echo "$verdict: $(grep -h -E 'Networks are|was asserted|No output asserted' abc.log | tr '\n' ' ')" | tee verdict.txt
 exit $code
