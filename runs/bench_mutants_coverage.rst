@@ -429,29 +429,25 @@ Mutant   Scope               Verdict      Limit   Time        Folder in build/mu
 
 The longer runs were made with ``make eq-mutants MUTANT_WALL=7200
 MUTANT_DIR=build/mutproof/long``, and their search gave up after 4521 s and
-4549 s with the same verdicts as the shorter ones. The equivalence checker's
-verdicts of the shorter runs are quoted below. Each run found the changed
+4549 s with the same verdicts as the shorter ones. Each run found the changed
 gate or register (the filter gate enable for 109, ``pair_timestamp[14]`` of
 the RX gearbox for 11), but neither a trace that carries the change to a
 compared point nor a relation between the registers of the two designs that
-proves it cannot.
-
-::
-
-    mutant_109       Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-                     used up its share at 1359 s; no-proof no relation between the registers
-                     was found
-                     diagnosis: no trace: runs made paired registers differ, but no port
-                     showed it
-    mutant_seed2_11  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-                     used up its share at 1390 s; no-proof no relation between the registers
-                     was found
-    mutant_seed2_29  Found difference for PO: $box.cell:fakeregfile_128x64.wen_in
-                     Verdict: NOT-EQUIVALENT (exit 1)
+proves it cannot. The checker's verdict lines are kept in
+``tools/logs/mutant_proofs.txt``.
 
 The caught mutant 29 is refuted in 8 s. Its trace first differs at the write
 enable of a register file macro in frame 30, the fifteenth clk_adp edge, which
 shows that the job fails on a mutant that changes the block.
+
+The same jobs were run again in the checker's replacement claim, in which
+every power-up of the mutant must act as some power-up of the release and no
+reset is named, with ``make eq-mutants MUTANT_JOB=mutant_replace
+MUTANT_DIR=build/mutproof/replace MUTANT_WALL=3600 THREADS=4``. That claim
+lets a difference held only in fields without a valid bit be chosen away at
+power-up, but not one that the mutant makes later. It refuted mutant 29 in
+19 s, at a write enable of a trace FIFO macro, and left 109 and 11 undecided
+after 536 s and 586 s, with neither a relation nor a trace.
 
 The unit proofs take the module alone, the filter with RULES = 6, with its
 reset held for four clock edges and every input free. Both are refuted, with
@@ -478,8 +474,150 @@ clears at the first clk_adp edge of a core reset, the gearbox holds its pair
 outputs while the port reset keeps phase at 0, and a record takes its slot
 fields only from a candidate with hits. Both traces differ only in fields whose
 valid or hit bits are 0. So neither shows a difference at a port of the block
-or a testbench gap, and neither mutant is proved at any scope. Both stay
-survivors, undecided.
+or a testbench gap, and the equivalence checker proves neither mutant at any
+scope. Section 5.6 takes both to open tools.
+
+5.6 Miter proofs with open tools
+--------------------------------
+
+Because the equivalence checker gave no answer on the whole block, the same
+question was put to Yosys and ABC as a sequential miter
+(``formal/mutant/``, ``make mutant-miters``, outside ci). Both designs are
+read from ad2f0e0 and the patch, flattened, and driven by the same inputs.
+The claim is the following.
+
+* A run starts with rst_adp_n and presetn low in its first step. After that
+  both resets, clk_adp, pclk and every other input are free in every step,
+  scan_en and scan_mode are held at 0, and the two clocks keep no relation to
+  each other. Every register is modelled on a global step, so an edge of any
+  clock falls in any step.
+* Registers power up in any state, the same in both designs where the names
+  pair (15,677 bits for each patch here, none unpaired for 109 and 11, and 96
+  of the release's hit register unpaired for 29).
+* Each output of the block is compared in every step. The twelve register
+  files are lifted to ports, so their contents are not modelled. Both designs
+  get the same read data, a free value in every step, which covers every
+  content that a memory can return. Their clocks, ren_in and wen_in are
+  compared in every step, the write address, data and mask while wen_in is
+  high, and the read address while ren_in is high.
+* RTL arrays are flops, the RTL's assertions are left out, and every x of the
+  RTL is a free value of its own in each design. The clock gate cell is read
+  as a latch that is open while its clock is low (``formal/mutant/cells.v``).
+* ABC's ``dprove`` proves the miter's output constant 0 (latch correspondence,
+  K-step induction, interpolation and property-directed reachability), or
+  returns a trace that ``formal/mutant/trace.py`` replays on the miter.
+
+A control patch (``tests/cases/mutant_control.patch``) adds the MUTANT
+parameter to the gearbox and uses it nowhere, so that its design has the
+logic of the release. It must be proved. The caught mutant 29 must be
+refuted. The results of run M1, made with the scripts of commit 1609e6b, are
+listed in the table below. ABC runs on one thread, with 5400 s for its last
+engine.
+
+==================  ==========  =====================  ==========  ===============================
+Patch               Verdict     Engine time            Wall (ABC)  Folder in build/miter
+==================  ==========  =====================  ==========  ===============================
+mutant_control      proved      3.65 s                 13 s        ``mutant_control``
+mutant_seed2_29     refuted     0.21 s, frame 1        9 s         ``mutant_seed2_29``
+mutant_seed2_11     proved      562.08 s               569 s       ``mutant_seed2_11``
+mutant_109          undecided   stopped in the first   7200 s      ``mutant_109``
+                                engine
+==================  ==========  =====================  ==========  ===============================
+
+Mutant 29 is refuted at the first clk_adp edge. Its hit bit 4 is stuck at 1
+and has no partner in the release, so the two need not power up alike. The
+hits feed the read-out pause decision, and the RX mirrors' read enables
+differ at that edge, while the core is still in reset. The replay of the
+trace reads as follows.
+
+::
+
+    frame 0: clk_adp=0 rst_adp_n=0 div_sync=0 pclk=0 presetn=0 scan_clk=0 bad=0
+    frame 1: clk_adp=1 rst_adp_n=0 div_sync=0 pclk=0 presetn=0 scan_clk=0 bad=1
+        differs u_rx_mirror__gen_bank_0___memory__regfile__ren_in: 0x1 / 0x0
+        differs u_rx_mirror__gen_bank_1___memory__regfile__ren_in: 0x1 / 0x0
+        differs u_rx_mirror__gen_bank_2___memory__regfile__ren_in: 0x1 / 0x0
+        differs u_rx_mirror__gen_bank_3___memory__regfile__ren_in: 0x1 / 0x0
+
+Mutant 11 is proved. Latch correspondence leaves 6,974 of the 61,421
+latches, and property-directed reachability closes with an inductive
+invariant, which ABC checks again before it reports the result.
+
+::
+
+    Latch-corr (I=  4):   Latches =  6974. Nodes =  77218. Time =     2.23 sec
+    K-step (K= 4,I=  4):  Latches =  4357. Nodes =  44297. Time =    25.18 sec
+    Property UNDECIDED after interpolation.  Time =   370.07 sec
+    Invariant F[29] : 1064 clauses with 0 flops (out of 4351) (cex = 0, ave = 66.03)
+    Verification of invariant with 1064 clauses was successful.  Time =     0.03 sec
+    Networks are equivalent.  Time =   562.08 sec
+
+Mutant 109 is not decided. Latch correspondence, the first of the proof
+engines, had not ended when the run's time limit of 7200 s stopped it, while
+it ends in about 2 s for mutant 11. That run began before commit 1609e6b,
+with the same miter and ABC commands. The probe below shows where the designs
+part. ``make mutant-probe`` runs the same miter with the RX filter's
+``held_valid`` and ``slot_hits`` compared as outputs, and it parts at the
+first clk_adp edge.
+
+::
+
+    power-up \probe_gen_direction_0__u_slot_filter_held_valid: 0x0
+    power-up \probe_gen_direction_0__u_slot_filter_slot_hits[11:6]: 0x8
+    power-up \probe_gen_direction_0__u_slot_filter_slot_hits[17:12]: 0x2
+    power-up \probe_gen_direction_0__u_slot_filter_slot_hits[23:18]: 0x0
+    power-up \probe_gen_direction_0__u_slot_filter_slot_hits[5:0]: 0x0
+    power-up \u_record_merge.pause: 0x1
+    power-up \u_reset_control.held_adp: 0x0
+    power-up \u_reset_control.held_h: 0x1
+    frame 0: clk_adp=0 rst_adp_n=0 div_sync=0 pclk=0 presetn=0 scan_clk=0 bad=0
+    frame 1: clk_adp=1 rst_adp_n=0 div_sync=0 pclk=0 presetn=0 scan_clk=0 bad=1
+        differs probe_gen_direction_0__u_slot_filter_slot_hits: 0x0 / 0x2200
+
+At power-up the read-out pause holds and the core reset of the clk_h side is
+already high, while that of the clk_adp side is not. At the first edge the
+release's filter gate opens for the reset and clears the hits, and the
+mutant's gate stays shut because of the pause, so it keeps the hits it
+powered up with. From the RTL, the pause clears at the next clk_adp edge, and
+the mutant's gate then opens on the held hits and clears them while the core
+reset is still high, because that reset lasts until a div_sync after the
+port reset. Reading the reset logic also shows that the same can happen in
+operation, when rst_adp_n and presetn fall together during a pause, because
+the phase counter then stands at 0 and clk_h ticks at every clk_adp edge. So
+the designs do part inside, for about two clk_adp edges of a core reset.
+Whether a compared point can see those hits depends on what the record merge
+and the mirrors' read side do with them in that reset, and neither the
+equivalence checker nor ABC found the relation that settles it. Mutant 109 therefore stays a listed survivor, undecided. No
+trace reaches a compared point, so no testbench gap has been shown either.
+
+Two bounded searches were made on mutant 109 with ``make mutant-bounds``,
+after signal correspondence (run M2, each stopped by its bound or by its time
+limit of 2400 s). They find no compared point that differs, which bounds a
+trace and proves nothing beyond it.
+
+==========================================  ====================  ==========
+Clocks                                      Steps without a       Time
+                                            difference
+==========================================  ====================  ==========
+free, as in the proof                       9                     2400 s
+clk_adp in every step, pclk in every        40                    1125 s
+fourth (20 clk_adp cycles in 40 steps)
+==========================================  ====================  ==========
+
+What the proofs leave out is listed below.
+
+* They are proofs of the RTL of ad2f0e0. The release 1.1 RTL (eae155c)
+  differs from it only in the trace FIFO's write data select. Mutant 11 and
+  the control were run against it too (``MUTANT_BASE=eae155c``, folder
+  ``build/miter_rel11``). The control is proved in 2.94 s. Mutant 11 is not
+  decided there. Latch correspondence leaves the same 6,974 latches, but
+  property-directed reachability was still at frame 32, with clauses
+  growing, when the run was stopped after 3,719 s of it.
+* Register file contents are not modelled, so a proof covers any content and
+  a trace may need content that no write could leave.
+* The clock gate model and the step model of the clocks are the miter's own.
+  Glitches, timing and the crossings' metastability are not covered.
+
 
 6 Open items
 ============
@@ -487,12 +625,16 @@ survivors, undecided.
 * The three exclusions of section 4 are not yet in
   ``signoff/flit_tracer.toml``, and record_merge.sv:333 would be a fourth.
   Without them coverage passes at 99.07 % and 98.61 %.
-* Mutant 109 of the sign-off draw and mutant 11 of the second draw survive.
-  Their sequential proofs on the whole block stayed undecided (section 5.5),
-  and the refutations on their own modules do not reach a port of the block.
-  A proof needs a relation in which the pair and slot fields of the two
-  designs agree only where their valid or hit bits are set, and the
-  equivalence checker found none in 75 minutes.
+* Mutant 11 of the second draw is proved equivalent to the RTL of ad2f0e0 by
+  the open-tool miter (section 5.6), not by the equivalence checker, which
+  gave no answer in either claim (section 5.5).
+* Mutant 109 of the sign-off draw survives, undecided by both tools. The
+  designs part inside during a core reset that meets a read-out pause, and
+  no trace has reached a compared point (section 5.6).
+* The miter proofs are of the RTL of ad2f0e0. Against the release 1.1 RTL,
+  mutant 11 was not decided in an hour of property-directed reachability.
+  The register file contents are not modelled, and the clock gate and clock
+  step models are the miter's own.
 * Mutant 0 of the second draw survives, judged equivalent at the ports and
   not proved. No proof was tried.
 * Mutants 19 and 94 of the second draw are caught by the changed bench
