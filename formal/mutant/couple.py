@@ -23,8 +23,16 @@ SUFFIX = re.compile(r"#sampled\$\d+$")
 SIDE = re.compile(r"(^|\\|\$flatten\\)(golden|mutant)\.")
 
 
+# A register that the lemma miter made a port can take the name of the miter's
+# wire, golden__reg__NAME or mutant__reg__NAME
+PORT_SIDE = re.compile(r"^(golden|mutant)__(reg__\S+)$")
+
+
 def key(name, bit):
     stem = SUFFIX.sub("", PREFIX.sub("", name))
+    port = PORT_SIDE.match(stem)
+    if port:
+        return port.group(1), ("@__" + port.group(2), bit)
     sides = SIDE.findall(stem)
     if len(sides) != 1:
         return None, None

@@ -5,7 +5,7 @@
 """Write the miter of the release and a mutant, both flattened with their
 register files lifted to ports.
 
-    miter.py GOLDEN.il MUTANT.il MITER.v [--regular-clocks]
+    miter.py GOLDEN.il MUTANT.il MITER.v [--regular-clocks] [--lemmas FILE]
 
 The miter drives both designs from the same inputs, gives the register files of
 both the same read data, and raises bad where an output differs or where a
@@ -13,10 +13,27 @@ register file is driven differently in a way that the register file acts on.
 With --regular-clocks, clk_adp toggles in every step and pclk in every fourth,
 for a bounded search that reaches deeper; a proof then covers only those
 clocks.
+
+With --lemmas, the registers of both designs are ports named reg__NAME
+(regports.py), and bad also rises where the state leaves the relation that
+FILE states: every register bit equal in both designs, except the bits that
+an exclude line names, and every lemma true. A proof then shows that relation
+to hold in every reachable state, which an induction can check where the
+plain miter is too hard. FILE holds lines of the forms
+
+    exclude NAME              all bits of a register
+    exclude NAME[MSB:LSB]     some of its bits
+    lemma LABEL: EXPRESSION   Verilog, with g{NAME} and m{NAME} for a register
+                              of the release and of the mutant
+
+where NAME is the flattened register name, as in gen_direction[0].u_x.y.
 """
 
 import re
 import sys
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from regports import port_name  # noqa: E402
 
 # Held as in the sign-off scan entry
 CONSTANTS = {"scan_en": "1'b0", "scan_mode": "1'b0"}
@@ -51,20 +68,80 @@ def read_ports(path):
     return module, ports
 
 
+def read_lemmas(path, registers, wire):
+    """Excluded bits by register port, and (label, Verilog) lemmas."""
+    excluded = {}
+    lemmas = []
+
+    def port(name):
+        key = port_name(name)
+        if key not in registers:
+            raise SystemExit(f"miter.py: {path}: no register {name}")
+        return key
+
+    def reference(match):
+        side = "golden" if match.group(1) == "g" else "mutant"
+        return wire(side, port(match.group(2)))
+
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            match = re.match(r"^exclude\s+(\S+?)(?:\[(\d+):(\d+)\])?$", line)
+            if match:
+                key = port(match.group(1))
+                width = registers[key]
+                if match.group(2) is None:
+                    bits = set(range(width))
+                else:
+                    top, bottom = int(match.group(2)), int(match.group(3))
+                    if not bottom <= top < width:
+                        raise SystemExit(f"miter.py: {path}:{number}: bits out of range")
+                    bits = set(range(bottom, top + 1))
+                excluded.setdefault(key, set()).update(bits)
+                continue
+            match = re.match(r"^lemma\s+([A-Za-z0-9_]+)\s*:\s*(.+)$", line)
+            if match:
+                expression = re.sub(r"\b([gm])\{([^}]+)\}", reference, match.group(2))
+                if re.search(r"\b[gm]\{", expression):
+                    raise SystemExit(f"miter.py: {path}:{number}: unresolved reference")
+                lemmas.append((match.group(1), f"({expression})"))
+                continue
+            raise SystemExit(f"miter.py: {path}:{number}: unparsed line: {line}")
+    if not lemmas and not excluded:
+        raise SystemExit(f"miter.py: {path} states nothing")
+    return excluded, lemmas
+
+
 def escaped(name):
     return "\\" + name + " " if re.search(r"[^A-Za-z0-9_]", name) else name
 
 
 def main():
-    if len(sys.argv) not in (4, 5) or sys.argv[4:] not in ([], ["--regular-clocks"]):
+    arguments = sys.argv[4:]
+    regular = "--regular-clocks" in arguments
+    lemma_path = None
+    if "--lemmas" in arguments:
+        at = arguments.index("--lemmas")
+        if at + 1 >= len(arguments):
+            raise SystemExit(__doc__)
+        lemma_path = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(sys.argv) < 4 or [a for a in arguments if a != "--regular-clocks"]:
         raise SystemExit(__doc__)
-    regular = sys.argv[4:] == ["--regular-clocks"]
     clocks = ("clk_adp", "pclk") if regular else ()
     golden_module, golden_ports = read_ports(sys.argv[1])
     mutant_module, mutant_ports = read_ports(sys.argv[2])
     if golden_ports != mutant_ports:
         raise SystemExit("miter.py: the two designs have different ports")
 
+    registers = {name: width for name, (direction, width) in golden_ports.items()
+                 if direction == "output" and name.startswith("reg__")}
+    if lemma_path and not registers:
+        raise SystemExit("miter.py: --lemmas needs the registers as ports (regports.py)")
+    if registers and not lemma_path:
+        raise SystemExit("miter.py: register ports without --lemmas")
     macros = sorted({name.rsplit(".", 1)[0] for name in golden_ports if "." in name})
     for macro in macros:
         for pin in MACRO_ALWAYS + MACRO_ON_WRITE + MACRO_ON_READ + (MACRO_READ_DATA,):
@@ -127,7 +204,7 @@ def main():
     # Differences
     terms = []
     for name, (direction, width) in sorted(golden_ports.items()):
-        if direction != "output" or "." in name:
+        if direction != "output" or "." in name or name in registers:
             continue
         terms.append(f"({wire('golden', name)} != {wire('mutant', name)})")
     for macro in macros:
@@ -146,17 +223,46 @@ def main():
     lines.append("    " + " ||\n    ".join(terms) + ";")
     lines.append("")
 
+    # The relation between the two states
+    summary = ""
+    if lemma_path:
+        excluded, lemmas = read_lemmas(lemma_path, registers, wire)
+        equal = []
+        for name, width in sorted(registers.items()):
+            skip = excluded.get(name, set())
+            bit = 0
+            while bit < width:
+                if bit in skip:
+                    bit += 1
+                    continue
+                top = bit
+                while top + 1 < width and top + 1 not in skip:
+                    top += 1
+                equal.append(f"({wire('golden', name)}[{top}:{bit}] == {wire('mutant', name)}[{top}:{bit}])")
+                bit = top + 1
+        lines.append("  wire state_equal =")
+        lines.append("    " + " &&\n    ".join(equal) + ";")
+        for label, expression in lemmas:
+            lines.append(f"  wire lemma_{label} = {expression};")
+        lines.append("  wire state_ok = state_equal" + "".join(f" && lemma_{label}" for label, _ in lemmas) + ";")
+        lines.append("")
+        excluded_bits = sum(len(bits) for bits in excluded.values())
+        summary = (f", {len(registers)} registers as ports, {excluded_bits} bits left out of "
+                   f"the equality, {len(lemmas)} lemmas")
+    else:
+        lines.append("  wire state_ok = 1'b1;")
+
     # A run counts only if it starts in reset
     lines.append("  wire in_reset = !rst_adp_n && !presetn;")
     lines.append("  reg  started_in_reset = 1'b0;")
     lines.append("  always @($global_clock)")
     lines.append("    if ($initstate) started_in_reset <= in_reset;")
-    lines.append("  assign bad = differ && ($initstate ? in_reset : started_in_reset);")
+    lines.append("  assign bad = (differ || !state_ok) && ($initstate ? in_reset : started_in_reset);")
     lines.append("endmodule")
 
     with open(sys.argv[3], "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"miter: {len(macros)} register files, {len(inputs)} inputs, {len(terms)} compared groups")
+    print(f"miter: {len(macros)} register files, {len(inputs)} inputs, {len(terms)} compared groups{summary}")
 
 
 if __name__ == "__main__":
