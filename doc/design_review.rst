@@ -10,8 +10,8 @@ Kington-FTR design review
 1 First review
 ---------------
 
-The design plan, which became the Kington-FTR specification, was reviewed before any design work by
-reviewers who had no part in it and who worked concrete cases through it. Each finding below comes
+The design plan, which became the Kington-FTR specification, was reviewed before any design work,
+with concrete cases worked through it. Each finding below comes
 with its failing case, and the plan was corrected for all of them. The covering tests are testbench
 runs selected with +test=NAME, the protocol models, and flow and sign-off runs. Each status names
 the run that gave its figure, by commit or by run (the run table and the run records).

@@ -356,9 +356,9 @@ bench check are given below.
     PASS  design       14 of 14 items passed, 25 s
     PASS  bench        17 of 17 items passed, 55 s
 
-Mutant 11 passed all twelve runs of the changed bench. It was not proved
-equivalent, because the proof of the draw ran out of its time limit, so it
-stays a listed survivor (section 5.5). The pause run now simulates 89 us
+Mutant 11 passed all twelve runs of the changed bench. The proof of the draw
+ran out of its time limit, so it stayed a survivor (section 5.5); the miter
+later proved it equivalent (sections 5.6 and 5.8). The pause run now simulates 89 us
 instead of 41 us, and rx_replay 11 us instead of 10 us. The mutant check was
 not run again on the changed bench.
 
@@ -587,8 +587,9 @@ the phase counter then stands at 0 and clk_h ticks at every clk_adp edge. So
 the designs do part inside, for about two clk_adp edges of a core reset.
 Whether a compared point can see those hits depends on what the record merge
 and the mirrors' read side do with them in that reset, and neither the
-equivalence checker nor ABC found the relation that settles it. Mutant 109 therefore stays a listed survivor, undecided. No
-trace reaches a compared point, so no testbench gap has been shown either.
+equivalence checker nor ABC found the relation that settles it, and no trace
+reaches a compared point. On the plain miter mutant 109 therefore stays
+undecided; section 5.7 proves it by induction over a stated relation.
 
 Two bounded searches were made on mutant 109 with ``make mutant-bounds``,
 after signal correspondence (run M2, each stopped by its bound or by its time
@@ -604,19 +605,151 @@ clk_adp in every step, pclk in every        40                    1125 s
 fourth (20 clk_adp cycles in 40 steps)
 ==========================================  ====================  ==========
 
-What the proofs leave out is listed below.
+5.7 Mutant 109 by induction over a stated relation
+--------------------------------------------------
 
-* They are proofs of the RTL of ad2f0e0. The release 1.1 RTL (eae155c)
-  differs from it only in the trace FIFO's write data select. Mutant 11 and
-  the control were run against it too (``MUTANT_BASE=eae155c``, folder
-  ``build/miter_rel11``). The control is proved in 2.94 s. Mutant 11 is not
-  decided there. Latch correspondence leaves the same 6,974 latches, but
-  property-directed reachability was still at frame 32, with clauses
-  growing, when the run was stopped after 3,719 s of it.
+The plain miter cannot prove mutant 109 because the two designs do not keep
+equal registers: inside a core reset that meets a pause the RX filter's hits
+differ for a few edges, and data fields differ wherever the release's filter
+gate ran in reset and the mutant's did not. Signal correspondence drops those
+registers, and with them the pause and most of the block. The relation that
+does hold was therefore written down (``formal/mutant/lemmas_109.txt``) and
+proved by induction (``make mutant-lemmas``, run ML1, scripts of commit
+ba57d82).
+
+* Every register bit is equal in both designs, except 3,296 bits: the RX
+  filter's valid, hit and data registers and its gate's enable latch, the RX
+  half of the merge's first half frame, and the merge's picks.
+* rx_state: the RX filter's valid bit and hits are equal, or the mutant
+  holds stale ones while both core resets are high, the release's RX
+  filter, TX hits, first half, pick count and taken mask are clear, the half
+  clock enable matches the phase, and a pause still set meets the port reset
+  or the divider sync wait.
+* rx_held, rx_slot and rx_first: each data field of the RX filter and of the
+  RX first half is equal wherever the release's valid bit or hits over it
+  are set. held_pick and pick: the picks are equal wherever the release's
+  count is not 0.
+* clock_phase, reset_order, sync_wait and pause_in_reset, four facts of the
+  release's reset sequencing, each true from the first step because the run
+  starts with rst_adp_n low: the half clock enable matches the phase; the
+  clk_h core reset is never high while the clk_adp one is low; the clk_adp
+  core reset is high while the divider sync is awaited; and a pause meets the
+  clk_adp core reset only while the port reset or the sync wait holds it.
+
+The miter's bad output rises where an output or register file pin differs or
+where this relation fails. The proof has two parts, both run by ``prove.sh``
+with ``MITER_INDUCTION=1``.
+
+* Base: bad is low in the first step, for every common power-up (ABC
+  ``bmc3 -F 1`` on the coupled miter).
+* Step: from any values of the registers that meet the relation, and any
+  inputs, one step keeps it (``formal/mutant/cti.py``). The problem is built
+  from the register values themselves: the wire of each register is cut and
+  driven by a free input, one input for both designs where the bit is in the
+  equality. Every state of the miter that meets the relation is one of these
+  inputs, so an unsatisfiable step proves it for all of them. ABC sweeps the
+  problem (``fraig``) and solves it (``dsat``).
+
+The lines of run ML1 are the following (``build/miter/lemma_mutant_109``).
+
+::
+
+    miter: 12 register files, 25 inputs, 107 compared groups, 293 registers
+           as ports, 3296 bits left out of the equality, 10 lemmas
+    couple: 15677 register bits coupled, 0 without a partner
+    base: No output asserted in 1 frames.  Time = 7.65 sec
+    cti: 31354 register bits cut (12381 shared), 61421 other latches,
+         48294 inputs a step, 727933 AND gates
+    step: 149849 AND gates after fraig; UNSATISFIABLE  Time = 249.56 sec
+    proved (wall 370 s after the miter was built)
+
+So mutant 109 is proved equivalent to the RTL of ad2f0e0 under the claim of
+section 5.6: from reset, with any common power-up, every output and register
+file pin agrees in every step. The stale hits of a core reset that meets a
+pause are cleared before the reset ends, at the first clk_h edge after the
+pause clears, and until then every reader of the hits is itself in reset.
+
+The induction is seen to answer no. The same run with the reset_order lemma
+left out (``build/miter/lemma_weak_109``, part of ``make mutant-lemmas``,
+which requires this failure) has a satisfiable step (179 s). Its state
+breaks rx_state from a pre-state that only reset_order excludes: the clk_h
+core reset high, the clk_adp core reset low, the port reset and sync wait
+over, and a pause set. At the next clk_adp edge, which is a clk_h edge, the
+release clears its hits, the mutant keeps 0x924904, and the core reset ends.
+The first attempts of this proof failed the same way, which showed the four
+reset facts to be needed and, before that, that the registered read address
+of each mapped mirror memory had to become a port too (``regports.py``).
+
+5.8 Mutant 11 against the release 1.1 RTL, by a chain
+-----------------------------------------------------
+
+Against the release 1.1 RTL the direct miter of mutant 11 was not decided
+(section 5.6). The release 1.1 RTL differs from that of ad2f0e0 only in the
+trace FIFO's write data select, and mutant 11 lies in the gearbox, so the
+question splits into three miters of the same claim (``make mutant-chain``,
+run MC1, scripts of commit ba57d82):
+
+==============================================  ==============================  ========  ===========
+Golden side                                     Other side                      Verdict   Engine time
+==============================================  ==============================  ========  ===========
+RTL of ad2f0e0                                  mutant 11 on ad2f0e0            proved    491.03 s
+RTL of ad2f0e0                                  RTL of eae155c                  proved    9.59 s
+mutant 11 on ad2f0e0                            mutant 11 on eae155c            proved    12.07 s
+mutant 109 on ad2f0e0                           mutant 109 on eae155c           proved    10.97 s
+mutant 0 on ad2f0e0                             mutant 0 on eae155c             proved    9.88 s
+==============================================  ==============================  ========  ===========
+
+Every register pairs by name in all of them (15,677 bits), and the claim is
+the same in each: from any common power-up and inputs, with the same register
+file read data, the outputs agree, and so do the register file pins where the
+golden side acts on them. Agreement carries along the chain, so mutant 11 on
+the release 1.1 RTL agrees with the release 1.1 RTL under that claim. The
+same links for mutants 109 and 0, whose proofs against the RTL of ad2f0e0 are
+those of sections 5.7 and 5.9, carry them to the release 1.1 RTL. The first
+row is the miter of section 5.6, run again with these scripts.
+
+5.9 Mutant 0 of the second draw
+-------------------------------
+
+Mutant 0 of the second draw (slot_filter.sv:39, the valid terms of the RX
+filter's gate enable stuck at 1; ``tests/cases/mutant_seed2_0.patch``) runs
+the filter's gate at every clk_h edge outside a pause. An extra edge finds
+the filter empty, so it loads the valid bit and hits as 0, as they were, and
+new data fields. Its relation (``formal/mutant/lemmas_seed2_0.txt``) is the
+data part of mutant 109's: every register bit equal except 1,711 bits of the
+RX filter's data fields, its gate's enable latch and the RX first half, with
+rx_held, rx_slot and rx_first over them. Run ML1 (``make mutant-lemmas``,
+``build/miter/lemma_mutant_seed2_0``) proves it.
+
+::
+
+    miter: ... 293 registers as ports, 1711 bits left out of the equality, 3 lemmas
+    base: No output asserted in 1 frames.  Time = 8.63 sec
+    cti: 31354 register bits cut (13966 shared), 61421 other latches,
+         48294 inputs a step, 703557 AND gates
+    step: 92121 AND gates after fraig; UNSATISFIABLE  Time = 133.23 sec
+    proved (wall 253 s after the miter was built)
+
+So mutant 0 is proved equivalent to the RTL of ad2f0e0, and through its chain
+link (section 5.8) to the release 1.1 RTL. It was a survivor that the record
+judged equivalent without a proof.
+
+5.10 What the miter proofs leave out
+------------------------------------
+
 * Register file contents are not modelled, so a proof covers any content and
   a trace may need content that no write could leave.
 * The clock gate model and the step model of the clocks are the miter's own.
   Glitches, timing and the crossings' metastability are not covered.
+* Every x of the RTL is a free value of its own in each design, and scan_en
+  and scan_mode are held at 0, so scan mode is not covered.
+* The lemmas, the cut of the register wires and the chain's argument are the
+  project's own; ABC decides each part, and the argument that joins the
+  parts is written here, not checked by a tool.
+* The induction of sections 5.7 and 5.9 starts from the cut register wires:
+  31,354 cut bits, every one of the 15,677 register bits of each design. The
+  miter's other latches stay free inputs of the step, which can only make it
+  harder to prove.
 
 
 6 Open items
@@ -625,18 +758,15 @@ What the proofs leave out is listed below.
 * The three exclusions of section 4 are not yet in
   ``signoff/flit_tracer.toml``, and record_merge.sv:333 would be a fourth.
   Without them coverage passes at 99.07 % and 98.61 %.
-* Mutant 11 of the second draw is proved equivalent to the RTL of ad2f0e0 by
-  the open-tool miter (section 5.6), not by the equivalence checker, which
-  gave no answer in either claim (section 5.5).
-* Mutant 109 of the sign-off draw survives, undecided by both tools. The
-  designs part inside during a core reset that meets a read-out pause, and
-  no trace has reached a compared point (section 5.6).
-* The miter proofs are of the RTL of ad2f0e0. Against the release 1.1 RTL,
-  mutant 11 was not decided in an hour of property-directed reachability.
-  The register file contents are not modelled, and the clock gate and clock
-  step models are the miter's own.
-* Mutant 0 of the second draw survives, judged equivalent at the ports and
-  not proved. No proof was tried.
+* Mutants 109 (sign-off draw), 11 and 0 (second draw) still survive the
+  testbench, as equivalent mutants must. Each is proved equivalent to the
+  RTL of ad2f0e0 and of release 1.1 (sections 5.6 to 5.9), but by the
+  open-tool miter and its induction, not by the equivalence checker, which
+  gave no answer on 109 and 11 in either claim (section 5.5) and was not run
+  on 0. The sign-off mutant check still counts them as survivors.
+* The miter proofs leave out register file contents, glitches, timing,
+  metastability and scan mode, and their clock gate and clock step models,
+  lemmas and chain argument are the project's own (section 5.10).
 * Mutants 19 and 94 of the second draw are caught by the changed bench
   (section 5.3), and the mutant check has not been run again on it.
 * In burst's section with every rule on one opcode, dense flits at line rate

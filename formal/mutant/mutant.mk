@@ -62,26 +62,28 @@ $(MITER_DIR)/bmc_regular_mutant_109/verdict.txt: tests/cases/mutant_109.patch $(
 	MITER_BMC=$(MITER_BMC_REGULAR) MITER_CLOCKS=regular MITER_BUDGET_S=2400 formal/mutant/prove.sh $< $(@D) || test $$? -eq 2
 	grep -q "^bounded" $@
 
-# Mutant 11 against the release 1.1 RTL, where no engine decides the direct
-# miter: a chain of miters, each of the same claim. The release 1.0 RTL against
-# the release 1.1 RTL, mutant 11 on the release 1.0 RTL against mutant 11 on
-# the release 1.1 RTL, and (mutant-miters) mutant 11 against the release 1.0
-# RTL. Every register pairs by name in all three, so the claim carries through
-# the chain: from any common power-up and inputs, the four designs agree.
+# The survivors against the release 1.1 RTL, where no engine decides the
+# direct miter of mutant 11: a chain of miters, each of the same claim. The
+# release 1.0 RTL against the release 1.1 RTL, each mutant on the release 1.0
+# RTL against the same mutant on the release 1.1 RTL, and (mutant-miters,
+# mutant-lemmas) each mutant against the release 1.0 RTL. Every register
+# pairs by name in all of them, so the claim carries through the chain: from
+# any common power-up and inputs, the designs agree.
 MITER_RELEASE_1_0 := ad2f0e0
 MITER_RELEASE_1_1 := eae155c
+MITER_CHAIN       := mutant_seed2_11 mutant_109 mutant_seed2_0
 
 .PHONY: mutant-chain
 
 mutant-chain: $(MITER_DIR)/mutant_seed2_11/result.txt $(MITER_DIR)/chain_release/proved.txt \
-              $(MITER_DIR)/chain_mutant_seed2_11/proved.txt
+              $(MITER_CHAIN:%=$(MITER_DIR)/chain_%/proved.txt)
 
 $(MITER_DIR)/chain_release/proved.txt: $(MITER_DEPS)
 	MUTANT_BASE=$(MITER_RELEASE_1_0) MITER_OTHER=$(MITER_RELEASE_1_1) MITER_BUDGET_S=600 \
 	    formal/mutant/prove.sh none $(@D)
 	cp $(@D)/verdict.txt $@
 
-$(MITER_DIR)/chain_mutant_seed2_11/proved.txt: tests/cases/mutant_seed2_11.patch $(MITER_DEPS)
+$(MITER_DIR)/chain_mutant%/proved.txt: tests/cases/mutant%.patch $(MITER_DEPS)
 	MUTANT_BASE=$(MITER_RELEASE_1_0) MITER_OTHER=$(MITER_RELEASE_1_1) MITER_COMMON_PATCH=$< \
 	    MITER_BUDGET_S=600 formal/mutant/prove.sh none $(@D)
 	cp $(@D)/verdict.txt $@
@@ -91,11 +93,20 @@ $(MITER_DIR)/chain_mutant_seed2_11/proved.txt: tests/cases/mutant_seed2_11.patch
 # run with the lemma on the order of the two core resets left out must fail
 # its step, with a state that breaks it, so that the induction is seen to
 # answer no.
+# Mutant 0 of the second draw, whose gate runs more often than the release's,
+# the same way with lemmas_seed2_0.txt.
 MITER_LEMMAS_109 := formal/mutant/lemmas_109.txt
+MITER_LEMMAS_0   := formal/mutant/lemmas_seed2_0.txt
 
 .PHONY: mutant-lemmas
 
-mutant-lemmas: $(MITER_DIR)/lemma_mutant_109/proved.txt $(MITER_DIR)/lemma_weak_109/failed.txt
+mutant-lemmas: $(MITER_DIR)/lemma_mutant_109/proved.txt $(MITER_DIR)/lemma_weak_109/failed.txt \
+               $(MITER_DIR)/lemma_mutant_seed2_0/proved.txt
+
+$(MITER_DIR)/lemma_mutant_seed2_0/proved.txt: tests/cases/mutant_seed2_0.patch $(MITER_LEMMAS_0) $(MITER_DEPS)
+	MITER_LEMMAS=$(MITER_LEMMAS_0) MITER_INDUCTION=1 MITER_BUDGET_S=3600 \
+	    formal/mutant/prove.sh $< $(@D)
+	cp $(@D)/verdict.txt $@
 
 $(MITER_DIR)/lemma_mutant_109/proved.txt: tests/cases/mutant_109.patch $(MITER_LEMMAS_109) $(MITER_DEPS)
 	MITER_LEMMAS=$(MITER_LEMMAS_109) MITER_INDUCTION=1 MITER_BUDGET_S=3600 \
