@@ -614,8 +614,8 @@ differ for a few edges, and data fields differ wherever the release's filter
 gate ran in reset and the mutant's did not. Signal correspondence drops those
 registers, and with them the pause and most of the block. The relation that
 does hold was therefore written down (``formal/mutant/lemmas_109.txt``) and
-proved by induction (``make mutant-lemmas``, run ML1, scripts of commit
-ba57d82).
+proved by induction (``make mutant-lemmas``, run ML1: ``make -j4
+mutant-lemmas mutant-chain`` in a fresh clone of commit 1f64e39).
 
 * Every register bit is equal in both designs, except 3,296 bits: the RX
   filter's valid, hit and data registers and its gate's enable latch, the RX
@@ -651,17 +651,19 @@ with ``MITER_INDUCTION=1``.
   problem (``fraig``) and solves it (``dsat``).
 
 The lines of run ML1 are the following (``build/miter/lemma_mutant_109``).
+Its times depend on the load of the machine: an earlier run of the same
+scripts took 250 s for the step.
 
 ::
 
     miter: 12 register files, 25 inputs, 107 compared groups, 293 registers
            as ports, 3296 bits left out of the equality, 10 lemmas
     couple: 15677 register bits coupled, 0 without a partner
-    base: No output asserted in 1 frames.  Time = 7.65 sec
+    base: No output asserted in 1 frames.  Time = 7.15 sec
     cti: 31354 register bits cut (12381 shared), 61421 other latches,
          48294 inputs a step, 727933 AND gates
-    step: 149849 AND gates after fraig; UNSATISFIABLE  Time = 249.56 sec
-    proved (wall 370 s after the miter was built)
+    step: 149849 AND gates after fraig; UNSATISFIABLE  Time = 282.19 sec
+    proved (wall 400 s after the miter was built)
 
 So mutant 109 is proved equivalent to the RTL of ad2f0e0 under the claim of
 section 5.6: from reset, with any common power-up, every output and register
@@ -671,14 +673,41 @@ pause clears, and until then every reader of the hits is itself in reset.
 
 The induction is seen to answer no. The same run with the reset_order lemma
 left out (``build/miter/lemma_weak_109``, part of ``make mutant-lemmas``,
-which requires this failure) has a satisfiable step (179 s). Its state
-breaks rx_state from a pre-state that only reset_order excludes: the clk_h
-core reset high, the clk_adp core reset low, the port reset and sync wait
-over, and a pause set. At the next clk_adp edge, which is a clk_h edge, the
-release clears its hits, the mutant keeps 0x924904, and the core reset ends.
-The first attempts of this proof failed the same way, which showed the four
-reset facts to be needed and, before that, that the registered read address
-of each mapped mirror memory had to become a port too (``regports.py``).
+which requires this failure) has a satisfiable step (195.87 s in run ML1).
+Its state, replayed with ``cti.py show``, breaks rx_state from a pre-state
+that reset_order excludes: the clk_h core reset high, the clk_adp core reset
+low, the port reset and the sync wait over, and a pause set. At the next
+clk_adp edge, which is a clk_h edge, the release clears its hits, the mutant
+keeps 0x924904, and the core reset ends.
+
+::
+
+    step 0: clk_adp=0 rst_adp_n=0 div_sync=1 pclk=0 presetn=0 bad=0
+        golden__reg__u_record_merge_pause = 0x1
+        golden__reg__u_reset_control_core_sync_stage_2 = 0x1
+        golden__reg__u_reset_control_held_adp = 0x0
+        golden__reg__u_reset_control_held_h = 0x1
+        golden__reg__u_reset_control_sync_seen = 0x1
+    step 1: clk_adp=1 rst_adp_n=0 div_sync=0 pclk=0 presetn=0 bad=1
+        fails lemma_rx_state
+        differs gen_direction_0__u_slot_filter_slot_hits: 0x0 / 0x924904
+        golden__reg__u_reset_control_held_h = 0x0
+
+A second control puts a planted fault through the same induction with the
+lemmas of 109 (``tests/cases/fault_filter_pause.patch``, the RX filter's gate
+ignores the pause; ``build/miter/lemma_fault``, part of ``make
+mutant-lemmas``, which requires that it is not proved; run ML2, the same
+make in the clone of run ML1 after it was brought to commit @ML2@, where
+only this target was new). Its step is
+satisfiable in 0.45 s: the filter moves on while the merge holds its frame,
+and rx_state and rx_slot fail. The locked testbench catches the same fault
+(``signoff run ... --only bench`` on the RTL of ad2f0e0 with the patch):
+burst and pause stop on the merge's frame_held assertion.
+
+The first attempt of this proof, without the four reset facts, failed its
+step the same way. Before that, a step failed because the registered read
+address of each mapped mirror memory was not yet a port; ``regports.py`` now
+names it.
 
 5.8 Mutant 11 against the release 1.1 RTL, by a chain
 -----------------------------------------------------
@@ -687,16 +716,16 @@ Against the release 1.1 RTL the direct miter of mutant 11 was not decided
 (section 5.6). The release 1.1 RTL differs from that of ad2f0e0 only in the
 trace FIFO's write data select, and mutant 11 lies in the gearbox, so the
 question splits into three miters of the same claim (``make mutant-chain``,
-run MC1, scripts of commit ba57d82):
+run MC1, in the same fresh clone of commit 1f64e39 as run ML1):
 
 ==============================================  ==============================  ========  ===========
 Golden side                                     Other side                      Verdict   Engine time
 ==============================================  ==============================  ========  ===========
-RTL of ad2f0e0                                  mutant 11 on ad2f0e0            proved    491.03 s
-RTL of ad2f0e0                                  RTL of eae155c                  proved    9.59 s
-mutant 11 on ad2f0e0                            mutant 11 on eae155c            proved    12.07 s
-mutant 109 on ad2f0e0                           mutant 109 on eae155c           proved    10.97 s
-mutant 0 on ad2f0e0                             mutant 0 on eae155c             proved    9.88 s
+RTL of ad2f0e0                                  mutant 11 on ad2f0e0            proved    524.25 s
+RTL of ad2f0e0                                  RTL of eae155c                  proved    10.20 s
+mutant 11 on ad2f0e0                            mutant 11 on eae155c            proved    10.94 s
+mutant 109 on ad2f0e0                           mutant 109 on eae155c           proved    10.98 s
+mutant 0 on ad2f0e0                             mutant 0 on eae155c             proved    11.68 s
 ==============================================  ==============================  ========  ===========
 
 Every register pairs by name in all of them (15,677 bits), and the claim is
@@ -724,11 +753,11 @@ rx_held, rx_slot and rx_first over them. Run ML1 (``make mutant-lemmas``,
 ::
 
     miter: ... 293 registers as ports, 1711 bits left out of the equality, 3 lemmas
-    base: No output asserted in 1 frames.  Time = 8.63 sec
+    base: No output asserted in 1 frames.  Time = 8.06 sec
     cti: 31354 register bits cut (13966 shared), 61421 other latches,
          48294 inputs a step, 703557 AND gates
-    step: 92121 AND gates after fraig; UNSATISFIABLE  Time = 133.23 sec
-    proved (wall 253 s after the miter was built)
+    step: 92121 AND gates after fraig; UNSATISFIABLE  Time = 153.10 sec
+    proved (wall 266 s after the miter was built)
 
 So mutant 0 is proved equivalent to the RTL of ad2f0e0, and through its chain
 link (section 5.8) to the release 1.1 RTL. It was a survivor that the record

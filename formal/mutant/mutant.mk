@@ -101,7 +101,16 @@ MITER_LEMMAS_0   := formal/mutant/lemmas_seed2_0.txt
 .PHONY: mutant-lemmas
 
 mutant-lemmas: $(MITER_DIR)/lemma_mutant_109/proved.txt $(MITER_DIR)/lemma_weak_109/failed.txt \
-               $(MITER_DIR)/lemma_mutant_seed2_0/proved.txt
+               $(MITER_DIR)/lemma_mutant_seed2_0/proved.txt $(MITER_DIR)/lemma_fault/failed.txt
+
+# A planted fault that keeps every register name (the RX filter ignores the
+# pause), with the lemmas of 109, must not be proved: the difference has to
+# break the base or the step
+$(MITER_DIR)/lemma_fault/failed.txt: tests/cases/fault_filter_pause.patch $(MITER_LEMMAS_109) $(MITER_DEPS)
+	MITER_LEMMAS=$(MITER_LEMMAS_109) MITER_INDUCTION=1 MITER_BUDGET_S=3600 \
+	    formal/mutant/prove.sh $< $(@D); test $$? -eq 2
+	grep -q "^undecided" $(@D)/verdict.txt
+	cp $(@D)/verdict.txt $@
 
 $(MITER_DIR)/lemma_mutant_seed2_0/proved.txt: tests/cases/mutant_seed2_0.patch $(MITER_LEMMAS_0) $(MITER_DEPS)
 	MITER_LEMMAS=$(MITER_LEMMAS_0) MITER_INDUCTION=1 MITER_BUDGET_S=3600 \
@@ -120,3 +129,4 @@ $(MITER_DIR)/lemma_weak_109/failed.txt: tests/cases/mutant_109.patch $(MITER_LEM
 	    formal/mutant/prove.sh $< $(@D); test $$? -eq 2
 	grep -q "fails lemma_" $(@D)/cti.txt
 	cp $(@D)/verdict.txt $@
+
