@@ -697,9 +697,9 @@ A second control puts a planted fault through the same induction with the
 lemmas of 109 (``tests/cases/fault_filter_pause.patch``, the RX filter's gate
 ignores the pause; ``build/miter/lemma_fault``, part of ``make
 mutant-lemmas``, which requires that it is not proved; run ML2, the same
-make in the clone of run ML1 after it was brought to commit @ML2@, where
+make in the clone of run ML1 after it was brought to commit 95eb94d, where
 only this target was new). Its step is
-satisfiable in 0.45 s: the filter moves on while the merge holds its frame,
+satisfiable in 0.56 s: the filter moves on while the merge holds its frame,
 and rx_state and rx_slot fail. The locked testbench catches the same fault
 (``signoff run ... --only bench`` on the RTL of ad2f0e0 with the patch):
 burst and pause stop on the merge's frame_held assertion.
