@@ -475,3 +475,33 @@ func     1250   +41.1 ps           +24.5 ps           +222.8 ps          +6.2 ps
 shift    both   +5068.7 ps         +24.5 ps           +5457.5 ps         +6.2 ps
 capture  both   +5068.7 ps         +24.5 ps           +5457.5 ps         +6.2 ps
 =======  =====  =================  =================  =================  =================
+
+--------------
+11 Release 1.2
+--------------
+
+Release 1.2 adds exclude rules (Kington-FTR interface, section 5.4). It is made as an ECO on the
+routed layout of release 1.1 (Kington-FTR specification, section 12), and it changes no port, clock or
+budget. The pins, the clocks, the port budgets, the resets and the test modes of sections 2 to 7 stay
+as they are, and the top keeps the lines of section 4.2. The hand-off views are built again from the
+layout of the ECO, and the figures below compare them with those of release 1.1. The ECO raises the
+block's worst hold at FF to at least +8 ps in every mode, so that a top that times the block flat
+keeps a hold margin inside it (Kington-FTR specification, section 12.5).
+
+==========================================  ========================  ========================
+Figure                                      Release 1.1 (S4, H2)      Release 1.2
+==========================================  ========================  ========================
+Pins and LEF                                section 2                 run S5
+Largest arc difference in the abstract      reference                 run S5
+minimum_period of clk_adp in the abstract   762.2 ps SS, 433.8 ps FF  run S5
+Worst hold slack, func, FF                  +3.4 ps                   run S5 (target +8 ps)
+==========================================  ========================  ========================
+
+The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build that follows
+it. Sections 1 to 10 keep the figures of release 1.1.
+
+Software finds exclude rules by reading PARAM (Kington-FTR interface, section 5.3). Bit 8 reads 1
+from release 1.2 on. On release 1.1 bit 8 reads 0, and RULE_CFG bit 3 reads 0 and is ignored when
+written. A rule written there as an exclude rule therefore acts as an include rule and records the
+slots that it was meant to leave out, so software must read PARAM bit 8 before it sets EXCL. Rules
+written with EXCL at 0 give the same records on both releases.

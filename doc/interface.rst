@@ -311,7 +311,7 @@ then drops hits with markers.
 4.2 Record format
 =================
 
-A record holds one slot that hit at least one rule. Its fields are listed below. Multi-byte fields are
+A record holds one candidate slot (section 5.4). Its fields are listed below. Multi-byte fields are
 little endian, with bit 0 of each field at the lowest bit number.
 
 ============================  ==========================================================================
@@ -324,7 +324,7 @@ Bits                          Field
 188                           direction, 0 for RX and 1 for TX
 189                           marker flag, 0
 191:190                       0
-192+RULES-1:192               hit vector, bit 192+r for rule r
+192+RULES-1:192               hit vector, bit 192+r for rule r, 0 for every exclude rule
 255:192+RULES                 0
 ============================  ==========================================================================
 
@@ -375,7 +375,7 @@ taken by SNAPSHOT.
 Offset                Name                  Access   Reset        Content
 ====================  ====================  =======  ===========  =========================================
 000                   ID                    RO       0x4B465452   block identifier
-004                   PARAM                 RO       RULES        [7:0] RULES
+004                   PARAM                 RO       0x100+RULES  [7:0] RULES, [8] EXCLUDE (1.2)
 008                   CTRL                  RW       0            recording enables, master copy
 00C                   STATUS                RO       see 5.3      reset and handshake state
 010                   COMMIT                WO                    any write loads the active rules
@@ -407,16 +407,23 @@ Offset                Name                  Access   Reset        Content
 ====================  ====================  =======  ===========  =========================================
 
 Every offset that is not listed is unmapped, and so are the offsets of rules r of RULES and above. For
-RULES = 6 the rule registers end with RULE_CFG[5] at 1B0h and RULE_HITS ends at 0D4h.
+RULES = 6 the rule registers end with RULE_CFG[5] at 1B0h and RULE_HITS ends at 0D4h, and PARAM
+reads 0x106.
+
+Release 1.2 adds exclude rules. Its register changes are bit 8 of PARAM and bit 3 (EXCL) of
+RULE_CFG, marked (1.2) in the tables of this section. In release 1.1 both bits read 0 and a write to
+RULE_CFG bit 3 is ignored, so every rule of release 1.1 is an include rule (section 5.4).
 
 5.3 Register fields
 ===================
 
-The fields of CTRL, STATUS, RULE_CFG and CORE_STATUS are listed below.
+The fields of PARAM, CTRL, STATUS, RULE_CFG and CORE_STATUS are listed below.
 
 ==============  =====  ================  ==================================================================
 Register        Bit    Field             Meaning
 ==============  =====  ================  ==================================================================
+PARAM           7:0    RULES             number of rules
+PARAM           8      EXCLUDE           1, exclude rules are implemented (1.2)
 CTRL            0      REC_EN_RX         record RX slots, active after COMMIT
 CTRL            1      REC_EN_TX         record TX slots, active after COMMIT
 STATUS          0      CORE_RESET        core reset state through a two-flop synchronizer on pclk
@@ -425,6 +432,7 @@ STATUS          2      SNAPSHOT_BUSY     SNAPSHOT handshake not yet back to idle
 RULE_CFG[r]     0      EN                rule r enabled
 RULE_CFG[r]     1      RX                rule r applies to RX slots
 RULE_CFG[r]     2      TX                rule r applies to TX slots
+RULE_CFG[r]     3      EXCL              rule r is an exclude rule, active after COMMIT (1.2)
 CORE_STATUS     0      DIV_SYNC_ERR      a div_sync out of phase arrived after the core left reset
 ==============  =====  ================  ==================================================================
 
@@ -437,25 +445,36 @@ handshake is not idle, which lasts some pclk cycles beyond the end of the write.
 5.4 Rules and COMMIT
 ====================
 
-Rule r (0 to RULES-1) has a 64-bit MATCH, a 64-bit MASK and the configuration bits EN, RX and TX. A
-slot hits rule r when all of the following hold:
+Rule r (0 to RULES-1) has a 64-bit MATCH, a 64-bit MASK and the configuration bits EN, RX, TX and
+EXCL. A slot matches rule r when all of the following hold:
 
 * EN of rule r is 1.
 * RX of rule r is 1 for an RX slot, or TX of rule r is 1 for a TX slot.
 * REC_EN_RX is 1 for an RX slot, or REC_EN_TX is 1 for a TX slot.
 * (header XOR MATCH) AND MASK is 0.
 
-A slot that hits at least one rule is a candidate and becomes a record, or a dropped hit. Its hit
-vector has one bit per rule. A MASK of 0 therefore makes the rule hit every slot of the enabled
-directions.
+A rule with EXCL at 0 is an include rule, and one with EXCL at 1 is an exclude rule. A slot is a
+candidate when it matches at least one include rule and no exclude rule, and it becomes a record or
+a dropped hit. A candidate hits every include rule that it matches. Its hit vector has one bit per
+rule, set for the rules that it hits, so the bit of an exclude rule is 0 in every record. A MASK of
+0 makes a rule match every slot of its enabled directions.
 
-APB writes go to the master copy on pclk. A write to COMMIT copies all master rules and CTRL into the
-active copy on clk_h through a four-phase handshake with two-flop synchronizers, while the master copy
-is held stable. The active copy changes at one clk_h edge, so every slot is judged wholly by the old
-rules or wholly by the new ones. In each direction the change is monotonic, which means that once a
-slot has been judged by the new rules every later slot of that direction is too. A slot of a flit
-that is released after the COMMIT access has completed is judged by the new rules. For the slots of
-flits released earlier, which copy applies is free.
+An exclude rule therefore acts as a veto. With rule 0 on memory writes and rule 1 an exclude rule
+on one address, for example, every memory write is recorded except those to that address. Exclude
+rules alone record nothing, and an exclude rule with MASK 0 vetoes every slot of its directions.
+Exclude rules are new in release 1.2, and a rule set with EXCL at 0 in every rule gives the same
+records as in release 1.1.
+
+APB writes go to the master copy on pclk. A write to COMMIT copies all master rules, EXCL included,
+and CTRL into the active copy on clk_h through a four-phase handshake with two-flop synchronizers,
+while the master copy is held stable. The active copy changes at one clk_h edge, and the exclude veto
+is decided in the same stage and cycle as the compare, from the same active copy. Every slot is
+therefore judged wholly by the old rules or wholly by the new ones, vetoes included, also at a COMMIT
+in mid-traffic. When a COMMIT turns rule 0 from an include rule on one header into an exclude rule on
+another, no slot is judged by the old compare and the new veto. In each direction the change is
+monotonic, which means that once a slot has been judged by the new rules every later slot of that
+direction is too. A slot of a flit that is released after the COMMIT access has completed is judged
+by the new rules. For the slots of flits released earlier, which copy applies is free.
 
 5.5 Counters and SNAPSHOT
 =========================
@@ -485,8 +504,9 @@ REC_DROPPED         hit dropped, in drop mode, as the fourth pick of the write c
                     drop mode, or from a frame with more than four hits while a mirror had three
                     or fewer free entries
 MARKERS             marker written into the trace FIFO
-RULE_HITS[r]        slot that hit rule r, whether its record was written or dropped, counted once
-                    even when a pause holds it
+RULE_HITS[r]        include rule r: candidate that hit it, whether its record was written or
+                    dropped. Exclude rule r (1.2): slot that matched it. Counted once even when
+                    a pause holds the slot.
 ==================  =============================================================================
 
 The counters are read through snapshot registers on clk_h in the APB reset domain. A write to
@@ -539,6 +559,11 @@ still hit is free. A COMMIT or SNAPSHOT handshake in progress is abandoned on bo
 A core reset does not affect APB accesses other than SNAPSHOT. A COMMIT during a core reset completes
 normally, because the active rules and the core side of the handshake belong to the APB reset domain.
 
+EXCL (1.2) belongs to the APB reset domain in the master and the active copy, like the other rule
+fields, and presetn clears it in both. A core reset alone keeps it in both copies, so an exclude
+rule stays an exclude rule through a core reset, and a COMMIT that meets a core reset loads EXCL with
+the other fields.
+
 ----------------------
 7 Requests that meet
 ----------------------
@@ -581,7 +606,10 @@ presetn or COMMIT during a pause            Slots that reach the compare after i
                                             included, are judged by the new rules.
 Pending marker, frame with four hits        The marker waits for a frame with a free write slot
                                             (specification, section 5.5).
-COMMIT during traffic                       Monotonic change at one clk_h edge (section 5.4).
+COMMIT during traffic                       Monotonic change at one clk_h edge, every slot judged by
+                                            the old or the new rules with their vetoes (section 5.4).
+Slot that matches include and exclude       Vetoed. No record and no drop, and only the exclude rules
+rules (1.2)                                 that it matched count RULE_HITS (section 5.4).
 COMMIT and SNAPSHOT, or two of either       They cannot overlap. Each write holds the bus until its
                                             handshake is acknowledged, and a COMMIT or SNAPSHOT write
                                             that finds either handshake not yet idle waits with
