@@ -40,6 +40,24 @@ $(SYNTH_DIR)/$(TOP).v: $(call hashed,rtl) $(call hashed,sdc) $(call hashed,synth
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
 	{ echo "set GRADE $(FLOW_GRADE)"; sed -e '/^source .*clocks\.sdc/{r constraints/clocks.sdc' -e 'd}' constraints/flow.sdc; } > $(SYNTH_DIR)/$(TOP).sdc
 
+# The ECO's patched copy, synthesized with the release's script and settings,
+# is the reference of the ECO netlist's equivalence checks
+ECO_SYNTH_DIR    := $(BUILD)/eco1/synth
+ECO_DESIGN       := $(BUILD)/eco1/src/design.json
+HASH_INPUTS_eco_design = $(ECO_DESIGN) $(wildcard $(BUILD)/eco1/src/rtl/*.sv)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN) $(call hashed,eco_design) $(call hashed,sdc) $(call hashed,synth) $(SYNTH_DIR)/settings.txt
+	@mkdir -p $(@D)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("fakeregfile_128x64.sv")))' $(ECO_DESIGN)); \
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RULES="$(RULES)" GRADE=$(FLOW_GRADE) THREADS=$(THREADS) RTL="$$rtl" FLOW_HOME=$(FLOW_HOME) \
+	    $(SYNTH) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(ECO_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
