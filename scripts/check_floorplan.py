@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -142,10 +143,16 @@ def read_def(path):
         if len(words) < 2:
             continue
         name = plain(words[1])
-        members = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Wire points of a routed net follow the first '+' and look like members
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        members = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         layout["nets"][name] = members
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
             layout["routed_layers"][layer].add(name)
+
+    layout["scan_chain_cells"] = set()
+    for statement in section("SCANCHAINS"):
+        layout["scan_chain_cells"].update(plain(word) for word in statement.split())
     return layout
 
 
@@ -323,7 +330,7 @@ def check_pins(layout, settings, report):
     report.check(counts["south"] == 0, "%d pins on the south edge" % counts["south"])
 
 
-def check_scan(layout, masters, settings, sdc, report):
+def check_scan(layout, masters, settings, sdc, report, spares=()):
     nets = layout["nets"]
     components = layout["components"]
     pin_net = {}
@@ -378,7 +385,8 @@ def check_scan(layout, masters, settings, sdc, report):
         cache[net] = found
         return found
 
-    scan_flops = [name for name, part in components.items() if part["master"].startswith("SDFH")]
+    scan_flops = [name for name, part in components.items()
+                  if part["master"].startswith("SDFH") and name not in spares]
     plan = tcl_list(settings["scan_chains"])
     planned = []
     for clock, count in zip(plan[0::2], plan[1::2]):
@@ -496,6 +504,114 @@ def check_layers(layout, settings, report):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"^spare_(g\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+
+
+def read_spare_plan(path):
+    """Kind, master and count of each cell of a group, from the ECO fragment."""
+    words = tcl_list(read_settings(path)["spare_kinds"])
+    return [(kind, master, int(count)) for kind, master, count in zip(words[0::3], words[1::3], words[2::3])]
+
+
+def check_spares(layout, masters, plan, bound, spares, report):
+    components = layout["components"]
+    if not report.check(spares, "no spare cells in the layout"):
+        return
+    pin_net = {}
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            pin_net[(inst, pin)] = net
+
+    def pins(name, way):
+        return [pin for pin, direction in masters[components[name]["master"]]["pins"].items() if direction == way]
+
+    logic = {name: outline(part, masters) for name, part in components.items()
+             if part["at"] is not None and name not in spares and masters[part["master"]]["class"].startswith("CORE")
+             and masters[part["master"]]["class"] not in ("CORE SPACER", "CORE WELLTAP")}
+
+    # Counts by kind
+    wanted = {kind: (master, count) for kind, master, count in plan}
+    groups = defaultdict(list)
+    by_kind = defaultdict(int)
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if not report.check(match and match.group(2) in wanted, "%s is no spare_<group>_<kind> of the plan" % name):
+            continue
+        kind = match.group(2)
+        groups[match.group(1)].append((name, kind))
+        by_kind[kind] += 1
+        report.check(components[name]["master"] == wanted[kind][0],
+                     "%s is a %s, the plan has %s" % (name, components[name]["master"], wanted[kind][0]))
+        report.check(components[name]["at"] is not None, "%s is not placed" % name)
+    print("spares: %d groups, %d cells, %.2f%% of %d standard cells"
+          % (len(groups), len(spares), 100.0 * len(spares) / max(1, len(logic)), len(logic)))
+    for kind, master, _ in plan:
+        print("spares: %-6s %-22s %4d" % (kind, master, by_kind[kind]))
+
+    # Counts, tie-off and open outputs by group
+    centres = {}
+    for group, members in sorted(groups.items()):
+        kinds = defaultdict(int)
+        for _, kind in members:
+            kinds[kind] += 1
+        short = ["%d %s of %d" % (kinds[kind], kind, count) for kind, _, count in plan if kinds[kind] != count]
+        report.check(not short, "group %s holds %s" % (group, ", ".join(short)))
+
+        placed = [outline(components[name], masters) for name, _ in members if components[name]["at"] is not None]
+        if placed:
+            centres[group] = (sum(box[0] + box[2] for box in placed) / (2 * len(placed)),
+                              sum(box[1] + box[3] for box in placed) / (2 * len(placed)))
+
+        ties = [name for name, _ in members if masters[components[name]["master"]]["class"] == "CORE TIELOW"]
+        tie_pin = (ties[0], pins(ties[0], "OUTPUT")[0]) if len(ties) == 1 else None
+        tie_net = pin_net.get(tie_pin)
+        print("spares: %s %2d cells at (%7.2f, %7.2f) um, tie net %s"
+              % (group, len(members), *centres.get(group, (float("nan"),) * 2), tie_net or "none"))
+        if not report.check(tie_net, "group %s has no tie cell that drives a net" % group):
+            continue
+
+        inputs = {(name, pin) for name, _ in members for pin in pins(name, "INPUT")}
+        for name, pin in sorted(inputs):
+            net = pin_net.get((name, pin))
+            report.check(net == tie_net, "%s %s is on %s, not on the tie net %s of group %s"
+                         % (name, pin, net or "no net", tie_net, group))
+            if pin in ("SI", "SE") and net and net != tie_net:
+                report.check(all(inst in spares for inst, _ in layout["nets"][net]),
+                             "%s %s is on %s, which reaches the scan chains" % (name, pin, net))
+        strangers = [member for member in layout["nets"][tie_net] if member not in inputs and member != tie_pin]
+        report.check(not strangers, "the tie net %s of group %s also reaches %s"
+                     % (tie_net, group, " ".join("%s %s" % member for member in strangers[:3])))
+        for name, _ in members:
+            for pin in pins(name, "OUTPUT"):
+                report.check((name, pin) == tie_pin or (name, pin) not in pin_net,
+                             "%s %s drives %s" % (name, pin, pin_net.get((name, pin))))
+
+    chained = sorted(layout["scan_chain_cells"] & set(spares))
+    report.check(not chained, "%d spares in the scan chains of the DEF, such as %s"
+                 % (len(chained), chained[0] if chained else ""))
+
+    # Reach of the groups, in straight lines. In Manhattan distance a group lost
+    # from the middle of the grid leaves no cell farther than the corners of a
+    # full grid cell do, so the bound could not see it.
+    if not report.check(centres, "no spare group is placed"):
+        return
+    worst, worst_cell = -1.0, ("none", 0.0, 0.0)
+    points = list(centres.values())
+    for name, box in logic.items():
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = math.sqrt(min((x - px) ** 2 + (y - py) ** 2 for px, py in points))
+        if distance > worst:
+            worst, worst_cell = distance, (name, x, y)
+    print("spares: farthest cell %s at (%.2f, %.2f) um is %.2f um from a group, bound %.2f um"
+          % (worst_cell + (worst, bound)))
+    report.check(worst <= bound, "%s lies %.2f um from the nearest spare group, above the bound of %.2f um"
+                 % (worst_cell[0], worst, bound))
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -512,6 +628,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--sdc", default="constraints/flow.sdc")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--spares-bound-um", type=float,
+                        help="check the spare groups, with this bound on the distance from a cell to its nearest group")
+    parser.add_argument("--spares-plan", default="flow/eco_spares.tcl")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
@@ -526,12 +645,26 @@ def main():
     layout = read_def(options.def_file)
 
     report = Report()
+    unknown = sorted({part["master"] for part in layout["components"].values() if part["master"] not in masters})
+    if unknown:
+        print("FAIL masters in no LEF: %s" % " ".join(unknown[:5]))
+        return 1
+    spares = set()
+    if options.spares_bound_um is not None:
+        try:
+            plan = read_spare_plan(options.spares_plan)
+        except (OSError, KeyError, ValueError) as error:
+            print("FAIL no spare plan in %s: %s" % (options.spares_plan, error))
+            return 1
+        spares = {name for name in layout["components"] if name.startswith("spare_")}
     core = check_outline(layout, masters, settings, report)
     check_utilization(layout, masters, settings, core, report)
     check_macros(layout, masters, settings, core, report)
     check_pins(layout, settings, report)
-    check_scan(layout, masters, settings, options.sdc, report)
+    check_scan(layout, masters, settings, options.sdc, report, spares)
     check_layers(layout, settings, report)
+    if options.spares_bound_um is not None:
+        check_spares(layout, masters, plan, options.spares_bound_um, spares, report)
 
     for failure in report.failures:
         print("FAIL " + failure)

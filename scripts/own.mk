@@ -196,3 +196,39 @@ own-scan-case:
 
 own-reset-case:
 	$(call reset_sim,$(CASES)/own_reset_x/flit_tracer.sv,$(CASE_DIR)/reset,$(call grade_period,1125),reset case)
+
+# ------------------------------------------------------------------------------
+# Spare cells of the ECO
+# ------------------------------------------------------------------------------
+
+# The floorplan check with its spare section on the ECO layout. The bound on
+# the distance from a cell to its nearest group is the specification's.
+SPARES_DEF    ?= $(BUILD)/eco1/layout/final.def
+SPARES_BOUND  ?= 16
+SPARES_SOURCE ?= $(BUILD)/layout/6_route.odb
+SPARES_TRIAL  := $(BUILD)/spares
+
+# $(call spare_check,DEF)
+spare_check = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_floorplan.py --def $(1) --settings flow/settings.tcl \
+    --spares-bound-um $(SPARES_BOUND)
+
+.PHONY: check-spares check-spares-cases spares-trial
+
+check-spares:
+	@test -f $(SPARES_DEF) || { echo "FAIL spares: $(SPARES_DEF) does not exist"; exit 1; }
+	$(call spare_check,$(SPARES_DEF))
+
+# The spare groups alone on the release, legalized as the ECO stage does
+spares-trial:
+	@mkdir -p $(SPARES_TRIAL)
+	SPARES_SOURCE=$(SPARES_SOURCE) SPARES_OUT=$(SPARES_TRIAL) THREADS=$(OWN_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) -exit $(CASES)/own_spares/place.tcl > $(SPARES_TRIAL)/place.log 2>&1 || { tail -30 $(SPARES_TRIAL)/place.log; exit 1; }
+	grep -E "^(spares|run):" $(SPARES_TRIAL)/place.log
+
+# A group taken out, and a flop's SE moved from its tie onto scan_en
+check-spares-cases:
+	@mkdir -p $(CASE_DIR)/spares
+	@test -f $(SPARES_DEF) || { echo "FAIL spare cases: $(SPARES_DEF) does not exist"; exit 1; }
+	$(PYTHON) $(CASES)/own_spares/break_spares.py --def $(SPARES_DEF) --out $(CASE_DIR)/spares
+	$(call must_fail,spares_dropped,$(call spare_check,$(CASE_DIR)/spares/spares_dropped.def))
+	$(call must_fail,spares_retied,$(call spare_check,$(CASE_DIR)/spares/spares_retied.def))
