@@ -36,6 +36,19 @@ HASH_INPUTS_sdc  := $(SDC_FILES)
 HASH_INPUTS_flow := $(FLOW_FILES)
 
 # ------------------------------------------------------------------------------
+# Release
+# ------------------------------------------------------------------------------
+
+# Release 1.2 is the exclude-rule ECO on the layout of release 1.1, and the
+# hand-off delivers its views at both grades
+export HANDOFF_RELEASE := 1.2
+HANDOFF_LAYOUT        ?= $(BUILD)/eco1/layout
+HANDOFF_CONFIGS       ?= signoff/$(TOP)_eco1.toml signoff/$(TOP)_1250_eco1.toml
+HANDOFF_RUN_1125      ?= S5
+HANDOFF_RUN_1250      ?= S5
+HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools eco signoff design.json),+changes)
+
+# ------------------------------------------------------------------------------
 # Tool, flow and model rules
 # ------------------------------------------------------------------------------
 
@@ -45,6 +58,7 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 -include formal/model.mk
 -include formal/mutant/mutant.mk
 -include scripts/own.mk
+-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -62,33 +76,57 @@ check-floorplan: $(BUILD)/layout/2_gplace.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-# Both grades sign off on the one layout, one whole run at a time, and then the
-# own checks run at both. Every step runs even after a failed one, and only a
-# run whose verdict is SIGNOFF PASS counts, because an open run also exits 0.
+# Release 1.1 signs off at both grades on one layout, and the exclude-rule ECO
+# on that layout then signs off at both grades too, with the release bars.
+# Each pair runs side by side at four threads a run; then the own checks run
+# on both layouts. Every step runs even after a failed one, and only a run
+# whose verdict is SIGNOFF PASS counts, because an open run also exits 0.
 SIGNOFF_CONFIGS := $(TOP)_1250 $(TOP)
+ECO_CONFIGS     := $(TOP)_1250_eco1 $(TOP)_eco1
+PAIR_THREADS    ?= 4
+ECO_FLAGS       ?= --release
 
-signoff: final
+# $(call signoff_pair,CONFIGS,FLAGS): both configurations at once, each logged
+define signoff_pair
 	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "$(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config"; \
-	    $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
-	        2>&1 | tee $(BUILD)/signoff/$$config.log; \
-	    verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log | tail -1); \
+	@for config in $(1); do \
+	    echo "$(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$$config"; \
+	    $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$$config \
+	        > $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; \
+	wait
+	@for config in $(1); do tail -3 $(BUILD)/signoff/$$config.log; done
+endef
+
+# $(call verdicts,CONFIGS): fails unless every configuration says SIGNOFF PASS
+define verdicts
+	status=0; \
+	for config in $(1); do \
+	    verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log 2>/dev/null | tail -1); \
+	    echo "$$config: $${verdict:-no verdict}"; \
 	    case "$$verdict" in \
 	        "SIGNOFF PASS "*) ;; \
-	        *) echo "FAIL sign-off $$config: $${verdict:-no verdict}"; status=1 ;; \
+	        *) status=1 ;; \
 	    esac; \
 	done; \
+	exit $$status
+endef
+
+signoff: final
+	$(call signoff_pair,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS))
+	$(MAKE) eco1 eco-synth THREADS=$(THREADS)
+	$(call signoff_pair,$(ECO_CONFIGS),$(SIGNOFF_FLAGS) $(ECO_FLAGS))
+	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "$$config: $$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log | tail -1)"; \
-	done; \
+	$(MAKE) eco-own-checks || status=1; \
+	( $(call verdicts,$(SIGNOFF_CONFIGS) $(ECO_CONFIGS)) ) || status=1; \
 	exit $$status
 
 ci:
 	$(PYTHON) -m pytest -q model
+	$(MAKE) eco-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1
 	$(MAKE) gplace THREADS=$(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) eq eq-placed THREADS=$(THREADS)

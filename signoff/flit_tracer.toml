@@ -2,7 +2,7 @@
 # flit_tracer.toml    Sign-off at the 1.125 GHz grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/flit_tracer.limits.toml", "signoff/flit_tracer_common.toml"]
+include = ["signoff/flit_tracer.limits.toml", "signoff/flit_tracer_common.toml", "signoff/flit_tracer_release.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes

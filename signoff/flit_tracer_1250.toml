@@ -2,7 +2,7 @@
 # flit_tracer_1250.toml    Sign-off at the 1.25 GHz grade
 # ------------------------------------------------------------------------------
 
-include = ["signoff/flit_tracer_1250.limits.toml", "signoff/flit_tracer_common.toml"]
+include = ["signoff/flit_tracer_1250.limits.toml", "signoff/flit_tracer_common.toml", "signoff/flit_tracer_release.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -2,17 +2,7 @@
 # flit_tracer_common.toml    Sign-off setup shared by both speed grades
 # ------------------------------------------------------------------------------
 
-design  = "design.json"
 patience = 3
-
-# The build folder may be moved for a trial: -D build=build/trial
-[vars]
-build = "build"
-
-[files]
-synth = "$build/synth/flit_tracer.v"
-def   = "$build/layout/final.def"
-gds   = "$build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Ports
@@ -118,16 +108,3 @@ reason = "snapshot registers change only inside a SNAPSHOT handshake, and apb_pr
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-
-# The read-out pause is checked by RTL assertions that the testbench runs carry
-[[fault]]
-patch = "tests/faults/pause_without_room.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/pair_load_in_pause.patch"
-fails = "bench"
