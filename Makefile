@@ -13,7 +13,7 @@ CONFIG     := signoff/$(TOP).toml
 # The layout closes at the 1.25 GHz grade; both grades sign off on it
 FLOW_GRADE := 1250
 
-.PHONY: all help bench early signoff signoff-only ci check-floorplan clean FORCE
+.PHONY: all help bench early signoff signoff-only release ci check-floorplan clean FORCE
 
 all: final
 
@@ -77,32 +77,34 @@ check-floorplan: $(BUILD)/layout/2_gplace.def
 SIGNOFF_FLAGS ?=
 
 # Release 1.1 signs off at both grades on one layout, and the exclude-rule ECO
-# on that layout then signs off at both grades too, with the release bars.
-# Each pair runs side by side at four threads a run; then the own checks run
-# on both layouts. Every step runs even after a failed one, and only a run
-# whose verdict is SIGNOFF PASS counts, because an open run also exits 0.
+# on that layout then signs off at both grades too. Each pair runs side by
+# side at four threads a run; then the own checks run on both layouts. Every
+# step runs even after a failed one, and only a run whose verdict is SIGNOFF
+# PASS counts, because an open run also exits 0. The release bars compare
+# with the record that a whole run writes, so they run after it, in a target
+# of their own (make release).
 SIGNOFF_CONFIGS := $(TOP)_1250 $(TOP)
 ECO_CONFIGS     := $(TOP)_1250_eco1 $(TOP)_eco1
 PAIR_THREADS    ?= 4
-ECO_FLAGS       ?= --release
 
-# $(call signoff_pair,CONFIGS,FLAGS): both configurations at once, each logged
+# $(call signoff_pair,CONFIGS,FLAGS,PREFIX): both configurations at once, each
+# logged, with its output in build/signoff/PREFIXCONFIG
 define signoff_pair
 	@mkdir -p $(BUILD)/signoff
 	@for config in $(1); do \
-	    echo "$(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$$config"; \
-	    $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$$config \
-	        > $(BUILD)/signoff/$$config.log 2>&1 & \
+	    echo "$(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$(3)$$config"; \
+	    $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(PAIR_THREADS) $(2) --out $(BUILD)/signoff/$(3)$$config \
+	        > $(BUILD)/signoff/$(3)$$config.log 2>&1 & \
 	done; \
 	wait
-	@for config in $(1); do tail -3 $(BUILD)/signoff/$$config.log; done
+	@for config in $(1); do tail -3 $(BUILD)/signoff/$(3)$$config.log; done
 endef
 
-# $(call verdicts,CONFIGS): fails unless every configuration says SIGNOFF PASS
+# $(call verdicts,CONFIGS,PREFIX): fails unless every configuration says SIGNOFF PASS
 define verdicts
 	status=0; \
 	for config in $(1); do \
-	    verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$$config.log 2>/dev/null | tail -1); \
+	    verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(BUILD)/signoff/$(2)$$config.log 2>/dev/null | tail -1); \
 	    echo "$$config: $${verdict:-no verdict}"; \
 	    case "$$verdict" in \
 	        "SIGNOFF PASS "*) ;; \
@@ -115,12 +117,18 @@ endef
 signoff: final
 	$(call signoff_pair,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS))
 	$(MAKE) eco1 eco-synth THREADS=$(THREADS)
-	$(call signoff_pair,$(ECO_CONFIGS),$(SIGNOFF_FLAGS) $(ECO_FLAGS))
+	$(call signoff_pair,$(ECO_CONFIGS),$(SIGNOFF_FLAGS))
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	( $(call verdicts,$(SIGNOFF_CONFIGS) $(ECO_CONFIGS)) ) || status=1; \
 	exit $$status
+
+# The release bars of both ECO configurations, on the layout and record of a
+# whole run
+release:
+	$(call signoff_pair,$(ECO_CONFIGS),--release,release_)
+	@$(call verdicts,$(ECO_CONFIGS),release_)
 
 ci:
 	$(PYTHON) -m pytest -q model
