@@ -85,6 +85,7 @@ proc check_constraints {{strict 1} {bounded {}}} {
     set accepted {}
     set reached {}
     set opened {}
+    set spares {}
     set section ""
     foreach line [split $text \n] {
         if {[regexp {^Warning: There (is|are) \d+ input ports? missing set_input_delay} $line]} {
@@ -93,6 +94,30 @@ proc check_constraints {{strict 1} {bounded {}}} {
         }
         if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
             set section endpoints
+            continue
+        }
+        if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?} $line]} {
+            set section unclocked
+            continue
+        }
+        # Spare flops have their clock pin on their group's tie cell, so they
+        # are unclocked by design; any other unclocked pin is kept
+        if {$section eq "unclocked" && [string match "  *" $line]} {
+            set name [string trim $line]
+            set tied 0
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+                foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {$tied} {
+                lappend spares $name
+            } else {
+                lappend kept "unclocked: $name"
+            }
             continue
         }
         if {$section eq "inputs" && [string match "  *" $line]} {
@@ -147,6 +172,9 @@ proc check_constraints {{strict 1} {bounded {}}} {
     }
     if {[llength $opened]} {
         puts "note check_setup: [llength $opened] clock gate enables held at 0 against a propagated 1"
+    }
+    if {[llength $spares]} {
+        puts "note check_setup: [llength $spares] clock pins of spare flops tied low by their group's tie cell"
     }
     if {[llength $::unmatched]} {
         puts "FAIL names: [llength $::unmatched] queries match nothing"
