@@ -186,6 +186,7 @@ set members [dict create]
 set pin_clocks [dict create]
 set macro_pins [dict create]
 set unclocked {}
+set spare_clocks {}
 set no_edge {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
@@ -196,7 +197,20 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set clocks [get_property $pin clocks]
   if {$clocks eq ""} {
-    lappend unclocked $name
+    # A spare flop's clock pin is on its group's tie cell by design
+    set tied 0
+    if {[string match spare_* [$inst getName]]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      lappend spare_clocks $name
+    } else {
+      lappend unclocked $name
+    }
     continue
   }
   set time [get_property $pin arrival_max_rise]
@@ -211,6 +225,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 figure "unclocked registers" [llength $unclocked] 0 [lindex $unclocked 0] pins
+if {[llength $spare_clocks]} {
+  puts "note: $speed_grade $mode $corner [llength $spare_clocks] clock pins of spare flops tied low by their group's tie cell"
+}
 figure "registers without rise" [llength $no_edge] 0 [lindex $no_edge 0] pins
 foreach name [concat $unclocked $no_edge] {
   puts $report "  $name"
