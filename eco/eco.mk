@@ -84,8 +84,10 @@ eco-own-checks: $(ECO_SRC)/design.json
 	    OWN_SPEF_1250=$(BUILD)/signoff/$(TOP)_1250_eco1/parasitics OWN_SPEF_1125=$(BUILD)/signoff/$(TOP)_eco1/parasitics \
 	    RESET_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)" \
 	    RESET_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v || status=1; \
-	if $(MAKE) --no-print-directory check-spares; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	printf "%-4s %-18s %s\n" $$verdict check-spares "both grades, one layout" >> $(ECO_OWN_DIR)/summary.log; \
+	for check in check-spares check-spares-cases; do \
+	    if $(MAKE) --no-print-directory $$check OWN_DIR=$(ECO_OWN_DIR); then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf "%-4s %-18s %s\n" $$verdict $$check "both grades, one layout" >> $(ECO_OWN_DIR)/summary.log; \
+	done; \
 	echo "own checks of the ECO:"; cat $(ECO_OWN_DIR)/summary.log; \
 	exit $$status
 
