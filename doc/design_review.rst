@@ -332,47 +332,47 @@ through it. The findings and their fixes are listed below. The exclude run is +t
 ====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
 ====  ================================  ========  ================================  ====================  ==============================
-E1    Rule 0 on memory writes and rule  serious   EXCL makes a rule a veto. A       exclude run           to be closed by run S5
-      1 excluding one address must                candidate matches an include      (+test=exclude
-      record every memory write except            rule and no exclude rule, its     +seed=13) of the ECO
-      those to that address. An                   hit vector holds include rules    bench, checked
-      exclude bit that only clears its            only, and RULE_HITS of an         against the model
-      own bit of the hit vector leaves            exclude rule counts the slots
+E1    Rule 0 on memory writes and rule  serious   EXCL makes a rule a veto. A       exclude run           closed, run S5: the exclude
+      1 excluding one address must                candidate matches an include      (+test=exclude        run passes on the RTL and on
+      record every memory write except            rule and no exclude rule, its     +seed=13) of the ECO  both netlists at both grades;
+      those to that address. An                   hit vector holds include rules    bench, checked        the planted veto faults fail
+      exclude bit that only clears its            only, and RULE_HITS of an         against the model     it (section 12.2 of the
+      own bit of the hit vector leaves            exclude rule counts the slots                           specification)
       rule 0's hit, so those writes               that match it (interface,
       are still recorded.                         section 5.4).
-E2    A COMMIT turns rule 0 from an     serious   The veto is decided in the same   exclude run, COMMITs  to be closed by run S5
-      include rule on A into an                   stage and cycle that reads MATCH  in mid-traffic
-      exclude rule on B. A veto                   and MASK, from the same active    checked at each
-      decided one stage after the                 copy, and is registered with the  COMMIT edge
+E2    A COMMIT turns rule 0 from an     serious   The veto is decided in the same   exclude run, COMMITs  closed, run S5: the exclude
+      include rule on A into an                   stage and cycle that reads MATCH  in mid-traffic        run passes, and the late-veto
+      exclude rule on B. A veto                   and MASK, from the same active    checked at each       fault, a sign-off fault, fails
+      decided one stage after the                 copy, and is registered with the  COMMIT edge           it at a COMMIT edge
       compare judges the slot in                  hits (specification, section
       flight at the COMMIT edge by A's            12.1).
       compare and B's veto, which
       neither rule set gives.
-E3    The ECO's hold target of +8 ps    minor     Both ECO sign-off configurations  run S5, the ECO's     to be closed by run S5
-      at FF was checked by no sign-off            require hold at FF of at least    whole sign-off at
-      target, and its setup cost at               +8 ps in every mode. The padded   both grades
-      SS, about two picoseconds for               endpoints' setup slack at 800 ps
-      each one of pad on the trace                is read before the repair
+E3    The ECO's hold target of +8 ps    minor     Both ECO sign-off configurations  run S5, the ECO's     closed, run S5: hold at FF
+      at FF was checked by no sign-off            require hold at FF of at least    whole sign-off at     +8.3 ps in every mode at both
+      target, and its setup cost at               +8 ps in every mode. The padded   both grades           grades, the goal met; padded
+      SS, about two picoseconds for               endpoints' setup slack at 800 ps                        ends read setup first (least
+      each one of pad on the trace                is read before the repair                               +138.7 ps)
       FIFO's write data, was not read.            (specification, section 12.5).
-E4    The hold margin must name the     minor     The margin names the path as it   worst hold paths of   to be closed by run S5
-      worst path's clocks. Read with a            is timed. The picks on clk_q      run S5, which
-      hold multicycle on the pick                 reach the FIFO's write data on    include that
-      crossing, or with the trace FIFO            clk_adp at the real edge with no  crossing
+E4    The hold margin must name the     minor     The margin names the path as it   worst hold paths of   closed, run S5: the worst hold
+      worst path's clocks. Read with a            is timed. The picks on clk_q      run S5, which         path is that crossing, pick to
+      hold multicycle on the pick                 reach the FIFO's write data on    include that          FIFO write data at the real
+      crossing, or with the trace FIFO            clk_adp at the real edge with no  crossing              edge, +8.3 ps
       written on clk_q, the +3.4 ps               multicycle (specification,
       path would seem to have a cycle             sections 3.4 and 12.5).
       in hand and the repair could
       miss it.
-E5    The new EXCL registers cross      minor     No fix needed. The handshake      exceptions and        to be closed by run S5
-      from pclk to clk_h. An exception            bounds are set between the        constrained checks
-      that named the handshake                    clocks pclk and clk_h, not on     of run S5, handshake
-      registers would miss them, and              register names, so they cover     paths of the new
+E5    The new EXCL registers cross      minor     No fix needed. The handshake      exceptions and        closed, run S5: exceptions and
+      from pclk to clk_h. An exception            bounds are set between the        constrained checks    constrained pass at both
+      that named the handshake                    clocks pclk and clk_h, not on     of run S5, handshake  grades; handshake paths +1448
+      registers would miss them, and              register names, so they cover     paths of the new      ps and +1626 ps
       they would be timed at the                  the new bits (specification,      bits in its record
       nearest pclk-to-clk_h edges.                section 3.4).
-E6    An ECO that put the active EXCL   minor     EXCL is in the APB reset domain   exclude run (resets   to be closed by run S5
-      on the core reset would turn                in the master and the active      around a COMMIT that
-      every exclude rule into an                  copy. presetn clears it and a     sets EXCL),
-      include rule of the same MATCH              core reset alone keeps it         four-state reset
-      after a core reset alone, so the            (specification, section 4.1).     simulation of the
+E6    An ECO that put the active EXCL   minor     EXCL is in the APB reset domain   exclude run (resets   closed, run S5: the reset
+      on the core reset would turn                in the master and the active      around a COMMIT that  cases of the exclude run pass,
+      every exclude rule into an                  copy. presetn clears it and a     sets EXCL),           the core-reset fault, a sign-
+      include rule of the same MATCH              core reset alone keeps it         four-state reset      off fault, fails them, and the
+      after a core reset alone, so the            (specification, section 4.1).     simulation of the     reset simulation passes
       block would record the slots                                                  ECO
       that were to be left out.
 ====  ================================  ========  ================================  ====================  ==============================

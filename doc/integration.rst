@@ -500,6 +500,11 @@ Worst hold slack, func, FF                  +3.4 ps                   run S5 (ta
 The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build that follows
 it. Sections 1 to 10 keep the figures of release 1.1.
 
+The 48 spare groups hold 96 scan flops whose clock pins are tied low by their group's tie cell, on
+no chain. A top's check_setup therefore reports 96 unclocked register pins, all of them on
+``spare_g*_sdff_*`` instances, which the block's own hand-off check accepts as tied. Any other unclocked
+pin is a fault. A later metal-only fix finds the spares by the name prefix ``spare_``.
+
 Software finds exclude rules by reading PARAM (Kington-FTR interface, section 5.3). Bit 8 reads 1
 from release 1.2 on. On release 1.1 bit 8 reads 0, and RULE_CFG bit 3 reads 0 and is ignored when
 written. A rule written there as an exclude rule therefore acts as an include rule and records the

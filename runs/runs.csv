@@ -17,3 +17,8 @@ S2,c23edbc,signoff,74.1,0.0,4.9,0,0,10149.0,Whole sign-off of a fresh clone of c
 13B,a50d8fa,final,50.0,0.0,3.4,0,0,10133.5,Write data select change and the flow closed at 800 ps in a build folder of its own. Sign-off timing passes at both grades (+138.9 ps setup at 1125). Slack is sign-off's at 1250 and overflow is the flow's.
 S3,a157738,signoff,50.0,0.0,3.4,0,0,10133.5,Whole run from a fresh clone with the layout of 13B. Grade 1250 failed power and IR on the workload run's name and passed its other 27 checks. Stopped during the 1125 run.
 S4,82ae805,signoff,50.0,0.0,3.4,0,0,10133.5,Whole sign-off of both grades from a fresh clone of 82ae805 with an empty build folder (make signoff THREADS=8 SIGNOFF_FLAGS=--record). SIGNOFF PASS at 1250 and at 1125 (29 checks each) on one layout and every own check passed at both. Setup is +50.0 ps at 1250 and +138.9 ps at 1125. Slack is sign-off's and overflow is the flow's.
+16A,uncommitted,signoff (partial),50.0,0.0,8.7,0,,10184.0,ECO stage without the spares on the layout of S4 (404 cells added). equiv rtl structure crossings and slack passed at grade 1250. The frozen check could not read the start database and was pointed at its DEF.
+16B,uncommitted,signoff (partial),50.0,0.0,8.7,0,0,10184.0,Layout of 16A. Frozen placement grid LVS DRC routing clocks sdc constrained and exceptions passed at grade 1250. Power and IR failed because the release bench rejects PARAM bit 8.
+16C,uncommitted,signoff (partial),50.0,0.0,8.3,0,0,10265.1,ECO stage with the spares (980 cells added; DEF equal to that of S5). Whole run at grade 1250 stopped after 24 passing checks to free cores for S5.
+16D,uncommitted,signoff,138.9,0.0,8.3,0,0,10265.1,Layout of 16C at grade 1125. 29 checks passed. Faults failed because its clean bench compile was stopped by a process clean-up of S5 and record had no row yet.
+S5,1ec8c10,signoff,50.0,0.0,8.3,0,0,10265.1,Fresh clone with an empty build folder. Release 1.1 rebuilt (DEF equal to S4) and signed off at both grades (SIGNOFF PASS 29 each). The ECO pair stopped on --release with --record and ran by hand at b42d360 with --record: SIGNOFF PASS 30 each at 1250 and 1125. Worst hold +8.3 ps at FF in every mode. Own checks of both layouts passed after the clock check accepted tied spare clocks (ae5525a).

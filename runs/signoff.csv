@@ -29,3 +29,33 @@ flit_tracer_1250,setup_slack_ns,0.049999
 flit_tracer_1250,synth_cells,50781
 flit_tracer_1250,timed_endpoints,98919
 flit_tracer_1250,wire_length_um,584449
+flit_tracer_1250_eco1,bench_record_rate_pct,100
+flit_tracer_1250_eco1,cell_area_um2,10265.1
+flit_tracer_1250_eco1,core_area_um2,18401.5
+flit_tracer_1250_eco1,die_area_um2,25025
+flit_tracer_1250_eco1,excepted_endpoints,19350
+flit_tracer_1250_eco1,exceptions,23
+flit_tracer_1250_eco1,hold_slack_ns,0.008281
+flit_tracer_1250_eco1,max_delays_ns,12.4
+flit_tracer_1250_eco1,multicycles,1
+flit_tracer_1250_eco1,period_ns,0.8
+flit_tracer_1250_eco1,power_mw,151.515
+flit_tracer_1250_eco1,setup_slack_ns,0.049958
+flit_tracer_1250_eco1,synth_cells,51669
+flit_tracer_1250_eco1,timed_endpoints,99279
+flit_tracer_1250_eco1,wire_length_um,588629
+flit_tracer_eco1,bench_record_rate_pct,100
+flit_tracer_eco1,cell_area_um2,10265.1
+flit_tracer_eco1,core_area_um2,18401.5
+flit_tracer_eco1,die_area_um2,25025
+flit_tracer_eco1,excepted_endpoints,19350
+flit_tracer_eco1,exceptions,23
+flit_tracer_eco1,hold_slack_ns,0.008281
+flit_tracer_eco1,max_delays_ns,12.6667
+flit_tracer_eco1,multicycles,1
+flit_tracer_eco1,period_ns,0.8889
+flit_tracer_eco1,power_mw,136.174
+flit_tracer_eco1,setup_slack_ns,0.138858
+flit_tracer_eco1,synth_cells,51669
+flit_tracer_eco1,timed_endpoints,99279
+flit_tracer_eco1,wire_length_um,588629

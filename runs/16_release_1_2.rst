@@ -1,0 +1,245 @@
+.. ------------------------------------------------------------------------------
+.. 16_release_1_2.rst    Exclude-rule ECO and spare cells on release 1.1
+.. ------------------------------------------------------------------------------
+
+==============================================
+Release 1.2: exclude-rule ECO and spare cells
+==============================================
+
+1 Runs
+======
+
+Release 1.2 is an ECO on the routed database of release 1.1. The RTL, bench and model changes are
+patches in eco/ that make applies to a copy, and the layout change is the ECO stage flow/eco1.tcl on
+the routed release. The runs that decided it are listed below. 16A to 16D ran in the working build,
+whose release database was that of run S4, on files that were then committed without a change to the
+ECO's logic. S5 ran in a fresh clone with an empty build folder, so it built release 1.1 again before
+the ECO.
+
+=====  ===========  =======================================================  ===================================
+Run    Commit       What ran                                                 Result
+=====  ===========  =======================================================  ===================================
+16A    uncommitted  ECO stage without the spares, then equiv, rtl,           all passed, setup +50.0 ps, hold
+                    structure, crossings and slack at grade 1250             +8.7 ps; frozen could not read the
+                                                                             start database, so its DEF is named
+16B    uncommitted  the same layout, layout and deck checks at grade 1250    frozen, placement, grid, LVS, DRC,
+                                                                             routing, clocks, sdc, constrained
+                                                                             and exceptions passed; power and IR
+                                                                             failed, because the release bench
+                                                                             rejects PARAM bit 8
+16C    uncommitted  ECO stage with the spares, whole run at grade 1250       24 checks passed (equiv, rtl,
+                                                                             gatesim, frozen, slack among them)
+                                                                             before the run was stopped to free
+                                                                             cores for S5
+16D    uncommitted  the same layout, whole run at grade 1125                 29 checks passed; faults failed
+                                                                             because the clean bench's compile
+                                                                             was stopped by a clean-up of S5's
+                                                                             processes, and record had no row
+S5     1ec8c10,     release 1.1 rebuilt and signed off, ECO stage, ECO       SIGNOFF PASS at all four
+       b42d360      sign-off at both grades, own checks of both layouts      configurations (29, 29, 30 and 30
+                                                                             passed), own checks below
+=====  ===========  =======================================================  ===================================
+
+S5 began as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 1ec8c10. It built release
+1.1 again, with every DEF and the synthesized netlist equal to those of run S4 by SHA-256, signed it
+off at both grades side by side (SIGNOFF PASS, 29 passed each, every figure equal to S4's), and ran
+the ECO stage and the ECO's synthesis. It then stopped at the ECO pair, because the sign-off command
+refuses ``--release`` together with ``--record``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Commit b42d360 made the release bars a target of their own (make release). The rest of S5 ran by
+hand in the same clone at that commit, with the commands that make signoff now runs: the ECO pair
+with ``--record`` side by side at four threads, the own checks of release 1.1 beside it, and then the
+own checks of the ECO. The ECO layout of S5 is equal, by SHA-256 of its DEF, to that of 16C and 16D.
+A single make signoff from a fresh clone after commit b42d360 was not run.
+
+2 The ECO stage
+===============
+
+The stage reads release 1.1's final database, takes out fill, adds the logic and the spares as named
+cells at the place of the cells that they drive, and legalizes only the new cells, with every release
+cell locked. It then pads hold in two passes and routes incrementally, so that only the nets whose
+pins changed lose their wires. These lines are from its log in S5::
+
+    eco: 63508 cells and 62824 nets at the start
+    eco cells: 334 added, 60 of them scan flops
+    spares: 48 groups on a 8 x 6 grid, pitch 19.23 x 19.93 um, 0 points skipped
+    eco: 60 ends under 9.5 ps hold at FF in 18 tables
+    eco: 60 hold cells from the release's sign-off
+    eco: 10 hold cells from the routed ECO
+    eco: 0 antenna violations
+    eco: 0 router violations
+    eco: 980 cells added, 0 removed, 0 resized, 0 moved
+    eco: fill cells 290967 at the start, 286469 after the ECO
+    eco: 729 nets rerouted
+    run: eco1 24 s, peak 2.5 GB
+
+The new logic is 334 cells and cuts 160 release nets (specification, section 12.3), the spares are 48
+groups of 12 cells (section 12.4), and the hold repair added 70 delay cells. The legalizer moved 8 new
+cells over more than 12 rows, the farthest by 7.7 um (a master EXCL flop), because the rows beside the
+APB registers were full. The frozen check of S5 counts the changes below against the release 1.1
+DEF, with the ECO's own goals.
+
+=============  =============  ========  ========
+Figure         Goal           1250, S5  1125, S5
+=============  =============  ========  ========
+cells_added    at most 1,060  980       980
+cells_removed  0              0         0
+cells_resized  0              0         0
+cells_moved    0              0         0
+nets_rerouted  at most 1,200  914       914
+=============  =============  ========  ========
+
+The frozen check counts 914 rerouted nets, where the stage's own count of nets whose pins changed is
+729. The difference, nets whose wires the router changed although their pins did not, was not traced
+net by net. The fill count fell by 4,498 cells
+where the new cells went. The frozen check leaves fill out of its comparison, and an except entry for
+fill failed as matching no change (16A), so the configurations list none.
+
+3 Hold repair
+=============
+
+The first pass read the sign-off tables of S5's base pair (18 tables, every mode and corner at both
+grades) and padded the 60 endpoints under the 9.5 ps aim at FF. The worst of them are listed below,
+as the stage printed them, with the least setup slack that the same tables give. Those at the trace
+FIFO's write data are macro pins, so their figures rest on the typical-only macro view and are
+estimates::
+
+    eco hold: u_trace_fifo.gen_bank[3].memory.regfile/wdata_in[5]     6.1 ps short, setup 192.4 ps, HB1xp67
+    eco hold: u_trace_fifo.gen_bank[3].memory.regfile/wdata_in[2]     5.6 ps short, setup 211.0 ps, HB1xp67
+    eco hold: u_trace_fifo.gen_bank[0].memory.regfile/wdata_in[46]    5.3 ps short, setup 140.0 ps, HB1xp67
+    eco hold: u_trace_fifo.gen_bank[0].memory.regfile/wdata_in[44]    4.5 ps short, setup 138.7 ps, HB1xp67
+    eco hold: u_retry_interface.tx_release_seq[5]$_SDFF_PP0_/D        3.8 ps short, setup 597.5 ps, HB1xp67
+
+The least setup slack of a padded endpoint is 138.7 ps, at 800 ps and SS, against a cost of about 2
+ps of setup for each picosecond of pad, so the pads fit. Setup at SS is +50.0 ps at grade 1250 after
+the ECO, as before it. The second pass, on the routed ECO with its own extraction, padded 10 more
+endpoints, among them the APB read data of PARAM bit 8 and of RULE_CFG bit 3 (16.4 ps and 0.8 ps
+short, from the port through the new AO31) and a scan path from a new slot_excluded flop into the next
+slot_hits flop (3.8 ps short), which the first pass could not see.
+
+The worst hold after the ECO is +8.3 ps at FF in every mode at both grades, on the pick crossing from
+clk_q into the trace FIFO's write data on clk_adp (u_record_merge.pick[635] to wdata_in[50] of bank
+0), timed at its real edge with no multicycle (review row E4). It meets the +8 ps target with 0.3 ps
+to spare. The layout's own extraction read that endpoint at or above 9.5 ps, so the aim of 9.5 ps
+covered 1.2 ps of the difference between the two extractions there, and no more.
+
+4 Release 1.1 against release 1.2
+=================================
+
+The main figures of both releases at both grades are given below, from the sign-off reports of runs
+S4 and S5.
+
+=================================  ============  ============  ============  ============
+Figure                             1250, S4      1250, S5      1125, S4      1125, S5
+=================================  ============  ============  ============  ============
+Setup, func, SS                    +50.0 ps      +50.0 ps      +138.9 ps     +138.9 ps
+Setup, func, FF                    +221.5 ps     +221.9 ps     +310.4 ps     +310.8 ps
+Hold, func, FF                     +3.4 ps       +8.3 ps       +3.4 ps       +8.3 ps
+Hold, func, SS                     +23.9 ps      +27.3 ps      +23.9 ps      +27.3 ps
+Hold, shift, FF                    +3.4 ps       +8.3 ps       +3.4 ps       +8.3 ps
+Hold, shift, SS                    +21.0 ps      +24.2 ps      +21.0 ps      +24.2 ps
+Hold, capture, FF                  +3.4 ps       +8.3 ps       +3.4 ps       +8.3 ps
+Hold, capture, SS                  +21.0 ps      +24.2 ps      +21.0 ps      +24.2 ps
+Worst hold, every mode and corner  +3.4 ps       +8.3 ps       +3.4 ps       +8.3 ps
+Clock skew                         26.5 ps       26.7 ps       26.5 ps       26.7 ps
+Power at TT, workload              151.5 mW      151.5 mW      136.1 mW      136.2 mW
+Static IR drop                     1.96%         1.96%         1.75%         1.75%
+Placed cells                       61,275        62,255        61,275        62,255
+Synthesized cells                  50,781        51,669        50,781        51,669
+Cell area                          10,133.5 um2  10,265.1 um2  10,133.5 um2  10,265.1 um2
+Utilization (sign-off core)        73.7%         74.5%         73.7%         74.5%
+Wire length                        584,449 um    588,629 um    584,449 um    588,629 um
+Router and DRC violations          0             0             0             0
+Line / branch coverage             99.1%         99.1%         99.1%         99.1%
+Mutants caught, all                100%          100%          100%          100%
+Mutants caught, control            95%           100%          95%           100%
+=================================  ============  ============  ============  ============
+
+Setup at SS is unchanged at both grades. The veto adds four gates to the compare path into stage 2,
+which has a clk_h period and stays off the worst paths. Every hold figure rose, because the delay
+cells of the repair sit on the release's shortest paths. The cell count rose by 980, 1.6% of the
+placed cells, and the power and IR figures did not move beyond 0.1 mW and 0.01%.
+
+5 Handshake paths of the new bits
+=================================
+
+The master-to-active copy of EXCL is timed by the handshake bounds that the constraints set between
+pclk and clk_h, not by register names, so the new bits fall under them (review row E5). The worst
+setup slack into the six active EXCL flops in func at SS is listed below for both of their sources.
+
+=================================================  ==============  ==============
+Start                                              Grade 1250      Grade 1125
+=================================================  ==============  ==============
+u_apb_registers.master_exclude (pclk, master)      +1448.2 ps      +1626.0 ps
+u_reset_control.apb_sync_h.stage_2 (APB reset)     +1336.0 ps      +1513.8 ps
+=================================================  ==============  ==============
+
+The exceptions and constrained checks passed at both grades, so no new register was left unconstrained
+and every exception still matches.
+
+6 Worst paths
+=============
+
+The five worst setup and hold paths of each mode at each grade are in the companion record "Worst
+paths of sign-off run S5", generated by scripts/worst_paths.py from S5's sign-off folders.
+
+7 Own checks
+============
+
+The project's own checks ran on the ECO layout with make eco-own-checks (build/own_eco1), on the
+ECO's parasitics from S5's sign-off of each grade, the patched RTL, the resynthesized netlist and the
+ECO's final netlist. The first pass of the clock check failed at both grades on 96 unclocked
+registers, the clock pins of the spare flops, which their group's tie cell holds low by design::
+
+    FAIL 1250 func  fast   unclocked registers              96.0 pins limit    0  spare_g000_sdff_0/CLK
+
+Commit ae5525a makes the clock check accept a spare flop's clock pin only where its net is driven by
+a TIELO cell, and report the count as a note, and the clock check was run again at both grades in the
+same clone (PASS, every figure below). The same fault stopped the hand-off's standalone SDC check in a
+trial, and commit b40d33b gives that check the same rule. The spare-cell check's two bad inputs were
+added to eco-own-checks by commit 1c6672b and run by hand in S5's clone, where both failed as they
+must. The figures are compared with those of release 1.1 (run S4) below.
+
+==========================================  ===================  ===================  ===================
+Check                                       Limit                Release 1.1 (S4)     Release 1.2 (S5)
+==========================================  ===================  ===================  ===================
+Insertion adp / h / q at SS                 350 / 420 / 420 ps   294.3 / 283.7 /      294.5 / 283.8 /
+                                                                 289.6 ps             289.7 ps
+Insertion adp / h / q at FF                 350 / 420 / 420 ps   187.8 / 180.3 /      188.4 / 180.4 /
+                                                                 177.7 ps             177.7 ps
+Crossing arrivals adp to h / h to q, SS     80 ps                18.3 / 9.4 ps        19.0 / 9.4 ps
+Crossing arrivals adp to h / h to q, FF     80 ps                15.0 / 10.2 ps       15.6 / 10.2 ps
+Skew clk_adp / clk_h / clk_q / pclk, SS     80 ps                23.4 / 14.9 / 19.7   23.4 / 14.9 / 19.7
+                                                                 / 3.3 ps             / 4.5 ps
+SLVT share                                  32%                  1.90%                1.87%
+Utilization of the core                     none                 57.3%                57.9%
+Scan shift through every chain              all chains           PASS, 8 chains       PASS, 8 chains, 96
+                                                                                      spare flops on none
+Four-state reset, RTL, synthesized and      no control output X  PASS at both grades  PASS at both grades
+final netlists
+Spare cells by group and kind, tie-offs,    16 um                none                 PASS, 48 groups,
+distance to the nearest group                                                         farthest cell 14.07 um
+==========================================  ===================  ===================  ===================
+
+The figures of the clock check do not depend on the grade's period except through the SDC, and read
+the same at both grades. The scan shift takes 2,476 cycles a pattern, as in release 1.1.
+
+8 Not checked or open
+=====================
+
+* A single make signoff from a fresh clone after commit b42d360 was not run. S5 is the make of commit
+  1ec8c10 up to the ECO pair, and the same commands by hand after it.
+* The worst hold at FF is +8.3 ps, 0.3 ps above the target, on macro pins whose timing view is typical
+  only.
+* The 4 to 6 ps by which a top is taken to read the block's hold worse is the plan's figure. No flat
+  timing of the block inside a top was run.
+* A stale active EXCL after presetn cannot be seen at the ports, since presetn also clears every
+  enable and a COMMIT reloads every field. The bench checks the master copy by read-back, and the
+  four-state reset simulation checks only that no control output is unknown after reset.
+* In the ECO's bench, tx_replay runs after rx_replay in one run and continues its random stream, so
+  its stimulus is not that of release 1.1's seed 4, and in gate simulation it starts from a drained
+  block rather than from a random state.
+* The ECO's chains of one domain no longer differ by one flop at most (specification, section 12.3).
+* The kit has no MUX2 cell, so each spare group holds an AO22 and an inverter in its place.
