@@ -56,6 +56,15 @@ figure = "nets_rerouted"
 max    = 1200
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares' inputs are tied low and their outputs are open. The structure
+# check flags none of them as a constant output, unread input or undriven net
+# (runs 16C, 16D and S5), and an allowance that matches nothing fails, so no
+# [[allow]] entry is listed for them.
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
