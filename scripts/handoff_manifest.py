@@ -78,8 +78,12 @@ def read_report(grade, layout_def, failures):
                         % (grade.name, grade.report, report_period, grade.period))
         return
 
-    judged = {os.path.basename(name): value for name, value in grade.inputs.items()}
-    if judged.get(os.path.basename(layout_def)) == sha256(layout_def):
+    # By path first, since an ECO's run also hashes the DEF that it was frozen
+    # against, which has the same file name
+    judged = grade.inputs.get(layout_def)
+    if judged is None:
+        judged = {os.path.basename(name): value for name, value in grade.inputs.items()}.get(os.path.basename(layout_def))
+    if judged == sha256(layout_def):
         grade.judged_run = grade.run
         grade.state = "run %s judged a DEF with the same SHA-256 (%s)" % (grade.run, grade.report)
     else:
