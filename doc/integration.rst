@@ -489,16 +489,26 @@ block's worst hold at FF to at least +8 ps in every mode, so that a top that tim
 keeps a hold margin inside it (Kington-FTR specification, section 12.5).
 
 ==========================================  ========================  ========================
-Figure                                      Release 1.1 (S4, H2)      Release 1.2
+Figure                                      Release 1.1 (S4, H2)      Release 1.2 (S5, H3)
 ==========================================  ========================  ========================
-Pins and LEF                                section 2                 run S5
-Largest arc difference in the abstract      reference                 run S5
-minimum_period of clk_adp in the abstract   762.2 ps SS, 433.8 ps FF  run S5
-Worst hold slack, func, FF                  +3.4 ps                   run S5 (target +8 ps)
+Pins and LEF                                section 2                 unchanged, every pin
+                                                                      shape equal
+minimum_period of clk_adp in the abstract   762.2 ps SS, 433.8 ps FF  762.3 ps SS, 440.6 ps FF
+minimum_period of pclk in the abstract      1251.7 ps SS              1304.2 ps SS
+Worst abstract port slack, by port group    reference                 within 0.4 ps, hold up
+                                                                      to +9.8 ps better
+Largest change of one port's slack          reference                 28.2 ps (SS), four ports
+Worst hold slack, every mode, FF            +3.4 ps                   +8.3 ps (target +8 ps)
 ==========================================  ========================  ========================
 
-The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build that follows
-it. Sections 1 to 10 keep the figures of release 1.1.
+The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build H3 that
+followed it on the same clone. Sections 1 to 10 keep the figures of release 1.1. The worst slack of
+every port group of the abstract is that of release 1.1 within 0.4 ps or better, but the hold repair
+put delay cells on four port paths, so four ports moved by more than 5 ps at SS: the hold slack
+of rty_tx_ack_seq[5] rose by 28.2 ps and its setup slack fell by 23.2 ps, rx_in_ctrl[4] moved by
+-22.6 ps setup and +20.4 ps hold, and div_sync gained 23.4 ps of hold, while tx_out_data[6] moved by
+about 10 ps. Every port stays within its budget (the abstract port check of H3 passes at both
+grades), and a top that reads the abstract of release 1.2 sees these figures.
 
 The 48 spare groups hold 96 scan flops whose clock pins are tied low by their group's tie cell, on
 no chain. A top's check_setup therefore reports 96 unclocked register pins, all of them on

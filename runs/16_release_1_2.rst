@@ -226,8 +226,56 @@ distance to the nearest group                                                   
 The figures of the clock check do not depend on the grade's period except through the SDC, and read
 the same at both grades. The scan shift takes 2,476 cycles a pattern, as in release 1.1.
 
-8 Not checked or open
-=====================
+8 Hand-off build
+================
+
+H3 is ``make handoff`` on S5's clone, after the sign-off of the ECO pair, at commit b40d33b (it took
+47 minutes beside the release runs). It delivers the views of the ECO layout for both grades. Its
+checks passed, and its manifest first named no run, because it looked up the judged DEF by file name
+and an ECO run also hashes the release DEF that it is frozen against, under the same name. Commit
+cc18852 looks the DEF up by its path first, and the manifest alone was written again::
+
+    handoff: PASS, 16816 checks passed, 0 failed
+    standalone sdc: PASS at grade 1125, 7 files, 0 faults
+    abstract ports at grade 1125: PASS, tolerance 5.0 ps, 0 failed
+    standalone sdc: PASS at grade 1250, 7 files, 0 faults
+    abstract ports at grade 1250: PASS, tolerance 5.0 ps, 0 failed
+    manifest: 20 views, layout judged by 1125:S5,1250:S5
+
+The manifest names release 1.2, the layout's SHA-256 and commit, and run S5 for both grades. The
+standalone SDC check first failed in a trial on the 96 tied spare clock pins, which commit b40d33b
+accepts where a TIELO drives them. The LEF's pins are those of release 1.1, shape for shape. The
+abstract's clk_adp minimum period is 762.3 ps at SS (release 1.1, 762.2 ps) and 440.6 ps at FF
+(433.8 ps).
+
+The abstract's port tables of H3 were compared with those of release 1.1's hand-off build H2 (make
+eco-release-ports RELEASE_HANDOFF=..., scripts/compare_releases.py, tolerance 5 ps a port). The worst
+slack of each port group is unchanged within 0.4 ps, or better, as below at SS (grade 1125; grade
+1250 reads the same for these groups).
+
+========================  =====  ====  ===========  ===========  ============  ===================
+Ports                     Check  Bits  release 1.1  release 1.2  Worst change  Largest port change
+========================  =====  ====  ===========  ===========  ============  ===================
+rty_* (in, clk_h)         setup  36    +759.6       +759.4       -0.2          23.2
+rty_* (in, clk_h)         hold   36    +50.9        +60.8        +9.8          28.2
+trace_tready (in, clk_q)  setup  1     +1609.6      +1609.5      -0.0          0.0
+trace_tready (in, clk_q)  hold   1     +95.0        +95.0        -0.0          0.0
+trace outputs (clk_q)     setup  258   +1748.4      +1748.3      -0.1          0.6
+trace outputs (clk_q)     hold   258   +98.4        +98.3        -0.1          0.8
+flit inputs (clk_adp)     setup  529   +235.3       +235.8       +0.4          22.6
+flit inputs (clk_adp)     hold   529   +62.5        +68.8        +6.3          23.4
+flit outputs (clk_adp)    setup  528   +206.1       +205.9       -0.2          9.8
+flit outputs (clk_adp)    hold   528   +108.1       +108.5       +0.4          10.3
+========================  =====  ====  ===========  ===========  ============  ===================
+
+The comparison fails its 5 ps tolerance a port at every grade and corner, on four ports whose input
+or output path the hold repair padded: rty_tx_ack_seq[5] (hold +28.2 ps, setup -23.2 ps at SS),
+rx_in_ctrl[4] (setup -22.6 ps, hold +20.4 ps), div_sync (hold +23.4 ps) and tx_out_data[6] (about 10
+ps). Each stays within its budget, and the integration notes list them. Its bad input, one port
+moved by 12 ps, fails as it must (make eco-release-ports-case).
+
+9 Not checked or open
+======================
 
 * A single make signoff from a fresh clone after commit b42d360 was not run. S5 is the make of commit
   1ec8c10 up to the ECO pair, and the same commands by hand after it.
@@ -243,3 +291,5 @@ the same at both grades. The scan shift takes 2,476 cycles a pattern, as in rele
   block rather than from a random state.
 * The ECO's chains of one domain no longer differ by one flop at most (specification, section 12.3).
 * The kit has no MUX2 cell, so each spare group holds an AO22 and an inverter in its place.
+* Four ports of the abstract moved by more than 5 ps against release 1.1, through the hold repair's
+  cells, within their budgets (section 8).
