@@ -38,6 +38,11 @@ Run    Commit       What ran                                                 Res
 S5     1ec8c10,     release 1.1 rebuilt and signed off, ECO stage, ECO       SIGNOFF PASS at all four
        b42d360      sign-off at both grades, own checks of both layouts      configurations (29, 29, 30 and 30
                                                                              passed), own checks below
+H3     b40d33b      make handoff on S5's clone (section 8)                   every check passed, 20 views
+R4     b40d33b      make release, grade 1250 ECO configuration, on S5's      SIGNOFF PASS, 31 passed, release
+                    clone and record                                         bars met, record within 2%
+R5     b40d33b      make release, grade 1125 ECO configuration, beside R4    SIGNOFF PASS, 31 passed, release
+                                                                             bars met, record within 2%
 =====  ===========  =======================================================  ===================================
 
 S5 began as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 1ec8c10. It built release
@@ -52,6 +57,8 @@ Commit b42d360 made the release bars a target of their own (make release). The r
 hand in the same clone at that commit, with the commands that make signoff now runs: the ECO pair
 with ``--record`` side by side at four threads, the own checks of release 1.1 beside it, and then the
 own checks of the ECO. The ECO layout of S5 is equal, by SHA-256 of its DEF, to that of 16C and 16D.
+The release runs R4 and R5 then ran side by side on the same clone (make release, 69 minutes), beside
+the hand-off build, and compared the ECO's figures with the record that S5 wrote.
 A single make signoff from a fresh clone after commit b42d360 was not run.
 
 2 The ECO stage

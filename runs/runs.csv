@@ -22,3 +22,5 @@ S4,82ae805,signoff,50.0,0.0,3.4,0,0,10133.5,Whole sign-off of both grades from a
 16C,uncommitted,signoff (partial),50.0,0.0,8.3,0,0,10265.1,ECO stage with the spares (980 cells added; DEF equal to that of S5). Whole run at grade 1250 stopped after 24 passing checks to free cores for S5.
 16D,uncommitted,signoff,138.9,0.0,8.3,0,0,10265.1,Layout of 16C at grade 1125. 29 checks passed. Faults failed because its clean bench compile was stopped by a process clean-up of S5 and record had no row yet.
 S5,1ec8c10,signoff,50.0,0.0,8.3,0,0,10265.1,Fresh clone with an empty build folder. Release 1.1 rebuilt (DEF equal to S4) and signed off at both grades (SIGNOFF PASS 29 each). The ECO pair stopped on --release with --record and ran by hand at b42d360 with --record: SIGNOFF PASS 30 each at 1250 and 1125. Worst hold +8.3 ps at FF in every mode. Own checks of both layouts passed after the clock check accepted tied spare clocks (ae5525a).
+R4,b40d33b,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S5: grade 1250 ECO configuration with the release bars. SIGNOFF PASS (31 passed) and the record check within 2% of the figures S5 wrote.
+R5,b40d33b,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S5: grade 1125 ECO configuration with the release bars beside R4. SIGNOFF PASS (31 passed).
