@@ -71,7 +71,8 @@ $(ECO_LAYOUT)/final_eco.png: $(ECO_LAYOUT)/final.gds flow/picture_eco.py flow/pi
 # ------------------------------------------------------------------------------
 
 # The release's own checks with the ECO's layout, parasitics, patched RTL and
-# netlists, and the spare-cell check of the floorplan check
+# netlists, the spare-cell check of the floorplan check, and the fill check
+# against the start layout
 ECO_OWN_DIR := $(BUILD)/own_eco1
 
 .PHONY: eco-own-checks
@@ -84,7 +85,7 @@ eco-own-checks: $(ECO_SRC)/design.json
 	    OWN_SPEF_1250=$(BUILD)/signoff/$(TOP)_1250_eco1/parasitics OWN_SPEF_1125=$(BUILD)/signoff/$(TOP)_eco1/parasitics \
 	    RESET_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)" \
 	    RESET_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v || status=1; \
-	for check in check-spares check-spares-cases; do \
+	for check in check-spares check-spares-cases check-eco-fill check-eco-fill-cases; do \
 	    if $(MAKE) --no-print-directory $$check OWN_DIR=$(ECO_OWN_DIR); then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    printf "%-4s %-18s %s\n" $$verdict $$check "both grades, one layout" >> $(ECO_OWN_DIR)/summary.log; \
 	done; \

@@ -232,3 +232,35 @@ check-spares-cases:
 	$(PYTHON) $(CASES)/own_spares/break_spares.py --def $(SPARES_DEF) --out $(CASE_DIR)/spares
 	$(call must_fail,spares_dropped,$(call spare_check,$(CASE_DIR)/spares/spares_dropped.def))
 	$(call must_fail,spares_retied,$(call spare_check,$(CASE_DIR)/spares/spares_retied.def))
+
+# ------------------------------------------------------------------------------
+# Filler cells of the ECO
+# ------------------------------------------------------------------------------
+
+# The sign-off command's frozen check leaves fill out, so the filler cells that
+# the ECO removed cannot be listed under its except table. This check stands in:
+# every site that held fill in the start layout holds fill or a new cell after
+# the ECO, fill stands on no other site, and the replaced filler cells are
+# written to $(OWN_DIR)/eco_fill_replaced.txt.
+FILL_BEFORE ?= $(BUILD)/layout/final.def
+FILL_AFTER  ?= $(BUILD)/eco1/layout/final.def
+
+# $(call fill_check,AFTER,REPORT)
+fill_check = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_eco_fill.py --before $(FILL_BEFORE) --after $(1) \
+    --settings flow/settings.tcl $(if $(2),--report $(2))
+
+.PHONY: check-eco-fill check-eco-fill-cases
+
+check-eco-fill:
+	@test -f $(FILL_BEFORE) || { echo "FAIL fill: $(FILL_BEFORE) does not exist"; exit 1; }
+	@test -f $(FILL_AFTER) || { echo "FAIL fill: $(FILL_AFTER) does not exist"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	$(call fill_check,$(FILL_AFTER),$(OWN_DIR)/eco_fill_replaced.txt)
+
+# A filler cell taken out, and one added on a start cell's site
+check-eco-fill-cases:
+	@mkdir -p $(CASE_DIR)/fill
+	@test -f $(FILL_AFTER) || { echo "FAIL fill cases: $(FILL_AFTER) does not exist"; exit 1; }
+	$(PYTHON) $(CASES)/own_eco_fill/break_fill.py --def $(FILL_AFTER) --out $(CASE_DIR)/fill
+	$(call must_fail,fill_dropped,$(call fill_check,$(CASE_DIR)/fill/fill_dropped.def))
+	$(call must_fail,fill_over_cell,$(call fill_check,$(CASE_DIR)/fill/fill_over_cell.def))
