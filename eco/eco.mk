@@ -92,6 +92,16 @@ eco-own-checks: $(ECO_SRC)/design.json
 	echo "own checks of the ECO:"; cat $(ECO_OWN_DIR)/summary.log; \
 	exit $$status
 
+# The nets of the ECO layout against release 1.1's: added, with changed pins,
+# and with changed wiring alone, with the nearest new cell to each of the last
+# (an analysis for the run record, not a check)
+.PHONY: eco-route-diff
+
+eco-route-diff:
+	@mkdir -p $(ECO_OWN_DIR)
+	$(PYTHON) scripts/eco_route_diff.py --before $(BUILD)/layout/final.def --after $(ECO_LAYOUT)/final.def \
+	    --list $(ECO_OWN_DIR)/wiring_only_nets.txt | tee $(ECO_OWN_DIR)/route_diff.log
+
 # ------------------------------------------------------------------------------
 # Abstract ports against release 1.1
 # ------------------------------------------------------------------------------

@@ -99,10 +99,32 @@ nets_rerouted  at most 1,200  914       914
 =============  =============  ========  ========
 
 The frozen check counts 914 rerouted nets, where the stage's own count of nets whose pins changed is
-729. The difference, nets whose wires the router changed although their pins did not, was not traced
-net by net. The fill count fell by 4,498 cells
-where the new cells went. The frozen check leaves fill out of its comparison, and an except entry for
-fill failed as matching no change (16A), so the configurations list none.
+729. make eco-route-diff (scripts/eco_route_diff.py, an analysis and not a check) sorts the nets of the
+ECO layout against release 1.1's DEF, on the layout of S5 and S6, which are equal::
+
+    nets: 452 added, 0 removed, 277 with changed pins, 185 with changed wiring alone
+    nets: added, changed pins and changed wiring together 914
+    wiring alone by use: CLOCK 2, SIGNAL 183
+    wiring alone by the nearest new cell to the wires' box: within 1 um 185, 1 to 10 um 0, farther than 10 um 0
+    wiring alone, clock nets: clknet_leaf_213__016419_ clknet_leaf_230__016419_
+
+The 185 nets whose pins did not change are neighbours that the router moved to make room: each has a
+new cell within 1 um of its wires. Two of them are clock leaf nets of clk_adp; the clock checks of
+the ECO layout (section 6) include their sinks.
+
+The fill count fell by 4,498 cells where the new cells went. The frozen check leaves fill out of its
+comparison, and an except entry for fill failed as matching no change (16A), so the configurations
+list none. The own fill check (make check-eco-fill, scripts/check_eco_fill.py) stands in, on the
+layout of S5 and S6::
+
+    fill: start layout 290967 filler cells, ECO layout 286469; 980 new cells (logic 334, spare 576, hold 70)
+    fill: 4773 filler cells of the start layout replaced by new cells, 136.804 um2 (hold 161, hold/logic 1, logic 1657, logic/spare 1, spare 2953)
+    fill: row length lost with no new cell 0.000 um, fill on former non-fill sites 0.000 um
+    check_eco_fill: PASS
+
+It writes the 4,773 replaced filler cells to build/own_eco1/eco_fill_replaced.txt. Its two bad
+inputs, a filler cell taken out and one added on a release cell's site, fail as they must (make
+check-eco-fill-cases).
 
 3 Hold repair
 =============
