@@ -502,7 +502,10 @@ Worst hold slack, every mode, FF            +3.4 ps                   +8.3 ps (t
 ==========================================  ========================  ========================
 
 The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build H3 that
-followed it on the same clone. Sections 1 to 10 keep the figures of release 1.1. The worst slack of
+followed it on the same clone. Run S6 and its hand-off build H4, from a fresh clone of commit
+49a1e56, gave the same layout, the same sign-off figures and the same views and port tables (the
+GDS differs only in its date stamps, record by record, and the SDC files in the commit that their
+header names). Sections 1 to 10 keep the figures of release 1.1. The worst slack of
 every port group of the abstract is that of release 1.1 within 0.4 ps or better, but the hold repair
 put delay cells on four port paths, so four ports moved by more than 5 ps at SS: the hold slack
 of rty_tx_ack_seq[5] rose by 28.2 ps and its setup slack fell by 23.2 ps, rx_in_ctrl[4] moved by

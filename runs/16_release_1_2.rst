@@ -13,8 +13,8 @@ Release 1.2 is an ECO on the routed database of release 1.1. The RTL, bench and 
 patches in eco/ that make applies to a copy, and the layout change is the ECO stage flow/eco1.tcl on
 the routed release. The runs that decided it are listed below. 16A to 16D ran in the working build,
 whose release database was that of run S4, on files that were then committed without a change to the
-ECO's logic. S5 ran in a fresh clone with an empty build folder, so it built release 1.1 again before
-the ECO.
+ECO's logic. S5 and S6 ran in fresh clones with empty build folders, so each built release 1.1 again
+before the ECO. S6 is the one make signoff of the committed flow, start to end.
 
 =====  ===========  =======================================================  ===================================
 Run    Commit       What ran                                                 Result
@@ -43,6 +43,16 @@ R4     b40d33b      make release, grade 1250 ECO configuration, on S5's      SIG
                     clone and record                                         bars met, record within 2%
 R5     b40d33b      make release, grade 1125 ECO configuration, beside R4    SIGNOFF PASS, 31 passed, release
                                                                              bars met, record within 2%
+S6     49a1e56      make signoff THREADS=8 SIGNOFF_FLAGS=--record in a       SIGNOFF PASS at all four
+                    fresh clone with an empty build folder (section 1.1)     configurations (29, 29, 30 and 30
+                                                                             passed), every own check passed;
+                                                                             every figure equal to S5's
+R6     49a1e56      make release on S6's clone, grade 1250 ECO               SIGNOFF PASS, 31 passed, release
+                    configuration                                            bars met, record within 2%
+R7     49a1e56      make release on S6's clone, grade 1125 ECO               SIGNOFF PASS, 31 passed, release
+                    configuration, beside R6                                 bars met, record within 2%
+H4     49a1e56      make handoff on S6's clone, beside R6 and R7             every check passed, 20 views,
+                                                                             manifest names S6
 =====  ===========  =======================================================  ===================================
 
 S5 began as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 1ec8c10. It built release
@@ -59,7 +69,35 @@ with ``--record`` side by side at four threads, the own checks of release 1.1 be
 own checks of the ECO. The ECO layout of S5 is equal, by SHA-256 of its DEF, to that of 16C and 16D.
 The release runs R4 and R5 then ran side by side on the same clone (make release, 69 minutes), beside
 the hand-off build, and compared the ECO's figures with the record that S5 wrote.
-A single make signoff from a fresh clone after commit b42d360 was not run.
+
+1.1 Run S6
+----------
+
+S6 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit 49a1e56 in a fresh clone with an
+empty build folder, run once from start to end (23:02 to 01:51 UTC, 2 hours 49 minutes; make exit
+0). It synthesized and built release 1.1 (layout stages about 3 minutes), signed it off at both
+grades side by side at four threads each (76 minutes), ran the ECO stage and the ECO's synthesis,
+signed the ECO off at both grades side by side (81 minutes), and ran the own checks of both layouts::
+
+    flit_tracer_1250: SIGNOFF PASS flit_tracer_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    flit_tracer: SIGNOFF PASS flit_tracer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    flit_tracer_1250_eco1: SIGNOFF PASS flit_tracer_1250_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    flit_tracer_eco1: SIGNOFF PASS flit_tracer_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Against S5: the synthesized netlists, the release DEF and the ECO DEF are equal by SHA-256 (release
+DEF dd766ec7..., ECO DEF ab8c6e03..., ECO netlist 97647a2f...); every figure of the four
+report.json files is equal except the RTL simulation's run time; the record, runs/signoff.csv, which
+S6 wrote with --record, is unchanged in the clone. Every own check passed on its first run, the clock
+checks of the ECO among them (section 7). The own fill check and the net analysis of section 2 were
+committed after 49a1e56 and ran on S6's build from commit 9503646.
+
+make release then ran on S6's clone (R6 and R7 side by side, 82 minutes) beside make handoff (H4,
+48 minutes, section 8)::
+
+    flit_tracer_1250_eco1: SIGNOFF PASS flit_tracer_1250_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    flit_tracer_eco1: SIGNOFF PASS flit_tracer_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Their record checks compare every figure with runs/signoff.csv within 2%, and pass.
 
 2 The ECO stage
 ===============
@@ -255,6 +293,27 @@ distance to the nearest group                                                   
 The figures of the clock check do not depend on the grade's period except through the SDC, and read
 the same at both grades. The scan shift takes 2,476 cycles a pattern, as in release 1.1.
 
+In S6, make signoff ran the own checks of both layouts itself, and each passed on its first run; the
+logs of the ECO's checks differ from S5's only in run times and paths, so every figure above is S6's
+too::
+
+    PASS own-mix            both grades, one layout
+    PASS own-scan           both grades, one layout
+    PASS own-clock          grade 1250
+    PASS own-reset          grade 1250
+    PASS own-reset-netlist  grade 1250
+    PASS own-reset-final    grade 1250
+    PASS own-clock          grade 1125
+    PASS own-reset          grade 1125
+    PASS own-reset-netlist  grade 1125
+    PASS own-reset-final    grade 1125
+    PASS check-spares       both grades, one layout
+    PASS check-spares-cases both grades, one layout
+
+The fill check (make check-eco-fill and check-eco-fill-cases, section 2), which eco-own-checks runs
+from commit bf6e8e8 on, ran on S6's build from commit 9503646 and passed; its two bad inputs failed
+as they must.
+
 8 Hand-off build
 ================
 
@@ -276,6 +335,25 @@ standalone SDC check first failed in a trial on the 96 tied spare clock pins, wh
 accepts where a TIELO drives them. The LEF's pins are those of release 1.1, shape for shape. The
 abstract's clk_adp minimum period is 762.3 ps at SS (release 1.1, 762.2 ps) and 440.6 ps at FF
 (433.8 ps).
+
+H4 is make handoff on S6's clone at commit 49a1e56, with HANDOFF_RUN_1125=S6 and HANDOFF_RUN_1250=S6,
+beside R6 and R7 (48 minutes, exit 0)::
+
+    handoff: PASS, 16816 checks passed, 0 failed
+    standalone sdc: PASS at grade 1125, 7 files, 0 faults
+    abstract ports at grade 1125: PASS, tolerance 5.0 ps, 0 failed
+    standalone sdc: PASS at grade 1250, 7 files, 0 faults
+    abstract ports at grade 1250: PASS, tolerance 5.0 ps, 0 failed
+    manifest: 20 views, layout judged by 1125:S6,1250:S6
+
+Its manifest names release 1.2, the ECO DEF's SHA-256 (ab8c6e03...), commit 49a1e56 and run S6 for
+both grades. Against H3, the netlist, LEF, top SDC, every Liberty view and both SPEF files are equal
+by SHA-256; the twelve mode SDC files differ only in the header line that names the commit; the GDS
+files have the same size and, compared record by record, differ only in the date stamps of the
+library record and of 170 structure records. The twelve port tables (project,
+delivered and abstract, func, SS and FF, both grades) hold the same lines as H3's, in another order
+(compared sorted). The release 1.1 hand-off H2, which the comparison below needs, was not built
+again for S6, so the comparison ran on H3's tables; H4's are the same lines.
 
 The abstract's port tables of H3 were compared with those of release 1.1's hand-off build H2 (make
 eco-release-ports RELEASE_HANDOFF=..., scripts/compare_releases.py, tolerance 5 ps a port). The worst
@@ -306,8 +384,6 @@ moved by 12 ps, fails as it must (make eco-release-ports-case).
 9 Not checked or open
 ======================
 
-* A single make signoff from a fresh clone after commit b42d360 was not run. S5 is the make of commit
-  1ec8c10 up to the ECO pair, and the same commands by hand after it.
 * The worst hold at FF is +8.3 ps, 0.3 ps above the target, on macro pins whose timing view is typical
   only.
 * The 4 to 6 ps by which a top is taken to read the block's hold worse is the plan's figure. No flat

@@ -24,3 +24,6 @@ S4,82ae805,signoff,50.0,0.0,3.4,0,0,10133.5,Whole sign-off of both grades from a
 S5,1ec8c10,signoff,50.0,0.0,8.3,0,0,10265.1,Fresh clone with an empty build folder. Release 1.1 rebuilt (DEF equal to S4) and signed off at both grades (SIGNOFF PASS 29 each). The ECO pair stopped on --release with --record and ran by hand at b42d360 with --record: SIGNOFF PASS 30 each at 1250 and 1125. Worst hold +8.3 ps at FF in every mode. Own checks of both layouts passed after the clock check accepted tied spare clocks (ae5525a).
 R4,b40d33b,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S5: grade 1250 ECO configuration with the release bars. SIGNOFF PASS (31 passed) and the record check within 2% of the figures S5 wrote.
 R5,b40d33b,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S5: grade 1125 ECO configuration with the release bars beside R4. SIGNOFF PASS (31 passed).
+S6,49a1e56,signoff,50.0,0.0,8.3,0,0,10265.1,make signoff THREADS=8 SIGNOFF_FLAGS=--record once from start to end in a fresh clone with an empty build folder (2 h 49 min). SIGNOFF PASS at all four configurations (29 29 30 30 passed). Release and ECO DEFs and netlists equal to S5's by SHA-256; every report figure equal to S5's except run times; own checks of both layouts passed on their first run.
+R6,49a1e56,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S6: grade 1250 ECO configuration with the release bars. SIGNOFF PASS (31 passed) and the record check within 2%.
+R7,49a1e56,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S6: grade 1125 ECO configuration with the release bars beside R6. SIGNOFF PASS (31 passed).
