@@ -58,6 +58,24 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN) $(call hashed,eco_design) $(call hashed
 	    $(SYNTH) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(ECO_SYNTH_DIR)/synth.log
 
+# The APB error ECO's twice-patched copy, synthesized in the same way, is the
+# reference of its final netlist's equivalence checks
+ECO2_SYNTH_DIR   := $(BUILD)/eco2/synth
+ECO2_DESIGN      := $(BUILD)/eco2/src/design.json
+HASH_INPUTS_eco2_design = $(ECO2_DESIGN) $(wildcard $(BUILD)/eco2/src/rtl/*.sv)
+
+.PHONY: eco2-synth
+
+eco2-synth: $(ECO2_SYNTH_DIR)/$(TOP).v
+
+$(ECO2_SYNTH_DIR)/$(TOP).v: $(ECO2_DESIGN) $(call hashed,eco2_design) $(call hashed,sdc) $(call hashed,synth) $(SYNTH_DIR)/settings.txt
+	@mkdir -p $(@D)
+	rm -rf $(ECO2_SYNTH_DIR)/stages
+	rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("fakeregfile_128x64.sv")))' $(ECO2_DESIGN)); \
+	SYNTH_DIR=$(ECO2_SYNTH_DIR) RULES="$(RULES)" GRADE=$(FLOW_GRADE) THREADS=$(THREADS) RTL="$$rtl" FLOW_HOME=$(FLOW_HOME) \
+	    $(SYNTH) tools/synth.tcl > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(ECO2_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
