@@ -59,6 +59,8 @@ HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status 
 -include formal/mutant/mutant.mk
 -include scripts/own.mk
 -include eco/eco.mk
+-include eco/eco2_layout.mk
+-include eco/eco2.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -361,8 +361,22 @@ its own request. apb_prdata and apb_pslverr are valid only in the cycle in which
 and their values at other times are free.
 
 apb_pslverr is high for an access to an unmapped offset, which reads 0 and ignores a write. It is also
-high for a SNAPSHOT write during which the core was in reset (section 5.5). Writes to read-only
-registers are ignored and end with OKAY, and reads of write-only registers return 0 with OKAY.
+high for a SNAPSHOT write during which the core was in reset (section 5.5). In releases 1.1 and 1.2,
+writes to read-only registers are ignored and end with OKAY, and reads of write-only registers return
+0 with OKAY.
+
+Release 1.3 reports both as errors (1.3). A write to a read-only register (ID, PARAM, STATUS, the
+counter copies, CORE_STATUS and RULE_HITS) ends with apb_pslverr high and is still ignored. A read of
+a write-only register (COMMIT or SNAPSHOT) ends with apb_pslverr high and apb_prdata 0, and starts no
+handshake. Every other response is as in release 1.2, which includes the wait states of COMMIT and
+SNAPSHOT writes and OKAY for reads and writes of the read-write registers. Every access that ends with
+apb_pslverr high, for any of these causes, sets STATUS.ACCESS_ERR (section 5.3).
+
+Software sees three changes in release 1.3. Writes to read-only registers and reads of COMMIT or
+SNAPSHOT, which release 1.2 answered with OKAY, now end with an error, so a driver that makes such
+accesses will see errors where it saw none. STATUS bit 3 can read 1, and a STATUS read clears it.
+PARAM bit 9 reads 1, so that software can tell release 1.3 by one read, as it tells release 1.2 by
+bit 8.
 
 5.2 Register map
 ================
@@ -375,9 +389,11 @@ taken by SNAPSHOT.
 Offset                Name                  Access   Reset        Content
 ====================  ====================  =======  ===========  =========================================
 000                   ID                    RO       0x4B465452   block identifier
-004                   PARAM                 RO       0x100+RULES  [7:0] RULES, [8] EXCLUDE (1.2)
+004                   PARAM                 RO       0x300+RULES  [7:0] RULES, [8] EXCLUDE (1.2),
+                                                                  [9] ACCESS_ERR (1.3)
 008                   CTRL                  RW       0            recording enables, master copy
-00C                   STATUS                RO       see 5.3      reset and handshake state
+00C                   STATUS                RO       see 5.3      reset and handshake state,
+                                                                  [3] ACCESS_ERR (1.3)
 010                   COMMIT                WO                    any write loads the active rules
 014                   SNAPSHOT              WO                    any write takes a snapshot
 040                   RX_CAPTURED           RO snap  0
@@ -408,11 +424,15 @@ Offset                Name                  Access   Reset        Content
 
 Every offset that is not listed is unmapped, and so are the offsets of rules r of RULES and above. For
 RULES = 6 the rule registers end with RULE_CFG[5] at 1B0h and RULE_HITS ends at 0D4h, and PARAM
-reads 0x106.
+reads 0x306 (0x106 in release 1.2).
 
 Release 1.2 adds exclude rules. Its register changes are bit 8 of PARAM and bit 3 (EXCL) of
 RULE_CFG, marked (1.2) in the tables of this section. In release 1.1 both bits read 0 and a write to
 RULE_CFG bit 3 is ignored, so every rule of release 1.1 is an include rule (section 5.4).
+
+Release 1.3 adds the error responses of section 5.1. Its register changes are bit 9 of PARAM and bit
+3 (ACCESS_ERR) of STATUS, marked (1.3) in the tables of this section. In releases 1.1 and 1.2 both
+bits read 0.
 
 5.3 Register fields
 ===================
@@ -424,11 +444,14 @@ Register        Bit    Field             Meaning
 ==============  =====  ================  ==================================================================
 PARAM           7:0    RULES             number of rules
 PARAM           8      EXCLUDE           1, exclude rules are implemented (1.2)
+PARAM           9      ACCESS_ERR        1, error responses and STATUS.ACCESS_ERR are implemented (1.3)
 CTRL            0      REC_EN_RX         record RX slots, active after COMMIT
 CTRL            1      REC_EN_TX         record TX slots, active after COMMIT
 STATUS          0      CORE_RESET        core reset state through a two-flop synchronizer on pclk
 STATUS          1      COMMIT_BUSY       COMMIT handshake not yet back to idle
 STATUS          2      SNAPSHOT_BUSY     SNAPSHOT handshake not yet back to idle
+STATUS          3      ACCESS_ERR        an access ended with apb_pslverr high since the last STATUS read
+                                         or presetn (1.3)
 RULE_CFG[r]     0      EN                rule r enabled
 RULE_CFG[r]     1      RX                rule r applies to RX slots
 RULE_CFG[r]     2      TX                rule r applies to TX slots
@@ -441,6 +464,18 @@ synchronizer. The synchronizer is held at 1 during presetn. Let P be the pclk ed
 presetn high. A read whose setup phase starts at edge P+3 or later returns the core's state, and an
 earlier one returns 1. COMMIT_BUSY and SNAPSHOT_BUSY read 0 after presetn. Each reads 1 while its
 handshake is not idle, which lasts some pclk cycles beyond the end of the write.
+
+ACCESS_ERR (1.3) is set at the pclk edge at which an access ends with apb_pslverr high, for any cause
+of section 5.1. It is cleared by presetn and by a read of STATUS, and a core reset leaves it as it
+is. A STATUS read takes its data at the edge that samples its setup phase, and ACCESS_ERR is cleared
+at that same edge, so the read returns the value from before the clear. A STATUS read whose setup
+phase follows an error access with no idle cycle therefore returns 1, and the next STATUS read
+returns 0 unless another access has ended with an error in between. An error access cannot end at the
+edge that samples the setup phase of a STATUS read, because APB starts a transfer only after the
+previous one has ended. A write to STATUS is a read-only write, so it sets ACCESS_ERR and does not
+clear it. An access that presetn cuts off completes after the reset as if it had started then
+(section 6), so a STATUS read that presetn cuts off returns ACCESS_ERR at 0, and a read-only write
+that presetn cuts off sets it again.
 
 5.4 Rules and COMMIT
 ====================
@@ -564,6 +599,9 @@ fields, and presetn clears it in both. A core reset alone keeps it in both copie
 rule stays an exclude rule through a core reset, and a COMMIT that meets a core reset loads EXCL with
 the other fields.
 
+ACCESS_ERR (1.3) belongs to the APB reset domain, and presetn clears it. A core reset alone keeps it,
+and a SNAPSHOT that ends with apb_pslverr high during a core reset sets it.
+
 ----------------------
 7 Requests that meet
 ----------------------
@@ -616,6 +654,12 @@ COMMIT and SNAPSHOT, or two of either       They cannot overlap. Each write hold
                                             apb_pready low until both are idle.
 APB access during or across presetn         Waits and completes after the reset (section 6).
 APB access across a core reset              Unaffected, except SNAPSHOT (section 5.5).
+STATUS read straight after an error         The read returns ACCESS_ERR at 1 and clears it
+access (1.3)                                (section 5.3).
+Error access straight after a STATUS read   ACCESS_ERR is set at the end of the error access, after
+(1.3)                                       the read has cleared it (section 5.3).
+Error access ending as a STATUS read        Cannot occur on APB (section 5.3).
+starts (1.3)
 div_sync while the core waits               Loads the divider and moves edge E (specification,
                                             section 4.2).
 div_sync after the core has left reset      No effect. Out of phase it sets DIV_SYNC_ERR (specification,
