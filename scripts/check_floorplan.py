@@ -516,7 +516,114 @@ def read_spare_plan(path):
     return [(kind, master, int(count)) for kind, master, count in zip(words[0::3], words[1::3], words[2::3])]
 
 
-def check_spares(layout, masters, plan, bound, spares, report):
+USED_LABEL = ".. _release-1-3-spares:"
+TABLE_BORDER = re.compile(r"^=+( +=+)*\s*$")
+TITLE_RULE = re.compile(r"^([-=~^\"'`#*+:.])\1+\s*$")
+
+
+# The table's first column names a used spare. A column headed Tied may name
+# inputs of a used gate that stay on the tie net on purpose, such as B1 and B2
+# of an AO22 used as an AND2. A used flop keeps no input tied.
+def read_used_spares(path):
+    """Used spares and the inputs that each keeps tied, from the table after the label."""
+    lines = open(path).read().splitlines()
+    labels = [number for number, line in enumerate(lines) if line.strip() == USED_LABEL]
+    if len(labels) != 1:
+        raise ValueError("%d labels %s, one wanted" % (len(labels), USED_LABEL))
+
+    # Only blank lines and a paragraph may stand between the label and the table
+    start = labels[0] + 1
+    blank = True
+    while start < len(lines) and not (blank and TABLE_BORDER.match(lines[start])):
+        if lines[start].startswith(".. ") or TITLE_RULE.match(lines[start]):
+            raise ValueError("no table directly follows %s (line %d)" % (USED_LABEL, start + 1))
+        blank = not lines[start].strip()
+        start += 1
+    if start == len(lines):
+        raise ValueError("no table follows %s" % USED_LABEL)
+    columns = [match.start() for match in re.finditer(r"=+", lines[start])]
+
+    def block(first):
+        end = first
+        while end < len(lines) and not TABLE_BORDER.match(lines[end]):
+            end += 1
+        if end == len(lines):
+            raise ValueError("the table after %s has no closing border" % USED_LABEL)
+        return lines[first:end], end
+
+    # A table with a header has three borders, one without has two
+    header, middle = block(start + 1)
+    if middle + 1 < len(lines) and lines[middle + 1].strip():
+        body, _ = block(middle + 1)
+    else:
+        header, body = [], header
+
+    def cells(line):
+        bounds = columns[1:] + [len(line)]
+        return [line[left:right].strip() for left, right in zip(columns, bounds)]
+
+    titles = [" ".join(words).strip().lower() for words in zip(*[cells(line) for line in header])]
+    rows = []
+    for line in body:
+        if not line.strip() or re.match(r"^[- ]+$", line):
+            continue
+        row = cells(line)
+        if row[0]:
+            rows.append(row)
+        elif rows:
+            rows[-1] = [(old + " " + new).strip() for old, new in zip(rows[-1], row)]
+        else:
+            raise ValueError("the first row of the table after %s has no instance" % USED_LABEL)
+    if not rows:
+        raise ValueError("the table after %s lists no spare" % USED_LABEL)
+
+    tied = titles.index("tied") if "tied" in titles else None
+    used = {}
+    for row in rows:
+        name = row[0].strip("`")
+        if name in used:
+            raise ValueError("%s is listed twice" % name)
+        used[name] = set(row[tied].replace(",", " ").replace("`", "").split()) if tied is not None else set()
+    return used
+
+
+def check_used_list(used, spares, masters, components):
+    """Reasons why the list of used spares does not fit the layout."""
+    problems = []
+    for name, tied in sorted(used.items()):
+        if name not in spares:
+            problems.append("the list names %s, which is no spare of the layout" % name)
+            continue
+        master = masters[components[name]["master"]]
+        inputs = {pin for pin, way in master["pins"].items() if way == "INPUT"}
+        if master["class"].startswith("CORE TIE"):
+            problems.append("the list names %s, a tie cell" % name)
+        elif tied and "CLK" in inputs:
+            problems.append("the list keeps %s of the flop %s tied" % (" ".join(sorted(tied)), name))
+        elif not tied <= inputs:
+            problems.append("the list keeps %s of %s tied, which has no such input"
+                            % (" ".join(sorted(tied - inputs)), name))
+        elif tied and tied == inputs:
+            problems.append("the list keeps every input of %s tied" % name)
+    return problems
+
+
+def farthest_from(points, cells):
+    """The cell farthest from its nearest point, and that distance."""
+    worst, worst_cell = -1.0, None
+    last = points[0]
+    for name, x, y in cells:
+        # A cell within the worst distance of the last nearest point cannot be the farthest
+        if (x - last[0]) ** 2 + (y - last[1]) ** 2 <= worst:
+            continue
+        last = min(points, key=lambda point: (x - point[0]) ** 2 + (y - point[1]) ** 2)
+        distance = (x - last[0]) ** 2 + (y - last[1]) ** 2
+        if distance > worst:
+            worst, worst_cell = distance, (name, x, y)
+    return worst_cell, math.sqrt(worst)
+
+
+def check_spares(layout, masters, plan, bound, spares, report, used=None):
     components = layout["components"]
     if not report.check(spares, "no spare cells in the layout"):
         return
@@ -527,6 +634,13 @@ def check_spares(layout, masters, plan, bound, spares, report):
 
     def pins(name, way):
         return [pin for pin, direction in masters[components[name]["master"]]["pins"].items() if direction == way]
+
+    def loads(net, source):
+        return [(inst, pin) for inst, pin in layout["nets"].get(net, []) if (inst, pin) != source and (
+            layout["pins"].get(pin, {}).get("direction") == "OUTPUT" if inst == "PIN" else
+            masters[components[inst]["master"]]["pins"].get(pin) == "INPUT")]
+
+    listed = used or {}
 
     logic = {name: outline(part, masters) for name, part in components.items()
              if part["at"] is not None and name not in spares and masters[part["master"]]["class"].startswith("CORE")
@@ -576,6 +690,14 @@ def check_spares(layout, masters, plan, bound, spares, report):
         inputs = {(name, pin) for name, _ in members for pin in pins(name, "INPUT")}
         for name, pin in sorted(inputs):
             net = pin_net.get((name, pin))
+            if name in listed and pin not in listed[name]:
+                report.check(net and net != tie_net, "%s %s is on %s, though the list has %s in use"
+                             % (name, pin, net or "no net", name))
+                continue
+            if name in listed:
+                report.check(net == tie_net, "%s %s is on %s, though the list keeps it on the tie net %s"
+                             % (name, pin, net or "no net", tie_net))
+                continue
             report.check(net == tie_net, "%s %s is on %s, not on the tie net %s of group %s"
                          % (name, pin, net or "no net", tie_net, group))
             if pin in ("SI", "SE") and net and net != tie_net:
@@ -586,10 +708,14 @@ def check_spares(layout, masters, plan, bound, spares, report):
                      % (tie_net, group, " ".join("%s %s" % member for member in strangers[:3])))
         for name, _ in members:
             for pin in pins(name, "OUTPUT"):
+                if name in listed:
+                    report.check(loads(pin_net.get((name, pin)), (name, pin)),
+                                 "%s %s drives no load, though the list has %s in use" % (name, pin, name))
+                    continue
                 report.check((name, pin) == tie_pin or (name, pin) not in pin_net,
                              "%s %s drives %s" % (name, pin, pin_net.get((name, pin))))
 
-    chained = sorted(layout["scan_chain_cells"] & set(spares))
+    chained = sorted(layout["scan_chain_cells"] & (set(spares) - set(listed)))
     report.check(not chained, "%d spares in the scan chains of the DEF, such as %s"
                  % (len(chained), chained[0] if chained else ""))
 
@@ -609,6 +735,25 @@ def check_spares(layout, masters, plan, bound, spares, report):
           % (worst_cell + (worst, bound)))
     report.check(worst <= bound, "%s lies %.2f um from the nearest spare group, above the bound of %.2f um"
                  % (worst_cell[0], worst, bound))
+    if used is None:
+        return
+
+    # Free spares by kind, as figures without a bound
+    cells = sorted((((box[1] + box[3]) / 2, (box[0] + box[2]) / 2, name) for name, box in logic.items()))
+    cells = [(name, x, y) for y, x, name in cells]
+    kinds = [(kind, master) for kind, master, _ in plan if not masters[master]["class"].startswith("CORE TIE")]
+    total = sum(by_kind[kind] for kind, _ in kinds)
+    print("spares: %d of %d in use as listed, %d free, tie cells aside" % (len(used), total, total - len(used)))
+    for kind, master in kinds:
+        free = [outline(components[name], masters) for name, member_kind in sum(groups.values(), [])
+                if member_kind == kind and name not in used and components[name]["at"] is not None]
+        if not free:
+            print("spares: left %-6s %4d of %4d" % (kind, 0, by_kind[kind]))
+            continue
+        points = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in free]
+        (name, x, y), distance = farthest_from(points, cells)
+        print("spares: left %-6s %4d of %4d, farthest cell %s at (%.2f, %.2f) um is %.2f um from a free one"
+              % (kind, len(free), by_kind[kind], name, x, y, distance))
 
 
 # ------------------------------------------------------------------------------
@@ -631,7 +776,21 @@ def main():
     parser.add_argument("--spares-bound-um", type=float,
                         help="check the spare groups, with this bound on the distance from a cell to its nearest group")
     parser.add_argument("--spares-plan", default="flow/eco_spares.tcl")
+    parser.add_argument("--spares-used", metavar="RST",
+                        help="the spares listed in the table after the label %s of this file are in use "
+                        "(a Tied column names inputs kept on the tie net), the others stay tied" % USED_LABEL)
     options = parser.parse_args()
+
+    if options.spares_used and options.spares_bound_um is None:
+        print("FAIL --spares-used needs --spares-bound-um")
+        return 1
+    used = None
+    if options.spares_used:
+        try:
+            used = read_used_spares(options.spares_used)
+        except (OSError, ValueError) as error:
+            print("FAIL no list of used spares in %s: %s" % (options.spares_used, error))
+            return 1
 
     settings = read_settings(options.settings)
     missing = [name for name in REQUIRED_SETTINGS if name not in settings]
@@ -657,14 +816,20 @@ def main():
             print("FAIL no spare plan in %s: %s" % (options.spares_plan, error))
             return 1
         spares = {name for name in layout["components"] if name.startswith("spare_")}
+    if used is not None:
+        problems = check_used_list(used, spares, masters, layout["components"])
+        for problem in problems:
+            print("FAIL " + problem)
+        if problems:
+            return 1
     core = check_outline(layout, masters, settings, report)
     check_utilization(layout, masters, settings, core, report)
     check_macros(layout, masters, settings, core, report)
     check_pins(layout, settings, report)
-    check_scan(layout, masters, settings, options.sdc, report, spares)
+    check_scan(layout, masters, settings, options.sdc, report, spares - set(used or ()))
     check_layers(layout, settings, report)
     if options.spares_bound_um is not None:
-        check_spares(layout, masters, plan, options.spares_bound_um, spares, report)
+        check_spares(layout, masters, plan, options.spares_bound_um, spares, report, used)
 
     for failure in report.failures:
         print("FAIL " + failure)

@@ -233,6 +233,36 @@ check-spares-cases:
 	$(call must_fail,spares_dropped,$(call spare_check,$(CASE_DIR)/spares/spares_dropped.def))
 	$(call must_fail,spares_retied,$(call spare_check,$(CASE_DIR)/spares/spares_retied.def))
 
+# Release 1.3 uses the spares that the specification lists after the label
+# release-1-3-spares. Those must be connected and every other spare tied, and
+# the free spares of each kind are reported without a bound.
+SPARES_USED_DEF  ?= $(BUILD)/eco2/layout/final.def
+SPARES_USED_LIST ?= doc/specification.rst
+
+# $(call spare_used_check,DEF,LIST)
+spare_used_check = $(call spare_check,$(1)) --spares-used $(2)
+
+.PHONY: check-spares-used check-spares-used-cases
+
+check-spares-used:
+	@test -f $(SPARES_USED_DEF) || { echo "FAIL spares used: $(SPARES_USED_DEF) does not exist"; exit 1; }
+	$(call spare_used_check,$(SPARES_USED_DEF),$(SPARES_USED_LIST))
+
+# An unlisted spare with an input off its tie net or its output on a net, the
+# listed spares still tied in release 1.2, and lists that cannot be used
+check-spares-used-cases:
+	@mkdir -p $(CASE_DIR)/spares_used
+	@test -f $(SPARES_USED_DEF) || { echo "FAIL spare use cases: $(SPARES_USED_DEF) does not exist"; exit 1; }
+	@test -f $(SPARES_DEF) || { echo "FAIL spare use cases: $(SPARES_DEF) does not exist"; exit 1; }
+	$(PYTHON) $(CASES)/own_spares/break_spares_used.py --def $(SPARES_USED_DEF) --spares-used $(SPARES_USED_LIST) \
+	    --out $(CASE_DIR)/spares_used
+	$(call must_fail,spares_unlisted_input,$(call spare_used_check,$(CASE_DIR)/spares_used/spares_unlisted_input.def,$(SPARES_USED_LIST)))
+	$(call must_fail,spares_unlisted_output,$(call spare_used_check,$(CASE_DIR)/spares_used/spares_unlisted_output.def,$(SPARES_USED_LIST)))
+	$(call must_fail,spares_left_tied,$(call spare_used_check,$(SPARES_DEF),$(SPARES_USED_LIST)))
+	$(call must_fail,spares_unknown,$(call spare_used_check,$(SPARES_USED_DEF),$(CASE_DIR)/spares_used/spares_unknown.rst))
+	$(call must_fail,spares_empty,$(call spare_used_check,$(SPARES_USED_DEF),$(CASE_DIR)/spares_used/spares_empty.rst))
+	$(call must_fail,spares_no_label,$(call spare_used_check,$(SPARES_USED_DEF),$(CASE_DIR)/spares_used/spares_no_label.rst))
+
 # ------------------------------------------------------------------------------
 # Filler cells of the ECO
 # ------------------------------------------------------------------------------
