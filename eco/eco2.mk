@@ -65,3 +65,28 @@ eco2-fault-case:
 	    $(ECO2_FAULT_DIR)/signoff/report.json test=$(ECO2_FAULT_RUN) \
 	    || { tail -5 $(ECO2_FAULT_DIR)/signoff.log; echo "FAIL eco2 fault case: the $(ECO2_FAULT_RUN) run passed with $(ECO2_FAULT)"; exit 1; }
 	@echo "PASS eco2 fault case: the bench failed with $(ECO2_FAULT)"
+
+# ------------------------------------------------------------------------------
+# Hold plan
+# ------------------------------------------------------------------------------
+
+# The new and changed paths timed at FF in every mode at both grades, on
+# release 1.2's layout and the FF extraction of its sign-off, with the spare
+# moves made in the timing graph alone
+ECO2_MOVES     ?= flow/eco2_moves.txt
+ECO2_PLAN_DIR  := $(ECO2_ROOT)/hold_plan
+ECO2_PLAN_RUNS := $(foreach grade,1125 1250,$(foreach mode,func shift capture,$(grade)_$(mode)))
+
+.PHONY: eco2-hold-plan
+
+eco2-hold-plan: $(ECO2_PLAN_RUNS:%=$(ECO2_PLAN_DIR)/%.log)
+	@grep -H "^hold:" $^ | sed 's#^$(ECO2_PLAN_DIR)/##'
+
+$(ECO2_PLAN_DIR)/%.log: $(ECO_LAYOUT)/final.def $(ECO2_MOVES) flow/eco2_hold.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	grade=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	config=$(TOP)$$([ $$grade = 1250 ] && echo _1250)_eco1; \
+	HOLD_CORNER=FF HOLD_GRADE=$$grade HOLD_SDC=constraints/$$mode.sdc HOLD_DEF=$(ECO_LAYOUT)/final.def \
+	    HOLD_SPEF=$(BUILD)/signoff/$$config/parasitics/FF.spef HOLD_MOVES=$(ECO2_MOVES) THREADS=2 FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_init -exit flow/eco2_hold.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
