@@ -51,10 +51,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Count of the ECO plan in the specification
+# Count of the ECO plan in the specification: 20 new nets, 22 release nets
+# that gain pins, net1152 and four tie nets that lose them
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 47
 
 # ------------------------------------------------------------------------------
 # Spare cells
