@@ -106,27 +106,29 @@ eco-route-diff:
 # Abstract ports against release 1.1
 # ------------------------------------------------------------------------------
 
-# RELEASE_HANDOFF names a hand-off folder of release 1.1; its abstract port
-# tables are compared with those of this hand-off, at each grade and corner
+# RELEASE_HANDOFF names a hand-off folder of the previous release; its
+# abstract port tables are compared with those of this hand-off, at each grade
+# and corner
 RELEASE_HANDOFF ?=
+RELEASE_LABELS  ?= "release 1.1" "release 1.2"
 RELEASE_PORTS   := $(foreach grade,1125 1250,$(foreach corner,SS FF,$(grade)/ports/abstract_func_$(corner).txt))
 
 .PHONY: eco-release-ports eco-release-ports-case
 
 eco-release-ports:
-	@test -n "$(RELEASE_HANDOFF)" || { echo "FAIL release ports: RELEASE_HANDOFF names no hand-off of release 1.1"; exit 1; }
+	@test -n "$(RELEASE_HANDOFF)" || { echo "FAIL release ports: RELEASE_HANDOFF names no hand-off of the previous release"; exit 1; }
 	@mkdir -p $(ECO_OWN_DIR)
 	@status=0; \
 	for table in $(RELEASE_PORTS); do \
 	    echo "$$table"; \
 	    $(PYTHON) scripts/compare_releases.py --before $(RELEASE_HANDOFF)/$$table --after $(BUILD)/handoff/$$table \
-	        --labels "release 1.1" "release 1.2" || status=1; \
+	        --labels $(RELEASE_LABELS) || status=1; \
 	done | tee $(ECO_OWN_DIR)/release_ports.log; \
 	! grep -q "^FAIL" $(ECO_OWN_DIR)/release_ports.log
 
 # One port's setup moved by 12 ps must fail the comparison
 eco-release-ports-case:
-	@test -n "$(RELEASE_HANDOFF)" || { echo "FAIL release ports: RELEASE_HANDOFF names no hand-off of release 1.1"; exit 1; }
+	@test -n "$(RELEASE_HANDOFF)" || { echo "FAIL release ports: RELEASE_HANDOFF names no hand-off of the previous release"; exit 1; }
 	@mkdir -p $(ECO_OWN_DIR)
 	awk 'NR == 3 { $$2 = $$2 + 12 } { print }' $(RELEASE_HANDOFF)/1250/ports/abstract_func_SS.txt > $(ECO_OWN_DIR)/ports_moved.txt
 	@if $(PYTHON) scripts/compare_releases.py --before $(RELEASE_HANDOFF)/1250/ports/abstract_func_SS.txt \

@@ -90,3 +90,31 @@ $(ECO2_PLAN_DIR)/%.log: $(ECO_LAYOUT)/final.def $(ECO2_MOVES) flow/eco2_hold.tcl
 	    HOLD_SPEF=$(BUILD)/signoff/$$config/parasitics/FF.spef HOLD_MOVES=$(ECO2_MOVES) THREADS=2 FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -exit flow/eco2_hold.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Own checks on the release 1.3 layout
+# ------------------------------------------------------------------------------
+
+# The release's own checks with release 1.3's layout, parasitics, twice-patched
+# RTL and netlists, the spare-cell check against the used spares of the
+# specification, and the fill check against release 1.2, where fill must not
+# change at all
+ECO2_OWN_DIR := $(BUILD)/own_eco2
+
+.PHONY: eco2-own-checks
+
+eco2-own-checks: $(ECO2_SRC)/design.json
+	@mkdir -p $(ECO2_OWN_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_DIR=$(ECO2_OWN_DIR) \
+	    OWN_DEF=$(ECO2_LAYOUT)/final.def OWN_NETLIST=$(ECO2_LAYOUT)/final.v \
+	    OWN_SPEF_1250=$(BUILD)/signoff/$(TOP)_1250_eco2/parasitics OWN_SPEF_1125=$(BUILD)/signoff/$(TOP)_eco2/parasitics \
+	    RESET_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)" \
+	    RESET_NETLIST=$(ECO2_SYNTH_DIR)/$(TOP).v || status=1; \
+	for check in check-spares-used check-spares-used-cases check-eco-fill check-eco-fill-cases; do \
+	    if $(MAKE) --no-print-directory $$check OWN_DIR=$(ECO2_OWN_DIR) \
+	        FILL_BEFORE=$(ECO_LAYOUT)/final.def FILL_AFTER=$(ECO2_LAYOUT)/final.def; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf "%-4s %-24s %s\n" $$verdict $$check "both grades, one layout" >> $(ECO2_OWN_DIR)/summary.log; \
+	done; \
+	echo "own checks of release 1.3:"; cat $(ECO2_OWN_DIR)/summary.log; \
+	exit $$status
