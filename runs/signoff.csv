@@ -44,6 +44,21 @@ flit_tracer_1250_eco1,setup_slack_ns,0.049958
 flit_tracer_1250_eco1,synth_cells,51669
 flit_tracer_1250_eco1,timed_endpoints,99279
 flit_tracer_1250_eco1,wire_length_um,588629
+flit_tracer_1250_eco2,bench_record_rate_pct,100
+flit_tracer_1250_eco2,cell_area_um2,10265.1
+flit_tracer_1250_eco2,core_area_um2,18401.5
+flit_tracer_1250_eco2,die_area_um2,25025
+flit_tracer_1250_eco2,excepted_endpoints,19354
+flit_tracer_1250_eco2,exceptions,23
+flit_tracer_1250_eco2,hold_slack_ns,0.008281
+flit_tracer_1250_eco2,max_delays_ns,12.4
+flit_tracer_1250_eco2,multicycles,1
+flit_tracer_1250_eco2,period_ns,0.8
+flit_tracer_1250_eco2,power_mw,151.516
+flit_tracer_1250_eco2,setup_slack_ns,0.049957
+flit_tracer_1250_eco2,synth_cells,51124
+flit_tracer_1250_eco2,timed_endpoints,99285
+flit_tracer_1250_eco2,wire_length_um,589060
 flit_tracer_eco1,bench_record_rate_pct,100
 flit_tracer_eco1,cell_area_um2,10265.1
 flit_tracer_eco1,core_area_um2,18401.5
@@ -59,3 +74,18 @@ flit_tracer_eco1,setup_slack_ns,0.138858
 flit_tracer_eco1,synth_cells,51669
 flit_tracer_eco1,timed_endpoints,99279
 flit_tracer_eco1,wire_length_um,588629
+flit_tracer_eco2,bench_record_rate_pct,100
+flit_tracer_eco2,cell_area_um2,10265.1
+flit_tracer_eco2,core_area_um2,18401.5
+flit_tracer_eco2,die_area_um2,25025
+flit_tracer_eco2,excepted_endpoints,19354
+flit_tracer_eco2,exceptions,23
+flit_tracer_eco2,hold_slack_ns,0.008281
+flit_tracer_eco2,max_delays_ns,12.6667
+flit_tracer_eco2,multicycles,1
+flit_tracer_eco2,period_ns,0.8889
+flit_tracer_eco2,power_mw,136.175
+flit_tracer_eco2,setup_slack_ns,0.138857
+flit_tracer_eco2,synth_cells,51124
+flit_tracer_eco2,timed_endpoints,99285
+flit_tracer_eco2,wire_length_um,589060
