@@ -377,3 +377,49 @@ E6    An ECO that put the active EXCL   minor     EXCL is in the APB reset domai
       that were to be left out.
 ====  ================================  ========  ================================  ====================  ==============================
 
+
+-----------------------------------
+7 Review of the metal-only ECO
+-----------------------------------
+
+Release 1.3 (Kington-FTR specification, section 13) changes the APB responses as a metal-only ECO
+on the spare cells of release 1.2, so its plan was read in the same way, with its cases worked
+through the APB slave, the bench, the routing layers, the hold repair and the spare-cell check. No
+fault was found in the APB protocol itself. The findings and their fixes are listed below. Run S7 is
+the sign-off run of release 1.3 at both grades.
+
+====  ================================  ========  ================================  ====================  ==============================
+ID    Failing case                      Severity  Fix or decision                   Covered by            Status
+====  ================================  ========  ================================  ====================  ==============================
+M1    An APB access run added to the    serious   The APB cases go into the         design and bench      closed, run S7: design (twelve
+      bench makes thirteen runs, and              apb_reset run, which already      checks of both        runs) and bench pass at both
+      the sign-off command allows                 drives presetn and APB accesses,  release 1.3           grades, and the apb_reset run
+      twelve, so the design check of              and the bench keeps twelve runs   configurations; the   logs each error cause; CI runs
+      both configurations and CI                  (specification, section 13.2).    run's line for each   that bench
+      would fail.                                                                   error cause
+M2    The mask target (only M1 to M4    serious   A changed net keeps its wiring,   frozen check with     closed, run S7: frozen keeps
+      and V1 to V3 change) conflicts              only new branches on M2 to M4     the kept layers at    M5 to M9 and V4 to V9 with 0
+      with release 1.2's way of                   are added and only cut segments   both grades; layer    changes at both grades; the
+      routing a changed net, which                are removed, every other net is   comparison of the     GDS XOR differs on V1 to M4
+      destroys its wiring and routes              held, and the kept layers come    DEFs and XOR of the   only
+      it again on M2 to M7: the pclk              from a routed trial               GDS in the hand-off
+      leaf, the scan enable and                   (specification, section 13.5).
+      release 1.2's APB nets would
+      redraw their M5 to M7 wires.
+M3    The +8 ps hold goal has no        serious   Every new and changed path is     worst hold of every   closed, run S7: every new path
+      means of repair: the spares                 timed at FF in every mode on      mode at FF in both    +25.5 ps or more at FF; worst
+      hold no delay cell, no cell may             release 1.2's extraction before   sign-off runs, the    hold +8.3 ps in every mode at
+      be added, and the paths that                the stage, new terms enter ahead  new paths in the run  both grades, the release 1.2
+      release 1.3 rebuilds were                   of existing delay cells, and      record                macro pin
+      padded by release 1.2's second              spare BUF and INV pairs are
+      hold pass.                                  budgeted by kind (specification,
+                                                  section 13.4).
+M4    The spare-cell check bounds the   serious   The check passes when exactly     the check on the      closed, run S7's layout: 20
+      distance from every cell to a               the listed spares are connected,  release 1.3 layout    spares in use as listed, every
+      group at 16 um. A per-kind                  every other spare is tied and     and six bad inputs,   cell within 14.07 um of a
+      distance to a free spare fails              off the chains and every cell is  among them an         group; six bad inputs fail
+      that bound by construction once             within 16 um of a group. Counts   unlisted spare
+      a group gives up its one NOR2,              and distances by kind are         connected and a
+      and with no bound it checks                 reported without a bound          listed spare left
+      nothing.                                    (specification, section 13.6).    tied
+====  ================================  ========  ================================  ====================  ==============================

@@ -1,0 +1,220 @@
+.. ------------------------------------------------------------------------------
+.. 17_release_1_3.rst    Metal-only APB error ECO on release 1.2
+.. ------------------------------------------------------------------------------
+
+================================================
+Release 1.3: metal-only APB error ECO on spares
+================================================
+
+1 Runs
+======
+
+Release 1.3 changes the APB responses in the metal layers of release 1.2 alone, with 20 of its spare
+cells (Kington-FTR specification, section 13). The RTL, bench and model changes are a second set of
+patches in eco/, and the layout change is the stage make eco2 on release 1.2's routed DEF. The runs
+below ran in the working build, whose release 1.1 and release 1.2 layouts and sign-off folders were
+copied from the build of run S6 (the same DEFs by SHA-256 as S5 and S6). make eco2 and make
+eco2-synth built release 1.3 there from the committed files.
+
+=====  ===========  =======================================================  ===================================
+Run    Commit       What ran                                                 Result
+=====  ===========  =======================================================  ===================================
+P1     21c5db3      make eco2-hold-plan: the moves in the timing graph of    worst new path +9.5 ps at FF
+                    release 1.2 (S6's extraction), every mode, both grades   (apb_pslverr D, shift and capture)
+E1     21c5db3      sign-off equiv and rtl (--only) on release 1.2's DEF     both passed; rtl rests 2 of 49,707
+                    with the moves made in its connectivity alone            points on random cycles, as before
+T1     uncommitted  the stage on a trial list of its own (13 moves, group    11 nets changed, router DRC 0, no
+                    g034), in a scratch build                                branch on M5, M5 to M9 unchanged
+T2     beef5fd      make eco2 eco2-mask-diff on the release's list           47 nets changed (20 new), router
+                                                                             DRC 0, M5 to M9 and V4 to V9
+                                                                             unchanged
+S7     785b954      signoff run of both release 1.3 configurations with      SIGNOFF PASS at both grades (30
+                                                                             passed each), own checks below
+                    --record, side by side at four threads each
+=====  ===========  =======================================================  ===================================
+
+2 Trial routes and the layer decision
+=====================================
+
+The stage keeps the wiring of every net. A net that loses a pin loses only the wires and vias that
+served that pin, found by following wire ends and vias from the other pins. The new pins of a net
+that gains pins are routed, in a scratch session where every other net is held as special wiring,
+on a stand-in net whose second pin lies on the nearest existing wire of the net on M2 to M4, and the
+branch is spliced back. A first attempt that left the gaining net with all its pins had the router
+route every pin of the net again, and one that disconnected the old pins for the session read the
+held wiring as shorts over them and never settled, so the stand-in net was kept.
+
+Run T1 exercised every kind of move on group g034: a NOR2 on two functional nets, an inverter that
+drives another spare, a spare flop's clock pin onto a pclk leaf with its scan enable and a stitch
+into chain 7, and a functional input moved onto a spare's output. Its 11 nets routed with no
+violation, the leaf's branch was anchored on an M2 wire 5.13 um from the flop, and no branch needed
+M5. An early run of the release's list took eco_apb_reset_n_Y's branch up to M5, because its anchor
+was a 54 nm jog beside another net's V3. With anchors of 0.5 um and longer preferred, run T2 routed
+all 47 nets on M2 to M4: the pclk leaf from an M2 wire 6.39 um from the register, net6990 from an M3
+wire 5.08 um away. The kept layers of both configurations are therefore M5 to M9 and V4 to V9, and
+the mask target is met.
+
+The comparison of the two DEFs (make eco2-mask-diff) and the XOR of the two GDS files (make
+eco2-mask-xor) of run T2's layout are given below. A DEF via counts on its cut layer, and an anchor
+wire that is cut counts as one shape removed and two added. In the GDS, M1 does not change, since
+the via pads lie inside the cells' M1 pins.
+
+=====  ===========  =========  ====  ============  =============
+Layer  DEF removed  DEF added  Nets  XOR polygons  XOR area, um2
+=====  ===========  =========  ====  ============  =============
+M1     52           72         47    0             0
+V1     52           72         47    98            0.032
+M2     124          367        47    124           0.796
+V2     28           160        45    184           0.060
+M3     52           525        45    177           4.336
+V3     2            180        36    182           0.079
+M4     8            283        36    88            4.347
+V4-V9  0            0          0     0             0
+M5-M9  0            0          0     0             0
+=====  ===========  =========  ====  ============  =============
+
+The XOR first checks that the 170 cells below the top are identical in both files, then XORs the
+top level inside the 22 windows where its shapes or via instances differ, and a flat XOR of the whole
+pair gave the same table. A copy of the release 1.3 GDS with a box added on M6 and one cut short both
+fail it (make eco2-mask-xor-case).
+
+3 Hold of the new paths
+=======================
+
+Hold was planned in run P1 on release 1.2's extraction, with the moves made in the timing graph
+alone and no wire on the new nets (specification, section 13.4). The same script ran again on the
+release 1.3 layout with the FF extraction of run S7 and no moves, which gives the routed figures
+below. Both grades give the same figures, since pclk and the scan clock do not depend on the
+grade.
+
+==============================  ==============  ==============  ==============  ==============
+Endpoint at FF                  Release 1.2     P1, first       P1, with the    S7, routed
+                                (S6)            mapping         delay budget
+==============================  ==============  ==============  ==============  ==============
+access_err D, func              none            +13.7 ps        +29.6 ps        +45.8 ps
+access_err D, shift, capture    none            -2.4 ps         +13.5 ps        +34.1 ps
+access_err scan input           none            +28.4 ps        +28.4 ps        +34.0 ps
+active scan input               +28.1 ps        +16.3 ps        +16.3 ps        +25.5 ps
+apb_pslverr D, func             +46.6 ps        +24.9 ps        +25.6 ps        +53.4 ps
+apb_pslverr D, shift, capture   +30.5 ps        +8.8 ps         +9.5 ps         +39.2 ps
+apb_prdata[3] D, func           +36.6 ps        +43.0 ps        +43.0 ps        +61.3 ps
+apb_prdata[3] D, shift          +20.5 ps        +29.9 ps        +29.9 ps        +45.2 ps
+apb_prdata[9] D, func           +62.9 ps        +42.1 ps        +42.1 ps        +61.9 ps
+apb_prdata[9] D, shift          +62.9 ps        +26.0 ps        +26.0 ps        +45.8 ps
+Worst on the register's leaf    +11.8 ps        -2.4 ps         +9.5 ps         +11.4 ps
+==============================  ==============  ==============  ==============  ==============
+
+The first mapping missed the target on the register's D input in shift and capture, where
+apb_penable reaches it through its input buffer and three spare gates against a scan clock whose
+pclk leaf lies later than the mean arrival that the APB inputs are timed at. The spare inverter pair
+of g042 and the buffer of g043 on apb_penable, and the buffer of g035 on apb_pwrite, raised the plan
+to +9.5 ps at the worst. The routed wire added 5.6 to 29.7 ps to the new paths, so each lies at +25.5
+ps or more in S7, and the worst register on the leaf is a release 1.2 scan input (master_mask[65])
+that lost 0.4 ps to the new clock load. The worst hold of the block is still +8.3 ps at FF in every
+mode at both grades, on the trace FIFO's write data at a macro pin with a typical-only view, as in
+release 1.2, so the 0.3 ps above the +8 ps target is unchanged.
+
+The branch to apb_psel's input net (net4607) loads its HB2xp67 delay cell with one more gate and
+about 10 um of wire, so the setup slack of the APB read data in shift and capture at SS fell from
++5,063.8 ps to +4,979.3 ps, far from the scan clock's 10 ns.
+
+4 Frozen counts against the plan
+================================
+
+Both configurations of run S7 judged the release 1.3 layout against release 1.2's routed DEF. The
+frozen check kept base_layers, ports, pins, pin order, outline and the layers M5 to M9 and V4 to V9
+with no change (16 of 16 items at each grade), and the goals below passed.
+
+==================  ==========  ======  ======
+Figure              Plan        1250    1125
+==================  ==========  ======  ======
+cells_added         0           0       0
+cells_removed       0           0       0
+cells_moved         0           0       0
+cells_resized       0           0       0
+nets_rerouted       at most 47  47      47
+hold_slack_ns       0.008       0.0083  0.0083
+==================  ==========  ======  ======
+
+5 Release 1.2 against release 1.3
+=================================
+
+The figures below come from the report.json files of run S6 (release 1.2, ECO configurations) and
+run S7 (release 1.3) at both grades. Setup, hold, power and drop are those of release 1.2 to the
+last digit but one. The wire and via counts grew on M2 to M4 alone.
+
+=================================  ============  ============  ============  ============
+Figure                             1.2, 1250     1.3, 1250     1.2, 1125     1.3, 1125
+=================================  ============  ============  ============  ============
+Setup slack, func, SS              +49.958 ps    +49.957 ps    +138.858 ps   +138.857 ps
+Hold slack, every mode, FF         +8.281 ps     +8.281 ps     +8.281 ps     +8.281 ps
+Placed cells                       62,255        62,255        62,255        62,255
+Cell area                          10,265.1 um2  10,265.1 um2  10,265.1 um2  10,265.1 um2
+Wire length                        588,628.8 um  589,059.7 um  588,628.8 um  589,059.7 um
+Wire on M2 / M3 / M4, um           69,233.6 /    69,264.5 /    69,233.6 /    69,264.5 /
+                                   134,118.5 /   134,343.0 /   134,118.5 /   134,343.0 /
+                                   128,567.2     128,742.8     128,567.2     128,742.8
+Wire on M5 / M6 / M7, um           113,717.5 /   the same      113,717.5 /   the same
+                                   86,708.5 /                  86,708.5 /
+                                   56,283.5                    56,283.5
+Vias                               701,892       702,222       701,892       702,222
+Power at TT                        151.515 mW    151.516 mW    136.174 mW    136.175 mW
+IR drop, VDD                       1.96%         1.96%         1.75%         1.75%
+DRC and router violations          0 and 0       0 and 0       0 and 0       0 and 0
+Synthesized cells, registers       51,669,       51,124,       51,669,       51,124,
+                                   15,710        15,711        15,710        15,711
+Line and branch coverage           99.08% /      99.09% /      99.08% /      99.09% /
+                                   98.62%        98.63%        98.62%        98.63%
+Mutants caught, all                30 of 30      30 of 30      30 of 30      30 of 30
+Mutants caught, control            20 of 20      19 of 20      20 of 20      19 of 20
+=================================  ============  ============  ============  ============
+
+The synthesized cells are those of each release's resynthesized reference, which the equivalence
+checks compare with the layout's netlist. The twice-patched RTL gave 545 fewer cells, from a
+different mapping of logic that misses no clock, and one more register (access_err). The layout's
+cells are the same 62,255 in both releases.
+
+The control mutant that survives in run S7 (mutant 90 of the sign-off draw) forces write_only to 0
+in the read_only term. With it, a write to COMMIT or SNAPSHOT sets apb_pslverr in the cycle in which
+its wait state holds apb_pready low, and the completion of the handshake then sets apb_pslverr from
+the handshake alone, so no response that ends with apb_pready high changes and ACCESS_ERR, which is
+set only with apb_pready high, does not change either. The interface leaves apb_pslverr free while
+apb_pready is low (Kington-FTR interface, section 5.1), so no test of the specified behaviour can
+catch it. This rests on that reading of the RTL; no equivalence proof of the mutant was run. The
+check still passes (19 of 20, 95% against 70%).
+
+6 Worst paths
+=============
+
+The five worst setup paths (SS) and hold paths (either corner) of each mode at both grades are in
+runs/17_release_1_3_paths.rst, written by scripts/worst_paths.py from the timing reports of run S7.
+They are those of release 1.2 (runs/16_release_1_2_paths.rst) except the APB read data in shift and
+capture at SS (section 3) and, in the hold lists of shift and capture, apb_pwdata[6] into
+master_match[262] (+9.1 ps in S6), which left the five worst and was replaced by a counter path at
++9.4 ps.
+
+7 Own checks
+============
+
+make eco2-own-checks ran on the release 1.3 layout with the parasitics of run S7, and every check
+passed on its first run.
+
+==========================  ======================================================================
+Check                       Result
+==========================  ======================================================================
+own-mix                     utilization 57.87%, SLVT 1.87% of 62,255 cells, as in release 1.2
+own-scan                    eight chains shift at 2,475, 2,476, 2,476, 2,025, 2,076, 2,026, 1,310
+                            and 841 flops; chain 7 holds the register, 95 spare flops on no chain
+own-clock, both grades      every figure passed; pclk skew at FF 3.9 ps, between a master_match
+                            flop and the register
+own-reset, both grades      RTL, resynthesized and final netlists from four-state reset
+check-spares-used           20 of 528 spares in use as listed, every cell within 14.07 um of a
+                            group; left and farthest cell from a free spare: NAND2 45 (23.01 um),
+                            NOR2 45 (23.09 um), INV 92 (30.10 um), BUF 46 (21.37 um), XOR2 48
+                            (15.01 um), AO22 45 (23.16 um), AOI22 46 (21.35 um), OAI22 46 (21.50
+                            um), SDFH 95 (15.39 um)
+check-spares-used-cases     six bad inputs fail, an unlisted spare connected and a listed spare
+                            left tied among them
+check-eco-fill              286,469 filler cells before and after, none replaced
+check-eco-fill-cases        a filler cell taken out and one added on a cell's site both fail
+==========================  ======================================================================
