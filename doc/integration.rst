@@ -523,3 +523,61 @@ from release 1.2 on. On release 1.1 bit 8 reads 0, and RULE_CFG bit 3 reads 0 an
 written. A rule written there as an exclude rule therefore acts as an include rule and records the
 slots that it was meant to leave out, so software must read PARAM bit 8 before it sets EXCL. Rules
 written with EXCL at 0 give the same records on both releases.
+
+12 Release 1.3
+--------------
+
+Release 1.3 changes the APB responses (Kington-FTR interface, section 5.1). It is made on the routed
+layout of release 1.2 in the metal layers alone, with spare cells that release 1.2 placed
+(Kington-FTR specification, section 13), and it changes no port, clock or budget. The pins, the
+clocks, the port budgets, the resets and the test modes of sections 2 to 7 stay as they are, and
+the top keeps the lines of section 4.2.
+
+Software sees the three changes below. A driver that writes read-only registers or reads COMMIT or
+SNAPSHOT will see errors where release 1.2 answered OKAY.
+
+==========================================  ==========================================================
+Change                                      What software sees
+==========================================  ==========================================================
+Write to a read-only register               apb_pslverr high, the write still ignored
+Read of COMMIT or SNAPSHOT                  apb_pslverr high and apb_prdata 0, no other effect
+STATUS bit 3, ACCESS_ERR                    1 after any access that ended with apb_pslverr high,
+                                            cleared by the next STATUS read (which returns the 1) and
+                                            by presetn
+PARAM bit 9                                 1 from release 1.3 on, so PARAM reads 0x306
+==========================================  ==========================================================
+
+The base layers of release 1.2 are kept: every cell, its master and its place, fill included. Only
+V1 to V3 and M2 to M4 differ in the XOR of the two GDS files (make eco2-mask-xor), with M1 and
+every layer from V4 up unchanged, so the LEF, the pin shapes and the abstract's pins are those of
+release 1.2. The areas that changed are listed below.
+
+=====  ============  =============
+Layer  XOR polygons  XOR area, um2
+=====  ============  =============
+V1     98            0.032
+M2     124           0.796
+V2     184           0.060
+M3     177           4.336
+V3     182           0.079
+M4     88            4.347
+=====  ============  ============= Of the 576
+spare cells, 20 are connected and 556 stay tied, with the counts below. The unused spares keep
+their clock pins tied low, so a top's check_setup reports 95 unclocked register pins on
+``spare_g*_sdff_*`` instances, one fewer than in release 1.2, because the ACCESS_ERR register is a
+former spare flop (spare_g043_sdff_0) now on a pclk leaf and on scan chain 7.
+
+==========  =====  ====  ====
+Kind        Total  Used  Left
+==========  =====  ====  ====
+NAND2x1     48     3     45
+NOR2x1      48     3     45
+INVx1       96     4     92
+BUFx2       48     2     46
+XOR2x2      48     0     48
+AO22x1      48     3     45
+AOI22x1     48     2     46
+OAI22x1     48     2     46
+SDFHx1      96     1     95
+TIELOx1     48     0     48
+==========  =====  ====  ====

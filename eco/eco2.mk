@@ -97,8 +97,8 @@ $(ECO2_PLAN_DIR)/%.log: $(ECO_LAYOUT)/final.def $(ECO2_MOVES) flow/eco2_hold.tcl
 
 # The release's own checks with release 1.3's layout, parasitics, twice-patched
 # RTL and netlists, the spare-cell check against the used spares of the
-# specification, and the fill check against release 1.2, where fill must not
-# change at all
+# specification, the fill check against release 1.2, where fill must not
+# change at all, and the GDS XOR against release 1.2 with its kept layers
 ECO2_OWN_DIR := $(BUILD)/own_eco2
 
 .PHONY: eco2-own-checks
@@ -111,7 +111,8 @@ eco2-own-checks: $(ECO2_SRC)/design.json
 	    OWN_SPEF_1250=$(BUILD)/signoff/$(TOP)_1250_eco2/parasitics OWN_SPEF_1125=$(BUILD)/signoff/$(TOP)_eco2/parasitics \
 	    RESET_RTL="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)" \
 	    RESET_NETLIST=$(ECO2_SYNTH_DIR)/$(TOP).v || status=1; \
-	for check in check-spares-used check-spares-used-cases check-eco-fill check-eco-fill-cases; do \
+	for check in check-spares-used check-spares-used-cases check-eco-fill check-eco-fill-cases \
+	             eco2-mask-xor eco2-mask-xor-case; do \
 	    if $(MAKE) --no-print-directory $$check OWN_DIR=$(ECO2_OWN_DIR) \
 	        FILL_BEFORE=$(ECO_LAYOUT)/final.def FILL_AFTER=$(ECO2_LAYOUT)/final.def; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    printf "%-4s %-24s %s\n" $$verdict $$check "both grades, one layout" >> $(ECO2_OWN_DIR)/summary.log; \
