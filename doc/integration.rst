@@ -531,9 +531,25 @@ Release 1.3 changes the APB responses (Kington-FTR interface, section 5.1). It i
 layout of release 1.2 in the metal layers alone, with spare cells that release 1.2 placed
 (Kington-FTR specification, section 13), and it changes no port, clock or budget. The pins, the
 clocks, the port budgets, the resets and the test modes of sections 2 to 7 stay as they are, and
-the top keeps the lines of section 4.2.
+the top keeps the lines of section 4.2. The hand-off views are built again from the release 1.3
+layout, and the figures below compare them with those of release 1.2.
 
-Software sees the three changes below. A driver that writes read-only registers or reads COMMIT or
+==========================================  ========================  ========================
+Figure                                      Release 1.2 (S6, H4)      Release 1.3 (S7, H5)
+==========================================  ========================  ========================
+Pins and LEF                                section 2                 unchanged, the same LEF
+                                                                      lines
+minimum_period of clk_adp in the abstract   762.3 ps SS, 440.6 ps FF  762.3 ps SS, 440.6 ps FF
+minimum_period of pclk in the abstract      1304.2 ps SS              1372.2 ps SS
+Largest change of one abstract port slack   reference                 0.2 ps
+Worst hold slack, every mode, FF            +8.3 ps                   +8.3 ps (target +8 ps)
+==========================================  ========================  ========================
+
+A top that reads the abstract of release 1.3 sees the port figures of release 1.2 within 0.2 ps at
+both grades and corners. The pclk figure grew by 68.0 ps with the new APB logic, against a pclk
+period of 10 ns.
+
+Software sees the changes below. A driver that writes read-only registers or reads COMMIT or
 SNAPSHOT will see errors where release 1.2 answered OKAY.
 
 ==========================================  ==========================================================

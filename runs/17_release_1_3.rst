@@ -82,7 +82,9 @@ fail it (make eco2-mask-xor-case).
 =======================
 
 Hold was planned in run P1 on release 1.2's extraction, with the moves made in the timing graph
-alone and no wire on the new nets (specification, section 13.4). The same script ran again on the
+alone and no wire on the new nets (specification, section 13.4). P1 first ran flow/eco2_hold.tcl in
+six sessions started by hand with the environment that the make target sets, and make
+eco2-hold-plan at commit 358bf04 then gave the same lines in all six. The same script ran again on the
 release 1.3 layout with the FF extraction of run S7 and no moves, which gives the routed figures
 below. Both grades give the same figures, since pclk and the scan clock do not depend on the
 grade.
@@ -218,3 +220,41 @@ check-spares-used-cases     six bad inputs fail, an unlisted spare connected and
 check-eco-fill              286,469 filler cells before and after, none replaced
 check-eco-fill-cases        a filler cell taken out and one added on a cell's site both fail
 ==========================  ======================================================================
+
+8 Hand-off
+==========
+
+Hand-off build H5 (make handoff, with the Makefile naming release 1.3, its layout and run S7) ran
+on the build of run S7 beside the release runs and passed 16,816 checks. It delivers the 20 views of
+release 1.2's hand-off for both grades, standalone, and the manifest names release 1.3, the DEF's
+SHA-256 (875b1528...79a40), the commit, and run S7 for both grades. The abstract ports were compared
+with those of hand-off H4 of release 1.2 (make eco-release-ports with RELEASE_HANDOFF naming H4's
+folder), which passed at both grades and both corners, and a port moved by 12 ps fails the
+comparison (make eco-release-ports-case).
+
+==========================================  ========================  ========================
+Figure                                      Release 1.2 (S6, H4)      Release 1.3 (S7, H5)
+==========================================  ========================  ========================
+LEF                                         reference                 the same lines, in
+                                                                      another order
+minimum_period of clk_adp in the abstract   762.3 ps SS, 440.6 ps FF  762.3 ps SS, 440.6 ps FF
+minimum_period of pclk in the abstract      1304.2 ps SS, 843.7 ps    1372.2 ps SS, 876.9 ps FF
+                                            FF
+Largest change of one abstract port slack   reference                 0.2 ps (rty_* hold, FF)
+Top SDC                                     reference                 equal
+==========================================  ========================  ========================
+
+The pclk figure is the longest register-to-register path of the APB registers, which the new logic
+lengthened by 68.0 ps at SS, against a pclk period of 10 ns. The netlist and the SPEF differ, as the
+change requires, and the GDS differs on V1 to M4 (section 2).
+
+9 Not run, and open
+===================
+
+One make signoff from a fresh clone with an empty build folder, building releases 1.1, 1.2 and 1.3
+and signing off all six configurations, was not run. It takes about four hours, one pair of sign-off
+runs at a time, and did not fit beside run S7. S7 and the runs after it rest on the release 1.1 and
+1.2 layouts and sign-off folders of run S6, copied, with make eco2 and make eco2-synth run on the
+committed files. Mutant 90 of the control draw survives and rests on the reading of section 5, not
+on a proof. The flat timing of the block inside a top, behind the +8 ps target, has still not been
+run.
