@@ -29,8 +29,15 @@ T2     beef5fd      make eco2 eco2-mask-diff on the release's list           47 
                                                                              DRC 0, M5 to M9 and V4 to V9
                                                                              unchanged
 S7     785b954      signoff run of both release 1.3 configurations with      SIGNOFF PASS at both grades (30
-                                                                             passed each), own checks below
-                    --record, side by side at four threads each
+                    --record, side by side at four threads each              passed each), own checks below
+O7     89461e5      make eco2-own-checks on S7's build                       every own check passed (section 7)
+R8     346e361      make release on S7's build, grade 1250 configuration     SIGNOFF PASS, 31 passed, release
+                                                                             bars met
+R9     346e361      make release on S7's build, grade 1125 configuration,    SIGNOFF PASS, 31 passed, release
+                    beside R8                                                bars met, record within 2%
+H5     346e361      make handoff on S7's build, beside R8 and R9; the        passed, 20 views (section 8)
+                    manifest, written last, names 854fda8
+CI     854fda8      .ci/run in a fresh clone with an empty HOME              CI EXIT 0 in 18 minutes
 =====  ===========  =======================================================  ===================================
 
 2 Trial routes and the layer decision
@@ -198,8 +205,9 @@ master_match[262] (+9.1 ps in S6), which left the five worst and was replaced by
 7 Own checks
 ============
 
-make eco2-own-checks ran on the release 1.3 layout with the parasitics of run S7, and every check
-passed on its first run.
+make eco2-own-checks ran on the release 1.3 layout with the parasitics of run S7 at commit 89461e5,
+and every check passed on its first run. The GDS XOR and its bad inputs, which joined these checks at
+commit 854fda8, were run on their own on the same build and passed (section 2).
 
 ==========================  ======================================================================
 Check                       Result
@@ -227,7 +235,9 @@ check-eco-fill-cases        a filler cell taken out and one added on a cell's si
 Hand-off build H5 (make handoff, with the Makefile naming release 1.3, its layout and run S7) ran
 on the build of run S7 beside the release runs and passed 16,816 checks. It delivers the 20 views of
 release 1.2's hand-off for both grades, standalone, and the manifest names release 1.3, the DEF's
-SHA-256 (875b1528...79a40), the commit, and run S7 for both grades. The abstract ports were compared
+SHA-256 (875b1528...79a40), commit 854fda8, and run S7 for both grades. The build started at
+commit 346e361, and the manifest takes the commit when it is written, at the end. The commits
+between them change records and make rules of checks, not the files that build the views. The abstract ports were compared
 with those of hand-off H4 of release 1.2 (make eco-release-ports with RELEASE_HANDOFF naming H4's
 folder), which passed at both grades and both corners, and a port moved by 12 ps fails the
 comparison (make eco-release-ports-case).

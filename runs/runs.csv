@@ -29,3 +29,5 @@ R6,49a1e56,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S6: gra
 R7,49a1e56,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S6: grade 1125 ECO configuration with the release bars beside R6. SIGNOFF PASS (31 passed).
 T2,beef5fd,metal-only ECO,37.7,0.0,9.5,0,0,10265.1,make eco2 eco2-mask-diff on release 1.2's routed layout of run S6 (copied build): 74 pin moves on 20 spare cells; 47 nets changed (20 new) with branches on M2 to M4 only; router DRC 0; M5 to M9 and V4 to V9 unchanged; no cell or fill changed; slack from the stage's own final report (slow setup, fast hold).
 S7,785b954,signoff,50.0,0.0,8.3,0,0,10265.1,signoff run of flit_tracer_1250_eco2 and flit_tracer_eco2 with --record side by side on T2's layout in the build copied from S6. SIGNOFF PASS (30 passed each); grade 1125 setup +138.9 ps; frozen 0 cells changed and 47 nets rerouted; new APB paths +25.5 ps or more at FF; own checks O7 passed.
+R8,346e361,release,50.0,0.0,8.3,0,0,10265.1,make release on S7's build: grade 1250 release 1.3 configuration with the release bars. SIGNOFF PASS (31 passed).
+R9,346e361,release,138.9,0.0,8.3,0,0,10265.1,make release on S7's build: grade 1125 release 1.3 configuration with the release bars beside R8. SIGNOFF PASS (31 passed) and the record check within 2%.
