@@ -31,6 +31,8 @@ T2     beef5fd      make eco2 eco2-mask-diff on the release's list           47 
 S7     785b954      signoff run of both release 1.3 configurations with      SIGNOFF PASS at both grades (30
                     --record, side by side at four threads each              passed each), own checks below
 O7     89461e5      make eco2-own-checks on S7's build                       every own check passed (section 7)
+O8     112786a      make eco2-own-checks again, with the GDS XOR and its     every own check passed, the XOR
+                    two bad inputs among its checks                          and both bad inputs among them
 R8     346e361      make release on S7's build, grade 1250 configuration     SIGNOFF PASS, 31 passed, release
                                                                              bars met
 R9     346e361      make release on S7's build, grade 1125 configuration,    SIGNOFF PASS, 31 passed, release
@@ -207,7 +209,8 @@ master_match[262] (+9.1 ps in S6), which left the five worst and was replaced by
 
 make eco2-own-checks ran on the release 1.3 layout with the parasitics of run S7 at commit 89461e5,
 and every check passed on its first run. The GDS XOR and its bad inputs, which joined these checks at
-commit 854fda8, were run on their own on the same build and passed (section 2).
+commit 854fda8, were run on their own on the same build and passed (section 2), and run O8 at commit
+112786a ran the whole target again, with every check passing, the XOR among them.
 
 ==========================  ======================================================================
 Check                       Result
