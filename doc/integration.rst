@@ -524,6 +524,7 @@ written. A rule written there as an exclude rule therefore acts as an include ru
 slots that it was meant to leave out, so software must read PARAM bit 8 before it sets EXCL. Rules
 written with EXCL at 0 give the same records on both releases.
 
+--------------
 12 Release 1.3
 --------------
 
@@ -577,9 +578,10 @@ V2     184           0.060
 M3     177           4.336
 V3     182           0.079
 M4     88            4.347
-=====  ============  ============= Of the 576
-spare cells, 20 are connected and 556 stay tied, with the counts below. The unused spares keep
-their clock pins tied low, so a top's check_setup reports 95 unclocked register pins on
+=====  ============  =============
+
+Of the 576 spare cells, 20 are connected and 556 stay tied, with the counts below. The unused
+spares keep their clock pins tied low, so a top's check_setup reports 95 unclocked register pins on
 ``spare_g*_sdff_*`` instances, one fewer than in release 1.2, because the ACCESS_ERR register is a
 former spare flop (spare_g043_sdff_0) now on a pclk leaf and on scan chain 7.
 
