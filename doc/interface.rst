@@ -357,8 +357,11 @@ and writes complete with no wait state, except writes to COMMIT and SNAPSHOT. Su
 apb_pready low until the pclk side sees its handshake's acknowledge through the synchronizer, and it
 ends in that cycle. The handshake then returns to idle on its own. A COMMIT or SNAPSHOT write that
 finds either handshake not idle waits with apb_pready low until both are idle, and only then raises
-its own request. apb_prdata and apb_pslverr are valid only in the cycle in which apb_pready is high,
-and their values at other times are free.
+its own request. apb_prdata and apb_pslverr are valid only in the cycle in which apb_pready is high.
+apb_prdata is free at other times. Release 1.3 holds apb_pslverr low in every wait state (1.3), as the
+APB protocol recommends for a cycle in which the master does not sample it; releases 1.1 and 1.2 give
+the interface no such bound, though their RTL, as read, drives apb_pslverr high only together with
+apb_pready.
 
 apb_pslverr is high for an access to an unmapped offset, which reads 0 and ignores a write. It is also
 high for a SNAPSHOT write during which the core was in reset (section 5.5). In releases 1.1 and 1.2,

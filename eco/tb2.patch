@@ -1,5 +1,5 @@
 diff --git a/tb/apb_master.sv b/tb/apb_master.sv
-index 569d8d4..127a467 100644
+index 569d8d4..2a2838c 100644
 --- a/tb/apb_master.sv
 +++ b/tb/apb_master.sv
 @@ -59,12 +59,11 @@ module apb_master #(
@@ -20,7 +20,17 @@ index 569d8d4..127a467 100644
      #(DRIVE_DELAY);
      psel_level = 1'b1;
      penable_level = 1'b0;
-@@ -92,6 +91,9 @@ module apb_master #(
+@@ -86,12 +85,19 @@ module apb_master #(
+           bench_fail($sformatf("apb_pslverr unknown at completion of access to %03h", address));
+         break;
+       end
++      // Release 1.3 holds apb_pslverr low in every wait state, as the APB
++      // protocol recommends for a cycle in which the master does not sample it
++      if (pslverr !== 1'b0)
++        bench_fail($sformatf("apb_pslverr not low in wait state %0d of the access to %03h", waits + 1, address));
+       waits++;
+       if (waits > WAIT_LIMIT)
+         bench_fail($sformatf("APB access to %03h not completed after %0d wait states", address, waits));
        @(posedge pclk);
      end
      @(posedge pclk);
@@ -30,7 +40,7 @@ index 569d8d4..127a467 100644
      end_time = $realtime;
      busy = 0;
      #(DRIVE_DELAY);
-@@ -102,6 +104,30 @@ module apb_master #(
+@@ -102,6 +108,30 @@ module apb_master #(
      -> bus_update;
    endtask
  

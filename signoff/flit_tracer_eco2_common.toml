@@ -90,6 +90,11 @@ patch = "tests/faults/eco2_status_read_keeps_error.patch"
 build = "make eco2-src"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/eco2_pslverr_in_wait.patch"
+build = "make eco2-src"
+fails = "bench"
+
 # Faults of the exclude rules of release 1.2, planted in its RTL patch, which
 # the copy of release 1.3 takes first
 [[fault]]
