@@ -45,8 +45,8 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 export HANDOFF_RELEASE := 1.3
 HANDOFF_LAYOUT        ?= $(BUILD)/eco2/layout
 HANDOFF_CONFIGS       ?= signoff/$(TOP)_eco2.toml signoff/$(TOP)_1250_eco2.toml
-HANDOFF_RUN_1125      ?= S7
-HANDOFF_RUN_1250      ?= S7
+HANDOFF_RUN_1125      ?= S8
+HANDOFF_RUN_1250      ?= S8
 RELEASE_LABELS        ?= "release 1.2" "release 1.3"
 HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools eco signoff design.json),+changes)
 

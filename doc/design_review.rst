@@ -386,7 +386,8 @@ Release 1.3 (Kington-FTR specification, section 13) changes the APB responses as
 on the spare cells of release 1.2, so its plan was read in the same way, with its cases worked
 through the APB slave, the bench, the routing layers, the hold repair and the spare-cell check. No
 fault was found in the APB protocol itself. The findings and their fixes are listed below. Run S7 is
-the sign-off run of release 1.3 at both grades.
+the sign-off run of release 1.3 at both grades, and run S8, one make signoff from a fresh clone with
+an empty build folder, gave the same layout and figures at both grades.
 
 ====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status

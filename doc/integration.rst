@@ -536,7 +536,7 @@ the top keeps the lines of section 4.2. The hand-off views are built again from 
 layout, and the figures below compare them with those of release 1.2.
 
 ==========================================  ========================  ========================
-Figure                                      Release 1.2 (S6, H4)      Release 1.3 (S7, H5)
+Figure                                      Release 1.2 (S6, H4)      Release 1.3 (S8, H6)
 ==========================================  ========================  ========================
 Pins and LEF                                section 2                 unchanged, the same LEF
                                                                       lines
@@ -562,6 +562,9 @@ STATUS bit 3, ACCESS_ERR                    1 after any access that ended with a
                                             cleared by the next STATUS read (which returns the 1) and
                                             by presetn
 PARAM bit 9                                 1 from release 1.3 on, so PARAM reads 0x306
+apb_pslverr in a wait state                 low, which release 1.3 states (interface, section 5.1)
+                                            and its bench checks; a master that samples it only
+                                            with apb_pready high sees no change
 ==========================================  ==========================================================
 
 The base layers of release 1.2 are kept: every cell, its master and its place, fill included. Only

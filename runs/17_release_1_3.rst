@@ -40,7 +40,19 @@ R9     346e361      make release on S7's build, grade 1125 configuration,    SIG
 H5     346e361      make handoff on S7's build, beside R8 and R9; the        passed, 20 views (section 8)
                     manifest, written last, names 854fda8
 CI     854fda8      .ci/run in a fresh clone with an empty HOME              CI EXIT 0 in 18 minutes
+B10    dbdc4a4      signoff run of flit_tracer_eco2, --only bench, mutants   all three passed: mutants 30 of 30
+                    and faults, in the working build, after the bench's      and 20 of 20 (mutant 90 caught),
+                    wait-state check                                         faults 5 of 5
+S8     dbdc4a4      make signoff SIGNOFF_FLAGS=--record, start to end, in a  SIGNOFF PASS in all six
+                    fresh clone with an empty build folder                   configurations; own checks of the
+                                                                             three layouts passed (section 10)
+H6     dbdc4a4      make handoff on S8's clone, its views beside S8's 1.2    passed, 16,816 checks, 20 views,
+                    pair and its manifest after the 1.3 pair; make           manifest names S8; ports within
+                    eco-release-ports against H4                             0.2 ps of release 1.2 (section 8)
 =====  ===========  =======================================================  ===================================
+
+Runs P1 to H5 and B10 ran in the working build described first, and CI in a fresh clone. Run S8 is
+the whole make signoff of section 10, from an empty build folder, and H6 ran on its clone.
 
 2 Trial routes and the layer decision
 =====================================
@@ -185,14 +197,23 @@ checks compare with the layout's netlist. The twice-patched RTL gave 545 fewer c
 different mapping of logic that misses no clock, and one more register (access_err). The layout's
 cells are the same 62,255 in both releases.
 
-The control mutant that survives in run S7 (mutant 90 of the sign-off draw) forces write_only to 0
+The control mutant that survived in run S7 (mutant 90 of the sign-off draw) forces write_only to 0
 in the read_only term. With it, a write to COMMIT or SNAPSHOT sets apb_pslverr in the cycle in which
 its wait state holds apb_pready low, and the completion of the handshake then sets apb_pslverr from
 the handshake alone, so no response that ends with apb_pready high changes and ACCESS_ERR, which is
 set only with apb_pready high, does not change either. The interface leaves apb_pslverr free while
 apb_pready is low (Kington-FTR interface, section 5.1), so no test of the specified behaviour can
-catch it. This rests on that reading of the RTL; no equivalence proof of the mutant was run. The
-check still passes (19 of 20, 95% against 70%).
+catch it. This rested on that reading of the RTL; no equivalence proof of the mutant was run. The
+check still passed (19 of 20, 95% against 70%).
+
+A better test was then written rather than a proof: commit dbdc4a4 states for release 1.3 that
+apb_pslverr is low in every wait state (interface, section 5.1, marked 1.3), as the APB protocol
+recommends, and the APB master of the release 1.3 bench fails a run that sees it otherwise. The
+mutant then fails the bench in the overflow run (seed 5) in run B10 and in both release 1.3
+configurations of run S8, which catch 20 of 20 control mutants, and the planted fault
+eco2_pslverr_in_wait, the same change as a patch of the RTL patch, fails it in the workload, burst
+and replay runs. The RTL of releases 1.1 and 1.2 raises apb_pslverr only together with apb_pready,
+as read, but their benches and interface are unchanged.
 
 6 Worst paths
 =============
@@ -261,13 +282,55 @@ The pclk figure is the longest register-to-register path of the APB registers, w
 lengthened by 68.0 ps at SS, against a pclk period of 10 ns. The netlist and the SPEF differ, as the
 change requires, and the GDS differs on V1 to M4 (section 2).
 
+Hand-off build H6 (make handoff with HANDOFF_RUN_1125 and HANDOFF_RUN_1250 set to S8) ran on the
+clone of run S8 at commit dbdc4a4. Its views were built beside S8's release 1.2 pair, and its
+manifest, which needs the reports of S8's release 1.3 pair, was written after that pair. It passed
+16,816 checks and names S8 for both grades, the same DEF SHA-256 and commit dbdc4a4. Its LEF,
+netlist, both SPEF files and both Liberty views equal H5's by SHA-256, and its GDS is S8's (section
+9). make eco-release-ports with RELEASE_HANDOFF naming H4's folder passed at both grades and both
+corners, with the largest change of one port 0.2 ps (rty_* hold, FF), as in H5.
+
 9 Not run, and open
 ===================
 
-One make signoff from a fresh clone with an empty build folder, building releases 1.1, 1.2 and 1.3
-and signing off all six configurations, was not run. It takes about four hours, one pair of sign-off
-runs at a time, and did not fit beside run S7. S7 and the runs after it rest on the release 1.1 and
-1.2 layouts and sign-off folders of run S6, copied, with make eco2 and make eco2-synth run on the
-committed files. Mutant 90 of the control draw survives and rests on the reading of section 5, not
-on a proof. The flat timing of the block inside a top, behind the +8 ps target, has still not been
-run.
+The flat timing of the block inside a top, behind the +8 ps target, has still not been run. The
+GDS files of release 1.3 from runs S7 and S8 are not byte-equal: they have the same size, and a
+record-by-record comparison, made once for this record and not a check of the project, found them
+equal apart from the dates in the library and structure header records. No make target compares
+GDS files across runs.
+
+Until run S8, one make signoff from a fresh clone with an empty build folder had not been run for
+release 1.3, and S7 and the runs after it rested on the layouts of S6, copied. Mutant 90 survived
+until commit dbdc4a4 (section 5). Both are closed by runs B10 and S8 (section 10).
+
+10 Whole run S8
+===============
+
+Run S8 is make signoff SIGNOFF_FLAGS=--record at commit dbdc4a4, in a fresh clone with an empty
+build folder linked under /var/cache, started at 09:05 and ended at 13:37 with make's exit status 0
+(4 h 32 min). One pair of sign-off runs at a time, it built and signed off release 1.1 at both
+grades, ran make eco1, make eco-synth, make eco2 and make eco2-synth, signed off the four ECO
+configurations, and ran the own checks of the three layouts. Every configuration gave SIGNOFF PASS.
+The record written by --record equals the committed runs/signoff.csv, so the run left it unchanged.
+
+=====================  ========  ===========================================================
+Configuration          Verdict   Figures against the earlier runs
+=====================  ========  ===========================================================
+flit_tracer_1250       PASS, 29  every report figure equal to S6's but the simulators' times
+flit_tracer            PASS, 29  every report figure equal to S6's but the simulators' times
+flit_tracer_1250_eco1  PASS, 30  every report figure equal to S6's but the simulators' times
+flit_tracer_eco1       PASS, 30  every report figure equal to S6's but the simulators' times
+flit_tracer_1250_eco2  PASS, 30  equal to S7's but control mutants, 100% (20 of 20) for 95%
+flit_tracer_eco2       PASS, 30  equal to S7's but control mutants, 100% (20 of 20) for 95%
+=====================  ========  ===========================================================
+
+The synthesized netlists of the three releases and the routed DEF, netlist and SPEF of each layout
+equal those of the working build (S6 for releases 1.1 and 1.2, T2 and S7 for release 1.3) by
+SHA-256; the release 1.3 DEF is 875b1528...79a40, as in S7. The own checks of the three layouts
+passed on their first run, with the figures of section 7 and of release 1.2's record: 321 PASS lines
+and the 18 FAIL lines of the checks' bad inputs, each under a case that passed because its input
+failed.
+
+In both release 1.3 configurations, mutant 90 fails the overflow run (seed 5) with the bench's
+wait-state check, and the faults check has five faults, eco2_pslverr_in_wait among them, each of
+which fails the bench.
