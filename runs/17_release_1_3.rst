@@ -49,10 +49,15 @@ S8     dbdc4a4      make signoff SIGNOFF_FLAGS=--record, start to end, in a  SIG
 H6     dbdc4a4      make handoff on S8's clone, its views beside S8's 1.2    passed, 16,816 checks, 20 views,
                     pair and its manifest after the 1.3 pair; make           manifest names S8; ports within
                     eco-release-ports against H4                             0.2 ps of release 1.2 (section 8)
+R10    dbdc4a4      make release on S8's clone after S8, grade 1250          SIGNOFF PASS, 31 passed, release
+                    configuration                                            bars met, record within 2%
+R11    dbdc4a4      make release on S8's clone, grade 1125 configuration,    SIGNOFF PASS, 31 passed, release
+                    beside R10                                               bars met, record within 2%
 =====  ===========  =======================================================  ===================================
 
 Runs P1 to H5 and B10 ran in the working build described first, and CI in a fresh clone. Run S8 is
-the whole make signoff of section 10, from an empty build folder, and H6 ran on its clone.
+the whole make signoff of section 10, from an empty build folder, and H6, R10 and R11 ran on its
+clone (R10 and R11 from 13:20 to 14:40, beside S8's own checks and H6's manifest).
 
 2 Trial routes and the layer decision
 =====================================

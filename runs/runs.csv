@@ -32,3 +32,5 @@ S7,785b954,signoff,50.0,0.0,8.3,0,0,10265.1,signoff run of flit_tracer_1250_eco2
 R8,346e361,release,50.0,0.0,8.3,0,0,10265.1,make release on S7's build: grade 1250 release 1.3 configuration with the release bars. SIGNOFF PASS (31 passed).
 R9,346e361,release,138.9,0.0,8.3,0,0,10265.1,make release on S7's build: grade 1125 release 1.3 configuration with the release bars beside R8. SIGNOFF PASS (31 passed) and the record check within 2%.
 S8,dbdc4a4,signoff,50.0,0.0,8.3,0,0,10265.1,make signoff SIGNOFF_FLAGS=--record once from start to end in a fresh clone with an empty build folder (4 h 32 min). SIGNOFF PASS at all six configurations (29 29 30 30 30 30 passed). Synthesized netlists and the DEF netlist and SPEF of all three layouts equal to S6 and S7 by SHA-256; every report figure equal but run times and the release 1.3 control mutants (20 of 20 for 19 of 20); own checks of the three layouts passed on their first run.
+R10,dbdc4a4,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S8: grade 1250 release 1.3 configuration with the release bars. SIGNOFF PASS (31 passed) and the record check within 2%.
+R11,dbdc4a4,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S8: grade 1125 release 1.3 configuration with the release bars beside R10. SIGNOFF PASS (31 passed) and the record check within 2%.
