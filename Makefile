@@ -39,16 +39,11 @@ HASH_INPUTS_flow := $(FLOW_FILES)
 # Release
 # ------------------------------------------------------------------------------
 
-# Release 1.3 is the metal-only ECO on the layout of release 1.2, and the
-# hand-off delivers its views at both grades. Its abstract ports are compared
-# with those of a release 1.2 hand-off named by RELEASE_HANDOFF.
-export HANDOFF_RELEASE := 1.3
-HANDOFF_LAYOUT        ?= $(BUILD)/eco2/layout
-HANDOFF_CONFIGS       ?= signoff/$(TOP)_eco2.toml signoff/$(TOP)_1250_eco2.toml
-HANDOFF_RUN_1125      ?= S8
-HANDOFF_RUN_1250      ?= S8
-RELEASE_LABELS        ?= "release 1.2" "release 1.3"
-HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools eco signoff design.json),+changes)
+# The hand-off delivers the views of the one layout at both grades
+export HANDOFF_RELEASE := 1.4
+HANDOFF_RUN_1125      ?= S9
+HANDOFF_RUN_1250      ?= S9
+HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status --porcelain -- rtl constraints flow tools signoff design.json),+changes)
 
 # ------------------------------------------------------------------------------
 # Tool, flow and model rules
@@ -60,10 +55,6 @@ HANDOFF_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)$(if $(shell git status 
 -include formal/model.mk
 -include formal/mutant/mutant.mk
 -include scripts/own.mk
--include eco/eco.mk
--include eco/eco2_layout.mk
--include eco/eco2.mk
--include eco/eco2_views.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -81,18 +72,13 @@ check-floorplan: $(BUILD)/layout/2_gplace.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 signs off at both grades on one layout. The exclude-rule ECO of
-# release 1.2 on that layout and the metal-only ECO of release 1.3 on release
-# 1.2's layout then sign off at both grades too. Each pair runs side by side
-# at four threads a run, and one pair at a time, because a run takes about 11
-# GB; then the own checks run on the three layouts. Every step runs even after
-# a failed one, and only a run whose verdict is SIGNOFF PASS counts, because
-# an open run also exits 0. The release bars compare with the record that a
-# whole run writes, so they run after it, in a target of their own (make
-# release).
+# One layout signs off at both grades. Both runs go side by side at four
+# threads each, since a run takes about 11 GB, and the own checks follow.
+# Every step runs even after a failed one, and only a run whose verdict is
+# SIGNOFF PASS counts, because an open run also exits 0. The release bars
+# compare with the record that a whole run writes, so they run after it, in
+# a target of their own (make release).
 SIGNOFF_CONFIGS := $(TOP)_1250 $(TOP)
-ECO_CONFIGS     := $(TOP)_1250_eco1 $(TOP)_eco1
-ECO2_CONFIGS    := $(TOP)_1250_eco2 $(TOP)_eco2
 PAIR_THREADS    ?= 4
 
 # $(call signoff_pair,CONFIGS,FLAGS,PREFIX): both configurations at once, each
@@ -124,30 +110,19 @@ endef
 
 signoff: final
 	$(call signoff_pair,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS))
-	$(MAKE) eco1 eco-synth THREADS=$(THREADS)
-	$(MAKE) eco2 eco2-synth THREADS=$(THREADS)
-	$(call signoff_pair,$(ECO_CONFIGS),$(SIGNOFF_FLAGS))
-	$(call signoff_pair,$(ECO2_CONFIGS),$(SIGNOFF_FLAGS))
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco2-own-checks || status=1; \
-	( $(call verdicts,$(SIGNOFF_CONFIGS) $(ECO_CONFIGS) $(ECO2_CONFIGS)) ) || status=1; \
+	( $(call verdicts,$(SIGNOFF_CONFIGS)) ) || status=1; \
 	exit $$status
 
-# The release bars of both configurations of the latest release, on the layout
-# and record of a whole run
+# The release bars of both grades, on the layout and record of a whole run
 release:
-	$(call signoff_pair,$(ECO2_CONFIGS),--release,release_)
-	@$(call verdicts,$(ECO2_CONFIGS),release_)
+	$(call signoff_pair,$(SIGNOFF_CONFIGS),--release,release_)
+	@$(call verdicts,$(SIGNOFF_CONFIGS),release_)
 
 ci:
 	$(PYTHON) -m pytest -q model
-	$(MAKE) eco-model
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1
-	$(MAKE) eco2-model
-	$(SIGNOFF) run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco2
 	$(MAKE) gplace THREADS=$(THREADS)
 	$(MAKE) check-floorplan
 	$(MAKE) eq eq-placed THREADS=$(THREADS)

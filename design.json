@@ -73,8 +73,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=burst +seed=2",
-      "+test=rx_replay +seed=3",
-      "+test=tx_replay +seed=4",
+      "+test=replay +seed=3",
       "+test=overflow +seed=5",
       "+test=backpressure +seed=6",
       "+test=order +seed=7",
@@ -82,7 +81,8 @@
       "+test=core_reset +seed=9",
       "+test=div_sync +seed=10",
       "+test=both_resets +seed=11",
-      "+test=pause +seed=12"
+      "+test=pause +seed=12",
+      "+test=exclude +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

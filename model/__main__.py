@@ -31,6 +31,13 @@ def main():
     print()
     for name, value in results["counters"].items():
         print(f"{name:18s} {value}")
+
+    if results["apb"]:
+        print()
+    for access in results["apb"]:
+        kind = "write" if access["write"] else "read"
+        print(f"{kind:5s} {access['address']:03x}  prdata {access['prdata']:08x}"
+              f"  pslverr {int(access['pslverr'])}")
     return 0
 
 

@@ -2,7 +2,7 @@
 # reference.py    Transaction-level reference model of the tracer
 # ------------------------------------------------------------------------------
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 ENTRIES = 16
 SLOTS = 16
@@ -15,6 +15,11 @@ RESUME_FREE = 3
 OUTPUT_STAGE = 2
 MASK32 = 0xFFFFFFFF
 MASK48 = (1 << 48) - 1
+
+RULE_CFG_EN = 0
+RULE_CFG_RX = 1
+RULE_CFG_TX = 2
+RULE_CFG_EXCL = 3
 
 RX = "rx"
 TX = "tx"
@@ -72,6 +77,16 @@ class Rule:
     enable: bool = False
     rx: bool = False
     tx: bool = False
+    exclude: bool = False
+
+    @classmethod
+    def from_config(cls, match, mask, config):
+        return cls(match, mask, bool(config >> RULE_CFG_EN & 1), bool(config >> RULE_CFG_RX & 1),
+                   bool(config >> RULE_CFG_TX & 1), bool(config >> RULE_CFG_EXCL & 1))
+
+    def config(self):
+        return (self.enable << RULE_CFG_EN | self.rx << RULE_CFG_RX | self.tx << RULE_CFG_TX
+                | self.exclude << RULE_CFG_EXCL)
 
     def hits(self, header, direction):
         if not self.enable:
@@ -79,6 +94,20 @@ class Rule:
         if not (self.rx if direction == RX else self.tx):
             return False
         return ((header ^ self.match) & self.mask) == 0
+
+
+# An exclude rule vetoes the slot, so no hit bit is kept. The exclude rules that
+# matched are returned for RULE_HITS.
+def filter_slot(rules, header, direction):
+    matched = 0
+    excludes = 0
+    for index, rule in enumerate(rules):
+        if rule.hits(header, direction):
+            matched |= 1 << index
+        if rule.exclude:
+            excludes |= 1 << index
+    excluded = matched & excludes
+    return (0 if excluded else matched), excluded
 
 
 @dataclass
@@ -359,6 +388,8 @@ class Tracer:
         self.tready = True
         self.now = 0
         self.delivered = []
+        self.apb = ApbRegisters(self)
+        self.apb_accesses = []
         self.core_reset()
 
     # ------------------------------------------------------------------
@@ -381,6 +412,7 @@ class Tracer:
     def apb_reset(self):
         self.rules = [Rule() for _ in range(self.rules_count)]
         self.record_enable = {RX: False, TX: False}
+        self.apb.reset()
 
     # ------------------------------------------------------------------
     # Time
@@ -498,21 +530,20 @@ class Tracer:
     # Slot filter and frame order
     # ------------------------------------------------------------------
 
+    # Every slot of a frame is judged by the rules active at the end of the frame,
+    # so a COMMIT (set_rules) never splits a slot or a frame between two rule sets.
     def frame_hits(self):
         ordered = sorted(self.frame_slots,
                          key=lambda item: (DIRECTIONS.index(item[0]), item[1], item[2]))
         records = []
         for direction, _, slot, entry in ordered:
-            header = slot_header(entry.data, slot)
-            vector = 0
+            vector, excluded = 0, 0
             if self.record_enable[direction]:
-                for index, rule in enumerate(self.rules):
-                    if rule.hits(header, direction):
-                        vector |= 1 << index
+                vector, excluded = filter_slot(self.rules, slot_header(entry.data, slot), direction)
+            for index in range(self.rules_count):
+                if (vector | excluded) >> index & 1:
+                    self.rule_hits[index] = (self.rule_hits[index] + 1) & MASK32
             if vector:
-                for index in range(self.rules_count):
-                    if vector >> index & 1:
-                        self.rule_hits[index] = (self.rule_hits[index] + 1) & MASK32
                 start = slot * SLOT_BYTES
                 records.append(Record(direction, entry.seq, slot, entry.timestamp,
                                       entry.data[start:start + SLOT_BYTES], vector))
@@ -530,7 +561,130 @@ class Tracer:
             "records": [r.summary(self.rules_count) for r in self.delivered],
             "waiting": [r.summary(self.rules_count) for r in self.stage + self.fifo],
             "counters": counters,
+            "apb": list(self.apb_accesses),
         }
+
+
+# ==============================================================================
+# APB registers
+# ==============================================================================
+
+APB_ID = 0x000
+APB_PARAM = 0x004
+APB_CTRL = 0x008
+APB_STATUS = 0x00C
+APB_COMMIT = 0x010
+APB_SNAPSHOT = 0x014
+APB_CORE_STATUS = 0x08C
+APB_RULE_HITS = 0x0C0
+APB_RULE_BASE = 0x100
+APB_RULE_STEP = 0x020
+APB_RULE_CFG = 0x010
+ID_VALUE = 0x4B465452
+
+PARAM_EXCLUDE = 8
+PARAM_ACCESS_ERR = 9
+STATUS_CORE_RESET = 0
+STATUS_ACCESS_ERR = 3
+
+# Counter copies from 040h, with no register at 078h and 07Ch
+COUNTER_OFFSETS = dict(zip(COUNTER_NAMES, [0x040 + 4 * index for index in range(14)] + [0x080, 0x084, 0x088]))
+
+READ_WRITE = "RW"
+READ_ONLY = "RO"
+WRITE_ONLY = "WO"
+
+
+# The pclk side of the APB port, one transfer at a time. COMMIT and SNAPSHOT
+# act within their transfer, so the busy bits of STATUS read 0.
+class ApbRegisters:
+    def __init__(self, tracer):
+        self.tracer = tracer
+        self.reset()
+
+    def reset(self):
+        self.master = [Rule() for _ in range(self.tracer.rules_count)]
+        self.record_enable = 0
+        self.copies = {}
+        self.access_err = False
+
+    def register_class(self, address):
+        rules = self.tracer.rules_count
+        if address >= APB_RULE_BASE:
+            index, field = divmod(address - APB_RULE_BASE, APB_RULE_STEP)
+            return READ_WRITE if index < rules and field <= APB_RULE_CFG else None
+        if address >= APB_RULE_HITS:
+            return READ_ONLY if (address - APB_RULE_HITS) // 4 < rules else None
+        if address in COUNTER_OFFSETS.values() or address in (APB_ID, APB_PARAM, APB_STATUS, APB_CORE_STATUS):
+            return READ_ONLY
+        if address == APB_CTRL:
+            return READ_WRITE
+        if address in (APB_COMMIT, APB_SNAPSHOT):
+            return WRITE_ONLY
+        return None
+
+    def read_value(self, address, core_in_reset):
+        if address >= APB_RULE_BASE:
+            index, field = divmod(address - APB_RULE_BASE, APB_RULE_STEP)
+            rule = self.master[index]
+            words = (rule.match & MASK32, rule.match >> 32, rule.mask & MASK32, rule.mask >> 32, rule.config())
+            return words[field // 4]
+        if address == APB_ID:
+            return ID_VALUE
+        if address == APB_PARAM:
+            return self.tracer.rules_count | 1 << PARAM_EXCLUDE | 1 << PARAM_ACCESS_ERR
+        if address == APB_CTRL:
+            return self.record_enable
+        if address == APB_STATUS:
+            return self.access_err << STATUS_ACCESS_ERR | core_in_reset << STATUS_CORE_RESET
+        return self.copies.get(address, 0)
+
+    def store(self, address, data):
+        if address == APB_CTRL:
+            self.record_enable = data & 3
+            return
+        index, field = divmod(address - APB_RULE_BASE, APB_RULE_STEP)
+        rule = self.master[index]
+        if field == APB_RULE_CFG:
+            self.master[index] = Rule.from_config(rule.match, rule.mask, data & 0xF)
+            return
+        shift = 32 * (field // 4 % 2)
+        if field < 8:
+            rule.match = rule.match & ~(MASK32 << shift) | data << shift
+        else:
+            rule.mask = rule.mask & ~(MASK32 << shift) | data << shift
+
+    def commit(self):
+        self.tracer.rules = [replace(rule) for rule in self.master]
+        self.tracer.record_enable = {RX: bool(self.record_enable & 1), TX: bool(self.record_enable & 2)}
+
+    def snapshot(self):
+        self.copies = {offset: self.tracer.counters[name] for name, offset in COUNTER_OFFSETS.items()}
+        for index, value in enumerate(self.tracer.rule_hits):
+            self.copies[APB_RULE_HITS + 4 * index] = value
+
+    # A SNAPSHOT during a core reset ends with an error, and the copies are left
+    # as they were, one of the outcomes that the interface allows
+    def access(self, write, address, data=0, core_in_reset=False):
+        address &= 0xFFC
+        kind = self.register_class(address)
+        if write:
+            error = kind in (None, READ_ONLY) or (address == APB_SNAPSHOT and core_in_reset)
+            read_data = 0
+            if kind == READ_WRITE:
+                self.store(address, data & MASK32)
+            elif address == APB_COMMIT:
+                self.commit()
+            elif address == APB_SNAPSHOT and not core_in_reset:
+                self.snapshot()
+        else:
+            error = kind in (None, WRITE_ONLY)
+            read_data = 0 if kind is None else self.read_value(address, core_in_reset)
+            if address == APB_STATUS:
+                self.access_err = False
+        if error:
+            self.access_err = True
+        return read_data, error
 
 
 # ==============================================================================
@@ -544,9 +698,13 @@ def number(value):
 def load_rules(tracer, rules):
     tracer.rules = [Rule() for _ in range(tracer.rules_count)]
     for index, rule in enumerate(rules):
-        tracer.rules[index] = Rule(number(rule.get("match", 0)), number(rule.get("mask", 0)),
-                                   bool(rule.get("en", True)), bool(rule.get("rx", True)),
-                                   bool(rule.get("tx", True)))
+        match, mask = number(rule.get("match", 0)), number(rule.get("mask", 0))
+        if "config" in rule:
+            tracer.rules[index] = Rule.from_config(match, mask, number(rule["config"]))
+        else:
+            tracer.rules[index] = Rule(match, mask, bool(rule.get("en", True)),
+                                       bool(rule.get("rx", True)), bool(rule.get("tx", True)),
+                                       bool(rule.get("excl", False)))
 
 
 def run_scenario(scenario):
@@ -605,3 +763,11 @@ def apply_event(tracer, event):
                                 TX: bool(event["record"].get("tx"))}
     if "tready" in event:
         tracer.tready = bool(event["tready"])
+    for key in ("apb_read", "apb_write"):
+        if key in event:
+            write = key == "apb_write"
+            address = number(event[key])
+            read_data, error = tracer.apb.access(write, address, number(event.get("data", 0)),
+                                                 bool(event.get("core_in_reset")))
+            tracer.apb_accesses.append({"write": write, "address": address, "prdata": read_data,
+                                        "pslverr": error})

@@ -4,12 +4,15 @@
 
 import json
 import pathlib
+import random
 import subprocess
 import sys
 
 import pytest
 
-from model.reference import (FIFO_RECORDS, MASK32, OUTPUT_STAGE, RESUME_FREE, RX, TX, Record,
+from model.reference import (APB_COMMIT, APB_CORE_STATUS, APB_CTRL, APB_ID, APB_PARAM, APB_RULE_HITS,
+                             APB_SNAPSHOT, APB_STATUS, DIRECTIONS, FIFO_RECORDS, MASK32, OUTPUT_STAGE,
+                             RESUME_FREE, RX, STATUS_ACCESS_ERR, STATUS_CORE_RESET, TX, Record, Rule,
                              Tracer, flit_bytes, run_scenario)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -249,6 +252,209 @@ def test_record_fields_are_placed_as_specified():
     assert value >> 188 & 1 == 1
     assert value >> 189 & 1 == 0
     assert value >> 192 == 1
+
+
+# ==============================================================================
+# Exclude rules
+# ==============================================================================
+
+# Request headers: opcode in byte 1, address in bytes 2 to 7
+WRITE = 0x21
+READ = 0x20
+ADDRESS_MASK = 0xFFFF_FFFF_FFFF_0000
+WRITES = {"match": WRITE << 8, "mask": 0xFF00}
+READS = {"match": READ << 8, "mask": 0xFF00}
+
+
+def request(opcode, address):
+    return opcode << 8 | address << 16
+
+
+def address_rule(address, **flags):
+    return dict({"match": address << 16, "mask": ADDRESS_MASK}, **flags)
+
+
+def hit_records(results):
+    return [(r["direction"], r["seq"], r["slot"], r["hits"]) for r in results["records"]
+            if not r.get("marker")]
+
+
+def rule_hits(results, rules):
+    return [results["counters"][f"RULE_HITS[{r}]"] for r in range(rules)]
+
+
+def test_include_rule_but_not_an_excluded_address():
+    slots = {"1": request(WRITE, 0x1000), "2": request(WRITE, 0x2000),
+             "3": request(READ, 0x1000), "4": request(WRITE, 0x3000)}
+    rules = [WRITES, address_rule(0x1000, excl=True)]
+    events = [{"rx_flit": 6, "slots": slots}, {"tx_flit": 9, "slots": slots}]
+    results = run(events + [{"rx_accept": 6, "tx_ack": 9}], rules=rules)
+    assert sorted(hit_records(results)) == [(RX, 6, 2, 0b01), (RX, 6, 4, 0b01),
+                                            (TX, 9, 2, 0b01), (TX, 9, 4, 0b01)]
+    assert all(int(r["value"], 16) >> 192 == 0b01 for r in results["records"])
+    assert rule_hits(results, 2) == [4, 4]
+    assert results["counters"]["REC_WRITTEN"] == 4
+
+
+def test_exclude_rules_alone_record_nothing():
+    rules = [dict(TAG_RULE, excl=True), {"mask": 0, "excl": True, "tx": False}]
+    events = [{"rx_flit": 0, "slots": ALL_HIT}, {"tx_flit": 0, "slots": TAGGED}]
+    results = run(events + [{"rx_accept": 0, "tx_ack": 0}], rules=rules)
+    assert results["records"] == []
+    counters = results["counters"]
+    assert [counters[name] for name in ("REC_WRITTEN", "REC_DROPPED", "MARKERS")] == [0, 0, 0]
+    assert counters["RX_DELIVERED"] == 1 and counters["TX_DELIVERED"] == 1
+    assert rule_hits(results, 2) == [17, 16]
+
+
+def test_exclude_rule_with_mask_zero_vetoes_every_slot_of_its_directions():
+    rules = [TAG_RULE, {"mask": 0, "excl": True, "tx": False}]
+    events = flits(RX, [0], ALL_HIT) + flits(TX, [0]) + [{"rx_accept": 0, "tx_ack": 0}]
+    results = run(events, rules=rules)
+    assert hit_records(results) == [(TX, 0, 0, 0b01)]
+    assert rule_hits(results, 2) == [1, 16]
+
+    results = run([{"record": {"rx": False, "tx": True}}] + events, rules=rules)
+    assert hit_records(results) == [(TX, 0, 0, 0b01)]
+    assert rule_hits(results, 2) == [1, 0]
+
+
+def test_rule_hits_of_include_and_exclude_rules():
+    slots = {"1": request(WRITE, 0x2000), "2": request(WRITE, 0x1000),
+             "3": request(READ, 0x5000), "4": request(READ, 0x1000),
+             "5": request(WRITE, 0x3000), "6": request(READ, 0x2000)}
+    rules = [WRITES, address_rule(0x2000), address_rule(0x1000, excl=True), dict(READS, excl=True)]
+    results = run([{"rx_flit": 3, "slots": slots}, {"rx_accept": 3}], rules=rules)
+    assert hit_records(results) == [(RX, 3, 1, 0b0011), (RX, 3, 5, 0b0001)]
+    assert rule_hits(results, 4) == [2, 1, 2, 3]
+
+
+# Rule 0 turns from an include of writes into an exclude of address B and back.
+# Every slot kind gets different hits from the two rule sets, and a mix (the write
+# compare with the veto, or the address compare without it) a third value.
+MIXED_KINDS = (request(WRITE, 0xB000), request(WRITE, 0xC000), request(READ, 0xB000),
+               request(READ, 0xC000), 0)
+INCLUDE_SET = [WRITES, READS]
+EXCLUDE_SET = [address_rule(0xB000, excl=True), READS, {"mask": 0}]
+JUDGED = {
+    "include": {"hits": (0b001, 0b001, 0b010, 0b010, 0), "counted": (0b001, 0b001, 0b010, 0b010, 0)},
+    "exclude": {"hits": (0, 0b100, 0, 0b110, 0b100), "counted": (0b001, 0b100, 0b001, 0b110, 0b100)},
+}
+
+
+def mixed_flit(seq, shift):
+    return {str(s): MIXED_KINDS[(s + seq + shift) % len(MIXED_KINDS)] for s in range(16)}
+
+
+def judged_slots(results, numbers, shifts):
+    recorded = {(d, seq, slot): hits for d, seq, slot, hits in hit_records(results)}
+    judged = {}
+    counted = [0, 0, 0]
+    for direction, shift in shifts.items():
+        judged[direction] = []
+        for n in numbers:
+            for s in range(16):
+                kind = (s + n + shift) % len(MIXED_KINDS)
+                hits = recorded.get((direction, n, s), 0)
+                names = [name for name in JUDGED if JUDGED[name]["hits"][kind] == hits]
+                assert names, f"{direction} flit {n} slot {s} judged by neither rule set"
+                judged[direction].append(names[0])
+                for r in range(3):
+                    counted[r] += JUDGED[names[0]]["counted"][kind] >> r & 1
+    assert rule_hits(results, 3) == counted
+    return judged
+
+
+# The COMMIT cycles sweep both halves of the frame, paused frames included
+def test_commit_between_include_and_exclude_in_mid_traffic():
+    numbers = range(4)
+    shifts = {RX: 0, TX: 2}
+    traffic = []
+    for n in numbers:
+        traffic += [{"rx_flit": n, "slots": mixed_flit(n, shifts[RX])},
+                    {"tx_flit": n, "slots": mixed_flit(n, shifts[TX])}]
+    traffic += [{"rx_accept": 3, "tx_ack": 3}]
+
+    within_flit = set()
+    for commit in range(2, 30):
+        commits = [{"at": commit, "set_rules": EXCLUDE_SET},
+                   {"at": commit + 19, "set_rules": INCLUDE_SET}]
+        results = run(traffic + commits, rules=INCLUDE_SET)
+        assert results["counters"]["REC_DROPPED"] == 0
+        for direction, judged in judged_slots(results, numbers, shifts).items():
+            changes = [k for k in range(1, len(judged)) if judged[k] != judged[k - 1]]
+            order = [judged[0]] + [judged[k] for k in changes]
+            assert order == ["include", "exclude", "include"], (commit, direction, changes)
+            within_flit.update(k for k in changes if k % 16)
+    assert within_flit
+
+
+def test_exclude_rules_survive_a_core_reset_but_not_an_apb_reset():
+    slots = {"1": request(WRITE, 0x1000), "2": request(WRITE, 0x2000)}
+    rules = [WRITES, address_rule(0x1000, excl=True)]
+    before = flits(RX, [0], slots) + [{"rx_accept": 0}, {"wait": 20, "set_rules": rules}]
+    after = [{"wait": 1, "rx_flit": 1, "slots": slots}, {"rx_accept": 1}]
+    first = [(RX, 0, 1, 0b01), (RX, 0, 2, 0b01)]
+    for resets, records, counted in (({"core_reset": True}, [(RX, 1, 2, 0b01)], [1, 1]),
+                                     ({"apb_reset": True}, [], [2, 0]),
+                                     ({"core_reset": True, "apb_reset": True}, [], [0, 0])):
+        results = run(before + [dict(resets, wait=1)] + after, rules=rules[:1])
+        assert hit_records(results) == first + records, resets
+        assert rule_hits(results, 2) == counted, resets
+
+
+def test_rule_config_bit_3_is_the_exclude_flag():
+    rule = Rule.from_config(0x1234, 0xFF, 0xFFFF_FFF9)
+    assert (rule.enable, rule.rx, rule.tx, rule.exclude) == (True, False, False, True)
+    assert rule.config() == 0b1001
+    assert all(Rule.from_config(0, 0, config).config() == config for config in range(16))
+
+    slots = {"1": request(WRITE, 0x1000), "2": request(WRITE, 0x2000)}
+    events = [{"rx_flit": 0, "slots": slots}, {"rx_accept": 0}]
+    flags = run(events, rules=[WRITES, address_rule(0x1000, excl=True)])
+    config = run(events, rules=[dict(WRITES, config=0b0111), address_rule(0x1000, config="0xf")])
+    assert hit_records(config) == hit_records(flags) == [(RX, 0, 2, 0b01)]
+    assert config["counters"] == flags["counters"]
+
+
+@pytest.mark.parametrize("form", ["excl", "config"])
+@pytest.mark.parametrize("case", CASES, ids=[c.stem for c in CASES])
+def test_scenario_file_without_exclude_rules_gives_release_results(case, form):
+    scenario = json.loads(case.read_text())
+    assert not any(rule.get("excl") for rule in scenario["rules"])
+    plain = run_scenario(scenario)
+    for rule in scenario["rules"]:
+        if form == "excl":
+            rule["excl"] = False
+        else:
+            rule["config"] = sum(bool(rule.get(name, True)) << bit
+                                 for bit, name in enumerate(("en", "rx", "tx")))
+    assert run_scenario(scenario) == plain
+
+
+def test_random_include_rules_keep_release_hit_vectors():
+    generator = random.Random(12)
+    masks = (0xFF00, 0xFF_0000, 0xFFFF00, 0)
+    rules = [{"match": generator.randrange(4) << 8 | generator.randrange(4) << 16,
+              "mask": generator.choice(masks), "en": generator.random() < 0.9,
+              "rx": generator.random() < 0.8, "tx": generator.random() < 0.8} for _ in range(6)]
+    events, expected = [], []
+    for n in range(3):
+        for direction in DIRECTIONS:
+            slots = {s: generator.randrange(4) << 8 | generator.randrange(4) << 16
+                     for s in range(1, 16)}
+            events += [{"wait": 40, f"{direction}_flit": n, "slots": slots},
+                       {"rx_accept": n} if direction == RX else {"tx_ack": n}]
+            for s, header in slots.items():
+                vector = sum(1 << r for r, rule in enumerate(rules)
+                             if rule["en"] and rule[direction]
+                             and ((header ^ rule["match"]) & rule["mask"]) == 0)
+                if vector:
+                    expected.append((direction, n, s, vector))
+    results = run(events, rules=rules)
+    assert results["counters"]["REC_DROPPED"] == 0
+    assert hit_records(results) == expected
+    assert rule_hits(results, 6) == [sum(v >> r & 1 for *_, v in expected) for r in range(6)]
 
 
 # ==============================================================================
@@ -582,6 +788,173 @@ def test_release_of_the_capturing_entry_completes_as_released():
     results = run(accept_during_capture())
     assert delivered(results) == [0, 1, 2]
     assert results["counters"]["RX_ACCEPT_OOW"] == 0
+
+
+# ==============================================================================
+# APB responses
+# ==============================================================================
+
+ACCESS_ERR = 1 << STATUS_ACCESS_ERR
+READ_ONLY = (APB_ID, APB_PARAM, APB_STATUS, 0x040, 0x074, 0x080, 0x088, APB_CORE_STATUS, APB_RULE_HITS,
+             APB_RULE_HITS + 20)
+WRITE_ONLY = (APB_COMMIT, APB_SNAPSHOT)
+READ_WRITE = (APB_CTRL, 0x100, 0x104, 0x108, 0x10C, 0x110, 0x1B0)
+UNMAPPED = (0x018, 0x03C, 0x078, 0x07C, 0x090, 0x0BC, 0x0D8, 0x0FC, 0x114, 0x11C, 0x1C0, 0x7FC, 0xFFC)
+ERROR_CAUSES = {
+    "unmapped read": (False, 0x018, False),
+    "unmapped write": (True, 0x1C0, False),
+    "read-only write": (True, APB_RULE_HITS, False),
+    "write-only read": (False, APB_COMMIT, False),
+    "snapshot in a core reset": (True, APB_SNAPSHOT, True),
+}
+
+
+def counted_tracer():
+    tracer = Tracer(6)
+    for index, name in enumerate(tracer.counters):
+        tracer.counters[name] = 100 + index
+    tracer.rule_hits = [200 + r for r in range(6)]
+    assert tracer.apb.access(True, APB_SNAPSHOT) == (0, False)
+    return tracer
+
+
+def read_status(registers):
+    value, error = registers.access(False, APB_STATUS)
+    assert not error
+    return value
+
+
+def test_param_reads_the_release_bits():
+    assert Tracer(6).apb.access(False, APB_PARAM) == (0x306, False)
+    assert Tracer(10).apb.access(False, APB_PARAM) == (0x30A, False)
+
+
+@pytest.mark.parametrize("address", READ_ONLY)
+def test_read_only_write_ends_with_an_error_and_is_ignored(address):
+    registers = counted_tracer().apb
+    before = registers.access(False, address)
+    assert before[1] is False
+    assert registers.access(True, address, ~before[0] & MASK32) == (0, True)
+    assert read_status(registers) == ACCESS_ERR
+    assert registers.access(False, address) == before
+
+
+@pytest.mark.parametrize("address", WRITE_ONLY)
+def test_write_only_read_ends_with_an_error_reads_0_and_has_no_effect(address):
+    tracer = Tracer(6)
+    registers = tracer.apb
+    for offset, value in ((0x100, 0x1234), (0x110, 0b0111), (APB_CTRL, 3)):
+        registers.access(True, offset, value)
+    tracer.counters["RX_CAPTURED"] = 7
+    assert registers.access(False, address) == (0, True)
+    assert tracer.rules[0] == Rule()
+    assert tracer.record_enable == {RX: False, TX: False}
+    assert registers.access(False, 0x040) == (0, False)
+    assert read_status(registers) == ACCESS_ERR
+
+    assert registers.access(True, APB_COMMIT) == (0, False)
+    assert tracer.rules[0] == Rule(0x1234, 0, True, True, True)
+    assert registers.access(True, APB_SNAPSHOT) == (0, False)
+    assert registers.access(False, 0x040) == (7, False)
+    assert read_status(registers) == 0
+
+
+def test_read_write_registers_answer_okay_and_keep_their_fields():
+    registers = Tracer(6).apb
+    for address in READ_WRITE:
+        assert registers.access(True, address, MASK32) == (0, False)
+    assert registers.access(False, APB_CTRL) == (3, False)
+    assert [registers.access(False, a)[0] for a in (0x100, 0x104, 0x108, 0x10C)] == [MASK32] * 4
+    assert registers.access(False, 0x110) == (0xF, False)
+    assert registers.access(True, 0x1B0, 0xFFFF_FFF9) == (0, False)
+    assert registers.access(False, 0x1B0) == (0x9, False)
+    assert read_status(registers) == 0
+
+
+@pytest.mark.parametrize("address", UNMAPPED)
+def test_unmapped_offset_ends_with_an_error_reads_0_and_changes_nothing(address):
+    registers = counted_tracer().apb
+    before = [registers.access(False, a) for a in READ_WRITE + READ_ONLY if a != APB_STATUS]
+    assert registers.access(False, address) == (0, True)
+    assert read_status(registers) == ACCESS_ERR
+    assert registers.access(True, address, MASK32) == (0, True)
+    assert read_status(registers) == ACCESS_ERR
+    assert [registers.access(False, a) for a in READ_WRITE + READ_ONLY if a != APB_STATUS] == before
+
+
+@pytest.mark.parametrize("cause", ERROR_CAUSES)
+def test_access_err_is_set_by_each_cause_and_cleared_by_a_status_read(cause):
+    write, address, core_in_reset = ERROR_CAUSES[cause]
+    registers = Tracer(6).apb
+    assert read_status(registers) == 0
+    assert registers.access(write, address, 0, core_in_reset) == (0, True)
+    status, error = registers.access(False, APB_STATUS, core_in_reset=core_in_reset)
+    assert status == ACCESS_ERR | core_in_reset << STATUS_CORE_RESET and not error
+    assert read_status(registers) == 0
+
+
+def test_snapshot_in_a_core_reset_keeps_the_copies():
+    tracer = counted_tracer()
+    tracer.counters["RX_CAPTURED"] = 0
+    assert tracer.apb.access(True, APB_SNAPSHOT, core_in_reset=True) == (0, True)
+    assert tracer.apb.access(False, 0x040) == (100, False)
+
+
+def test_okay_accesses_neither_set_nor_clear_access_err():
+    tracer = Tracer(6)
+    registers = tracer.apb
+    assert registers.access(True, APB_ID)[1]
+    for write, address in ((False, APB_ID), (False, 0x040), (True, APB_CTRL), (False, APB_CTRL),
+                           (True, 0x110), (True, APB_COMMIT), (True, APB_SNAPSHOT)):
+        assert registers.access(write, address, 1)[1] is False
+        assert registers.access_err
+    assert read_status(registers) == ACCESS_ERR
+    assert read_status(registers) == 0
+
+
+def test_status_read_after_an_error_returns_the_flag_and_the_error_after_it_sets_it_again():
+    registers = Tracer(6).apb
+    registers.access(False, 0x018)
+    assert read_status(registers) == ACCESS_ERR
+    assert registers.access(True, APB_STATUS) == (0, True)
+    assert read_status(registers) == ACCESS_ERR
+    assert read_status(registers) == 0
+
+
+def test_apb_reset_clears_access_err_and_a_core_reset_keeps_it():
+    tracer = Tracer(6)
+    tracer.apb.access(True, APB_PARAM)
+    tracer.core_reset()
+    assert tracer.apb.access_err
+    tracer.apb_reset()
+    assert read_status(tracer.apb) == 0
+
+
+def test_address_bits_1_0_are_ignored():
+    registers = Tracer(6).apb
+    assert registers.access(False, APB_ID + 3) == (0x4B465452, False)
+    assert registers.access(False, APB_COMMIT + 1) == (0, True)
+    assert registers.access(False, APB_STATUS + 2) == (ACCESS_ERR, False)
+    assert registers.access(True, APB_CTRL + 3, 2) == (0, False)
+    assert registers.access(False, APB_CTRL) == (2, False)
+
+
+def test_scenario_apb_accesses_give_their_responses():
+    events = [{"apb_write": "0x004", "data": 1}, {"apb_read": "0x00c"}, {"apb_read": "0x00c"},
+              {"apb_write": "0x014", "core_in_reset": True}, {"wait": 3, "apb_reset": True},
+              {"apb_read": 12}, {"apb_read": 4}]
+    responses = [(a["write"], a["address"], a["prdata"], a["pslverr"]) for a in run(events)["apb"]]
+    assert responses == [(True, 0x004, 0, True), (False, 0x00C, ACCESS_ERR, False), (False, 0x00C, 0, False),
+                         (True, 0x014, 0, True), (False, 0x00C, 0, False), (False, 0x004, 0x308, False)]
+
+
+def test_scenario_commit_through_apb_loads_the_master_copy():
+    header = {"0": TAG << 8}
+    writes = [{"apb_write": a, "data": d} for a, d in ((0x100, TAG << 8), (0x108, 0xFF00), (0x110, 0b0111),
+                                                       (APB_CTRL, 3), (APB_COMMIT, 0))]
+    results = run(writes + flits(RX, [0], header) + [{"rx_accept": 0}], rules=())
+    assert delivered(results) == [0]
+    assert not any(a["pslverr"] for a in results["apb"])
 
 
 # ==============================================================================

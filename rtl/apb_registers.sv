@@ -25,6 +25,7 @@ module apb_registers
   output logic [RULES-1:0][63:0]         master_match,
   output logic [RULES-1:0][63:0]         master_mask,
   output logic [RULES-1:0][2:0]          master_config,
+  output logic [RULES-1:0]               master_exclude,
   output logic [1:0]                     master_record_enable,
   input  logic [COUNT_EVENTS-1:0][31:0]  event_snapshot,
   input  logic                           status_snapshot,
@@ -38,6 +39,8 @@ module apb_registers
   logic [31:0] read_value;
   logic        write_commit;
   logic        write_snapshot;
+  logic        write_only;
+  logic        read_only;
   logic        rule_area;
   logic [6:0]  rule_index;
   logic [4:0]  rule_field;
@@ -53,6 +56,7 @@ module apb_registers
   logic        commit_done;
   logic        snapshot_done;
   logic        core_reset_seen;
+  logic        access_err;
 
   // An access is taken up in its first cycle with no response pending. That is
   // the setup phase, or the access phase of a transfer that a presetn cut off.
@@ -102,7 +106,7 @@ module apb_registers
           5'(APB_RULE_MATCH_HI): read_value = master_match[rule_index][63:32];
           5'(APB_RULE_MASK_LO):  read_value = master_mask[rule_index][31:0];
           5'(APB_RULE_MASK_HI):  read_value = master_mask[rule_index][63:32];
-          5'(APB_RULE_CFG):      read_value = {29'd0, master_config[rule_index]};
+          5'(APB_RULE_CFG):      read_value = {28'd0, master_exclude[rule_index], master_config[rule_index]};
           default:               mapped     = 1'b0;
         endcase
       end else begin
@@ -123,9 +127,9 @@ module apb_registers
     end else begin
       case (address)
         APB_ID:           read_value = ID_VALUE;
-        APB_PARAM:        read_value = 32'(RULES);
+        APB_PARAM:        read_value = 32'(RULES) | (32'd1 << PARAM_EXCLUDE) | (32'd1 << PARAM_ACCESS_ERR);
         APB_CTRL:         read_value = {30'd0, master_record_enable};
-        APB_STATUS:       read_value = {29'd0, snapshot_busy, commit_busy, core_reset_now};
+        APB_STATUS:       read_value = {28'd0, access_err, snapshot_busy, commit_busy, core_reset_now};
         APB_COMMIT:       read_value = 32'd0;
         APB_SNAPSHOT:     read_value = 32'd0;
         APB_REC_WRITTEN:  read_value = event_snapshot[COUNT_REC_WRITTEN];
@@ -140,6 +144,10 @@ module apb_registers
   assign write_commit   = start && apb_pwrite && (address == APB_COMMIT);
   assign write_snapshot = start && apb_pwrite && (address == APB_SNAPSHOT);
 
+  // Register classes for the error response
+  assign write_only = (address == APB_COMMIT) || (address == APB_SNAPSHOT);
+  assign read_only  = mapped && !rule_area && (address != APB_CTRL) && !write_only;
+
   // ------------------------------------------------------------------------------
   // Master copy
   // ------------------------------------------------------------------------------
@@ -150,6 +158,7 @@ module apb_registers
       master_match         <= '0;
       master_mask          <= '0;
       master_config        <= '0;
+      master_exclude       <= '0;
       master_record_enable <= 2'd0;
     end else if (start && apb_pwrite && mapped) begin
       if (address == APB_CTRL) begin
@@ -161,7 +170,10 @@ module apb_registers
           5'(APB_RULE_MATCH_HI): master_match[rule_index][63:32] <= apb_pwdata;
           5'(APB_RULE_MASK_LO):  master_mask[rule_index][31:0]   <= apb_pwdata;
           5'(APB_RULE_MASK_HI):  master_mask[rule_index][63:32]  <= apb_pwdata;
-          5'(APB_RULE_CFG):      master_config[rule_index]       <= apb_pwdata[2:0];
+          5'(APB_RULE_CFG): begin
+            master_config[rule_index]  <= apb_pwdata[2:0];
+            master_exclude[rule_index] <= apb_pwdata[RULE_CFG_EXCL];
+          end
           default:               ;
         endcase
       end
@@ -238,7 +250,7 @@ module apb_registers
       apb_prdata  <= 32'd0;
     end else if (start) begin
       apb_pready  <= !(write_commit || write_snapshot);
-      apb_pslverr <= !mapped;
+      apb_pslverr <= !mapped || (apb_pwrite ? read_only : write_only);
       apb_prdata  <= apb_pwrite ? 32'd0 : read_value;
     end else if (commit_done) begin
       apb_pready  <= 1'b1;
@@ -249,6 +261,18 @@ module apb_registers
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
+    end
+  end
+
+  // Set at the end of every error response. A STATUS read clears it and returns
+  // the value from before the clear, because apb_prdata is loaded at start.
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      access_err <= 1'b0;
+    end else if (apb_psel && apb_penable && apb_pready && apb_pslverr) begin
+      access_err <= 1'b1;
+    end else if (start && !apb_pwrite && (address == APB_STATUS)) begin
+      access_err <= 1'b0;
     end
   end
 

@@ -261,13 +261,16 @@ module flit_tracer
   logic [RULES-1:0][63:0]       master_match;
   logic [RULES-1:0][63:0]       master_mask;
   logic [RULES-1:0][2:0]        master_config;
+  logic [RULES-1:0]             master_exclude;
   logic [1:0]                   master_record_enable;
   logic [RULES-1:0][63:0]       rule_match;
   logic [RULES-1:0][63:0]       rule_mask;
   logic [1:0][RULES-1:0]        rule_enable;
+  logic [RULES-1:0]             rule_exclude;
 
   logic [1:0][3:0][127:0]       slot_data;
   logic [1:0][3:0][RULES-1:0]   slot_hits;
+  logic [1:0][3:0][RULES-1:0]   slot_excluded;
   logic [1:0][1:0]              slot_quarter;
   logic [1:0][7:0]              slot_seq;
   logic [1:0][47:0]             slot_timestamp;
@@ -281,11 +284,13 @@ module flit_tracer
     .master_match         (master_match),
     .master_mask          (master_mask),
     .master_config        (master_config),
+    .master_exclude       (master_exclude),
     .master_record_enable (master_record_enable),
     .rule_match           (rule_match),
     .rule_mask            (rule_mask),
     .rx_enable            (rule_enable[0]),
-    .tx_enable            (rule_enable[1])
+    .tx_enable            (rule_enable[1]),
+    .rule_exclude         (rule_exclude)
   );
 
   for (genvar direction = 0; direction < 2; direction++) begin : gen_direction
@@ -319,8 +324,10 @@ module flit_tracer
       .rule_match     (rule_match),
       .rule_mask      (rule_mask),
       .rule_enable    (rule_enable[direction]),
+      .rule_exclude   (rule_exclude),
       .slot_data      (slot_data[direction]),
       .slot_hits      (slot_hits[direction]),
+      .slot_excluded  (slot_excluded[direction]),
       .slot_quarter   (slot_quarter[direction]),
       .slot_seq       (slot_seq[direction]),
       .slot_timestamp (slot_timestamp[direction])
@@ -352,6 +359,7 @@ module flit_tracer
     .phase          (phase),
     .slot_data      (slot_data),
     .slot_hits      (slot_hits),
+    .slot_excluded  (slot_excluded),
     .slot_quarter   (slot_quarter),
     .slot_seq       (slot_seq),
     .slot_timestamp (slot_timestamp),
@@ -457,6 +465,7 @@ module flit_tracer
     .master_match         (master_match),
     .master_mask          (master_mask),
     .master_config        (master_config),
+    .master_exclude       (master_exclude),
     .master_record_enable (master_record_enable),
     .event_snapshot       (event_snapshot),
     .status_snapshot      (status_snapshot),

@@ -92,10 +92,14 @@ package flit_tracer_pkg;
   localparam int STATUS_CORE_RESET      = 0;
   localparam int STATUS_COMMIT_BUSY     = 1;
   localparam int STATUS_SNAPSHOT_BUSY   = 2;
+  localparam int STATUS_ACCESS_ERR      = 3;
   localparam int CORE_STATUS_DIV_SYNC   = 0;
   localparam int RULE_CFG_EN            = 0;
   localparam int RULE_CFG_RX            = 1;
   localparam int RULE_CFG_TX            = 2;
+  localparam int RULE_CFG_EXCL          = 3;
+  localparam int PARAM_EXCLUDE          = 8;
+  localparam int PARAM_ACCESS_ERR       = 9;
 
   // ------------------------------------------------------------------------------
   // Counter indices in the snapshot order

@@ -17,6 +17,7 @@ module record_merge
   input  logic [1:0]                           phase,
   input  logic [1:0][3:0][127:0]               slot_data,
   input  logic [1:0][3:0][RULES-1:0]           slot_hits,
+  input  logic [1:0][3:0][RULES-1:0]           slot_excluded,
   input  logic [1:0][1:0]                      slot_quarter,
   input  logic [1:0][7:0]                      slot_seq,
   input  logic [1:0][47:0]                     slot_timestamp,
@@ -311,7 +312,7 @@ module record_merge
       rule_hit_count[r] = 4'd0;
       for (int direction = 0; direction < 2; direction++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          rule_hit_count[r] = rule_hit_count[r] + {3'd0, slot_hits[direction][lane][r]};
+          rule_hit_count[r] = rule_hit_count[r] + {3'd0, slot_hits[direction][lane][r] || slot_excluded[direction][lane][r]};
         end
       end
     end

@@ -13,11 +13,13 @@ module rule_table #(
   input  logic [RULES-1:0][63:0] master_match,
   input  logic [RULES-1:0][63:0] master_mask,
   input  logic [RULES-1:0][2:0]  master_config,
+  input  logic [RULES-1:0]       master_exclude,
   input  logic [1:0]             master_record_enable,
   output logic [RULES-1:0][63:0] rule_match,
   output logic [RULES-1:0][63:0] rule_mask,
   output logic [RULES-1:0]       rx_enable,
-  output logic [RULES-1:0]       tx_enable
+  output logic [RULES-1:0]       tx_enable,
+  output logic [RULES-1:0]       rule_exclude
 );
 
   import flit_tracer_pkg::*;
@@ -61,13 +63,15 @@ module rule_table #(
 
   always_ff @(posedge table_clock) begin
     if (reset) begin
-      rule_match <= '0;
-      rule_mask  <= '0;
-      rx_enable  <= '0;
-      tx_enable  <= '0;
+      rule_match   <= '0;
+      rule_mask    <= '0;
+      rx_enable    <= '0;
+      tx_enable    <= '0;
+      rule_exclude <= '0;
     end else begin
-      rule_match <= master_match;
-      rule_mask  <= master_mask;
+      rule_match   <= master_match;
+      rule_mask    <= master_mask;
+      rule_exclude <= master_exclude;
       for (int r = 0; r < RULES; r++) begin
         rx_enable[r] <= master_config[r][RULE_CFG_EN] && master_config[r][RULE_CFG_RX] && master_record_enable[CTRL_REC_EN_RX];
         tx_enable[r] <= master_config[r][RULE_CFG_EN] && master_config[r][RULE_CFG_TX] && master_record_enable[CTRL_REC_EN_TX];

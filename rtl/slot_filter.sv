@@ -17,8 +17,10 @@ module slot_filter #(
   input  logic [RULES-1:0][63:0]      rule_match,
   input  logic [RULES-1:0][63:0]      rule_mask,
   input  logic [RULES-1:0]            rule_enable,
+  input  logic [RULES-1:0]            rule_exclude,
   output logic [3:0][127:0]           slot_data,
   output logic [3:0][RULES-1:0]       slot_hits,
+  output logic [3:0][RULES-1:0]       slot_excluded,
   output logic [1:0]                  slot_quarter,
   output logic [7:0]                  slot_seq,
   output logic [47:0]                 slot_timestamp
@@ -30,13 +32,15 @@ module slot_filter #(
   logic [1:0]            held_quarter;
   logic [7:0]            held_seq;
   logic [47:0]           held_timestamp;
+  logic [3:0][RULES-1:0] matched;
   logic [3:0][RULES-1:0] hits;
+  logic [3:0][RULES-1:0] excluded;
 
   // Runs while a pair is on its way through, and once more to clear the hits.
   // Both stages stand still during a read-out pause.
   clock_gate filter_gate (
     .clock       (clk),
-    .enable      (reset || (!hold && (pair_valid || held_valid || (|slot_hits)))),
+    .enable      (reset || (!hold && (pair_valid || held_valid || (|slot_hits) || (|slot_excluded)))),
     .test_enable (scan_en),
     .gated_clock (filter_clock)
   );
@@ -60,13 +64,15 @@ module slot_filter #(
   end
 
   // ------------------------------------------------------------------------------
-  // Masked compare
+  // Masked compare and exclude veto
   // ------------------------------------------------------------------------------
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int r = 0; r < RULES; r++) begin
-        hits[lane][r] = held_valid && rule_enable[r] && (((held_data[lane][63:0] ^ rule_match[r]) & rule_mask[r]) == 64'd0);
+        matched[lane][r] = held_valid && rule_enable[r] && (((held_data[lane][63:0] ^ rule_match[r]) & rule_mask[r]) == 64'd0);
       end
+      excluded[lane] = matched[lane] & rule_exclude;
+      hits[lane]     = (|excluded[lane]) ? '0 : (matched[lane] & ~rule_exclude);
     end
   end
 
@@ -75,9 +81,11 @@ module slot_filter #(
   // ------------------------------------------------------------------------------
   always_ff @(posedge filter_clock) begin
     if (reset) begin
-      slot_hits <= '0;
+      slot_hits     <= '0;
+      slot_excluded <= '0;
     end else begin
-      slot_hits <= hits;
+      slot_hits     <= hits;
+      slot_excluded <= excluded;
     end
   end
 

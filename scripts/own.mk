@@ -36,7 +36,7 @@ need_grade = test -n "$(filter $(OWN_GRADE),$(OWN_GRADES))" || \
 # Every check runs, and the target fails if any one failed or could not run.
 # The checks read what the flow has built and never ask make to rebuild it,
 # so a missing input fails its check.
-OWN_ONCE      := own-mix own-scan
+OWN_ONCE      := own-mix own-scan check-spares check-spares-cases
 OWN_PER_GRADE := own-clock own-reset own-reset-netlist own-reset-final
 
 own-checks:
@@ -198,12 +198,12 @@ own-reset-case:
 	$(call reset_sim,$(CASES)/own_reset_x/flit_tracer.sv,$(CASE_DIR)/reset,$(call grade_period,1125),reset case)
 
 # ------------------------------------------------------------------------------
-# Spare cells of the ECO
+# Spare cells
 # ------------------------------------------------------------------------------
 
-# The floorplan check with its spare section on the ECO layout. The bound on
+# The floorplan check with its spare section on the final layout. The bound on
 # the distance from a cell to its nearest group is the specification's.
-SPARES_DEF    ?= $(BUILD)/eco1/layout/final.def
+SPARES_DEF    ?= $(OWN_DEF)
 SPARES_BOUND  ?= 16
 SPARES_SOURCE ?= $(BUILD)/layout/6_route.odb
 SPARES_TRIAL  := $(BUILD)/spares

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flit_tracer_release.toml    Design and views of release 1.1
+# flit_tracer_release.toml    Design, views and faults of the release
 # ------------------------------------------------------------------------------
 
 design = "design.json"
@@ -14,6 +14,25 @@ def   = "$build/layout/final.def"
 gds   = "$build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Worst hold in every mode and corner, for the top's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.master_exclude"]
+to     = ["u_rule_table.rule_exclude"]
+reason = "EXCL of the master rule copy, held stable during a COMMIT and loaded with the other rule fields by the synchronized commit request"
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 
@@ -24,4 +43,30 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/pair_load_in_pause.patch"
+fails = "bench"
+
+# Exclude rules
+[[fault]]
+patch = "tests/faults/late_veto.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/excl_core_reset.patch"
+fails = "bench"
+
+# APB error responses
+[[fault]]
+patch = "tests/faults/readonly_write_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_read_keeps_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pslverr_in_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_before_read.patch"
 fails = "bench"

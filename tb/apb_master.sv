@@ -59,12 +59,11 @@ module apb_master #(
     pwdata = pwdata_level;
   end
 
-  // The setup cycle starts at the next pclk edge
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                        output logic [31:0] read_data, output bit error, output int waits);
-    @(posedge pclk);
-    busy = 1;
-    start_time = $realtime;
+  // One transfer, from its setup phase in the cycle after the current pclk edge
+  // to its completing edge. The bus stays selected, so another transfer can follow
+  // with no idle cycle.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                          output logic [31:0] read_data, output bit error, output int waits);
     #(DRIVE_DELAY);
     psel_level = 1'b1;
     penable_level = 1'b0;
@@ -86,12 +85,19 @@ module apb_master #(
           bench_fail($sformatf("apb_pslverr unknown at completion of access to %03h", address));
         break;
       end
+      // Release 1.3 holds apb_pslverr low in every wait state, as the APB
+      // protocol recommends for a cycle in which the master does not sample it
+      if (pslverr !== 1'b0)
+        bench_fail($sformatf("apb_pslverr not low in wait state %0d of the access to %03h", waits + 1, address));
       waits++;
       if (waits > WAIT_LIMIT)
         bench_fail($sformatf("APB access to %03h not completed after %0d wait states", address, waits));
       @(posedge pclk);
     end
     @(posedge pclk);
+  endtask
+
+  task automatic release_bus();
     end_time = $realtime;
     busy = 0;
     #(DRIVE_DELAY);
@@ -100,6 +106,30 @@ module apb_master #(
     paddr_level = 12'(random32());
     pwdata_level = random32();
     -> bus_update;
+  endtask
+
+  // The setup cycle starts at the next pclk edge
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                        output logic [31:0] read_data, output bit error, output int waits);
+    @(posedge pclk);
+    busy = 1;
+    start_time = $realtime;
+    transfer(write, address, write_data, read_data, error, waits);
+    release_bus();
+  endtask
+
+  // Two transfers, the second setup phase straight after the first completing edge
+  task automatic back_to_back(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_value,
+                              output logic [31:0] first_read, output bit first_error,
+                              input bit second_write, input logic [11:0] second_address, input logic [31:0] second_value,
+                              output logic [31:0] second_read, output bit second_error);
+    int waits;
+    @(posedge pclk);
+    busy = 1;
+    start_time = $realtime;
+    transfer(first_write, first_address, first_value, first_read, first_error, waits);
+    transfer(second_write, second_address, second_value, second_read, second_error, waits);
+    release_bus();
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] value, output bit error, output int waits);

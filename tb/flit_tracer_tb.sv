@@ -428,15 +428,16 @@ module flit_tracer_tb;
         bench_fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
     endtask
 
-    task set_rule(int r, logic [63:0] match, logic [63:0] mask, logic [2:0] config_bits);
+    task set_rule(int r, logic [63:0] match, logic [63:0] mask, logic [2:0] config_bits, bit exclude = 1'b0);
       write_register(rule_offset(r, 0), match[31:0]);
       write_register(rule_offset(r, 1), match[63:32]);
       write_register(rule_offset(r, 2), mask[31:0]);
       write_register(rule_offset(r, 3), mask[63:32]);
-      write_register(rule_offset(r, 4), {29'd0, config_bits});
+      write_register(rule_offset(r, 4), {28'd0, exclude, config_bits});
       master.match[r] = match;
       master.mask[r] = mask;
       master.config_bits[r] = config_bits;
+      master.exclude[r] = exclude;
     endtask
 
     task set_ctrl(logic [1:0] enables);
@@ -487,12 +488,16 @@ module flit_tracer_tb;
         if (longint'(value) != u_sb.expected_counter(i))
           bench_fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), value, u_sb.expected_counter(i)));
       end
-      if (u_sb.rule_hits_known())
-        for (int r = 0; r < rules; r++) begin
-          read_register(REG_RULE_HITS + 12'(4 * r), value);
-          if (longint'(value) != u_sb.expected_rule_hits(r))
-            bench_fail($sformatf("%s: RULE_HITS[%0d] reads %0d, expected %0d", where, r, value, u_sb.expected_rule_hits(r)));
-        end
+      for (int r = 0; r < rules; r++) begin
+        longint low;
+        longint high;
+        u_sb.rule_hits_bounds(r, low, high);
+        read_register(REG_RULE_HITS + 12'(4 * r), value);
+        if (low == high && longint'(value) != low)
+          bench_fail($sformatf("%s: RULE_HITS[%0d] reads %0d, expected %0d", where, r, value, low));
+        if (low != high && (longint'(value) < low || longint'(value) > high))
+          bench_fail($sformatf("%s: RULE_HITS[%0d] reads %0d, expected %0d to %0d", where, r, value, low, high));
+      end
     endtask
 
     // ------------------------------------------------------------------------------
@@ -507,7 +512,7 @@ module flit_tracer_tb;
       int choices [$];
       for (int r = 0; r < rules; r++)
         if (rules_in_use.config_bits[r][0] && rules_in_use.config_bits[r][1 + dir] && rules_in_use.record_enable[dir] &&
-            (slot != 0 || (rules_in_use.mask[r][7:0] & (rules_in_use.match[r][7:0] ^ seq)) == 8'd0))
+            !rules_in_use.exclude[r] && (slot != 0 || (rules_in_use.mask[r][7:0] & (rules_in_use.match[r][7:0] ^ seq)) == 8'd0))
           choices.push_back(r);
       if (choices.size() == 0)
         bench_fail($sformatf("no rule can hit slot %0d of this direction", slot));
@@ -703,9 +708,13 @@ module flit_tracer_tb;
       cycles(4);
       release_core(delay);
       read_register(REG_PARAM, value);
-      if (value < 6 || value > 10)
+      if (value[7:0] < 6 || value[7:0] > 10 || value[31:10] != '0)
         bench_fail($sformatf("PARAM reads %08h, RULES outside 6 to 10", value));
-      rules = int'(value);
+      if (!value[PARAM_EXCLUDE])
+        bench_fail($sformatf("PARAM reads %08h, without the exclude-rule bit %0d", value, PARAM_EXCLUDE));
+      if (!value[PARAM_ACCESS_ERR])
+        bench_fail($sformatf("PARAM reads %08h, without the access error bit %0d", value, PARAM_ACCESS_ERR));
+      rules = int'(value[7:0]);
       u_sb.set_rule_count(rules);
     endtask
 
@@ -1532,6 +1541,34 @@ module flit_tracer_tb;
     endtask
 
     // ------------------------------------------------------------------------------
+    // replay
+    // ------------------------------------------------------------------------------
+
+    // Holds both resets and returns the bench to its state at time zero, so that the
+    // next test of the run starts from its own power-up as in a run of its own
+    task restart_run();
+      set_auto_ack(1'b0);
+      set_rst_adp_n(1'b0);
+      set_presetn(1'b0);
+      cycles(16);
+      flush_traffic();
+      u_hub.set_ready(100);
+      u_sb.restart();
+      master.clear();
+      active = new();
+      next_seq[RX] = 8'(random32());
+      next_seq[TX] = 8'(random32());
+    endtask
+
+    task test_replay();
+      $display("replay: rx_replay");
+      test_rx_replay();
+      restart_run();
+      $display("replay: tx_replay after a power-up of its own");
+      test_tx_replay();
+    endtask
+
+    // ------------------------------------------------------------------------------
     // overflow
     // ------------------------------------------------------------------------------
 
@@ -1820,9 +1857,55 @@ module flit_tracer_tb;
         expect_register(rule_offset(r, 1), master.match[r][63:32], where);
         expect_register(rule_offset(r, 2), master.mask[r][31:0], where);
         expect_register(rule_offset(r, 3), master.mask[r][63:32], where);
-        expect_register(rule_offset(r, 4), {29'd0, master.config_bits[r]}, where);
+        expect_register(rule_offset(r, 4), {28'd0, master.exclude[r], master.config_bits[r]}, where);
       end
       expect_register(REG_CTRL, {30'd0, master.record_enable}, where);
+    endtask
+
+    // A read of STATUS returns ACCESS_ERR and clears it
+    task expect_access_error(bit expected, string what);
+      logic [31:0] value;
+      read_register(REG_STATUS, value);
+      if (value[STATUS_ACCESS_ERR] !== expected)
+        bench_fail($sformatf("%s: STATUS reads %08h, ACCESS_ERR expected %0d", what, value, expected));
+    endtask
+
+    // An error access and a STATUS read in its next cycle
+    task status_straight_after(bit write, logic [11:0] address, bit core_in_reset, string what);
+      bit error;
+      bit status_error;
+      logic [31:0] ignored;
+      logic [31:0] value;
+      u_apb.back_to_back(write, address, random32(), ignored, error, 1'b0, REG_STATUS, random32(), value, status_error);
+      if (!error)
+        bench_fail($sformatf("%s of %03h ended with OKAY", what, address));
+      if (status_error || !value[STATUS_ACCESS_ERR] || value[STATUS_CORE_RESET] !== core_in_reset)
+        bench_fail($sformatf("STATUS read straight after a %s of %03h returned %08h, PSLVERR %0d",
+                             what, address, value, status_error));
+      expect_access_error(1'b0, $sformatf("second STATUS read after a %s", what));
+    endtask
+
+    // presetn falls in the setup phase, so the access waits and completes after the reset
+    task access_across_presetn(bit write, logic [11:0] address, output logic [31:0] value, output bit error);
+      int waits;
+      fork
+        if (write)
+          u_apb.write(address, random32(), error, waits);
+        else
+          u_apb.read(address, value, error, waits);
+        begin
+          @(posedge apb_psel);
+          #(1.0);
+          set_presetn(1'b0);
+          repeat (4) @(posedge pclk);
+          #(1.0);
+          set_presetn(1'b1);
+          master.clear();
+          active = new();
+        end
+      join
+      if (waits == 0)
+        bench_fail($sformatf("access to %03h was not held by presetn", address));
     endtask
 
     task test_apb_reset();
@@ -1832,17 +1915,19 @@ module flit_tracer_tb;
       int waits;
       logic [11:0] unmapped [$];
       logic [11:0] read_only [7] = '{REG_ID, REG_PARAM, REG_STATUS, 12'h040, 12'h084, REG_CORE_STATUS, REG_RULE_HITS};
+      logic [11:0] write_only [2] = '{REG_COMMIT, REG_SNAPSHOT};
+      bit second_error;
       rule_set zero;
 
       power_up(0);
 
       // Reset values
       expect_register(REG_ID, ID_VALUE, "ID");
-      expect_register(REG_PARAM, 32'(rules), "PARAM");
+      expect_register(REG_PARAM, 32'(rules) | (32'd1 << PARAM_EXCLUDE) | (32'd1 << PARAM_ACCESS_ERR), "PARAM");
+      read_register(REG_PARAM, value);
+      $display("apb_reset: PARAM reads %08h at RULES %0d", value, rules);
       expect_register(REG_CTRL, 32'd0, "CTRL after reset");
       expect_register(REG_STATUS, 32'd0, "STATUS after reset");
-      expect_register(REG_COMMIT, 32'd0, "COMMIT read");
-      expect_register(REG_SNAPSHOT, 32'd0, "SNAPSHOT read");
       for (int i = 0; i < COUNTER_COUNT; i++)
         expect_register(counter_offset(i), 32'd0, "snapshot register after reset");
       for (int r = 0; r < rules; r++)
@@ -1857,21 +1942,37 @@ module flit_tracer_tb;
       end
       for (int r = 0; r < rules; r++) begin
         set_rule(r, random_word(), random_word(), 3'(random32()));
-        value = random32() | 32'hFFFF_FFF8;
+        value = random32() | 32'hFFFF_FFF0;
         write_register(rule_offset(r, 4), value);
         master.config_bits[r] = value[2:0];
+        master.exclude[r] = value[RULE_CFG_EXCL];
       end
       master.record_enable = 2'(random32());
       write_register(REG_CTRL, {30'h3FFF_FFFF, master.record_enable});
       check_rule_registers("rule registers after writes");
+      expect_register(REG_STATUS, 32'd0, "STATUS after read-write accesses");
 
-      // Read-only writes are ignored with OKAY, write-only registers read 0
+      // Read-only writes end with PSLVERR and are ignored
       foreach (read_only[i]) begin
         logic [11:0] address = read_only[i];
         read_register(address, previous_value);
-        write_register(address, ~previous_value);
+        write_register(address, ~previous_value, 1'b1);
+        expect_register(REG_STATUS, 32'h8, $sformatf("STATUS after a write to read-only %03h", address));
         expect_register(address, previous_value, "read-only register after a write");
       end
+      check_rule_registers("rule registers after read-only writes");
+      expect_register(REG_STATUS, 32'd0, "STATUS after read-only accesses");
+      $display("apb_reset: ACCESS_ERR set by a read-only write at each of %0d offsets", $size(read_only));
+
+      // Write-only reads end with PSLVERR, read 0 and start no handshake
+      foreach (write_only[i]) begin
+        read_register(write_only[i], value, 1'b1);
+        if (value !== 32'd0)
+          bench_fail($sformatf("write-only offset %03h reads %08h, expected 0", write_only[i], value));
+        expect_register(REG_STATUS, 32'h8, $sformatf("STATUS after a read of write-only %03h", write_only[i]));
+      end
+      check_rule_registers("rule registers after write-only reads");
+      $display("apb_reset: ACCESS_ERR set by a write-only read of COMMIT and of SNAPSHOT");
 
       // Address bits 1:0 are ignored
       expect_register(12'h001, ID_VALUE, "ID at offset 001");
@@ -1892,9 +1993,61 @@ module flit_tracer_tb;
         read_register(unmapped[i], value, 1'b1);
         if (value !== 32'd0)
           bench_fail($sformatf("unmapped offset %03h reads %08h, expected 0", unmapped[i], value));
+        expect_register(REG_STATUS, 32'h8, $sformatf("STATUS after an unmapped read of %03h", unmapped[i]));
         write_register(unmapped[i], random32(), 1'b1);
+        expect_register(REG_STATUS, 32'h8, $sformatf("STATUS after an unmapped write to %03h", unmapped[i]));
       end
       check_rule_registers("rule registers after unmapped writes");
+      $display("apb_reset: ACCESS_ERR set by unmapped reads and writes at %0d offsets", unmapped.size());
+
+      // STATUS read in the cycle after an error access, and an error access in the cycle after a STATUS read
+      status_straight_after(1'b1, REG_PARAM, 1'b0, "read-only write");
+      status_straight_after(1'b0, REG_SNAPSHOT, 1'b0, "write-only read");
+      status_straight_after(1'b0, 12'h01C, 1'b0, "unmapped read");
+      status_straight_after(1'b1, REG_RULES + 12'(32 * rules), 1'b0, "unmapped write");
+      write_register(REG_ID, 32'd0, 1'b1);
+      u_apb.back_to_back(1'b0, REG_STATUS, random32(), value, error, 1'b1, REG_RULE_HITS, random32(), previous_value, second_error);
+      if (error || value !== 32'h8 || !second_error)
+        bench_fail($sformatf("STATUS read and RULE_HITS write back to back returned %08h, PSLVERR %0d and %0d",
+                             value, error, second_error));
+      expect_register(REG_STATUS, 32'h8, "STATUS after a STATUS read and a RULE_HITS write");
+      master.record_enable = 2'(random32());
+      u_apb.back_to_back(1'b1, REG_CTRL, {30'd0, master.record_enable}, previous_value, error,
+                         1'b0, REG_STATUS, random32(), value, second_error);
+      if (error || second_error || value !== 32'd0)
+        bench_fail($sformatf("CTRL write and STATUS read back to back returned %08h, PSLVERR %0d and %0d",
+                             value, error, second_error));
+      check_rule_registers("rule registers after back-to-back accesses");
+      $display("apb_reset: STATUS read straight after an error access returns ACCESS_ERR, the next one 0");
+
+      // SNAPSHOT during a core reset
+      core_reset_pulse(16);
+      cycles(200);
+      expect_register(REG_STATUS, 32'h1, "STATUS during a core reset");
+      status_straight_after(1'b1, REG_SNAPSHOT, 1'b1, "SNAPSHOT during a core reset");
+      snapshot(error);
+      if (!error)
+        bench_fail("SNAPSHOT during a core reset ended with OKAY");
+      expect_access_error(1'b1, "STATUS after a SNAPSHOT during a core reset");
+      release_core_in_phase();
+      repeat (4) @(posedge pclk);
+      expect_register(REG_STATUS, 32'd0, "STATUS after the core reset");
+      $display("apb_reset: ACCESS_ERR set by a SNAPSHOT during a core reset");
+
+      // presetn clears ACCESS_ERR, also when it cuts off an access
+      write_register(REG_CORE_STATUS, 32'd1, 1'b1);
+      presetn_pulse();
+      expect_register(REG_STATUS, 32'd0, "STATUS after presetn");
+      write_register(REG_ID, 32'd1, 1'b1);
+      access_across_presetn(1'b0, REG_STATUS, value, error);
+      if (error || value[STATUS_ACCESS_ERR])
+        bench_fail($sformatf("STATUS read across presetn returned %08h, PSLVERR %0d", value, error));
+      access_across_presetn(1'b1, REG_STATUS, value, error);
+      if (!error)
+        bench_fail("STATUS write across presetn ended with OKAY");
+      expect_access_error(1'b1, "STATUS after a STATUS write across presetn");
+      expect_register(REG_STATUS, 32'd0, "second STATUS read after a STATUS write across presetn");
+      $display("apb_reset: ACCESS_ERR cleared by presetn, also in mid-access");
 
       // presetn alone in mid-traffic after one rule load
       standard_rules();
@@ -1980,6 +2133,14 @@ module flit_tracer_tb;
 
       drain();
       set_auto_ack(1'b0);
+
+      // A SNAPSHOT read takes no snapshot, although the counters have moved since presetn
+      read_register(counter_offset(RX_CAPTURED), previous_value);
+      if (previous_value != 32'd0 || u_sb.expected_counter(RX_CAPTURED) == 0)
+        bench_fail($sformatf("RX_CAPTURED copy reads %0d after presetn, live count %0d", previous_value,
+                             u_sb.expected_counter(RX_CAPTURED)));
+      read_register(REG_SNAPSHOT, value, 1'b1);
+      expect_register(counter_offset(RX_CAPTURED), previous_value, "RX_CAPTURED copy after a SNAPSHOT read");
       check_counters("apb_reset");
     endtask
 
@@ -2016,12 +2177,14 @@ module flit_tracer_tb;
       realtime fall_time;
       realtime release_time;
       bit error;
+      bit access_error;
       int waits;
       logic [31:0] value;
 
       power_up(0);
       standard_rules();
       drain();
+      access_error = 1'b0;
 
       for (int episode = 0; episode < 12; episode++) begin
         set_auto_ack(1'b1);
@@ -2043,12 +2206,13 @@ module flit_tracer_tb;
         set_auto_ack(1'b0);
         if (episode == 10) begin
           cycles(200);
-          expect_register(REG_STATUS, 32'h1, "STATUS during core reset");
+          expect_register(REG_STATUS, {28'd0, access_error, 3'b001}, "STATUS during core reset");
           expect_register(REG_ID, ID_VALUE, "ID during core reset");
           commit();
           snapshot(error);
           if (!error)
             bench_fail("SNAPSHOT during core reset ended with OKAY");
+          access_error = 1'b1;
         end
         start_release(release_at);
 
@@ -2074,6 +2238,7 @@ module flit_tracer_tb;
         // SNAPSHOT starting k pclk cycles after the core left reset
         repeat (episode % 10) @(posedge pclk);
         snapshot(error);
+        access_error |= error;
         if (u_apb.start_time - release_time >= 30.0 && error)
           bench_fail($sformatf("SNAPSHOT starting %0.1f ns after the core left reset ended with PSLVERR",
                                u_apb.start_time - release_time));
@@ -2321,6 +2486,446 @@ module flit_tracer_tb;
       scan_clock_run = 1'b0;
     endtask
 
+    // ------------------------------------------------------------------------------
+    // exclude
+    // ------------------------------------------------------------------------------
+
+    localparam logic [31:0] EXCLUDED_ADDRESS = 32'h0040_1000;
+
+    // Memory writes (6A) and reads (6B): opcode in byte 7, tag in byte 6, address in bits 47:16
+    function logic [63:0] access_header(logic [7:0] opcode, logic [7:0] tag, logic [31:0] address);
+      return {opcode, tag, address, 16'(random32())};
+    endfunction
+
+    function logic [7:0] other_opcode();
+      logic [7:0] opcode;
+      do
+        opcode = 8'(random32());
+      while (opcode == 8'h6A || opcode == 8'h6B);
+      return opcode;
+    endfunction
+
+    function logic [7:0] other_tag();
+      logic [7:0] tag;
+      do
+        tag = 8'(random32());
+      while (tag == 8'h77);
+      return tag;
+    endfunction
+
+    // Half of them in the low page that rule 5 takes
+    function logic [31:0] other_address();
+      logic [31:0] address;
+      do begin
+        address = random32();
+        if (random_range(1) == 0)
+          address[31:24] = 8'h00;
+      end while (address == EXCLUDED_ADDRESS);
+      return address;
+    endfunction
+
+    // 0 write elsewhere, 1 write to the excluded address, 2 other access to it,
+    // 3 read tagged 77, 4 other read, 5 none of these
+    function logic [63:0] access_slot(int kind);
+      case (kind)
+        0:       return access_header(8'h6A, 8'(random32()), other_address());
+        1:       return access_header(8'h6A, 8'(random32()), EXCLUDED_ADDRESS);
+        2:       return access_header(other_opcode(), 8'(random32()), EXCLUDED_ADDRESS);
+        3:       return access_header(8'h6B, 8'h77, other_address());
+        4:       return access_header(8'h6B, other_tag(), other_address());
+        default: return access_header(other_opcode(), 8'(random32()), other_address());
+      endcase
+    endfunction
+
+    // At most one candidate per quarter keeps every frame at four hits or fewer
+    function logic [2047:0] access_flit(int dir, logic [7:0] seq, int candidate_percent);
+      logic [2047:0] flit;
+      for (int word = 0; word < 64; word++)
+        flit[32 * word +: 32] = random32();
+      for (int q = 0; q < 4; q++) begin
+        int lane = (random_range(99) < candidate_percent) ? int'(random_range(3)) : -1;
+        for (int l = 0; l < 4; l++) begin
+          int slot = 4 * q + l;
+          logic [63:0] header;
+          bit found = 1'b0;
+          for (int tries = 0; tries < 128 && !found; tries++) begin
+            bit wanted = (l == lane && tries < 64);
+            header = access_slot(random_range(5));
+            if (slot == 0)
+              header[7:0] = seq;
+            found = ((active.hits(header, dir, rules) != '0) == wanted);
+          end
+          if (!found)
+            bench_fail("could not build a slot that is no candidate");
+          flit[128 * slot +: 64] = header;
+        end
+      end
+      return flit;
+    endfunction
+
+    function int candidate_count(int dir, logic [2047:0] flit);
+      int count = 0;
+      for (int s = 0; s < 16; s++)
+        if (active.hits(flit[128 * s +: 64], dir, rules) != '0)
+          count++;
+      return count;
+    endfunction
+
+    // Both directions at line rate, every record and RULE_HITS checked
+    task access_traffic(string what, int flits, int candidate_percent = 40);
+      int expected = 0;
+      drain();
+      u_sb.start_strict();
+      mark_losses();
+      set_auto_ack(1'b1);
+      for (int i = 0; i < flits; i++)
+        for (int dir = 0; dir < 2; dir++) begin
+          logic [2047:0] flit = access_flit(dir, next_seq[dir], candidate_percent);
+          expected += candidate_count(dir, flit);
+          push_flit(dir, flit);
+          next_seq[dir]++;
+        end
+      drain();
+      set_auto_ack(1'b0);
+      expect_records(what, expected);
+      check_counters(what);
+    endtask
+
+    function void push_access_flits(int flits);
+      for (int i = 0; i < flits; i++)
+        for (int dir = 0; dir < 2; dir++) begin
+          push_flit(dir, access_flit(dir, next_seq[dir], 40));
+          next_seq[dir]++;
+        end
+    endfunction
+
+    // Writes include, rule 1 vetoes one address, reads on RX only with tagged TX reads
+    // vetoed, a disabled exclude rule with MASK 0, and writes in the low page
+    task access_rules(bit address_excluded);
+      set_rule(0, 64'h6A << 56, 64'hFF << 56, 3'b111);
+      set_rule(1, 64'(EXCLUDED_ADDRESS) << 16, 64'hFFFF_FFFF << 16, 3'b111, address_excluded);
+      set_rule(2, 64'h6B << 56, 64'hFF << 56, 3'b011);
+      set_rule(3, 64'h6B77 << 48, 64'hFFFF << 48, 3'b101, 1'b1);
+      set_rule(4, random_word(), '0, 3'b110, 1'b1);
+      set_rule(5, (64'h6A << 56) | (64'h00 << 40), (64'hFF << 56) | (64'hFF << 40), 3'b111);
+      for (int r = 6; r < rules; r++)
+        set_rule(r, random_word(), random_word(), 3'b000);
+      set_ctrl(2'b11);
+    endtask
+
+    task exclude_readback();
+      logic [31:0] value;
+      expect_register(REG_PARAM, 32'(rules) | (32'd1 << PARAM_EXCLUDE) | (32'd1 << PARAM_ACCESS_ERR), "PARAM");
+      for (int r = 0; r < rules; r++)
+        for (int field = 0; field < 16; field++) begin
+          value = (random32() & 32'hFFFF_FFF0) | 32'(field ^ r);
+          write_register(rule_offset(r, 4), value);
+          master.config_bits[r] = value[2:0];
+          master.exclude[r] = value[RULE_CFG_EXCL];
+          expect_register(rule_offset(r, 4), value & 32'hF, "RULE_CFG with EXCL");
+        end
+      for (int r = 0; r < rules; r++) begin
+        set_rule(r, random_word(), random_word(), 3'(random32()), 1'(random32()));
+        expect_register(rule_offset(r, 4), {28'd0, master.exclude[r], master.config_bits[r]}, "RULE_CFG after a rule write");
+      end
+      set_ctrl(2'(random32()));
+      check_rule_registers("rule registers with EXCL");
+      commit();
+      check_rule_registers("rule registers after a COMMIT");
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // exclude: COMMITs between include and exclude in mid-traffic
+    // ------------------------------------------------------------------------------
+
+    // The rule sets swap rule 0 between include A5 and exclude BEEF, and rule 2 between
+    // exclude D3 and include E2. Rule 1 includes C6 in both.
+    task switch_rules(bit swapped);
+      if (!swapped) begin
+        set_rule(0, 64'hA5 << 56, 64'hFF << 56, 3'b111);
+        set_rule(2, 64'hD3 << 24, 64'hFF << 24, 3'b111, 1'b1);
+      end else begin
+        set_rule(0, 64'hBEEF << 32, 64'hFFFF << 32, 3'b111, 1'b1);
+        set_rule(2, 64'hE2 << 16, 64'hFF << 16, 3'b111);
+      end
+    endtask
+
+    // Compare fields of one set with the veto of the other
+    function rule_set mixed_rules(rule_set compare, rule_set veto);
+      rule_set mixed = compare.copy();
+      for (int r = 0; r < MAX_RULES; r++)
+        mixed.exclude[r] = veto.exclude[r];
+      return mixed;
+    endfunction
+
+    // A loud slot is a candidate under either set, with other vectors, and under
+    // neither mix. A quiet slot is a candidate under both mixes and neither set.
+    function logic [63:0] switch_slot(bit loud, int slot, logic [7:0] seq);
+      logic [63:0] header = random_word();
+      if (loud) begin
+        header[63:56] = 8'hA5;
+        header[55:48] = 8'hC6;
+        if (header[47:32] == 16'hBEEF)
+          header[47:32] = 16'h0000;
+        if (header[31:24] == 8'hD3)
+          header[31:24] = 8'h00;
+        header[23:16] = 8'hE2;
+      end else begin
+        if (header[63:56] == 8'hA5)
+          header[63:56] = 8'h00;
+        header[47:32] = 16'hBEEF;
+        header[31:24] = 8'hD3;
+        if (header[23:16] == 8'hE2)
+          header[23:16] = 8'h00;
+      end
+      if (slot == 0)
+        header[7:0] = seq;
+      return header;
+    endfunction
+
+    function logic [2047:0] switch_flit(int dir, logic [7:0] seq, rule_set sets [4]);
+      logic [2047:0] flit;
+      for (int word = 0; word < 64; word++)
+        flit[32 * word +: 32] = random32();
+      for (int q = 0; q < 4; q++) begin
+        int lane = (random_range(1) == 0) ? int'(random_range(3)) : -1;
+        for (int l = 0; l < 4; l++) begin
+          int slot = 4 * q + l;
+          logic [63:0] header = switch_slot(l == lane, slot, seq);
+          logic [MAX_RULES-1:0] outcome [4];
+          bit sets_apart;
+          bit mixes_apart;
+          for (int k = 0; k < 4; k++)
+            outcome[k] = sets[k].hits(header, dir, rules);
+          if (l == lane)
+            sets_apart = (outcome[0] != '0 && outcome[1] != '0 && outcome[0] != outcome[1]);
+          else
+            sets_apart = (outcome[0] == '0 && outcome[1] == '0);
+          mixes_apart = (outcome[2] != outcome[0] && outcome[2] != outcome[1] &&
+                         outcome[3] != outcome[0] && outcome[3] != outcome[1]);
+          if (!sets_apart || !mixes_apart)
+            bench_fail($sformatf("switch slot %016h does not tell the rule sets from their mixes", header));
+          flit[128 * slot +: 64] = header;
+        end
+      end
+      return flit;
+    endfunction
+
+    task switch_commit(int index);
+      rule_set sets [4];
+      longint last_old;
+      longint first_new;
+      string what = $sformatf("COMMIT %0d between include and exclude", index);
+
+      sets[0] = active.copy();
+      switch_rules(index % 2 == 0);
+      sets[1] = master.copy();
+      sets[2] = mixed_rules(sets[0], sets[1]);
+      sets[3] = mixed_rules(sets[1], sets[0]);
+      drain();
+      mark_losses();
+      u_sb.set_judge_exclusive(1'b1);
+      set_auto_ack(1'b1);
+      for (int i = 0; i < 32; i++)
+        for (int dir = 0; dir < 2; dir++) begin
+          push_flit(dir, switch_flit(dir, next_seq[dir], sets));
+          next_seq[dir]++;
+        end
+
+      // The edge moves across lanes and quarters from one COMMIT to the next
+      cycles(24 + random_range(64));
+      u_sb.watch_start();
+      commit();
+      if (driver_pending(RX) < 64 || driver_pending(TX) < 64)
+        bench_fail($sformatf("%s: traffic ran short before the COMMIT ended", what));
+      drain();
+      set_auto_ack(1'b0);
+      u_sb.set_judge_exclusive(1'b0);
+      if (u_sb.drops_seen() != drops_mark || u_sb.markers_observed() != markers_mark)
+        bench_fail($sformatf("%s: %0d hits dropped and %0d markers", what, u_sb.drops_seen() - drops_mark,
+                             u_sb.markers_observed() - markers_mark));
+      for (int dir = 0; dir < 2; dir++) begin
+        u_sb.watch_result(dir, last_old, first_new);
+        if (last_old < 0 || first_new < 0)
+          bench_fail($sformatf("%s: %s slots on %s side of the edge only", what, dir == RX ? "RX" : "TX",
+                               last_old < 0 ? "the new" : "the old"));
+        $display("%s: %s slots %0d and %0d are the last under the old set and the first under the new",
+                 what, dir == RX ? "RX" : "TX", last_old, first_new);
+      end
+      u_sb.watch_end();
+    endtask
+
+    // ------------------------------------------------------------------------------
+    // exclude: resets around a COMMIT that sets EXCL
+    // ------------------------------------------------------------------------------
+
+    // kind 0: rst_adp_n alone, 1: presetn alone, 2: both
+    task exclude_reset(int kind, bit during, int delay);
+      string names [3] = '{"core reset", "presetn", "both resets"};
+      string timing [2] = '{"after", "during"};
+      string what = $sformatf("%s %s the COMMIT that sets EXCL", names[kind], timing[during]);
+      bit error;
+      int waits;
+      bit written;
+      rule_set zero;
+
+      // Rule 1 active as an include rule, then EXCL in the master copy alone
+      access_rules(1'b0);
+      commit();
+      access_traffic($sformatf("rule 1 as an include rule before the %s", what), 6);
+      set_rule(1, 64'(EXCLUDED_ADDRESS) << 16, 64'hFFFF_FFFF << 16, 3'b111, 1'b1);
+      access_traffic($sformatf("EXCL written but not committed before the %s", what), 6);
+
+      set_auto_ack(1'b1);
+      push_access_flits(30);
+      cycles(40 + random_range(40));
+      if (!during) begin
+        commit();
+        cycles(20 + random_range(60));
+        reset_with_access(kind, 1'b0, written);
+      end else begin
+        written = 1'b0;
+        u_sb.version_begin(master);
+        fork
+          begin
+            u_apb.write(REG_COMMIT, random32(), error, waits);
+            written = 1'b1;
+          end
+          begin
+            do @(posedge pclk); while (!(apb_psel && apb_penable));
+            repeat (delay) @(posedge pclk);
+            #(1.0);
+            if (!u_apb.busy)
+              bench_fail($sformatf("%s: the COMMIT ended before the reset", what));
+            reset_with_access(kind, 1'b1, written);
+          end
+        join
+        if (error)
+          bench_fail($sformatf("%s: COMMIT ended with PSLVERR", what));
+        if (kind != 0) begin
+          zero = new();
+          u_sb.version_begin(zero);
+        end
+        u_sb.version_end(1);
+        if (kind == 0)
+          active = master.copy();
+      end
+      set_auto_ack(1'b0);
+
+      // EXCL in the master copy survives a core reset and clears with presetn
+      if (kind == 0) begin
+        expect_register(rule_offset(1, 4), 32'hF, $sformatf("RULE_CFG[1] after the %s", what));
+        check_rule_registers($sformatf("rule registers after the %s", what));
+      end else begin
+        check_rules_cleared($sformatf("rules after the %s", what));
+        check_rule_registers($sformatf("rule registers after the %s", what));
+      end
+
+      // Rule 1 still vetoes after a core reset, and nothing records after presetn
+      access_traffic($sformatf("traffic after the %s", what), 12);
+    endtask
+
+    // Applies a reset and reads RULE_CFG[1] in the first pclk cycle after it ends. A COMMIT
+    // that presetn cut off is taken up in that cycle instead, and a core reset during a
+    // COMMIT is held until the write has ended.
+    task reset_with_access(int kind, bit during, ref bit written);
+      logic [31:0] value;
+      bit error;
+      int waits;
+
+      #(0.05 + real'(random_range(800)) / 1000.0);
+      if (kind != 1)
+        set_rst_adp_n(1'b0);
+      if (kind != 0)
+        set_presetn(1'b0);
+      if (kind == 0) begin
+        cycles(16 + random_range(8));
+        while (during && !written)
+          @(posedge clk_adp);
+        flush_traffic();
+        release_core(0);
+      end else begin
+        fork
+          if (kind == 2) begin
+            cycles(16);
+            flush_traffic();
+            release_core(0);
+          end
+          begin
+            #(40.0);
+            if (kind == 2)
+              wait_core_running();
+            @(posedge pclk);
+            #(1.0);
+            set_presetn(1'b1);
+          end
+        join
+        master.clear();
+        active = new();
+      end
+      if (during && kind != 0)
+        return;
+      if (kind == 0) begin
+        expect_register(rule_offset(1, 4), 32'hF, "RULE_CFG[1] in the first pclk cycle after a core reset");
+      end else begin
+        u_apb.read(rule_offset(1, 4), value, error, waits);
+        if (error || value !== 32'd0)
+          bench_fail($sformatf("RULE_CFG[1] reads %08h with PSLVERR %0d in the first pclk cycle after presetn, expected 0",
+                               value, error));
+      end
+    endtask
+
+    task test_exclude();
+      power_up(0);
+      $display("exclude: RULE_CFG and PARAM read-back");
+      exclude_readback();
+
+      $display("exclude: include and exclude rules on the same slots");
+      access_rules(1'b1);
+      commit();
+      access_traffic("include and exclude rules on the same slots", 24);
+
+      $display("exclude: exclude rules alone");
+      set_rule(0, 64'h6A << 56, 64'hFF << 56, 3'b111, 1'b1);
+      set_rule(2, 64'h6B << 56, 64'hFF << 56, 3'b011, 1'b1);
+      set_rule(5, (64'h6A << 56) | (64'h00 << 40), (64'hFF << 56) | (64'hFF << 40), 3'b111, 1'b1);
+      commit();
+      access_traffic("exclude rules alone", 16);
+
+      $display("exclude: MASK 0 with EXCL");
+      access_rules(1'b1);
+      set_rule(4, random_word(), '0, 3'b101, 1'b1);
+      commit();
+      access_traffic("exclude rule with MASK 0 on TX", 16);
+      set_rule(4, random_word(), '0, 3'b111, 1'b1);
+      commit();
+      access_traffic("exclude rule with MASK 0 on both directions", 12);
+      set_rule(4, random_word(), '0, 3'b101, 1'b1);
+      set_ctrl(2'b01);
+      commit();
+      access_traffic("exclude rule with MASK 0 on TX, TX recording off", 12);
+
+      $display("exclude: COMMITs between include and exclude in mid-traffic");
+      set_rule(1, 64'hC6 << 48, 64'hFF << 48, 3'b111);
+      for (int r = 3; r < rules; r++)
+        set_rule(r, random_word(), random_word(), 3'b000);
+      set_ctrl(2'b11);
+      switch_rules(1'b0);
+      commit();
+      for (int i = 0; i < 6; i++)
+        switch_commit(i);
+      drain();
+      check_counters("COMMITs between include and exclude");
+
+      $display("exclude: resets during and after a COMMIT that sets EXCL");
+      for (int kind = 0; kind < 3; kind++) begin
+        exclude_reset(kind, 1'b0, 0);
+        exclude_reset(kind, 1'b1, random_range(2));
+      end
+      drain();
+      check_counters("exclude");
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------------------
@@ -2347,6 +2952,7 @@ module flit_tracer_tb;
       "all_hit":      runner.test_all_hit();
       "rx_replay":    runner.test_rx_replay();
       "tx_replay":    runner.test_tx_replay();
+      "replay":       runner.test_replay();
       "overflow":     runner.test_overflow();
       "apb_reset":    runner.test_apb_reset();
       "core_reset":   runner.test_core_reset();
@@ -2354,6 +2960,7 @@ module flit_tracer_tb;
       "both_resets":  runner.test_both_resets();
       "backpressure": runner.test_backpressure();
       "order":        runner.test_order();
+      "exclude":      runner.test_exclude();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH PASS");

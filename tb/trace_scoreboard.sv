@@ -67,6 +67,7 @@ module trace_scoreboard (
     int          version_low;
     logic [15:0] pending;
     logic [15:0] resolved;
+    logic [15:0] exclude_open;
     bit          lazy;
     int          id;
   } flit_t;
@@ -157,8 +158,8 @@ module trace_scoreboard (
 
   // Counters
   longint unsigned counter [COUNTER_COUNT];
-  longint unsigned rule_hits [MAX_RULES];
-  bit              rule_hits_exact;
+  longint          rule_hits_low [MAX_RULES];
+  longint          rule_hits_high [MAX_RULES];
   bit              div_sync_error;
 
   // Rule versions
@@ -228,6 +229,15 @@ module trace_scoreboard (
   int                  candidate_hold [CANDIDATES];
   longint              decision_residue;
 
+  // Delivered position, per direction, of the last slot that only the old rule set
+  // explains and of the first that only the new one explains
+  bit                  judge_exclusive;
+  int                  watch_old;
+  int                  watch_new;
+  longint              watch_position [2];
+  longint              watch_last_old [2];
+  longint              watch_first_new [2];
+
   // ------------------------------------------------------------------------------
   // Set-up
   // ------------------------------------------------------------------------------
@@ -271,6 +281,9 @@ module trace_scoreboard (
     decision_residue = 0;
     total_drops = 0;
     total_markers = 0;
+    judge_exclusive = 1'b0;
+    watch_old = -1;
+    watch_new = -1;
     for (int i = 0; i < 4; i++) begin
       rx_in_history[i] = '0;
       tx_in_history[i] = '0;
@@ -290,6 +303,36 @@ module trace_scoreboard (
 
   function automatic void set_rule_count(int count);
     rule_count = count;
+  endfunction
+
+  // ------------------------------------------------------------------------------
+  // Next test of a combined run
+  // ------------------------------------------------------------------------------
+
+  // Run-wide checks and totals go back to their values at time zero. Only a drained
+  // block in power-on reset may restart, so that no check of the test before is lost.
+  function automatic void restart();
+    if (!power_on)
+      bench_fail($sformatf("scoreboard restarted in cycle %0d outside power-on reset", now));
+    if (expected[RX].size() != 0 || expected[TX].size() != 0 || markers_seen != 0 || drop_intervals.size() != 0)
+      bench_fail($sformatf("scoreboard restarted in cycle %0d with records or drops still to be judged", now));
+    stop_strict();
+    strict_lost = 1'b0;
+    strict_lost_reason = "";
+    hysteresis_check = 1'b0;
+    judge_exclusive = 1'b0;
+    watch_old = -1;
+    watch_new = -1;
+    transfers = 0;
+    clk_q_cycles = 0;
+    records_out = 0;
+    total_drops = 0;
+    total_markers = 0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_alive[c] = 1'b0;
+      marker_offset_known[c] = 1'b0;
+    end
+    clear_output_accounting();
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -320,9 +363,10 @@ module trace_scoreboard (
     pause_quiet = -1;
     for (int i = 0; i < COUNTER_COUNT; i++)
       counter[i] = 0;
-    for (int r = 0; r < MAX_RULES; r++)
-      rule_hits[r] = 0;
-    rule_hits_exact = 1'b1;
+    for (int r = 0; r < MAX_RULES; r++) begin
+      rule_hits_low[r] = 0;
+      rule_hits_high[r] = 0;
+    end
     div_sync_error = 1'b0;
     retry_edge = -1;
     rx_in_step = 1'b0;
@@ -392,12 +436,11 @@ module trace_scoreboard (
     return counter[index] & 64'hFFFF_FFFF;
   endfunction
 
-  function automatic longint unsigned expected_rule_hits(int rule);
-    return rule_hits[rule] & 64'hFFFF_FFFF;
-  endfunction
-
-  function automatic bit rule_hits_known();
-    return rule_hits_exact;
+  // Around a rule change a slot's version may stay open, so RULE_HITS is known only
+  // within bounds. Both bounds are 32-bit register values.
+  function automatic void rule_hits_bounds(int rule, output longint low, output longint high);
+    low = rule_hits_low[rule] & 64'hFFFF_FFFF;
+    high = low + (rule_hits_high[rule] - rule_hits_low[rule]);
   endfunction
 
   function automatic bit mirror_read_done();
@@ -434,6 +477,31 @@ module trace_scoreboard (
 
   function automatic longint unsigned records_observed();
     return records_out;
+  endfunction
+
+  // Set while the FIFO cannot drop, so that a slot with no record must be no candidate
+  function automatic void set_judge_exclusive(bit enable);
+    judge_exclusive = enable;
+  endfunction
+
+  // Called before the COMMIT, whose version is the next one
+  function automatic void watch_start();
+    watch_old = versions.size() - 1;
+    watch_new = watch_old + 1;
+    for (int d = 0; d < 2; d++) begin
+      watch_position[d] = 0;
+      watch_last_old[d] = -1;
+      watch_first_new[d] = -1;
+    end
+  endfunction
+
+  function automatic void watch_result(int dir, output longint last_old, output longint first_new);
+    last_old = watch_last_old[dir];
+    first_new = watch_first_new[dir];
+  endfunction
+
+  function automatic void watch_end();
+    watch_old = -1;
   endfunction
 
   // The strict check stays on through a window unless the mirrors sit at the pause threshold
@@ -475,14 +543,20 @@ module trace_scoreboard (
     return v;
   endfunction
 
+  // Slots that may still be judged are reopened, and their exclude counts with them
   function automatic void make_lazy(int dir, int index);
     int highest = -1;
     for (int s = 0; s < 16; s++)
       if (expected[dir][index].resolved[s])
         highest = s;
     expected[dir][index].lazy = 1'b1;
-    for (int s = highest + 1; s < 16; s++)
+    for (int s = highest + 1; s < 16; s++) begin
       expected[dir][index].pending[s] = 1'b1;
+      if (!expected[dir][index].exclude_open[s]) begin
+        count_rule_hits(slot_excluded(expected[dir][index].id, dir, s, expected[dir][index].version_low), -1);
+        expected[dir][index].exclude_open[s] = 1'b1;
+      end
+    end
   endfunction
 
   function automatic logic [63:0] slot_header(int id, int slot);
@@ -491,6 +565,10 @@ module trace_scoreboard (
 
   function automatic logic [MAX_RULES-1:0] slot_hits(int id, int dir, int slot, int version);
     return versions[version].hits(slot_header(id, slot), dir, rule_count);
+  endfunction
+
+  function automatic logic [MAX_RULES-1:0] slot_excluded(int id, int dir, int slot, int version);
+    return versions[version].excluded(slot_header(id, slot), dir, rule_count);
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -743,9 +821,13 @@ module trace_scoreboard (
     flit_data[flit.id] = entry_data[dir][e];
     flit.lazy = (versions.size() - 1 != version);
     flit.pending = '0;
-    for (int s = 0; s < 16; s++)
+    flit.exclude_open = flit.lazy ? 16'hFFFF : 16'h0000;
+    for (int s = 0; s < 16; s++) begin
       if (flit.lazy || slot_hits(flit.id, dir, s, version) != '0)
         flit.pending[s] = 1'b1;
+      if (!flit.lazy)
+        count_rule_hits(slot_excluded(flit.id, dir, s, version));
+    end
     expected[dir].push_back(flit);
     widen_for_pauses(dir, e, hit_slots(flit.id, dir, version));
     retire_flits(dir);
@@ -1222,28 +1304,86 @@ module trace_scoreboard (
     return -1;
   endfunction
 
-  function automatic void count_rule_hits(logic [MAX_RULES-1:0] vector);
+  function automatic void count_rule_hits(logic [MAX_RULES-1:0] vector, int step = 1);
     for (int r = 0; r < MAX_RULES; r++)
-      if (vector[r])
-        rule_hits[r]++;
+      if (vector[r]) begin
+        rule_hits_low[r] += step;
+        rule_hits_high[r] += step;
+      end
+  endfunction
+
+  // Counts over the versions that may have judged a slot, as include hits of a lost
+  // candidate or as exclude matches of a slot that was no candidate
+  function automatic void count_rule_range(int dir, int index, int slot, bit candidate);
+    flit_t flit = expected[dir][index];
+    int lowest = flit.version_low;
+    int highest = flit.version_low;
+    logic [MAX_RULES-1:0] always_set = '1;
+    logic [MAX_RULES-1:0] ever_set = '0;
+    bit any = 1'b0;
+    if (flit.lazy) begin
+      lowest = (flit.version_low > last_version[dir]) ? flit.version_low : last_version[dir];
+      highest = latest_started_version();
+    end
+    for (int v = lowest; v <= highest; v++) begin
+      logic [MAX_RULES-1:0] vector = slot_hits(flit.id, dir, slot, v);
+      if ((vector != '0) != candidate)
+        continue;
+      if (!candidate)
+        vector = slot_excluded(flit.id, dir, slot, v);
+      always_set &= vector;
+      ever_set |= vector;
+      any = 1'b1;
+    end
+    if (!any)
+      return;
+    for (int r = 0; r < MAX_RULES; r++) begin
+      if (always_set[r])
+        rule_hits_low[r]++;
+      if (ever_set[r])
+        rule_hits_high[r]++;
+    end
+  endfunction
+
+  // Delivered order of the slots that a COMMIT may have met
+  function automatic void watch_slot(int dir, int index, int slot, logic [MAX_RULES-1:0] vector);
+    int id = expected[dir][index].id;
+    bit old_fits;
+    bit new_fits;
+    if (watch_old < 0 || !expected[dir][index].lazy)
+      return;
+    watch_position[dir]++;
+    if (watch_new >= versions.size())
+      return;
+    old_fits = (slot_hits(id, dir, slot, watch_old) == vector);
+    new_fits = (slot_hits(id, dir, slot, watch_new) == vector);
+    if (old_fits && !new_fits)
+      watch_last_old[dir] = watch_position[dir];
+    if (new_fits && !old_fits && watch_first_new[dir] < 0)
+      watch_first_new[dir] = watch_position[dir];
   endfunction
 
   // A slot passed over in the output is a dropped hit or, around a rule change, no hit at all
   function automatic void skip_slot(int dir, int index, int slot, int upper_marker);
     flit_t flit = expected[dir][index];
     int version = slot_version(dir, index, slot, '0);
-    int lowest = (flit.version_low > last_version[dir]) ? flit.version_low : last_version[dir];
     drop_interval_t interval;
     expected[dir][index].pending[slot] = 1'b0;
     expected[dir][index].resolved[slot] = 1'b1;
+    watch_slot(dir, index, slot, '0);
     if (version >= 0) begin
+      if (expected[dir][index].exclude_open[slot])
+        count_rule_range(dir, index, slot, 1'b0);
+      expected[dir][index].exclude_open[slot] = 1'b0;
       if (version > last_version[dir])
         last_version[dir] = version;
       return;
     end
-    if (flit.lazy && slot_hits(flit.id, dir, slot, lowest) != slot_hits(flit.id, dir, slot, latest_started_version()))
-      rule_hits_exact = 1'b0;
-    count_rule_hits(slot_hits(flit.id, dir, slot, flit.lazy ? lowest : flit.version_low));
+    expected[dir][index].exclude_open[slot] = 1'b0;
+    if (judge_exclusive)
+      bench_fail($sformatf("%s flit seq %02h ts %0d slot %0d has no record, although every rule set it may have met makes it a candidate",
+                           dir == RX ? "RX" : "TX", flit.seq, flit.timestamp, slot));
+    count_rule_range(dir, index, slot, 1'b1);
     interval.lower = last_record_marker[dir];
     interval.upper = upper_marker;
     drop_intervals.push_back(interval);
@@ -1320,8 +1460,10 @@ module trace_scoreboard (
     if (version > last_version[dir])
       last_version[dir] = version;
     count_rule_hits(vector);
+    watch_slot(dir, found, slot, vector);
     expected[dir][found].pending[slot] = 1'b0;
     expected[dir][found].resolved[slot] = 1'b1;
+    expected[dir][found].exclude_open[slot] = 1'b0;
     last_record_marker[dir] = markers_seen;
     if (stamp > latest_record_time)
       latest_record_time = stamp;

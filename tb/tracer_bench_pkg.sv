@@ -23,6 +23,11 @@ package tracer_bench_pkg;
 
   localparam logic [31:0] ID_VALUE          = 32'h4B465452;
   localparam int          MAX_RULES         = 10;
+  localparam int          PARAM_EXCLUDE     = 8;
+  localparam int          PARAM_ACCESS_ERR  = 9;
+  localparam int          STATUS_CORE_RESET = 0;
+  localparam int          STATUS_ACCESS_ERR = 3;
+  localparam int          RULE_CFG_EXCL     = 3;
 
   // Counter order follows the register map from 040h
   localparam int RX_CAPTURED   = 0;
@@ -89,6 +94,7 @@ package tracer_bench_pkg;
     logic [63:0] match [MAX_RULES];
     logic [63:0] mask  [MAX_RULES];
     logic [2:0]  config_bits [MAX_RULES];
+    logic        exclude [MAX_RULES];
     logic [1:0]  record_enable;
 
     function new();
@@ -100,6 +106,7 @@ package tracer_bench_pkg;
         match[r] = '0;
         mask[r] = '0;
         config_bits[r] = '0;
+        exclude[r] = 1'b0;
       end
       record_enable = '0;
     endfunction
@@ -110,12 +117,14 @@ package tracer_bench_pkg;
         other.match[r] = match[r];
         other.mask[r] = mask[r];
         other.config_bits[r] = config_bits[r];
+        other.exclude[r] = exclude[r];
       end
       other.record_enable = record_enable;
       return other;
     endfunction
 
-    function logic [MAX_RULES-1:0] hits(logic [63:0] header, int direction, int rule_count);
+    // Rules whose compare succeeds, include and exclude alike
+    function logic [MAX_RULES-1:0] matching(logic [63:0] header, int direction, int rule_count);
       logic [MAX_RULES-1:0] vector = '0;
       for (int r = 0; r < rule_count; r++) begin
         if (config_bits[r][0] && config_bits[r][1 + direction] && record_enable[direction]
@@ -123,6 +132,26 @@ package tracer_bench_pkg;
           vector[r] = 1'b1;
       end
       return vector;
+    endfunction
+
+    function logic [MAX_RULES-1:0] exclude_vector();
+      logic [MAX_RULES-1:0] vector = '0;
+      for (int r = 0; r < MAX_RULES; r++)
+        vector[r] = exclude[r];
+      return vector;
+    endfunction
+
+    // Exclude rules that veto the slot
+    function logic [MAX_RULES-1:0] excluded(logic [63:0] header, int direction, int rule_count);
+      return matching(header, direction, rule_count) & exclude_vector();
+    endfunction
+
+    // Hit vector of a candidate, holding include rules only, and 0 for a slot that is no candidate
+    function logic [MAX_RULES-1:0] hits(logic [63:0] header, int direction, int rule_count);
+      logic [MAX_RULES-1:0] matched = matching(header, direction, rule_count);
+      if ((matched & exclude_vector()) != '0)
+        return '0;
+      return matched & ~exclude_vector();
     endfunction
   endclass
 
