@@ -13,6 +13,10 @@ file mkdir $layout_dir/reports
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# Spare cells for metal-only fixes, tied and kept out of repair
+set block [ord::get_db_block]
+source flow/eco_spares.tcl
+
 # Sign-off wants a buffer between every switching port and its logic, and
 # repair would take out a buffer that gains no time
 set_opt_config -keep_port_buffers 1

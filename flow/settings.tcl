@@ -197,9 +197,11 @@ set layer_adjustments    {
 set antenna_margin       10
 
 # Least setup slack on global routes with which detailed routing starts,
-# and the hold slack that repair after detailed routing aims for
+# and the hold slack that repair after detailed routing aims for. The block
+# owes the top 8 ps of hold at FF, and the sign-off extraction can read a
+# few ps below the router's, so repair aims 4 ps above that.
 set route_setup_floor    -40
-set routed_hold_margin   3
+set routed_hold_margin   12
 # Fill of both flavors, since a gap between SLVT cells takes SLVT fill
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
