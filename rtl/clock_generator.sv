@@ -47,15 +47,16 @@ module clock_generator (
 
   // A div_sync that finds the counter at 0 loads the value it would reach anyway.
   // Out of reset any other div_sync is refused, so a period is never shortened.
+  // In reset a div_sync loads ahead of the power-on hold.
   assign aligned        = (phase == 2'd0);
-  assign div_sync_load  = div_sync && !counter_reset && (core_reset || aligned);
+  assign div_sync_load  = div_sync && (core_reset || aligned);
   assign div_sync_error = div_sync && !counter_reset && !core_reset && !aligned;
 
   always_comb begin
-    if (counter_reset) begin
-      phase_next = 2'd0;
-    end else if (div_sync_load) begin
+    if (div_sync_load) begin
       phase_next = 2'd1;
+    end else if (counter_reset) begin
+      phase_next = 2'd0;
     end else begin
       phase_next = phase + 2'd1;
     end

@@ -28,6 +28,7 @@ module reset_control (
   logic       held_adp;
   logic       held_h;
   logic       held_q;
+  logic       quarter_reset;
 
   // ------------------------------------------------------------------------------
   // Synchronizers
@@ -53,8 +54,10 @@ module reset_control (
     .reset     (apb_reset_h)
   );
 
-  // Only a power-on reset (both resets) stops the dividers
-  assign counter_reset = port_reset && apb_reset_h;
+  // Only a power-on reset (both resets) holds the dividers. The hold is lifted
+  // while a div_sync load is remembered, so that a pulse from edge R-1 on
+  // aligns them whether or not presetn is still asserted.
+  assign counter_reset = port_reset && apb_reset_h && (load_history == 3'd0);
 
   // ------------------------------------------------------------------------------
   // Divider sync wait
@@ -96,6 +99,10 @@ module reset_control (
     held_q <= core_reset_next;
   end
 
+  // The trace port takes the core reset at the first clk_q edge after
+  // rst_adp_n falls, not one clk_q period later through held_q
+  assign quarter_reset = held_q || port_reset;
+
   // Scan bypass
   scan_mux adp_bypass (
     .select           (scan_mode),
@@ -113,7 +120,7 @@ module reset_control (
 
   scan_mux quarter_bypass (
     .select           (scan_mode),
-    .functional_value (held_q),
+    .functional_value (quarter_reset),
     .test_value       (!rst_adp_n),
     .selected_value   (core_reset_q)
   );
