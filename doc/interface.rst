@@ -90,8 +90,8 @@ bits always pass. A beat's ctrl bits pass if the core is out of reset at the edg
 beat and at the next edge, and are driven as 0 otherwise, so no valid beat crosses the block while
 the core is in reset. After a core reset the first beat that passes with its ctrl bits is the one
 sampled at edge E+1, where E is the edge at which the core leaves reset (Kington-FTR specification,
-section 4.2). Whether beats sampled at the first two clk_adp edges after rst_adp_n falls still pass
-with their ctrl bits is free.
+section 4.2). Whether beats sampled at the last clk_adp edge before rst_adp_n falls and at the first
+two edges after it still pass with their ctrl bits is free.
 
 2.3 Tap cycle
 =============
@@ -150,9 +150,10 @@ section 3:
 * A replay whose number equals X is out of window (section 3.7, case 3). A first flit whose sequence
   byte was corrupted on the link is therefore dropped by the replay that follows it.
 * An accept that names no OUTSTANDING or CAPTURING entry releases nothing. RX_ACCEPT_OOW counts,
-  every OUTSTANDING and CAPTURING entry returns to FREE with one RX_SUPERSEDED each, a capture in
-  progress is aborted, and X becomes unknown again. The next first beat then sets X afresh, so a
-  stale first flit cannot hold the mirror out of step.
+  every OUTSTANDING and CAPTURING entry returns to FREE with one RX_SUPERSEDED each, the write
+  pointer moves to the first of the freed entries, a capture in progress is aborted, and X becomes
+  unknown again. The next first beat then sets X afresh, so a stale first flit cannot hold the
+  mirror out of step.
 
 A flit whose first beat arrives before the core leaves reset is not captured. Its beats that pass
 after the release are forwarded with their ctrl bits and count as one misframing run (section 3.5,
@@ -190,8 +191,9 @@ restored. In case c the beat is ignored, and MISFRAMED counts once for each run 
 consecutive cycles. A flit with a gap therefore counts twice if more of its beats follow the gap,
 once for the gap and once for the run.
 
-The remaining beats of a flit whose capture was aborted by an RX replay (section 3.7) are skipped
-without any count. That skip ends at the flit's eighth beat, or earlier at a gap or a new first beat.
+The remaining beats of a flit whose capture was aborted by an RX replay (section 3.7) or by an
+accept that names no entry before the mirror is in step (section 3.3) are skipped without any count.
+That skip ends at the flit's eighth beat, or earlier at a gap or a new first beat.
 
 3.6 Release
 ===========
@@ -232,7 +234,8 @@ applies. RELEASED and READING entries are not touched by a replay.
 2. X is known, the mirror is in step (section 3.3) and S equals X. Nothing changes, and a capture
    in progress continues.
 3. Otherwise the replay is out of window. RX_REPLAY_OOW counts, every OUTSTANDING and CAPTURING entry
-   returns to FREE with one RX_SUPERSEDED each, a capture in progress is aborted, and X becomes S.
+   returns to FREE with one RX_SUPERSEDED each, the write pointer moves to the first of the freed
+   entries, a capture in progress is aborted, and X becomes S.
 
 Note that a replay of a flit that overflowed is out of window, because that flit holds no entry and X
 has moved past it. It therefore also drops the entries that are still waiting for their accept. The
@@ -253,22 +256,25 @@ e is the clk_h edge that samples the acknowledge or accept at the port. The macr
 at edge e+3, and the first beat's data is valid in the cycle that starts there, the fourth after e.
 This meets the limit of five clk_adp cycles from the acknowledge to the first beat. An assertion in
 the mirror RTL checks the count, since the testbench sees only the block's ports (Kington-FTR
-specification, section 10.1).
+specification, section 10.1). The read of a marked entry (section 3.6) starts at the first clk_h
+edge at least two clk_adp cycles after the edge at which its eighth beat acts.
 
 Back pressure at the trace port does not stop the read-out. The slots then go through the filter and
 the record merge (Kington-FTR specification, sections 2 and 5).
 
 The read-out pauses while the record merge writes a frame that holds more than four hits, for four
-clk_adp cycles at a time (Kington-FTR specification, section 5.3). A pause holds the read address and
-the beats already on their way, so no beat is lost or repeated and the pairing of even and odd beats
-is kept. A RELEASED entry can therefore wait in its mirror for many frames. No pause starts or
-continues while either mirror has three or fewer free entries (not in use, the CAPTURING entry
-included), so a pause never costs a capture. Capture, release and replays act during a pause exactly
-as without one, and a replay never touches a RELEASED or READING entry (section 3.7). The five-cycle
-limit above holds without contention, that is with no pause in progress. A release during a pause
-starts its read at the first clk_h edge that advances, and an entry becomes FREE only at an edge that
-advances its last read address. The delay from a release to its first beat has no fixed bound while
-pauses follow one another.
+clk_adp cycles at a time (Kington-FTR specification, section 5.3). A pause holds the read address
+and the beats already on their way, so no beat is lost or repeated and the pairing of even and odd
+beats is kept. A RELEASED entry can therefore wait in its mirror for many frames. No pause starts or
+continues while either mirror has three or fewer free entries in the cycle that ends one clk_adp
+edge before the decision edge (Kington-FTR specification, section 5.3). Entries not in use count as
+free, and so do the CAPTURING entry and an entry whose last beat is addressed in that cycle. A pause
+therefore never costs a capture. Capture, release and replays act during a pause exactly as without
+one, and a replay never touches a RELEASED or READING entry (section 3.7). The five-cycle limit
+above holds without contention, that is with no pause in progress. A release during a pause starts
+its read at the first clk_h edge that advances. An entry becomes FREE only at an edge that advances
+its last read address, and a first beat that acts at that edge can be captured into it. The delay
+from a release to its first beat has no fixed bound while pauses follow one another.
 
 3.9 Retry controller requirements
 =================================
@@ -304,9 +310,11 @@ The trace port carries one record per beat on trace_tdata, and trace_tlast is hi
 beat, so each record is a packet of one beat. There is no tkeep, tstrb, tid, tdest or tuser. A
 transfer takes place at a clk_q rising edge at which trace_tvalid and trace_tready are both high.
 trace_tvalid stays high until that transfer, and trace_tdata stays stable while trace_tvalid is high
-and trace_tready low. The one exception is the core reset, which drops trace_tvalid without a transfer
-and keeps it low until the core has left reset. While trace_tready is low the trace FIFO fills and
-then drops hits with markers.
+and trace_tready low. The one exception is the core reset. trace_tvalid is low from the first clk_q
+edge after rst_adp_n falls (from the second when the fall lies within the setup time of the first),
+and a record waiting at that first edge can still be transferred there. A record still waiting after
+that edge is lost, and trace_tvalid stays low until the core has left reset. While trace_tready is
+low the trace FIFO fills and then drops hits with markers.
 
 4.2 Record format
 =================
@@ -466,7 +474,7 @@ CORE_RESET is high from the fall of rst_adp_n until the core leaves reset at edg
 synchronizer. The synchronizer is held at 1 during presetn. Let P be the pclk edge that first samples
 presetn high. A read whose setup phase starts at edge P+3 or later returns the core's state, and an
 earlier one returns 1. COMMIT_BUSY and SNAPSHOT_BUSY read 0 after presetn. Each reads 1 while its
-handshake is not idle, which lasts some pclk cycles beyond the end of the write.
+handshake is not idle, which lasts at most two pclk cycles beyond the end of the write.
 
 ACCESS_ERR (1.3) is set at the pclk edge at which an access ends with apb_pslverr high, for any cause
 of section 5.1. It is cleared by presetn and by a read of STATUS, and a core reset leaves it as it
@@ -539,8 +547,9 @@ TX_REPLAYS          TX replay input
 TX_ACK_OOW          TX acknowledge that found S in no OUTSTANDING or CAPTURING entry
 REC_WRITTEN         record written into the trace FIFO (markers are not counted)
 REC_DROPPED         hit dropped, in drop mode, as the fourth pick of the write cycle that leaves
-                    drop mode, or from a frame with more than four hits while a mirror had three
-                    or fewer free entries
+                    drop mode, or from a frame with more than four hits whose pause decision
+                    found a mirror with three or fewer free entries (Kington-FTR specification,
+                    section 5.3)
 MARKERS             marker written into the trace FIFO
 RULE_HITS[r]        include rule r: candidate that hit it, whether its record was written or
                     dropped. Exclude rule r (1.2): slot that matched it. Counted once even when
@@ -550,19 +559,22 @@ RULE_HITS[r]        include rule r: candidate that hit it, whether its record wa
 The counters are read through snapshot registers on clk_h in the APB reset domain. A write to
 SNAPSHOT copies every counter and CORE_STATUS into them at one clk_h edge between the start and the
 end of the access, so a snapshot is consistent across the clock domains. A read returns the last
-snapshot, or 0 after presetn. A counter can lag an event at the ports by some cycles, but 256 clk_adp
-cycles after the last beat at the flit ports and the last retry input every counter holds its final
-value.
+snapshot, or 0 after presetn. A counter can lag the events at the ports while released flits are
+read out and until drop mode ends. Every counter holds its final value 1,024 clk_adp cycles after
+the latest of the last valid beat at the flit ports, the last retry input and the last clk_q edge
+that samples trace_tready low (Kington-FTR specification, section 5.6).
 
 A SNAPSHOT write ends with apb_pslverr high if STATUS.CORE_RESET is high in any pclk cycle of the
 access, from its setup phase to its last cycle. The snapshot registers may or may not have been
 updated in that case, and their values are not specified until a SNAPSHOT ends with OKAY. Because of
-the synchronizer, the outcome is fixed in two cases:
+the synchronizer, the outcome is fixed in three cases:
 
 * A SNAPSHOT that starts at least three pclk cycles after rst_adp_n falls and before the core leaves
   reset ends with PSLVERR.
-* A SNAPSHOT that starts at least three pclk cycles after the core has left reset, with rst_adp_n high
-  until it ends, ends with OKAY.
+* A SNAPSHOT that presetn cuts off, or whose setup phase starts after presetn and before edge P+3
+  (section 5.3), ends with PSLVERR.
+* A SNAPSHOT that starts at least three pclk cycles after the core has left reset, and at edge P+3 or
+  later, with rst_adp_n high until it ends, ends with OKAY.
 
 In any other case either outcome is allowed.
 
@@ -578,9 +590,13 @@ Ports            During the core reset (rst_adp_n)           During the APB rese
 ===============  ==========================================  ==========================================
 Flit bus         data passes, ctrl driven as 0, no capture   unaffected
 rty_*            ignored                                     unaffected
-div_sync         loads the divider (section 3.2 of the       unaffected, except that it has no effect
-                 specification)                              while both resets are asserted
-trace_*          trace_tvalid low, trace_tready ignored      unaffected
+div_sync         loads the divider (section 3.2 of the       unaffected. With the core in reset too,
+                 specification)                              every pulse loads the divider, and one
+                                                             sampled at edge R-1 or later ends the
+                                                             wait (section 4.2 of the specification)
+trace_*          trace_tvalid low from the first clk_q       unaffected
+                 edge after the fall, trace_tready ignored
+                 (section 4.1)
 apb_*            unaffected, SNAPSHOT ends with PSLVERR      apb_pready low, no access takes effect
 ===============  ==========================================  ==========================================
 
@@ -635,7 +651,8 @@ Several released flits, one read port       Read in release order, back to back.
 More than four hits in one frame            Written four per clk_q cycle in delivered order while the
                                             read-out pauses (specification, section 5.2).
 More than four hits, a mirror with three    Four hits written, the rest of the frame dropped and
-or fewer free entries                       counted (specification, section 5.2).
+or fewer free entries at the pause          counted (specification, sections 5.2 and 5.3).
+decision
 Release during a pause                      Read starts at the first clk_h edge that advances
                                             (section 3.8).
 Replay, accept or overflow during a pause   Act on the capture side as without a pause. RELEASED
@@ -663,9 +680,13 @@ Error access straight after a STATUS read   ACCESS_ERR is set at the end of the 
 (1.3)                                       the read has cleared it (section 5.3).
 Error access ending as a STATUS read        Cannot occur on APB (section 5.3).
 starts (1.3)
-div_sync while the core waits               Loads the divider and moves edge E (specification,
-                                            section 4.2).
+div_sync while the core waits               Loads the divider, also during presetn. A pulse from
+                                            edge R-1 on ends the wait, and a later one before E
+                                            moves E (specification, section 4.2).
 div_sync after the core has left reset      No effect. Out of phase it sets DIV_SYNC_ERR (specification,
                                             section 3.2).
-Core reset while trace_tvalid waits         trace_tvalid falls without a transfer (section 4.1).
+Core reset while trace_tvalid waits         The record can still be transferred at the first clk_q
+                                            edge after rst_adp_n falls. trace_tvalid is low from
+                                            that edge, and a record not transferred there is lost
+                                            (section 4.1).
 ==========================================  ============================================================
