@@ -395,6 +395,16 @@ module flit_tracer_tb;
       repeat (count) @(posedge clk_q);
     endtask
 
+    // Waits until 100 ps after clk_adp edge n
+    task after_edge(longint n);
+      if (u_sb.cycle() >= n)
+        bench_fail($sformatf("bench is late for edge %0d (now %0d)", n, u_sb.cycle()));
+      while (u_sb.cycle() < n) begin
+        @(posedge clk_adp);
+        #(0.1);
+      end
+    endtask
+
     // ------------------------------------------------------------------------------
     // APB helpers
     // ------------------------------------------------------------------------------
@@ -2172,6 +2182,67 @@ module flit_tracer_tb;
       u_retry.flush();
     endtask
 
+    // A record waits at the trace port, trace_tready low, and rst_adp_n falls in the
+    // middle of the clk_adp cycle that starts `lead` edges before the next clk_q edge q1.
+    // trace_tready rises for q2, and no transfer may follow q1 until the core has left
+    // reset. The scoreboard drops the record with the rest of the core's records.
+    task trace_port_reset(int lead);
+      longint q1;
+      longint release_at = -1;
+      int limit = 0;
+      string what;
+
+      set_auto_ack(1'b1);
+      u_hub.set_ready(0);
+      wait_clk_q(2);
+      send(RX, one_hit());
+      while (trace_tvalid !== 1'b1) begin
+        @(negedge clk_adp);
+        if (++limit > 2000)
+          bench_fail("trace_port_reset: no record reached the trace port");
+      end
+
+      q1 = clk_q_edge_from(u_sb.cycle() + 1 + lead);
+      what = $sformatf("core reset with a waiting trace record, rst_adp_n falling in cycle q1-%0d (q1 is clk_q edge %0d)",
+                       lead, q1);
+      after_edge(q1 - lead);
+      #(0.3);
+      if (trace_tvalid !== 1'b1 || trace_tready !== 1'b0)
+        bench_fail($sformatf("%s: no record waits (trace_tvalid %b, trace_tready %b)", what, trace_tvalid, trace_tready));
+      set_rst_adp_n(1'b0);
+
+      // trace_tready low at q1, high from q2 on
+      @(posedge clk_q);
+      u_hub.set_ready(100);
+
+      fork
+        begin
+          cycles(16);
+          flush_traffic();
+          set_auto_ack(1'b0);
+          start_release(release_at);
+          wait_core_running();
+        end
+
+        // Inputs of every clk_q edge from q2 to E, 200 ps after the edge before it
+        for (longint q = q1 + 4; release_at < 0 || q <= release_at; q += 4) begin
+          after_edge(q - 1);
+          #(0.1);
+          if (trace_tvalid === 1'b1 && trace_tready === 1'b1)
+            bench_fail($sformatf("%s: record transferred at clk_q edge q%0d (edge %0d) during the core reset, trace_tvalid still high after q1",
+                                 what, 1 + (q - q1) / 4, q));
+          if (trace_tvalid !== 1'b0)
+            bench_fail($sformatf("%s: trace_tvalid is %b before clk_q edge q%0d (edge %0d), expected low from q1 until the core leaves reset",
+                                 what, trace_tvalid, 1 + (q - q1) / 4, q));
+        end
+      join
+
+      set_auto_ack(1'b1);
+      drain();
+      set_auto_ack(1'b0);
+      check_counters(what);
+    endtask
+
     task test_core_reset();
       longint release_at;
       realtime fall_time;
@@ -2185,6 +2256,9 @@ module flit_tracer_tb;
       standard_rules();
       drain();
       access_error = 1'b0;
+
+      for (int lead = 1; lead <= 4; lead++)
+        trace_port_reset(lead);
 
       for (int episode = 0; episode < 12; episode++) begin
         set_auto_ack(1'b1);
@@ -2372,6 +2446,86 @@ module flit_tracer_tb;
       active = new();
     endtask
 
+    function string edge_name(longint offset);
+      if (offset == 0)
+        return "R";
+      return $sformatf("R%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+    endfunction
+
+    // Power-on reset with rst_adp_n released first at edge R and a single div_sync
+    // sampled at R+offset. presetn rises 23 cycles after R, or 2 cycles before it with
+    // presetn_first. The core leaves reset at E, 4 edges after the div_sync, and the
+    // first beat to pass with its ctrl bits is the one sampled at E+1.
+    task power_on_sync(int offset, bit presetn_first);
+      longint rise_at;
+      longint sync_at;
+      longint release_at;
+      logic [15:0] sampled [longint];
+      string what = $sformatf("power-on with div_sync at %s and presetn released at %s", edge_name(offset),
+                              edge_name(presetn_first ? -2 : 23));
+
+      @(posedge clk_adp);
+      #(0.2);
+      set_rst_adp_n(1'b0);
+      set_presetn(1'b0);
+      flush_traffic();
+      set_auto_ack(1'b0);
+      rise_at = u_sb.cycle() + 70;
+      sync_at = rise_at + offset;
+      release_at = sync_at + 4;
+
+      // Pins 100 ps after each edge, flit bus 200 ps after it
+      for (longint n = rise_at - 3; n <= release_at + 6; n++) begin
+        after_edge(n);
+        if (presetn_first && n == rise_at - 2)
+          set_presetn(1'b1);
+        if (n == rise_at - 2)
+          for (int i = 0; i < 3; i++) begin
+            send(RX, one_hit());
+            send(TX, one_hit());
+          end
+        if (n == rise_at - 1)
+          set_rst_adp_n(1'b1);
+        set_div_sync(n == sync_at - 1);
+        #(0.1);
+
+        // The output in cycle n carries the beat sampled at edge n-1
+        sampled[n + 1] = {rx_in_ctrl, tx_in_ctrl};
+        if (n - 1 >= rise_at) begin
+          logic [15:0] expected = (n - 1 > release_at) ? sampled[n - 1] : 16'h0000;
+          if (n - 1 > release_at && (expected[15:8] == 8'h00 || expected[7:0] == 8'h00))
+            bench_fail($sformatf("%s: bench drove no ctrl bits at edge %s", what, edge_name(n - 1 - rise_at)));
+          if ({rx_out_ctrl, tx_out_ctrl} !== expected)
+            bench_fail($sformatf("%s: rx_out_ctrl %02h and tx_out_ctrl %02h for the beats sampled at edge %s, expected %02h and %02h (E is %s, the first beat with its ctrl bits is sampled at E+1)",
+                                 what, rx_out_ctrl, tx_out_ctrl, edge_name(n - 1 - rise_at), expected[15:8], expected[7:0],
+                                 edge_name(release_at - rise_at)));
+        end
+      end
+      if (!u_sb.core_running() || u_sb.cycle() - u_sb.capture_time() != release_at)
+        bench_fail($sformatf("%s: the bench's model has not left reset at edge %0d", what, release_at));
+
+      if (!presetn_first) begin
+        after_edge(rise_at + 23);
+        set_presetn(1'b1);
+      end
+      master.clear();
+      active = new();
+      cycles(20);
+      check_rules_cleared(what);
+
+      // Records and their timestamps follow E, and the trace port moves only at the bench's clk_q edges
+      set_rule(0, 64'hA1 << 56, 64'hFF << 56, 3'b111);
+      set_rule(3, 64'h5C << 48, 64'hFF << 48, 3'b111);
+      set_ctrl(2'b11);
+      commit();
+      u_hub.set_ready(50);
+      mark_losses();
+      short_traffic(20);
+      if (u_sb.records_observed() == records_mark)
+        bench_fail($sformatf("%s: no record left the trace port after the reset", what));
+      check_counters(what);
+    endtask
+
     task test_both_resets();
       bit error;
       int waits;
@@ -2433,6 +2587,10 @@ module flit_tracer_tb;
         if (episode % 3 == 2)
           check_counters($sformatf("both_resets episode %0d", episode));
       end
+
+      for (int offset = 1; offset >= -1; offset--)
+        for (int presetn_first = 0; presetn_first < 2; presetn_first++)
+          power_on_sync(offset, presetn_first);
 
       scan_reset_bypass();
     endtask

@@ -49,6 +49,10 @@ module trace_scoreboard (
   // interface bounds only the read start, so this margin is the bench's own.
   localparam longint JUDGE_WINDOW = 256;
 
+  // A rst_adp_n fall this close to a clk_adp edge may miss it, so the trace port
+  // may then take the core reset one clk_q edge later.
+  localparam realtime RESET_SETUP_NS = 0.05;
+
   localparam int RESUME_FREE     = 3;
   localparam int BASE_CANDIDATES = 8;
   localparam int CANDIDATES      = 32;
@@ -122,6 +126,11 @@ module trace_scoreboard (
   bit     presetn_low;
   bit     fall_event;
   longint fall_event_cycle;
+  longint fall_event_q_edge;
+  longint reset_q_edge;
+  longint sync_edge;
+  realtime edge_time;
+  realtime edge_period;
 
   // Scan mode runs the block on scan_clk, outside this model
   bit     set_aside;
@@ -273,6 +282,11 @@ module trace_scoreboard (
     phase_previous = 2'd0;
     fall_event = 1'b0;
     fall_event_cycle = 0;
+    fall_event_q_edge = 0;
+    reset_q_edge = -1;
+    sync_edge = -100;
+    edge_time = 0.0;
+    edge_period = 0.0;
     transfers = 0;
     clk_q_cycles = 0;
     records_out = 0;
@@ -575,9 +589,19 @@ module trace_scoreboard (
   // Core reset and divider sync
   // ------------------------------------------------------------------------------
 
-  // rst_adp_n may fall anywhere in a cycle
+  always @(posedge clk_adp) begin
+    if (edge_time > 0.0)
+      edge_period = $realtime - edge_time;
+    edge_time = $realtime;
+  end
+
+  // rst_adp_n may fall anywhere in a cycle. The first clk_q edge after the fall
+  // is the last at which the trace port may transfer.
   always @(negedge rst_adp_n) begin
     fall_event_cycle = now;
+    fall_event_q_edge = now + 1 + ((4 - int'(phase)) % 4);
+    if (fall_event_q_edge == now + 1 && edge_period > 0.0 && edge_time + edge_period - $realtime < RESET_SETUP_NS)
+      fall_event_q_edge += 4;
     fall_event = 1'b1;
   end
 
@@ -604,16 +628,28 @@ module trace_scoreboard (
         flush_pending = 1'b1;
         // The synchronizer takes two cycles and a clk_q flop may miss the first clk_q edge
         flush_edge = first_clk_q_edge(fall_cycle + 3) + 4;
+        reset_q_edge = fall_event ? fall_event_q_edge : first_clk_q_edge(now + 1);
+        sync_edge = -100;
         stop_strict();
       end
+      if (div_sync)
+        sync_edge = now + 1;
     end else if (in_reset) begin
-      if (rise_edge < 0)
+      // A div_sync from edge R-1 on ends the wait, with or without presetn
+      if (rise_edge < 0) begin
         rise_edge = now + 1;
-      if (div_sync && now + 1 >= rise_edge + 2)
+        if (sync_edge == rise_edge - 1)
+          release_edge = sync_edge + 4;
+      end
+      if (div_sync && now + 1 >= rise_edge)
         release_edge = now + 1 + 4;
     end
     fall_event = 1'b0;
-    divider_load_enable = in_reset && !power_on;
+
+    // The bench divider loads at every div_sync of a core reset, also in power-on
+    // reset. The block's counter is held there, so the two agree only from the div_sync
+    // that ends the wait on.
+    divider_load_enable = in_reset;
     if (div_sync && !in_reset && running && phase != 2'd0)
       div_sync_error = 1'b1;
   endfunction
@@ -1600,6 +1636,14 @@ module trace_scoreboard (
     if (trace_checked && !edge_now_q &&
         (trace_tvalid !== trace_valid_previous || trace_tdata !== trace_data_previous || trace_tlast !== trace_last_previous))
       bench_fail($sformatf("trace outputs changed at clk_adp edge %0d, which is not a clk_q edge", now));
+
+    // No transfer after the first clk_q edge that follows the rst_adp_n fall
+    if (in_reset && edge_next_q && now + 1 > reset_q_edge && trace_tvalid === 1'b1 && trace_tready === 1'b1)
+      bench_fail($sformatf("trace record transferred at clk_q edge %0d during core reset, after clk_q edge %0d, the first after rst_adp_n fell in cycle %0d",
+                           now + 1, reset_q_edge, fall_cycle));
+    if (in_reset && now >= reset_q_edge + 3 && trace_tvalid === 1'b1)
+      bench_fail($sformatf("trace_tvalid is 1 in cycle %0d during core reset, after clk_q edge %0d, the first after rst_adp_n fell in cycle %0d",
+                           now, reset_q_edge, fall_cycle));
 
     must_be_idle = (in_reset && now >= flush_edge) || (!in_reset && now < release_edge + 4);
     if (must_be_idle && trace_tvalid !== 1'b0)
