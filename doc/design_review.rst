@@ -324,10 +324,11 @@ G5    Moving the trace FIFO's macro     minor     The paths were read first. The
 6 Review of the exclude-rule ECO and spare cells
 ------------------------------------------------
 
-Release 1.2 (Kington-FTR specification, section 12) adds exclude rules and spare cells as an ECO on
-the routed database of release 1.1, so its plan was read in the same way, with concrete cases worked
-through it. The findings and their fixes are listed below. The exclude run is +test=exclude
-+seed=13 of the ECO's testbench, and run S5 is the ECO's whole sign-off run at both grades.
+Release 1.2 (Kington-FTR specification, sections 12 and 14.1) adds exclude rules and spare cells as
+an ECO on the routed database of release 1.1, so its plan was read in the same way, with concrete
+cases worked through it. The findings and their fixes are listed below. The exclude run is
++test=exclude +seed=13 of the ECO's testbench, and run S5 is the ECO's whole sign-off run at both
+grades.
 
 ====  ================================  ========  ================================  ====================  ==============================
 ID    Failing case                      Severity  Fix or decision                   Covered by            Status
@@ -336,8 +337,8 @@ E1    Rule 0 on memory writes and rule  serious   EXCL makes a rule a veto. A   
       1 excluding one address must                candidate matches an include      (+test=exclude        run passes on the RTL and on
       record every memory write except            rule and no exclude rule, its     +seed=13) of the ECO  both netlists at both grades;
       those to that address. An                   hit vector holds include rules    bench, checked        the planted veto faults fail
-      exclude bit that only clears its            only, and RULE_HITS of an         against the model     it (section 12.2 of the
-      own bit of the hit vector leaves            exclude rule counts the slots                           specification)
+      exclude bit that only clears its            only, and RULE_HITS of an         against the model     it
+      own bit of the hit vector leaves            exclude rule counts the slots
       rule 0's hit, so those writes               that match it (interface,
       are still recorded.                         section 5.4).
 E2    A COMMIT turns rule 0 from an     serious   The veto is decided in the same   exclude run, COMMITs  closed, run S5: the exclude
@@ -353,13 +354,15 @@ E3    The ECO's hold target of +8 ps    minor     Both ECO sign-off configuratio
       target, and its setup cost at               +8 ps in every mode. The padded   both grades           grades, the goal met; padded
       SS, about two picoseconds for               endpoints' setup slack at 800 ps                        ends read setup first (least
       each one of pad on the trace                is read before the repair                               +138.7 ps)
-      FIFO's write data, was not read.            (specification, section 12.5).
+      FIFO's write data, was not read.            (run record "Release 1.2:
+                                                  exclude-rule ECO and spare
+                                                  cells", section 3).
 E4    The hold margin must name the     minor     The margin names the path as it   worst hold paths of   closed, run S5: the worst hold
       worst path's clocks. Read with a            is timed. The picks on clk_q      run S5, which         path is that crossing, pick to
       hold multicycle on the pick                 reach the FIFO's write data on    include that          FIFO write data at the real
       crossing, or with the trace FIFO            clk_adp at the real edge with no  crossing              edge, +8.3 ps
       written on clk_q, the +3.4 ps               multicycle (specification,
-      path would seem to have a cycle             sections 3.4 and 12.5).
+      path would seem to have a cycle             sections 3.4 and 14.2).
       in hand and the repair could
       miss it.
 E5    The new EXCL registers cross      minor     No fix needed. The handshake      exceptions and        closed, run S5: exceptions and
@@ -404,17 +407,19 @@ M2    The mask target (only M1 to M4    serious   A changed net keeps its wiring
       routing a changed net, which                are removed, every other net is   comparison of the     GDS XOR differs on V1 to M4
       destroys its wiring and routes              held, and the kept layers come    DEFs and XOR of the   only
       it again on M2 to M7: the pclk              from a routed trial               GDS in the hand-off
-      leaf, the scan enable and                   (specification, section 13.5).
-      release 1.2's APB nets would
-      redraw their M5 to M7 wires.
+      leaf, the scan enable and                   (run record "Release 1.3:
+      release 1.2's APB nets would                metal-only APB error ECO on
+      redraw their M5 to M7 wires.                spares", section 2).
 M3    The +8 ps hold goal has no        serious   Every new and changed path is     worst hold of every   closed, run S7: every new path
       means of repair: the spares                 timed at FF in every mode on      mode at FF in both    +25.5 ps or more at FF; worst
       hold no delay cell, no cell may             release 1.2's extraction before   sign-off runs, the    hold +8.3 ps in every mode at
       be added, and the paths that                the stage, new terms enter ahead  new paths in the run  both grades, the release 1.2
       release 1.3 rebuilds were                   of existing delay cells, and      record                macro pin
       padded by release 1.2's second              spare BUF and INV pairs are
-      hold pass.                                  budgeted by kind (specification,
-                                                  section 13.4).
+      hold pass.                                  budgeted by kind (run record
+                                                  "Release 1.3: metal-only APB
+                                                  error ECO on spares", section
+                                                  3).
 M4    The spare-cell check bounds the   serious   The check passes when exactly     the check on the      closed, run S7's layout: 20
       distance from every cell to a               the listed spares are connected,  release 1.3 layout    spares in use as listed, every
       group at 16 um. A per-kind                  every other spare is tied and     and six bad inputs,   cell within 14.07 um of a
@@ -422,5 +427,54 @@ M4    The spare-cell check bounds the   serious   The check passes when exactly 
       that bound by construction once             within 16 um of a group. Counts   unlisted spare
       a group gives up its one NOR2,              and distances by kind are         connected and a
       and with no bound it checks                 reported without a bound          listed spare left
-      nothing.                                    (specification, section 13.6).    tied
+      nothing.                                    (run record "Release 1.3:         tied
+                                                  metal-only APB error ECO on
+                                                  spares", section 7).
+====  ================================  ========  ================================  ====================  ==============================
+
+
+---------------------------------------
+8 Review of the reset sequencing repair
+---------------------------------------
+
+Release 1.4 repairs the core's reset sequencing (Kington-FTR specification, sections 3.2, 3.3 and
+4.2, and Kington-FTR interface, section 4.1), so the repair was read in the same way, with power-on
+and core-reset cases worked edge by edge through the RTL and the bench. The findings and their fixes
+are listed below. The runs named are those of the release bench, and run S9 is the latest whole
+sign-off run of release 1.4 at both grades.
+
+====  ================================  ========  ================================  ====================  ==============================
+ID    Failing case                      Severity  Fix or decision                   Covered by            Status
+====  ================================  ========  ================================  ====================  ==============================
+R1    At power-on with presetn still    serious   A div_sync in reset loads the     both_resets, six      closed in the bench: on the
+      asserted, a div_sync sampled at             counter ahead of the hold, and    power-on episodes     RTL before the repair five of
+      edge R-1, R or R+1 was refused              the hold is lifted while the      (div_sync at R+1, R   the six episodes fail
+      by the phase counter's power-on             wait remembers the load, so a     and R-1, presetn      (div_sync at R+1 with presetn
+      hold. The wait never saw it, and            pulse from edge R-1 on ends the   released 23 cycles    released before R passes,
+      the core stayed in reset.                   wait whatever presetn does        after R and 2 cycles  since the presetn synchronizer
+                                                  (specification, sections 3.3 and  before it)            has let go), and all six pass
+                                                  4.2).                                                   after it; sign-off in run S9
+R2    A record waiting at a stalled     serious   The clk_q domain takes the core   core_reset, four      closed in the bench:
+      trace port was still transferred            reset from the rst_adp_n          episodes (rst_adp_n   core_reset fails on the RTL
+      at the second clk_q edge after              synchronizer's output beside      falls 1 to 4 clk_adp  before the repair with a
+      rst_adp_n fell, one clk_q period            held_q, so trace_tvalid is low    cycles before a       record transferred at the
+      into the core reset, because the            from the first clk_q edge after   clk_q edge while a    second clk_q edge, and passes
+      clk_q domain took the core reset            the fall (interface, section      record waits), and    after it; sign-off in run S9
+      through held_q.                             4.1). Every domain still leaves   the scoreboard's
+                                                  reset at edge E.                  check in every run
+R3    The clk_q reset now comes from    minor     No exception. The path is timed   sign-off timing of    decided; its timing is that of
+      the rst_adp_n synchronizer on               as a synchronous clk_adp to       run S9                run S9, whose results the
+      clk_adp, whose output is                    clk_q path at its real edges                            README's targets table gives
+      asserted asynchronously, into               (specification, section 3.4). A
+      the synchronous resets of the               fall inside the setup window of
+      clk_q flops. This makes a path              a clk_q edge is taken at that
+      of one clk_adp cycle from                   edge or the next (specification,
+      clk_adp to clk_q with a large               section 11, item TRC).
+      fanout.
+R4    The bench's scoreboard takes a    minor     No change to the RTL. The         none, no run drives   open in the bench
+      div_sync sampled exactly at edge            weakness of the bench is listed   a div_sync at E
+      E as a new counting div_sync and            as open (specification, section
+      moves E four edges on, while the            11, item SBE).
+      RTL leaves E in place
+      (specification, section 4.2).
 ====  ================================  ========  ================================  ====================  ==============================

@@ -17,12 +17,14 @@ edge has no pins. The flit bus crosses the block in exactly two clk_adp cycles i
 the adapter's signed-off budget assumes. The block holds twelve fakeregfile_128x64 macros, whose
 Liberty view is typical only.
 
-The block is delivered for two speed grades, 1125 and 1250, on one layout (section 3.1). The views
-and figures in these notes come from the layout of sign-off run S4 (commit 82ae805), which passed at
-both grades (SIGNOFF PASS, 29 checks passed at each), and from hand-off build H2 of that layout. H2
-was made in the clone of S4 at commit eae155c, whose RTL, constraints, flow and sign-off
-configurations equal those of 82ae805, so the manifest names eae155c as the layout's commit. The
-manifest (section 10) names the grade, run and commit of each view.
+The block is delivered for two speed grades, 1125 and 1250, on one layout (section 3.1). The
+delivered release is 1.4, whose layout is placed and routed from the RTL in the floorplan and with the
+constraints of the earlier releases, so the pins, clocks, port budgets, resets and test modes of
+sections 2 to 7 hold for it. The figures that these notes give for a layout (clock arrivals, slack,
+abstract limits, power and IR drop) come from the layout of release 1.1, sign-off run S4 (commit
+82ae805, SIGNOFF PASS at both grades) and hand-off build H2, and each names its run. Release 1.4 has
+figures of its own, and the README's targets table gives the results of its latest whole run (run
+S9). The manifest (section 10) names the release and the grade, run and commit of each view.
 
 ------
 2 Pins
@@ -93,15 +95,16 @@ The first common rising edge of clk_h and clk_q is edge 4, the fourth clk_adp ri
 edge that samples div_sync, in all three dividers. Edges 8, 12 and so on are common edges from then
 on. A load only stretches a period and never shortens one.
 
-After every core reset one div_sync must be sampled at or after the first clk_adp rising edge at
-which rst_adp_n is high (edge R in the Kington-FTR specification, section 4.2). The block stays in
-reset until it is, and meanwhile no valid beat crosses it. A pulse sampled more than one edge earlier
-loads the divider but does not end the wait. After the release every div_sync must be in phase. One
-out of phase is ignored and sets DIV_SYNC_ERR in CORE_STATUS.
+After every core reset one div_sync must be sampled at edge R-1 or later, where edge R is the first
+clk_adp rising edge at which rst_adp_n is high (Kington-FTR specification, section 4.2). Such a pulse
+ends the wait whether or not presetn is still asserted. The block stays in reset until it is sampled,
+and meanwhile no valid beat crosses it. A pulse sampled before edge R-1 loads the divider but does
+not end the wait. After the release every div_sync must be in phase. One out of phase is ignored
+and sets DIV_SYNC_ERR in CORE_STATUS.
 
-The clock insertion limits and the arrivals measured on the signed-off layout are listed below. The
-insertion is the latest register clock arrival at SS without derates, from the project's own checks
-in run S4, and the clock tree path is that of H2's slow abstract. Both are the same at the two
+The clock insertion limits and the arrivals measured on the layout of release 1.1 are listed below.
+The insertion is the latest register clock arrival at SS without derates, from the project's own
+checks in run S4, and the clock tree path is that of H2's slow abstract. Both are the same at the two
 grades, because the tree does not depend on the period. The top balances the adapter's and the hub's
 clocks against the block's arrivals, which the Liberty abstract carries as its clock tree path.
 
@@ -159,8 +162,8 @@ The top chooses a grade as follows.
   variable GRADE, or else the environment variable GRADE, to 1125 or 1250 before reading it. Without
   either, the SDC stops with an error. The shift and capture constraints do not depend on the grade.
 
-The results of each grade on the final layout are listed below. The slack of sign-off comes from
-run S4, and the delivered SDC reads, the abstract comparison and the abstract itself from hand-off
+The results of each grade on the layout of release 1.1 are listed below. The slack of sign-off comes
+from run S4, and the delivered SDC reads, the abstract comparison and the abstract itself from hand-off
 build H2 (run record "Abstract port timing of run S4").
 
 =============================================  ========================  ========================
@@ -288,7 +291,9 @@ at grade 1125 and 13.6 ns at grade 1250.
 
 A core reset cuts the link, because the flit bus outputs carry no valid beat while the core is in
 reset. rst_adp_n must therefore be asserted only together with the adapter's own reset. The core reset
-also drops trace_tvalid without a transfer, so the debug hub's trace receiver is reset with it.
+also drops trace_tvalid from the first clk_q edge after rst_adp_n falls, and a record not transferred
+by that edge is lost (Kington-FTR interface, section 4.1), so the debug hub's trace receiver is reset
+with it.
 presetn is the APB fabric's reset. An APB access during it waits and completes afterwards
 (Kington-FTR interface, section 6).
 
@@ -402,18 +407,20 @@ leakage and internal power             macro power is the typical view and an as
 10 Hand-off views
 -----------------
 
-``make handoff`` builds the views below from the routed layout into build/handoff, and checks each one.
-The views made from the layout serve both grades, and the constraints of each grade stand in a folder
-of the grade's name. The manifest (MANIFEST) lists every view with its grade ("both" for the views of
-the layout), the commit and the sign-off run of each grade that it comes from, and its SHA-256. A grade
-whose sign-off run has no report yet is listed as judged by no run.
+``make handoff`` builds the views below into build/handoff from the routed layout of release 1.4 in
+build/layout, which make final builds, and checks each one. It takes the sign-off configurations of
+both grades (section 3.1). The views made from the layout serve both grades, and the constraints of
+each grade stand in a folder of the grade's name. The manifest (MANIFEST) names the release and the
+layout's commit, and lists every view with its grade ("both" for the views of the layout), the commit
+and the sign-off run of each grade that it comes from, and its SHA-256. A grade is named with its run
+only when that run's report holds the DEF of the layout with the same SHA-256, and a grade whose
+sign-off run has no report yet is listed as judged by no run. The hand-off of release 1.4 names run S9
+for both grades.
 
-The manifest of hand-off build H2 lists 20 views. It names run S4 for both grades, because each
-grade's report holds the DEF of the layout with the same SHA-256 and times clk_adp at the grade's
-period. The seven views of the layout (GDS, netlist, LEF, two Liberty and two SPEF files) carry
-1125:S4,1250:S4 and commit eae155c, and the twelve delivered SDC files carry S4 and the commits of
-their sources (3617c4d for func, 0671e65 for shift and 2f1d206 for capture). The top lines carry no
-run, because no sign-off run reads them.
+The manifest lists 20 views. The seven views of the layout (GDS, netlist, LEF, two Liberty and two
+SPEF files) carry the run of each grade and the layout's commit, and the twelve delivered SDC files
+carry the run and the commits of their sources. The top lines carry no run, because no sign-off run
+reads them.
 
 ===================  ============================================================================
 View                 Content
@@ -445,8 +452,8 @@ clk_q names its virtual clock as well.
 
 The project's own SDC places each budget at a register near the mean arrival, and a timer then takes
 that register's late arrival for setup and its early arrival for hold. The plain numbers sit at the
-mean, so in H2 the delivered SDC reads about 20 ps (SS) and 12 ps (FF) more slack than the project's
-SDC at the flit inputs and as much less at the flit outputs, at both grades.
+mean, so in H2 (release 1.1) the delivered SDC reads about 20 ps (SS) and 12 ps (FF) more slack than
+the project's SDC at the flit inputs and as much less at the flit outputs, at both grades.
 
 OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1, which
 would leave the registers behind it untimed. The scan modes hold such enables, as listed below. Each
@@ -461,11 +468,13 @@ shift    SE of every clock gate (scan_en)                                9
 capture  SE of the two divider gates (scan_mode)                         2
 =======  ==============================================================  =====
 
-The fresh-session reads of the delivered files in H2 give the worst slack below, with the files' own
-uncertainties. Only the func setup depends on the grade, because shift and capture have no clock of
-the grade. Every register is clocked, and check_setup reports nothing beyond the two reset inputs and
-the APB core reset synchronizer's first stage, which in the scan modes only those inputs reach and
-their set_max_delay bounds.
+The fresh-session reads of the delivered files in H2, on the layout of release 1.1, give the worst
+slack below, with the files' own uncertainties, and make handoff writes the same reads for release
+1.4. Only the func setup depends on the grade, because shift and capture have no clock of the grade.
+Every register is clocked, and check_setup reports nothing beyond the two reset inputs and the APB
+core reset synchronizer's first stage, which in the scan modes only those inputs reach and their
+set_max_delay bounds. On release 1.4 it also reports the tied clock pins of the spare flops
+(section 11).
 
 =======  =====  =================  =================  =================  =================
 Mode     Grade  Setup, SS          Hold, SS           Setup, FF          Hold, FF
@@ -477,128 +486,61 @@ capture  both   +5068.7 ps         +24.5 ps           +5457.5 ps         +6.2 ps
 =======  =====  =================  =================  =================  =================
 
 --------------
-11 Release 1.2
+11 Release 1.4
 --------------
 
-Release 1.2 adds exclude rules (Kington-FTR interface, section 5.4). It is made as an ECO on the
-routed layout of release 1.1 (Kington-FTR specification, section 12), and it changes no port, clock or
-budget. The pins, the clocks, the port budgets, the resets and the test modes of sections 2 to 7 stay
-as they are, and the top keeps the lines of section 4.2. The hand-off views are built again from the
-layout of the ECO, and the figures below compare them with those of release 1.1. The ECO raises the
-block's worst hold at FF to at least +8 ps in every mode, so that a top that times the block flat
-keeps a hold margin inside it (Kington-FTR specification, section 12.5).
+Release 1.4 is one layout built from the RTL, which holds the exclude rules of release 1.2, the APB
+error responses of release 1.3 and the repaired reset sequencing of sections 3 and 5 (Kington-FTR
+design review, section 8). It changes no port, clock or budget, and the top keeps the lines of
+section 4.2. The hand-off views come from that layout (section 10).
 
-==========================================  ========================  ========================
-Figure                                      Release 1.1 (S4, H2)      Release 1.2 (S5, H3)
-==========================================  ========================  ========================
-Pins and LEF                                section 2                 unchanged, every pin
-                                                                      shape equal
-minimum_period of clk_adp in the abstract   762.2 ps SS, 433.8 ps FF  762.3 ps SS, 440.6 ps FF
-minimum_period of pclk in the abstract      1251.7 ps SS              1304.2 ps SS
-Worst abstract port slack, by port group    reference                 within 0.4 ps, hold up
-                                                                      to +9.8 ps better
-Largest change of one port's slack          reference                 28.2 ps (SS), four ports
-Worst hold slack, every mode, FF            +3.4 ps                   +8.3 ps (target +8 ps)
-==========================================  ========================  ========================
+The layout is a new place and route, not a change on the layout of release 1.3. Its cells, clock
+trees and wiring are new, and so are the abstract's arcs, the clock arrivals, the minimum periods and
+the slack of every port. The top must therefore time the ports of release 1.4 again with its own
+views, and it cannot rely on the comparison of abstract ports that release 1.3 gave against release
+1.2. The block keeps a worst hold of at least +8 ps at FF in every mode at both grades, so that a top
+that times it flat keeps a hold margin inside it (Kington-FTR specification, section 14.2).
 
-The figures of release 1.2 come from its whole sign-off run S5 and the hand-off build H3 that
-followed it on the same clone. Run S6 and its hand-off build H4, from a fresh clone of commit
-49a1e56, gave the same layout, the same sign-off figures and the same views and port tables (the
-GDS differs only in its date stamps, record by record, and the SDC files in the commit that their
-header names). Sections 1 to 10 keep the figures of release 1.1. The worst slack of
-every port group of the abstract is that of release 1.1 within 0.4 ps or better, but the hold repair
-put delay cells on four port paths, so four ports moved by more than 5 ps at SS: the hold slack
-of rty_tx_ack_seq[5] rose by 28.2 ps and its setup slack fell by 23.2 ps, rx_in_ctrl[4] moved by
--22.6 ps setup and +20.4 ps hold, and div_sync gained 23.4 ps of hold, while tx_out_data[6] moved by
-about 10 ps. Every port stays within its budget (the abstract port check of H3 passes at both
-grades), and a top that reads the abstract of release 1.2 sees these figures.
+The layout holds 48 spare groups of 12 cells for later fixes in the metal layers alone (Kington-FTR
+specification, section 14.1), and none of them is used. Their 96 scan flops have their clock pins tied
+low by their group's tie cell and lie on no chain. A top's check_setup therefore reports 96 unclocked
+register pins, all of them on ``spare_g*_sdff_*`` instances, which the block's own hand-off check
+accepts as tied. Any other unclocked pin is a fault. A later fix finds the spares by the name prefix
+``spare_``.
 
-The 48 spare groups hold 96 scan flops whose clock pins are tied low by their group's tie cell, on
-no chain. A top's check_setup therefore reports 96 unclocked register pins, all of them on
-``spare_g*_sdff_*`` instances, which the block's own hand-off check accepts as tied. Any other unclocked
-pin is a fault. A later metal-only fix finds the spares by the name prefix ``spare_``.
+11.1 Software
+=============
 
-Software finds exclude rules by reading PARAM (Kington-FTR interface, section 5.3). Bit 8 reads 1
-from release 1.2 on. On release 1.1 bit 8 reads 0, and RULE_CFG bit 3 reads 0 and is ignored when
-written. A rule written there as an exclude rule therefore acts as an include rule and records the
-slots that it was meant to leave out, so software must read PARAM bit 8 before it sets EXCL. Rules
-written with EXCL at 0 give the same records on both releases.
+Software tells the releases apart by PARAM (Kington-FTR interface, section 5.3). Release 1.4 reads
+as release 1.3, because its other changes are not visible to software. The value at RULES 6 and the
+features of each release are listed below.
 
---------------
-12 Release 1.3
---------------
+=======  =============  =============  ===================
+Release  PARAM          Exclude rules  APB error responses
+=======  =============  =============  ===================
+1.1      0x006          no             no
+1.2      0x106          yes            no
+1.3      0x306          yes            yes
+1.4      0x306          yes            yes
+=======  =============  =============  ===================
 
-Release 1.3 changes the APB responses (Kington-FTR interface, section 5.1). It is made on the routed
-layout of release 1.2 in the metal layers alone, with spare cells that release 1.2 placed
-(Kington-FTR specification, section 13), and it changes no port, clock or budget. The pins, the
-clocks, the port budgets, the resets and the test modes of sections 2 to 7 stay as they are, and
-the top keeps the lines of section 4.2. The hand-off views are built again from the release 1.3
-layout, and the figures below compare them with those of release 1.2.
+On release 1.1, RULE_CFG bit 3 reads 0 and is ignored when written. A rule written there as an
+exclude rule therefore acts as an include rule and records the slots that it was meant to leave out,
+so software must read PARAM bit 8 before it sets EXCL. Rules written with EXCL at 0 give the same
+records on every release.
 
-==========================================  ========================  ========================
-Figure                                      Release 1.2 (S6, H4)      Release 1.3 (S8, H6)
-==========================================  ========================  ========================
-Pins and LEF                                section 2                 unchanged, the same LEF
-                                                                      lines
-minimum_period of clk_adp in the abstract   762.3 ps SS, 440.6 ps FF  762.3 ps SS, 440.6 ps FF
-minimum_period of pclk in the abstract      1304.2 ps SS              1372.2 ps SS
-Largest change of one abstract port slack   reference                 0.2 ps
-Worst hold slack, every mode, FF            +8.3 ps                   +8.3 ps (target +8 ps)
-==========================================  ========================  ========================
-
-A top that reads the abstract of release 1.3 sees the port figures of release 1.2 within 0.2 ps at
-both grades and corners. The pclk figure grew by 68.0 ps with the new APB logic, against a pclk
-period of 10 ns.
-
-Software sees the changes below. A driver that writes read-only registers or reads COMMIT or
-SNAPSHOT will see errors where release 1.2 answered OKAY.
+The responses that software sees from release 1.3 on are listed below. A driver that writes
+read-only registers or reads COMMIT or SNAPSHOT sees errors where releases 1.1 and 1.2 answered OKAY.
 
 ==========================================  ==========================================================
-Change                                      What software sees
+Access or field                             What software sees
 ==========================================  ==========================================================
 Write to a read-only register               apb_pslverr high, the write still ignored
 Read of COMMIT or SNAPSHOT                  apb_pslverr high and apb_prdata 0, no other effect
 STATUS bit 3, ACCESS_ERR                    1 after any access that ended with apb_pslverr high,
                                             cleared by the next STATUS read (which returns the 1) and
                                             by presetn
-PARAM bit 9                                 1 from release 1.3 on, so PARAM reads 0x306
-apb_pslverr in a wait state                 low, which release 1.3 states (interface, section 5.1)
-                                            and its bench checks; a master that samples it only
-                                            with apb_pready high sees no change
+PARAM bit 9                                 1, so PARAM reads 0x306
+apb_pslverr in a wait state                 low (Kington-FTR interface, section 5.1), so a master
+                                            that samples it only with apb_pready high sees no change
 ==========================================  ==========================================================
-
-The base layers of release 1.2 are kept: every cell, its master and its place, fill included. Only
-V1 to V3 and M2 to M4 differ in the XOR of the two GDS files (make eco2-mask-xor), with M1 and
-every layer from V4 up unchanged, so the LEF, the pin shapes and the abstract's pins are those of
-release 1.2. The areas that changed are listed below.
-
-=====  ============  =============
-Layer  XOR polygons  XOR area, um2
-=====  ============  =============
-V1     98            0.032
-M2     124           0.796
-V2     184           0.060
-M3     177           4.336
-V3     182           0.079
-M4     88            4.347
-=====  ============  =============
-
-Of the 576 spare cells, 20 are connected and 556 stay tied, with the counts below. The unused
-spares keep their clock pins tied low, so a top's check_setup reports 95 unclocked register pins on
-``spare_g*_sdff_*`` instances, one fewer than in release 1.2, because the ACCESS_ERR register is a
-former spare flop (spare_g043_sdff_0) now on a pclk leaf and on scan chain 7.
-
-==========  =====  ====  ====
-Kind        Total  Used  Left
-==========  =====  ====  ====
-NAND2x1     48     3     45
-NOR2x1      48     3     45
-INVx1       96     4     92
-BUFx2       48     2     46
-XOR2x2      48     0     48
-AO22x1      48     3     45
-AOI22x1     48     2     46
-OAI22x1     48     2     46
-SDFHx1      96     1     95
-TIELOx1     48     0     48
-==========  =====  ====  ====
