@@ -34,3 +34,9 @@ R9,346e361,release,138.9,0.0,8.3,0,0,10265.1,make release on S7's build: grade 1
 S8,dbdc4a4,signoff,50.0,0.0,8.3,0,0,10265.1,make signoff SIGNOFF_FLAGS=--record once from start to end in a fresh clone with an empty build folder (4 h 32 min). SIGNOFF PASS at all six configurations (29 29 30 30 30 30 passed). Synthesized netlists and the DEF netlist and SPEF of all three layouts equal to S6 and S7 by SHA-256; every report figure equal but run times and the release 1.3 control mutants (20 of 20 for 19 of 20); own checks of the three layouts passed on their first run.
 R10,dbdc4a4,release,50.0,0.0,8.3,0,0,10265.1,make release on the clone of S8: grade 1250 release 1.3 configuration with the release bars. SIGNOFF PASS (31 passed) and the record check within 2%.
 R11,dbdc4a4,release,138.9,0.0,8.3,0,0,10265.1,make release on the clone of S8: grade 1125 release 1.3 configuration with the release bars beside R10. SIGNOFF PASS (31 passed) and the record check within 2%.
+L1,uncommitted,detailed route,31.1,0.0,6.0,0,0,10241.5,make final on the RTL of releases 1.2 and 1.3 applied to rtl/ with the reset sequencing repair and the spare groups in the place stage; routed hold aim 3 ps. Slack and hold on the router's extraction; hold at FF under the 8 ps goal on the trace FIFO write data.
+L2,b9e7408,detailed route,31.1,0.0,12.0,0,0,10363.0,make final with the routed hold aim at 12 ps: 2094 more cells than L1. Slack and hold on the router's extraction.
+Q1,b9e7408,signoff (partial),45.4,0.0,9.1,0,0,10363.0,signoff run --only slack and electrical at grade 1250 on L2's layout: both passed. Slack and hold are sign-off's.
+S9,6c46fc8,signoff,45.4,0.0,9.1,0,0,10363.0,make signoff SIGNOFF_FLAGS=--record once from start to end in a fresh clone with an empty build folder (1 h 16 min). SIGNOFF PASS at both grades (29 passed each) and every own check passed. Synthesized netlist and final DEF equal to L2's by SHA-256. Grade 1125 setup +134.3 ps.
+R12,6c46fc8,release,45.4,0.0,9.1,0,0,10363.0,make release on the clone of S9: grade 1250 configuration with the release bars. SIGNOFF PASS (30 passed) and the record check within 2%.
+R13,6c46fc8,release,134.3,0.0,9.1,0,0,10363.0,make release on the clone of S9: grade 1125 configuration with the release bars beside R12. SIGNOFF PASS (30 passed) and the record check within 2%.
