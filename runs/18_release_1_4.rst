@@ -157,7 +157,7 @@ below at both grades.
 * The bench's scoreboard would move E for a div_sync sampled at E, which the RTL leaves in place.
   No run drives such a pulse.
 * The survivor proofs in formal/mutant/ concern release 1.1's RTL and were not run again.
-* C1 ran .ci/run with six threads instead of eight, because S9 held eight cores then. C2 then ran it unchanged on the commit that adds this record (section 6).
+* C1 ran .ci/run with six threads instead of eight, because S9 held eight cores then. C2 then ran it unchanged at eight threads (section 6).
 
 6 Continuous integration
 ========================
@@ -165,5 +165,5 @@ below at both grades.
 C1 ran .ci/run in a fresh clone of 6c46fc8 with an empty HOME while S9 held eight cores, so its make
 ci ran at six threads. It gave CI EXIT 0 in 11 minutes: the model's 119 tests, lock, design,
 bench, coverage and mutants, the floorplan check (8,869 checks), both equivalence proofs EQUIVALENT
-and the early run. C2 ran .ci/run unchanged in a fresh clone of the commit that adds this record,
-with no other run on the machine.
+and the early run. C2 ran .ci/run unchanged in a fresh clone of 845cc25, the commit that added this
+record, with no other run on the machine, and gave CI EXIT 0 in 583 s with the same results.
