@@ -70,3 +70,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/clear_before_read.patch"
 fails = "bench"
+
+# APB address decode: an offset above the rule registers must not alias them
+[[fault]]
+patch = "tests/faults/rule_index_drops_bit11.patch"
+fails = "bench"

@@ -1918,6 +1918,49 @@ module flit_tracer_tb;
         bench_fail($sformatf("access to %03h was not held by presetn", address));
     endtask
 
+    task sweep_register_map();
+      logic [31:0] value;
+      logic [31:0] first_read [1024];
+      int counts [access_class];
+      int errors;
+      for (int word = 0; word < 1024; word++) begin
+        logic [11:0] address = 12'(4 * word);
+        access_class kind = register_class(address, rules);
+        counts[kind]++;
+        read_register(address, value, kind == ACCESS_UNMAPPED || kind == ACCESS_WO);
+        if ((kind == ACCESS_UNMAPPED || kind == ACCESS_WO) && value !== 32'd0)
+          bench_fail($sformatf("register map sweep: read of %03h (%s) returns %08h, expected 0",
+                               address, kind.name(), value));
+        first_read[word] = value;
+      end
+      expect_register(REG_STATUS, 32'h8, "STATUS after the register map read sweep");
+      for (int word = 0; word < 1024; word++) begin
+        logic [11:0] address = 12'(4 * word);
+        access_class kind = register_class(address, rules);
+        if (kind == ACCESS_UNMAPPED || kind == ACCESS_RO) begin
+          // A read-only register is written with the complement of what it
+          // read, an unmapped offset with a random word
+          write_register(address, kind == ACCESS_RO ? ~first_read[word] : random32(), 1'b1);
+          errors++;
+        end
+      end
+      expect_register(REG_STATUS, 32'h8, "STATUS after the register map write sweep");
+      for (int word = 0; word < 1024; word++) begin
+        logic [11:0] address = 12'(4 * word);
+        access_class kind = register_class(address, rules);
+        if (kind != ACCESS_UNMAPPED && kind != ACCESS_WO && address != REG_STATUS) begin
+          read_register(address, value);
+          if (value !== first_read[word])
+            bench_fail($sformatf("register map sweep: %03h (%s) reads %08h after the error writes, %08h before",
+                                 address, kind.name(), value, first_read[word]));
+        end
+      end
+      check_rule_registers("rule registers after the register map sweep");
+      expect_register(REG_STATUS, 32'd0, "STATUS after the register map sweep");
+      $display("apb_reset: register map sweep of 1024 word offsets: %0d read-write, %0d read-only, %0d write-only, %0d unmapped; %0d error writes",
+               counts[ACCESS_RW], counts[ACCESS_RO], counts[ACCESS_WO], counts[ACCESS_UNMAPPED], errors);
+    endtask
+
     task test_apb_reset();
       logic [31:0] value;
       logic [31:0] previous_value;
@@ -2009,6 +2052,14 @@ module flit_tracer_tb;
       end
       check_rule_registers("rule registers after unmapped writes");
       $display("apb_reset: ACCESS_ERR set by unmapped reads and writes at %0d offsets", unmapped.size());
+
+      // Every word offset of the APB window, against the register map: a read of
+      // an unmapped or write-only offset ends with PSLVERR and reads 0, every
+      // other read ends with OKAY. Then a write to each unmapped or read-only
+      // offset ends with PSLVERR and leaves every readable register as it was,
+      // so no offset outside the map reaches a register, whichever address bit
+      // the decode would drop.
+      sweep_register_map();
 
       // STATUS read in the cycle after an error access, and an error access in the cycle after a STATUS read
       status_straight_after(1'b1, REG_PARAM, 1'b0, "read-only write");

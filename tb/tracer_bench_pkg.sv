@@ -74,6 +74,33 @@ package tracer_bench_pkg;
     return REG_RULES + 12'(32 * rule + 4 * word);
   endfunction
 
+  // Register class of a word offset, from the register map of the interface
+  // (section 5.2): every offset that the map does not list is unmapped, and so
+  // are the offsets of rules r of RULES and above, up to the top of the 4 KiB
+  // APB window.
+  typedef enum int {ACCESS_UNMAPPED, ACCESS_RO, ACCESS_WO, ACCESS_RW} access_class;
+
+  function automatic access_class register_class(logic [11:0] address, int rules);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (word == REG_ID || word == REG_PARAM || word == REG_STATUS)
+      return ACCESS_RO;
+    if (word == REG_CTRL)
+      return ACCESS_RW;
+    if (word == REG_COMMIT || word == REG_SNAPSHOT)
+      return ACCESS_WO;
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      if (word == counter_offset(i))
+        return ACCESS_RO;
+    for (int r = 0; r < rules; r++) begin
+      if (word == REG_RULE_HITS + 12'(4 * r))
+        return ACCESS_RO;
+      for (int field = 0; field < 5; field++)
+        if (word == rule_offset(r, field))
+          return ACCESS_RW;
+    end
+    return ACCESS_UNMAPPED;
+  endfunction
+
   // ------------------------------------------------------------------------------
   // Directions and retry ports
   // ------------------------------------------------------------------------------
