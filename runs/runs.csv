@@ -40,3 +40,5 @@ Q1,b9e7408,signoff (partial),45.4,0.0,9.1,0,0,10363.0,signoff run --only slack a
 S9,6c46fc8,signoff,45.4,0.0,9.1,0,0,10363.0,make signoff SIGNOFF_FLAGS=--record once from start to end in a fresh clone with an empty build folder (1 h 16 min). SIGNOFF PASS at both grades (29 passed each) and every own check passed. Synthesized netlist and final DEF equal to L2's by SHA-256. Grade 1125 setup +134.3 ps.
 R12,6c46fc8,release,45.4,0.0,9.1,0,0,10363.0,make release on the clone of S9: grade 1250 configuration with the release bars. SIGNOFF PASS (30 passed) and the record check within 2%.
 R13,6c46fc8,release,134.3,0.0,9.1,0,0,10363.0,make release on the clone of S9: grade 1125 configuration with the release bars beside R12. SIGNOFF PASS (30 passed) and the record check within 2%.
+B13,93a50d1,signoff (partial),,,,,,,signoff run --only lock design bench and faults at grade 1125 in the working build: all four passed. Bench 12 of 12 runs with the APB register map sweep; faults 9 of 9 caught. No layout figures.
+S10,93a50d1,signoff,45.4,0.0,9.1,0,0,10363.0,make signoff once from start to end in a fresh clone with an empty build folder without --record (1 h 16 min). SIGNOFF PASS at both grades (30 passed each; record within 2% of S9) and every own check passed. Grade 1125 setup +134.3 ps.
