@@ -27,10 +27,12 @@ P2     93a50d1      the simulator's apb_reset run (seed 8) on four more      two
 S10    93a50d1      make signoff, start to end, in a fresh clone with an     SIGNOFF PASS at both grades (30
                     empty build folder, without --record                     passed each); every own check
                                                                              passed
+C4     227b509      .ci/run unchanged in a fresh clone with an empty HOME,   CI EXIT 0 in 590 s
+                    no other run on the machine
 =====  ===========  =======================================================  ===================================
 
-P1 and P2 ran in scratch copies of the tree, B13 in the working build, and S10 in its own
-clones.
+P1 and P2 ran in scratch copies of the tree, B13 in the working build, and S10 and C4 in their
+own clones.
 
 2 The sweep
 ===========
@@ -110,7 +112,15 @@ apb_reset run, the mutant check caught 30 of 30 and 20 of 20 at both grades, and
 coverage stayed at 99.1% and 98.6%. The own checks (design mix, scan shift, spares and their bad
 inputs, clock tree and the three reset simulations at each grade) all passed.
 
-5 Not run or open
+5 Continuous integration
+========================
+
+C4 ran .ci/run unchanged in a fresh clone of 227b509, the commit that added this record before this
+section, with an empty HOME. It gave CI EXIT 0 in 590 s: the model's 119 tests; lock, design,
+bench, coverage and mutants (the bench with the sweep, 59 s with its build); the floorplan check
+(8,869 checks); both equivalence proofs EQUIVALENT; and the early run.
+
+6 Not run or open
 =================
 
 * The sweep runs at RULES = 6 only, the configuration that design.json builds. The bench's
